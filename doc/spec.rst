@@ -1,0 +1,725 @@
+==============
+Chuckwalla-L1D
+==============
+
+Chuckwalla-L1D is the level-one data cache of one core: 128 KB in 256 sets of eight 64-byte lines,
+store-through to L2, with a (72,64) SECDED code on every doubleword and even parity on every tag. It
+runs on a 900 ps core clock at the slow corner (SS, 0.63 V, 100 C) in ASAP7. The load-store unit (LSU)
+drives two load ports and one store port. L2 drives a 256-bit line fill port and the cross-invalidates.
+The cache sustains two loads and one store every cycle and never requests anything itself. What is seen
+at the ports and registers is specified in the interface document, and the ordering rules are checked in
+the Protocol models document.
+
+The design has two levels. The top ``l1d_top`` holds everything that decides: the port pipeline, the
+sub-bank arbiter and read-modify-write (RMW) scheduler, both tag copies, the valid bits, pseudo-LRU state,
+the fill buffer, invalidate and kill handling, post-reset initialization, the ECC counters with their
+AHB-Lite registers, the TAP and the MBIST control. The partition ``l1d_part`` is hardened once and placed
+four times (``u_part0`` to ``u_part3``). Each instance owns two of the eight sub-banks and holds their
+datapath, and it executes the top's commands at fixed latency.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - Contents
+   * - ``l1d_top``
+     - Port and response registers, sub-bank arbiter, RMW scheduler, two tag pipes (sixteen tag
+       macros, parity, compare), valid flops, PLRU flops, fill buffer and victim choice, invalidate
+       buffer, kill and notice queues, initialization, ECC counters and error log (``clk``), AHB-Lite
+       slave (``hclk``), TAP (``tck``), March C- engine for the tag macros
+   * - ``l1d_part``
+     - Two sub-bank datapaths (ten macro wrappers, row register with syndromes, eight decoders, merge,
+       eight encoders, write-hold), way select, pending-store queue (PSQ) with forwarding, boundary
+       registers, March C- engine for its twenty macros
+
+The sizing parameter ``WAYS`` (4 to 8, planned 8) sets the associativity of both levels, and both
+modules default to the same value. This document gives the figures for ``WAYS`` = 8.
+
+
+Address and arrays
+==================
+
+.. list-table:: Physical address (46 bits)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Name
+     - Use
+   * - [45:14]
+     - tag
+     - 32-bit tag
+   * - [13:6]
+     - set
+     - one of 256 sets
+   * - [5:3]
+     - sub-bank ``sb``
+     - doubleword within the line, and the sub-bank that holds it
+   * - [4:3]
+     - partition ``p``
+     - ``u_partp`` owns global sub-banks ``p`` and ``p`` + 4
+   * - [5]
+     - local sub-bank ``b``
+     - which of the two (global sub-bank = ``p`` + 4 ``b``)
+   * - [2:0]
+     - byte
+     - ignored by the ports, which move whole doublewords
+
+A 256-bit fill beat therefore gives each partition exactly one doubleword, and a sequential stream visits
+all four partitions. The line address is addr[45:6].
+
+A sub-bank row is one set: one doubleword of every way with its 8 check bits, 8 x 72 = 576 bits. It is
+held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4 ``fakeram7_256x32`` macros.
+Check macro ``k`` holds ways 4k to 4k + 3, way ``w`` at bits [8(w mod 4) + 7 : 8(w mod 4)]. The code is a
+(72,64) Hsiao code per way, in which an all-zero doubleword has all-zero check bits.
+
+Each load pipe has its own tag copy of one ``fakeram7_256x34`` per way. A tag word is tag[31:0], valid in
+bit 32 and parity in bit 33, set so that the XOR of all 34 bits is 0. The master valid bits are 256 x
+``WAYS`` flops at the top, read by both load pipes and by victim choice, so an invalidate, a fill's first
+step and reset touch only flops.
+
+.. list-table:: Macros at WAYS = 8
+   :header-rows: 1
+   :widths: 30 25 15 15 15
+
+   * - Macro
+     - Size (um)
+     - Per partition
+     - Top
+     - Total
+   * - ``fakeram_256x64`` (data)
+     - 16.72 x 42
+     - 16
+     -
+     - 64
+   * - ``fakeram7_256x32`` (check)
+     - 8.36 x 42
+     - 4
+     -
+     - 16
+   * - ``fakeram7_256x34`` (tag)
+     - 8.93 x 42
+     -
+     - 16
+     - 16
+   * - all
+     -
+     - 20
+     - 16
+     - 96
+
+Every macro is single-port without write mask and is reached only through its wrapper
+(``l1d_sram_data``, ``l1d_sram_check``, ``l1d_sram_tag``), which also carries the MBIST path. The kit's
+Verilog models OR each write into the stored word, so every simulation uses our own model of each macro
+type: a write replaces the word, read data goes unknown after a cycle with ``ce_in`` low, and a test-only
+setting sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off, so
+every timing figure that rests on them is an estimate.
+
+
+Load pipeline
+=============
+
+A load accepted in cycle ``t`` takes arbitration slot ``c`` = ``t``, or ``c`` = ``t`` + 1 if it lost
+arbitration and is carried. Every partition input and output is registered at the partition boundary.
+
+.. list-table:: Load pipeline
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Top
+     - Partition
+   * - c
+     - port inputs, arbitration, request register
+     -
+   * - c+1
+     - tag macro address (both copies, all ways), command to the partition
+     - input register loaded at the end of the cycle
+   * - c+2
+     - tag data, parity, compare with the valid flops, hit register
+     - data macro address
+   * - c+3
+     - hit vector sent to all four partitions
+     - macro data, syndromes into the row register, hit vector into the input register
+   * - c+4
+     -
+     - correction of every way, way select, PSQ forwarding, output register
+   * - c+5
+     - OR of the four partitions into the response register
+     -
+   * - c+6
+     - ``ldN_rsp_*`` valid
+     -
+
+Responses of one port come in order, and the response has no back-pressure.
+
+Latency budget
+--------------
+
+The requirement allows a load 7 cycles from acceptance to response. A load that is not carried answers
+in ``t`` + 6 and keeps one cycle of margin, and a carried load answers in ``t`` + 7 with none. No stage
+can therefore be added anywhere on the load path, and each load waits at most once.
+
+Three of the six cycles only move data across the spine (c+1, c+3 and c+5), with a register at each end,
+so no spine wire shares its cycle with logic. The longest of them is the hit vector from the hit register
+at the spine's west end to the east partitions' ports, about 540 um along the spine and 140 um across it,
+in 873 ps (900 ps less 27 ps of uncertainty). Cycle 4 holds only correction, way select and forwarding
+because the syndromes were computed in cycle 3. It still needs LVT or SLVT cells on that cone, which
+compete with the 25% SLVT cap.
+
+The port registers see what the external delays leave of the cycle.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - External delay
+     - Uncertainty
+     - Left for our logic
+   * - loads, store, kill notice
+     - 360 ps
+     - 27 ps
+     - 513 ps
+   * - fill, invalidate
+     - 450 ps
+     - 27 ps
+     - 423 ps
+   * - AHB-Lite (2.5 ns)
+     - 1.25 ns
+     - 75 ps
+     - 1.175 ns
+   * - TAP, scan (10 ns)
+     - 5 ns
+     - 300 ps
+     - 4.7 ns
+
+Arbitration of cycle 0 works on the load inputs within the 513 ps. ``tap_tdo`` is launched on the falling
+edge of ``tck``, so its output delay is referenced to that edge as IEEE 1149.1 times it. Against the rising
+edge it would leave 10 - 5 - 5 - 0.3 = -0.3 ns.
+
+
+Sub-bank arbitration
+====================
+
+The arbiter decides in slot ``c``, from the port inputs and its own state, how each sub-bank's macros are
+used in cycle ``c`` + 2: a load read, an RMW read, a write of the held row, an initialization write, or
+nothing. Loads win every slot except a forced one.
+
+* Two loads to the same sub-bank and set share the read.
+* Two loads to different sets of one sub-bank cannot share, so one is carried to the next slot. A carried
+  load beats a new one, and of two new loads ``ld1`` loses.
+* A carried load redoes the whole pipeline one cycle later, its tag lookup included.
+* The port whose load was carried has ready low in the next cycle. At most one load is carried into any
+  slot, and a carried load never loses again.
+
+Store reads, fill reads and held-row writes take the slots that loads leave free. An RMW read or write
+that has waited 16 cycles asks for a forced slot: both load ports' ready is low in the next cycle, and the
+operation takes that slot unless a carried load needs its sub-bank, in which case it takes the one after.
+Every RMW operation therefore issues within 18 cycles of becoming ready, whatever the loads do. A
+forced slot serves every sub-bank with a waiting operation.
+
+The sustained rate is two loads and one store every cycle when each cycle's two loads, the store's read
+and an earlier store's write fall in four different sub-banks, as in a sequential stream. The throughput
+run measures it, and the rate at random addresses is not claimed.
+
+
+Read-modify-write and the write-hold
+====================================
+
+The macros have no write mask, so every store and every fill rewrites a whole row: read, correct every
+way, merge the new bytes into one way, encode every way afresh and write. A store or fill row therefore
+also scrubs every correctable error in its row.
+
+Each sub-bank has one write-hold register of 576 bits and holds at most one row at a time. A set is held
+from its RMW read slot ``r`` to its write slot ``w``.
+
+* The read of slot ``r`` reaches the row register in ``r`` + 3, and the corrected row is in the write-hold
+  at the end of ``r`` + 4.
+* The write of slot ``w`` writes the macros in ``w`` + 2 and takes its data from the write-hold in that
+  cycle, so ``w`` >= ``r`` + 3.
+* A store accepted in cycle ``s`` to a held set merges into that write if ``s`` <= ``w`` - 1, without a
+  read of its own. Its PSQ entry is written at the end of ``s`` + 2, which is why a write slot must satisfy
+  ``w`` >= ``s`` + 1 for every store it merges.
+* A store accepted in ``w`` or later needs its own RMW, which can read no earlier than slot ``w`` + 1.
+
+The write of a held row builds every way in this order: the corrected row from the write-hold, then every
+live PSQ entry of that sub-bank and set in age order, then the fill's doubleword if the write belongs to a
+fill. Only entries already in the PSQ when the write reaches the macros take part, and killed entries
+never do. A way that was uncorrectable in the read row keeps its stored 72 bits unless the write replaces
+its whole doubleword (a fill of that way, or an entry of that way with all eight bytes enabled). A partly
+written uncorrectable way would otherwise be re-encoded as good data with wrong bits in it.
+
+Stores to the same row from consecutive cycles therefore land in order of acceptance, and no store is lost
+to a second read of a row that another store already holds.
+
+
+PSQ forwarding
+==============
+
+The PSQ holds ``PSQ_DEPTH`` = 8 entries per partition, shared by its two sub-banks, and the top allocates
+them. A store is visible to every load accepted after it and to no load accepted in the same cycle.
+
+A load of sub-bank ``b`` and set ``S`` with hit way ``w`` merges, byte by byte, the bytes of the youngest
+matching entry (same sub-bank, set and way, byte enabled) over the corrected doubleword of way ``w``.
+Whether an entry forwards is decided in the load's cycle ``f`` = ``c`` + 4 (c+4 of the pipeline), with
+``carried`` = 1 for a carried load.
+
+.. list-table:: Forwarding windows
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Entry
+     - Forwards to loads with
+     - Meaning
+   * - created for a store accepted in ``s``
+     - ``f`` >= ``s`` + 5 + ``carried``
+     - loads accepted after ``s``
+   * - killed by a kill issued in ``K``
+     - ``f`` <= ``K`` + 3 + ``carried``
+     - loads accepted before ``K``
+   * - included in a write of slot ``w``
+     - ``f`` <= ``w`` + 3
+     - loads that read the row before the write
+
+An entry written to the array is released with a ``psq_free`` pulse in ``w`` + 4 at the latest, and a
+killed entry is released once no load can still take its bytes. ``st_req_ready`` is registered, so it
+cannot depend on the next store's address, and it is low while any partition's PSQ is full.
+
+
+Fills
+=====
+
+A line arrives in two 256-bit beats, beat 0 (doublewords 0 to 3) first and then beat 1 of the same line,
+into one 512-bit fill buffer. One fill is in progress at a time: ``fill_ready`` stays low for the next
+line's beat 0 until the current fill has ended.
+
+1. In the cycle after beat 0 is accepted (``D``), the top chooses the victim, clears its valid flop and
+   queues a kill of (set, victim).
+2. Once the victim's kill has gone to the partitions, each of the eight sub-banks does an RMW of the line's
+   doubleword into the victim way. Sub-banks 0 to 3 can start after beat 0 and 4 to 7 after beat 1.
+3. When all eight rows are written and the victim's kill notice has been sent, the top writes the new
+   tag, valid and parity into the victim way of both copies in a cycle ``X`` with no lookups (see Tag
+   writes), sets the valid flop at the end of ``X`` unless the fill was cancelled, and pulses
+   ``fill_done_valid`` in ``X``.
+
+A load accepted in ``X`` or later hits the new line. A load to the line during the fill misses on the
+old and the new line alike, because the victim's valid flop is clear. Since step 3 waits for the notice,
+which comes at least 8 cycles after the kill, a fill takes at least ten cycles from beat 0 to
+``fill_done_valid``, and the workload's fill every 16 cycles leaves room.
+
+The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. It can never be a way
+with a fill in progress, because there is only one fill and its victim's valid flop is already clear. The
+victim becomes most recently used when it is chosen.
+
+PLRU keeps one bit per way per set in flops, which works for every ``WAYS`` from 4 to 8. A use (a load
+hit, or a victim choice) sets the way's bit, and if every bit of the set is then set, all others are
+cleared. The PLRU way is the lowest-numbered way whose bit is clear. Load hits update PLRU from the hit
+register in c+3. When several uses meet in one cycle they apply in the order ``ld0`` hit, ``ld1`` hit,
+victim, and the victim is chosen from the state before them. Initialization clears every set's bits.
+
+A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two ways,
+and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
+
+
+Tag writes
+==========
+
+A single-port tag macro cannot be read in the cycle it is written, and a lookup that lost one way would
+report false misses for other sets. Only step 3 of a fill writes the tag macros in functional operation,
+and it does so in a cycle ``X`` in which neither copy is looked up. The fill holds both load ports' ready
+low until a slot passes without a lookup, and writes the tag in the cycle after that slot. Normally this is
+the first slot with ready low, but a carried load or an invalidate can still take it, and then the write
+waits a cycle. A fill therefore costs about two load slots, so the workload run accepts about 1875 loads
+per 1000 cycles.
+
+
+Invalidates
+===========
+
+L2's cross-invalidate needs a tag read. It is buffered one deep and takes the tag slot of an idle load
+pipe, pipe 1 preferred. If it has waited a cycle, ``ld1_req_ready`` is held low for one cycle to make the
+slot. An invalidate accepted in cycle ``A`` takes a slot no later than ``A`` + 4, except while the kill
+queue holds lookups back. It compares in its
+slot + 2 (cycle ``D`` for its kill), clears the valid flop of every way that matches or shows a parity
+error, and queues a kill of those ways.
+
+In the cycle after its slot, an invalidate also compares its line with the fill in progress. A fill is
+in progress for this from beat-0 acceptance, so invalidates with a slot from then up to ``X`` - 2 match
+it. Slot ``X`` - 1 carries no lookup, and an invalidate with slot ``X`` or later reads the new tag from
+the macro. A match makes the fill end with its valid flop clear and ``fill_done_cancelled`` = 1. An
+invalidate accepted before a fill's beat 0 but compared after it also cancels that fill, which costs a
+refill and nothing else.
+
+
+Kills and notices
+=================
+
+A kill of (set, way) makes every store to it that is not yet written never be written, at every stage
+from the port register to the write-hold. It comes from three places, each found in cycle ``D``, at the
+end of which the valid flops are cleared:
+
+* a fill's step 1, for its victim
+* a lookup's tag error, for the ways in error
+* an invalidate, for the ways that match or show a parity error
+
+Kill requests are queued as a set and a way mask and issued to the partitions one per cycle, in cycle
+``K`` >= ``D``. The partition receives the kill in ``K`` + 1 and marks, at the end of ``K`` + 2, every PSQ
+entry of that set and way and a store arriving in that cycle (one accepted in ``K``). A write in ``K`` + 2
+already leaves out entries killed in that cycle. Stores accepted from ``K`` + 1 on are dropped at the top.
+Killed entries keep forwarding to loads accepted before ``K``, because those loads may have hit the old
+line. A store written between ``D`` and ``K`` goes into a way whose valid flop is clear, and that way is
+rewritten whole before it is valid again, because a fill writes its rows only after its victim's kill.
+
+The notice (``st_kill_valid``, ``st_kill_set``, ``st_kill_way``) is sent no earlier than ``K`` + 8, one
+(set, way) per cycle, in the order of the kills. Every lookup that could still hit the killed way compared
+in ``D`` or earlier and responds by ``D`` + 4, so every late hit response naming it reaches the LSU before
+the notice. A store to a (set, way) with a kill queued is accepted and dropped up to and including the
+cycle of its last notice. One cycle can kill several ways, so one kill can need several notices, and each
+(set, way) is dropped until its own notice has gone. No fill makes a way valid before the notice of its
+kill.
+
+The queue never loses a kill. When it is close to full, the top stops starting lookups and fills until it
+drains.
+
+
+Tag and data errors
+===================
+
+Parity is checked only in ways whose valid flop is set, so tag macros that were never written after reset
+give no errors. For a lookup of one tag copy:
+
+* ``perr[w]`` = valid flop and bad parity
+* ``match[w]`` = valid flop, macro valid, tag equal and good parity
+
+.. list-table:: Lookup result
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - exactly one match, no ``perr``
+     - hit
+   * - exactly one match, some ``perr``
+     - hit, and the ``perr`` ways are cleared and killed and a tag error is counted
+   * - no match
+     - miss, and any ``perr`` ways are cleared and killed and a tag error is counted
+   * - two or more matches
+     - miss, and every matching and ``perr`` way is cleared and killed and a tag error is counted
+
+A single good match can hit beside bad-parity ways because a line sits in one way only, and a miss is
+always safe because L2 holds every line. An invalidate clears the ways that match and the ``perr`` ways.
+
+A load hit reports the state of its way's doubleword. A single-bit error is corrected
+(``ldN_rsp_corrected``). A double-bit error returns the raw stored data merged with forwarded bytes and
+``ldN_rsp_uncorrectable``. The way keeps its stored bits until a fill or a full-doubleword store replaces
+them or the line leaves the cache. An RMW read corrects and rewrites every correctable way of its row.
+
+Data injection flips the bits of ``INJ_MASK`` in way ``INJ_CTRL.way`` after encoding, in the next write
+of a held row (the lowest-numbered sub-bank if several write in one cycle). Tag injection flips the tag
+mask in the next tag write of the selected copy.
+
+
+ECC counters and error log
+==========================
+
+Each sub-bank reports at most one data event per cycle. For a load read it is the worst error of the hit
+ways it serves, and for an RMW read the worst of the row, uncorrectable first and then the lowest way.
+Each tag pipe (``ld0``, ``ld1``, invalidate) reports one tag event per lookup that finds a parity error or
+a multi-way hit. The same stored error is counted on every read that sees it until a write removes it.
+
+``CE_COUNT``, ``UE_COUNT`` and ``TAG_COUNT`` add every event of their kind and saturate at 2^32 - 1. The
+log keeps the first event while ``LOG_STATUS.valid`` is clear. Among events of one cycle it takes an
+uncorrectable data error first, then a corrected one, each from the lowest sub-bank, then a tag error
+from the lowest pipe, and it sets ``overflow`` if any other event came in that cycle. Every later event
+sets ``overflow``. These registers are held in the ``clk`` domain and reached from ``hclk`` through a
+four-phase request and acknowledge crossing. The register map is in the interface document.
+
+
+Post-reset initialization
+=========================
+
+After ``rst_n`` the valid flops, PLRU, fill buffer, PSQ, queues, counters, log and injection state are
+clear. The top then writes every set of every sub-bank with zeros and zero check bits (a valid codeword),
+all eight sub-banks in parallel, 256 cycles, so that later RMW reads find no false errors. The tag macros
+are not written, because clear valid flops hide them. No ready output is high before the last
+initialization write has issued.
+
+
+Test
+====
+
+MBIST
+-----
+
+March C- runs on all 96 macros at once at core clock, with one engine in each partition (20 macros) and
+one at the top (16 tag macros): up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). That is
+10 x 256 = 2560 macro cycles and a few of pipeline. Every macro gets its own fail bit, read through the
+TAP with ``done`` and ``pass`` (done and no fail).
+
+The TAP's ``MBIST_START`` command leaves the ``tck`` domain as a one-cycle pulse from a flop that resets to
+0. The ``clk`` side passes it through a two-flop synchronizer and a previous-value flop, all resetting to
+1, and starts on a rising edge only. Neither ``trst_n`` nor ``rst_n`` can therefore fire MBIST. The pulse
+lasts one ``tck`` period (10 ns), which spans many ``clk`` cycles. One ``clk`` pulse then starts all five
+engines, a start during a run restarts them, and every ready output is low from the start until every
+engine is done. MBIST destroys the array contents and leaves every word zero, so an ``rst_n`` reset must
+follow before functional use.
+
+MBIST must pass in simulation on the routed netlist, and with one stuck cell set in one macro's model it
+must fail exactly that macro's bit.
+
+Scan
+----
+
+The design has full scan with 40 chains whose lengths are within 2% of each other. Flops become scan flops
+after the floorplan and are stitched in placement order after the first global placement. The TAP's state
+is not on the chains, because it sets up the test, and it uses the kit's asynchronous-reset flop.
+
+Each partition carries ten fixed chain segments with their own ports (``scan_in[9:0]``,
+``scan_out[9:0]``). Chain 10 ``p`` + ``j`` of the top runs from ``scan_in`` through top flops near its
+pins, through segment ``j`` of ``u_partp``, and through more top flops to ``scan_out``. Every one of the 40
+chains therefore crosses exactly one partition, and the four partitions' 40 segments are all used. Because
+the four instances are identical, balancing the ten segments inside the partition and the top's share
+over the 40 chains is enough for the 2% target.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the launching flop's
+clock) goes wherever a chain crosses a partition boundary or changes clock:
+
+* in the top, before each partition segment's ``scan_in``
+* in the partition, at the end of each segment, before ``scan_out``
+* in the top, at each change between the ``clk`` and ``hclk`` flops of a chain
+
+Each clock's flops are kept together within a chain so that a chain changes clock as few times as
+possible. A latch adds no shift cycle.
+
+In ``scan_mode`` every synchronized reset is taken straight from its port, and the clock gates are opened
+by ``scan_en`` through their test enable.
+
+
+Clocks
+======
+
+.. list-table:: Clocks (all three asynchronous to each other)
+   :header-rows: 1
+   :widths: 12 15 20 53
+
+   * - Clock
+     - Period
+     - Pin
+     - Drives
+   * - ``clk``
+     - 900 ps
+     - west edge
+     - everything except the AHB-Lite slave and the TAP, including the four partitions
+   * - ``hclk``
+     - 2.5 ns
+     - south edge
+     - AHB-Lite slave and its half of the register crossing
+   * - ``tck``
+     - 10 ns
+     - south edge
+     - TAP, its side of the MBIST start and status
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Timing
+   * - ``func``
+     - ``clk`` 900 ps, ``hclk`` 2.5 ns, ``tck`` 10 ns, setup uncertainty 3% of each period, hold 8 ps
+   * - ``shift``
+     - every clock 10 ns, ``scan_en`` = 1, crossings timed through the lockup latches
+   * - ``mbist``
+     - ``clk`` 900 ps with the BIST paths selected
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - From, to
+     - Signals
+     - Method
+   * - ``hclk`` to ``clk``
+     - register request, address, write data
+     - request level through a two-flop synchronizer; fields held steady while it is high
+   * - ``clk`` to ``hclk``
+     - acknowledge, read data
+     - acknowledge through a two-flop synchronizer that resets to 1; data held steady
+   * - ``tck`` to ``clk``
+     - MBIST start
+     - one-``tck`` pulse, synchronizer and edge flop resetting to 1
+   * - ``clk`` to ``tck``
+     - MBIST done, pass, fail bits
+     - done through a two-flop synchronizer; pass and fail are steady while done is 1
+
+Synchronizers, clock gates (``ICGx1_ASAP7_75t_R`` with test enable) and reset synchronizers are reached
+only through their wrappers. Each crossing path is bounded by a maximum delay of one period of the
+receiving clock instead of a false path.
+
+The top builds one ``clk`` tree from the west-edge pin to its own flops, the tag macros and the four
+partitions' ``clk`` pins. Each partition builds its own tree, and the top balances each partition pin
+against its own flops by the partition's insertion delay, so that the registers on both sides of a
+partition port see the same clock arrival.
+
+
+Resets
+======
+
+All three resets are active-low asynchronous inputs. ``rst_n`` and ``hresetn`` pass through a two-flop
+reset synchronizer in their domain and then reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizer samples the port on its first flop only, so assertion and release
+both take effect at the second rising edge of the domain's clock. The partitions register the
+synchronized ``rst_n`` once more. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires, and
+works with ``tck`` stopped. A domain is in reset from the edge at which its synchronized reset takes
+effect until the edge at which it is released, and every clock keeps running during a reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``clk`` ports: every ready output is low from the second ``clk`` edge after ``rst_n`` falls until
+  initialization has finished, and no response or notice is sent. Loads, stores, fills and invalidates
+  accepted before that edge are lost.
+* AHB-Lite: while the ``hclk`` side is in reset, ``ahb_hreadyout`` is high (as AHB-Lite requires of a
+  slave in reset) and every transfer is ignored, so the fabric starts none before the release edge. While
+  only the ``clk`` side is in reset, an access waits (``ahb_hreadyout`` low) and completes after it.
+* TAP: while ``trst_n`` is low the TAP stays in Test-Logic-Reset with ``IDCODE`` selected.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Reset
+     - Alone it does
+     - Minimum length
+   * - ``rst_n``
+     - Clears the ``clk`` domain: valid flops, PLRU, fill (a fill in progress is lost), PSQ, kill and
+       notice queues, counters, log, injection state, MBIST engines and results, and the ``clk`` halves
+       of both crossings. Then runs initialization. An AHB access caught in it completes afterwards, a
+       read with the value after the reset and a write applied after the reset. The TAP and the AHB side
+       are not reset, and MBIST does not start.
+     - 40 ns (4 ``tck`` periods), which covers the synchronizer, the partition's boundary register and
+       the ``clk`` halves of the AHB and MBIST crossings
+   * - ``hresetn``
+     - Clears the AHB-Lite slave and its half of the crossing. An access in progress is abandoned: its
+       read data is lost, and its write takes effect or not. The acknowledge synchronizer resets to 1, so
+       an acknowledge left from before the reset cannot end the next access. Counters, log and injection
+       state are kept.
+     - 10 ns (4 ``hclk`` periods)
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset and clears the start flop. A running MBIST finishes and its
+       results stay readable. No start is sent.
+     - 40 ns (4 ``tck`` periods)
+
+.. reset length to be confirmed: the three minimum lengths above are placeholders of four periods of the
+   slowest clock in each reset's crossings.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is 2 wide by 1 high, with macro and cell area at 62% of its core. Its macros take
+16 x 702.24 + 4 x 351.12 = 12,640 um2. At about 9,000 um2 for 62,000 cells, the core needs
+21,640 / 0.62 = 34,900 um2, so H = sqrt(34,900 / 2) = 132 um and W = 264 um. The first synthesis sets the
+cell area and therefore the final outline.
+
+The ports lie on the south edge, which faces the spine: about 590 signals at ``WAYS`` = 8, or 0.45 um of
+edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.5 um plus channels. Two
+such rows do not fit side by side in 264 um, so the two rows are stacked along the far (north) edge and
+take 84 um of the 132. Macros keep orientation N or FN, with their M4 pins on a vertical edge, and are
+placed as facing pairs (ways 0 and 1, 2 and 3, 4 and 5, 6 and 7, the two check macros) with their pins
+across a channel that holds those ways' decoders and encoders. Five channels of about 18 um leave about
+12 um at each end of a row. Way select, the PSQ and the boundary registers lie in the 48 um between the
+macro rows and the ports.
+
+Top
+---
+
+The top is square, with the partitions at its four corners, 10 um from the die edges and 10 um apart
+east to west. ``u_part0`` (north-west) and ``u_part2`` (north-east) are placed R0, and ``u_part1``
+(south-west) and ``u_part3`` (south-east) MX, so their ports face the spine and their macros read as S
+or FS in a flat view. The west pair is nearest the ports.
+
+* Die side = 10 + W + 10 + W + 10 = 2W + 30 = 558 um.
+* Spine height = die side - 2 x 10 - 2H = 2W + 10 - 2H = 274 um.
+
+.. list-table:: Partition origins (lower left, um)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Instance
+     - x
+     - y
+     - Orientation
+   * - ``u_part0``
+     - 10
+     - 416
+     - R0
+   * - ``u_part1``
+     - 10
+     - 10
+     - MX
+   * - ``u_part2``
+     - 284
+     - 416
+     - R0
+   * - ``u_part3``
+     - 284
+     - 10
+     - MX
+
+The tag macros (16 x 375 = 6,000 um2), port pipeline, arbiter, valid and PLRU flops and response registers
+sit at the spine's west end. Each copy's eight tag macros form a row of about 72 x 42 um near its load
+port's pins. The top's own logic fills only a small part of its 558 x 274 um spine, because the die is
+square.
+
+All ``ld*``, ``st*``, ``fill*`` and ``inv*`` pins, with ``clk`` and ``rst_n``, sit on the west edge within
+the spine in the order that matches the LSU: 718 pins in 274 um, or 0.38 um each on the horizontal layers
+(M4 pitch 0.048 um). ``ahb*``, ``hclk``, ``hresetn``, ``scan*``, ``tap*``, ``tck`` and ``trst_n`` (171 pins)
+sit on the south edge.
+
+Partitions route signals and power on M1 to M6. Top signals use M1 to M7 and cross the partitions on M7.
+M8 and M9 carry only power.
+
+
+Power and IR drop
+=================
+
+One bump array of 50 um pitch covers the whole die, VDD and VSS alternating as a checkerboard, so each
+rail's nearest bumps are 71 um apart. The top's mesh is M9 and M8 under the bumps, and M7 straps come down
+onto the partitions' M6 straps. Each macro gets M5 straps over its M4 pins.
+
+IR drop is judged at 1.25 times the workload's power (two loads and one store every cycle, a line fill
+every 16 cycles). Drop is linear in current, so sign-off's figure at 1.0 times may be at most
+3% / 1.25 = 2.4% for both levels together. The levels' drops add, and we give 0.8% (5.0 mV at 0.63 V) to
+the partition, whose grid is short under the top's straps, and 1.6% (10.1 mV) to the top. Macros count
+2.5 mW per ``fakeram_256x64`` and 1.5 mW per other macro, 46 mW per partition and 24 mW at the top,
+208 mW in all before the logic. Sign-off adds these to what the macro views give, so its power is on the
+high side.
+
+
+Sizing
+======
+
+.. list-table:: Planned sizes at WAYS = 8
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Cells
+     - Macros
+   * - ``l1d_part`` (each of four)
+     - 62,000
+     - 20
+   * - ``l1d_top`` (own logic)
+     - 35,000
+     - 16
+   * - whole cache
+     - 283,000
+     - 96
+
+The first synthesis counts go here. Associativity moves the size most. At ``WAYS`` = 4 the capacity halves,
+the throughput holds and about a third of the cells go.
