@@ -2,9 +2,9 @@
 Chuckwalla-L1D
 ==============
 
-Chuckwalla-L1D is the level-one data cache of one core: 128 KB in 256 sets of eight 64-byte lines,
-store-through to L2, with a (72,64) SECDED code on every doubleword and even parity on every tag. It
-runs on a 900 ps core clock at the slow corner (SS, 0.63 V, 100 C) in ASAP7. The load-store unit (LSU)
+Chuckwalla-L1D is the level-one data cache of one core. It holds 128 KB in 256 sets of eight 64-byte
+lines, writes through to L2, and protects every doubleword with a (72,64) SECDED code and every tag with
+even parity. It runs on a 900 ps core clock at the slow corner (SS, 0.63 V, 100 C) in ASAP7. The load-store unit (LSU)
 drives two load ports and one store port. L2 drives a 256-bit line fill port and the cross-invalidates.
 The cache sustains two loads and one store every cycle and never requests anything itself. What is seen
 at the ports and registers is specified in the interface document, and the ordering rules are checked in
@@ -69,8 +69,8 @@ Address and arrays
 A 256-bit fill beat therefore gives each partition exactly one doubleword, and a sequential stream visits
 all four partitions. The line address is addr[45:6].
 
-A sub-bank row is one set: one doubleword of every way with its 8 check bits, 8 x 72 = 576 bits. It is
-held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4 ``fakeram7_256x32`` macros.
+A sub-bank row holds one set, which is one doubleword of every way with its 8 check bits (8 x 72 = 576
+bits). It is held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4 ``fakeram7_256x32`` macros.
 Check macro ``k`` holds ways 4k to 4k + 3, way ``w`` at bits [8(w mod 4) + 7 : 8(w mod 4)]. The code is a
 (72,64) Hsiao code per way, in which an all-zero doubleword has all-zero check bits.
 
@@ -112,8 +112,8 @@ step and reset touch only flops.
 Every macro is single-port without write mask and is reached only through its wrapper
 (``l1d_sram_data``, ``l1d_sram_check``, ``l1d_sram_tag``), which also carries the MBIST path. The kit's
 Verilog models OR each write into the stored word, so every simulation uses our own model of each macro
-type: a write replaces the word, read data goes unknown after a cycle with ``ce_in`` low, and a test-only
-setting sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off, so
+type. In it a write replaces the word, read data goes unknown after a cycle with ``ce_in`` low, and a
+test-only setting sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off, so
 every timing figure that rests on them is an estimate.
 
 
@@ -215,8 +215,8 @@ nothing. Loads win every slot except a forced one.
   slot, and a carried load never loses again.
 
 Store reads, fill reads and held-row writes take the slots that loads leave free. An RMW read or write
-that has waited 16 cycles asks for a forced slot: both load ports' ready is low in the next cycle, and the
-operation takes that slot unless a carried load needs its sub-bank, in which case it takes the one after.
+that has waited 16 cycles asks for a forced slot. Both load ports' ready is then low in the next cycle, and
+the operation takes that slot unless a carried load needs its sub-bank, in which case it takes the one after.
 Every RMW operation therefore issues within 18 cycles of becoming ready, whatever the loads do. A
 forced slot serves every sub-bank with a waiting operation.
 
@@ -292,7 +292,7 @@ Fills
 =====
 
 A line arrives in two 256-bit beats, beat 0 (doublewords 0 to 3) first and then beat 1 of the same line,
-into one 512-bit fill buffer. One fill is in progress at a time: ``fill_ready`` stays low for the next
+into one 512-bit fill buffer. One fill is in progress at a time, so ``fill_ready`` stays low for the next
 line's beat 0 until the current fill has ended.
 
 1. In the cycle after beat 0 is accepted (``D``), the top chooses the victim, clears its valid flop and
@@ -543,16 +543,16 @@ Clocks
      - Method
    * - ``hclk`` to ``clk``
      - register request, address, write data
-     - request level through a two-flop synchronizer; fields held steady while it is high
+     - request level through a two-flop synchronizer, with the fields held steady while it is high
    * - ``clk`` to ``hclk``
      - acknowledge, read data
-     - acknowledge through a two-flop synchronizer that resets to 1; data held steady
+     - acknowledge through a two-flop synchronizer that resets to 1, with the data held steady
    * - ``tck`` to ``clk``
      - MBIST start
      - one-``tck`` pulse, synchronizer and edge flop resetting to 1
    * - ``clk`` to ``tck``
      - MBIST done, pass, fail bits
-     - done through a two-flop synchronizer; pass and fail are steady while done is 1
+     - done through a two-flop synchronizer, while pass and fail are steady once done is 1
 
 Synchronizers, clock gates (``ICGx1_ASAP7_75t_R`` with test enable) and reset synchronizers are reached
 only through their wrappers. Each crossing path is bounded by a maximum delay of one period of the
@@ -577,13 +577,13 @@ effect until the edge at which it is released, and every clock keeps running dur
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``clk`` ports: every ready output is low from the second ``clk`` edge after ``rst_n`` falls until
+* Every ready output of the ``clk`` ports is low from the second ``clk`` edge after ``rst_n`` falls until
   initialization has finished, and no response or notice is sent. Loads, stores, fills and invalidates
   accepted before that edge are lost.
-* AHB-Lite: while the ``hclk`` side is in reset, ``ahb_hreadyout`` is high (as AHB-Lite requires of a
-  slave in reset) and every transfer is ignored, so the fabric starts none before the release edge. While
-  only the ``clk`` side is in reset, an access waits (``ahb_hreadyout`` low) and completes after it.
-* TAP: while ``trst_n`` is low the TAP stays in Test-Logic-Reset with ``IDCODE`` selected.
+* While the ``hclk`` side is in reset, ``ahb_hreadyout`` is high (as AHB-Lite requires of a slave in
+  reset) and every transfer is ignored, so the fabric starts none before the release edge. While only the
+  ``clk`` side is in reset, an AHB access waits with ``ahb_hreadyout`` low and completes after it.
+* While ``trst_n`` is low, the TAP stays in Test-Logic-Reset with ``IDCODE`` selected.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -626,8 +626,8 @@ The partition is 2 wide by 1 high, with macro and cell area at 62% of its core. 
 21,640 / 0.62 = 34,900 um2, so H = sqrt(34,900 / 2) = 132 um and W = 264 um. The first synthesis sets the
 cell area and therefore the final outline.
 
-The ports lie on the south edge, which faces the spine: about 590 signals at ``WAYS`` = 8, or 0.45 um of
-edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.5 um plus channels. Two
+The ports lie on the south edge, which faces the spine. There are about 590 of them at ``WAYS`` = 8, or
+0.45 um of edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.5 um plus channels. Two
 such rows do not fit side by side in 264 um, so the two rows are stacked along the far (north) edge and
 take 84 um of the 132. Macros keep orientation N or FN, with their M4 pins on a vertical edge, and are
 placed as facing pairs (ways 0 and 1, 2 and 3, 4 and 5, 6 and 7, the two check macros) with their pins
@@ -677,8 +677,8 @@ port's pins. The top's own logic fills only a small part of its 558 x 274 um spi
 square.
 
 All ``ld*``, ``st*``, ``fill*`` and ``inv*`` pins, with ``clk`` and ``rst_n``, sit on the west edge within
-the spine in the order that matches the LSU: 718 pins in 274 um, or 0.38 um each on the horizontal layers
-(M4 pitch 0.048 um). ``ahb*``, ``hclk``, ``hresetn``, ``scan*``, ``tap*``, ``tck`` and ``trst_n`` (171 pins)
+the spine in the order that matches the LSU. These 718 pins share 274 um, 0.38 um each, on the
+horizontal layers (M4 pitch 0.048 um). ``ahb*``, ``hclk``, ``hresetn``, ``scan*``, ``tap*``, ``tck`` and ``trst_n`` (171 pins)
 sit on the south edge.
 
 Partitions route signals and power on M1 to M6. Top signals use M1 to M7 and cross the partitions on M7.

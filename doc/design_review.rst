@@ -1,0 +1,182 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases
+through it. Every finding below is fixed in the specification. Rows R1 to R15 come from that review, and
+rows S1 to S6 from a second review of the plan's port rules. The last columns name the testbench run
+(``+test=NAME``) or the script that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A fill writes way 3's tag macro for set 9 while a load looks up a line valid in way 3 of set 5. The
+       macro cannot be read, the load misses, and the refill puts the line into a second way.
+     - high
+     - Valid bits in flops. Tag macros are written only by a fill's step 3, in a cycle with no lookup,
+       and lookups always read every way.
+     - fill, random
+     - open
+   * - R2
+     - A store waits for its row read, a younger load hits the same way, and a kill then drops the PSQ
+       entry. The load misses its own older store, and a store still in the partition's input register
+       escapes the kill and merges into the next line.
+     - high
+     - A kill marks stores at every stage as never written, and a killed entry still forwards to loads
+       accepted before the kill.
+     - kill
+     - open
+   * - R3
+     - A load that looked up just before a kill returns a hit after it. The LSU's store from that hit
+       arrives after the kill and merges into the new line.
+     - high
+     - The kill notice goes out at least 8 cycles after the kill, after every earlier lookup has
+       responded, and stores to the killed way are dropped up to the notice.
+     - kill
+     - open
+   * - R4
+     - The kit's macro models OR each write into the word, so initialization leaves unknowns, stores can
+       only set bits and March C- fails on good macros.
+     - high
+     - Our own model of each macro type, which overwrites, goes unknown after an idle cycle and can stick
+       one cell, in every simulation.
+     - mbist, random
+     - open
+   * - R5
+     - Two fills to one set without a hit between them both choose the PLRU way. Overlapping, they mix
+       two lines in one way, and in sequence they evict each other while other ways are empty.
+     - high
+     - Victim is the first invalid way, else the PLRU way, never a way being filled, and it becomes most
+       recently used when chosen.
+     - fill
+     - open
+   * - R6
+     - Both ports load from one sub-bank at different sets two cycles running. With ready left high, a
+       load waits twice and answers after 8 cycles.
+     - high
+     - A port whose load was carried has ready low in the next cycle, and the carried load has first
+       priority. Forced slots never take a slot a carried load needs.
+     - throughput, review
+     - open
+   * - R7
+     - Both ports stream loads to one sub-bank, so a store's or fill's RMW never gets a slot, the PSQ
+       fills and the misses that wait for the fill livelock.
+     - high
+     - An RMW read or write that has waited 16 cycles gets a forced slot, so it issues within 18 cycles.
+     - review
+     - open
+   * - R8
+     - Two stores to one row close together both read the macro, and the second write loses the first
+       store.
+     - high
+     - A set is held from its RMW read, and a later store or fill to it merges into that write without a
+       read.
+     - review, random
+     - open
+   * - R9
+     - An invalidate reads one tag copy, finds a parity error and clears nothing while the other copy
+       keeps hitting. An invalidate racing a fill's tag write sees neither. A multi-way hit treated as a
+       miss leaves both ways valid.
+     - high
+     - Lookups and invalidates clear and kill every way in error or matching more than once, and an
+       invalidate matches the fill in progress until its tag write.
+     - tagerr, fill
+     - open
+   * - R10
+     - ``tap_tdo`` changes on the falling edge of ``tck``. Timed to the rising edge with a 5 ns output
+       delay, it has -0.3 ns of slack.
+     - high
+     - The output delay of ``tap_tdo`` is referenced to the falling edge, as IEEE 1149.1 times it.
+     - sign-off timing, mbist
+     - open
+   * - R11
+     - The outline did not add up. Two 270 um partitions with three 10 um gaps need 570 um in a 560 um
+       die, and 270 x 135 um is 59% utilized, not 62%.
+     - medium
+     - Partition 264 x 132 um at 62%, die side 2W + 30 = 558 um, spine 2W + 10 - 2H = 274 um.
+     - floorplan check in CI
+     - open
+   * - R12
+     - Correction, way select and forwarding in one cycle take about 1.07 ns at SS in RVT cells.
+     - medium
+     - Syndromes are computed in cycle 3 into the row register, and the cycle 4 cone uses LVT or SLVT
+       within the 25% cap.
+     - sign-off timing, SLVT share script
+     - open
+   * - R13
+     - A fill's victim or an 8-byte store that is found uncorrectable keeps its old bits, and the new
+       doubleword is lost for good.
+     - medium
+     - Only a partly written uncorrectable way keeps its bits. A wholly replaced doubleword is encoded
+       afresh.
+     - ecc
+     - open
+   * - R14
+     - A synchronized ``trst_n`` cannot reset the TAP with ``tck`` stopped. A level MBIST start fires
+       again after the reset that must follow MBIST.
+     - medium
+     - ``trst_n`` resets the TAP asynchronously, and the start is a one-shot command.
+     - resets, mbist
+     - open
+   * - R15
+     - The LSU cannot tell when a missed line becomes valid.
+     - medium
+     - ``fill_done_valid`` pulses once for every fill, in order, from the first cycle in which loads
+       to the line hit.
+     - fill
+     - open
+   * - S1
+     - A store to a line with a request outstanding goes to L2 after L2 has read the line for the fill.
+       The filled line lacks the store, and the next load returns stale data.
+     - high
+     - The LSU holds such a store until the fill ends and looks the line up again, and a line request
+       never passes an older store to that line.
+     - fill
+     - open
+   * - S2
+     - L2 presents an invalidate while the line's fill waits for ``fill_ready``. The invalidate finds
+       nothing, and the fill then installs a line that L2 has invalidated.
+     - high
+     - L2 presents an invalidate of a line only after the first beat of any earlier fill of it has been
+       accepted, and the fill counts as in progress from then.
+     - fill
+     - open
+   * - S3
+     - A tag error kills several ways in one cycle, but only one notice is sent. Stores to the other ways
+       are no longer dropped, and a fill can make one of them valid with a stale store still coming.
+     - high
+     - Notices are queued, one per (set, way). Each way is dropped until its own notice, and no fill
+       makes it valid before then.
+     - kill, tagerr
+     - open
+   * - S4
+     - A fill cancelled by an invalidate ends without a pulse, and the LSU waits for ever to replay.
+     - medium
+     - ``fill_done_valid`` pulses for every fill that ends, in order, with ``fill_done_cancelled`` = 1
+       for a cancelled one. A replay that misses requests the line again.
+     - fill
+     - open
+   * - S5
+     - A start toggle reset by ``trst_n``, or a synchronizer reset by ``rst_n``, looks like a new start
+       and runs MBIST over live data, so a fill in progress can then validate a line of zeros.
+     - high
+     - The start is a one-``tck`` pulse from a flop that resets to 0. The ``clk`` side starts only on its
+       rising edge, with synchronizer and previous-value flops that reset to 1.
+     - mbist, resets
+     - open
+   * - S6
+     - Tag macros hold random bits after reset, so every lookup reports parity errors in invalid ways.
+       A parity error in one way also turns a good hit in another way into a miss and a refill.
+     - medium
+     - Parity is checked only in ways whose valid flop is set. With exactly one good match the load hits,
+       and the bad-parity ways are cleared and killed.
+     - tagerr
+     - open

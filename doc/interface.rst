@@ -1,0 +1,576 @@
+=========
+Interface
+=========
+
+This document specifies what is seen at the ports and registers of ``l1d_top``. The specification gives
+the internals behind it. Every ``*_valid`` and ``*_ready`` pair transfers at a rising edge of its clock at
+which both are high, and that cycle is the acceptance cycle. Every output comes from a register. Cycle
+numbers count ``clk`` cycles from acceptance. ``WAYS`` is 8 unless stated.
+
+
+Ports
+=====
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 900 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous active-low reset of the ``clk`` domain
+   * - ``hclk``
+     - in
+     - 1
+     - AHB-Lite clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous active-low reset of the ``hclk`` domain
+   * - ``tck``
+     - in
+     - 1
+     - TAP clock, 10 ns
+   * - ``trst_n``
+     - in
+     - 1
+     - asynchronous active-low TAP reset
+
+.. list-table:: Load ports (N = 0, 1)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ldN_req_valid``
+     - in
+     - 1
+     - load request
+   * - ``ldN_req_ready``
+     - out
+     - 1
+     - the port takes a load in this cycle
+   * - ``ldN_req_addr``
+     - in
+     - 46
+     - byte address, bits [2:0] ignored
+   * - ``ldN_rsp_valid``
+     - out
+     - 1
+     - response, in cycle 6 after acceptance, or 7 if the load was carried
+   * - ``ldN_rsp_data``
+     - out
+     - 64
+     - the doubleword, corrected, with forwarded store bytes merged, 0 on a miss
+   * - ``ldN_rsp_hit``
+     - out
+     - 1
+     - the line is in the cache
+   * - ``ldN_rsp_way``
+     - out
+     - 3
+     - way of the hit, 0 on a miss
+   * - ``ldN_rsp_corrected``
+     - out
+     - 1
+     - the hit way's doubleword had a single-bit error, which is corrected in the data
+   * - ``ldN_rsp_uncorrectable``
+     - out
+     - 1
+     - the hit way's doubleword is uncorrectable, and the data is the raw stored doubleword with forwarded
+       bytes merged
+
+.. list-table:: Store port and kill notice
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``st_req_valid``
+     - in
+     - 1
+     - store request, only for a line that hit
+   * - ``st_req_ready``
+     - out
+     - 1
+     - the port takes a store in this cycle
+   * - ``st_req_addr``
+     - in
+     - 46
+     - byte address, bits [2:0] ignored
+   * - ``st_req_way``
+     - in
+     - 3
+     - way from the load response that hit the line
+   * - ``st_req_be``
+     - in
+     - 8
+     - byte enables, bit ``i`` for byte ``i`` = data[8i+7:8i]
+   * - ``st_req_data``
+     - in
+     - 64
+     - store data
+   * - ``st_kill_valid``
+     - out
+     - 1
+     - kill notice, one (set, way) per cycle
+   * - ``st_kill_set``
+     - out
+     - 8
+     - set of the killed way
+   * - ``st_kill_way``
+     - out
+     - 3
+     - killed way
+
+.. list-table:: Fill and invalidate ports
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill beat
+   * - ``fill_ready``
+     - out
+     - 1
+     - the port takes a beat in this cycle
+   * - ``fill_line``
+     - in
+     - 40
+     - line address addr[45:6], equal on both beats
+   * - ``fill_beat``
+     - in
+     - 1
+     - 0 for bytes 0 to 31 (doublewords 0 to 3), 1 for bytes 32 to 63
+   * - ``fill_data``
+     - in
+     - 256
+     - doubleword ``d`` of the beat at [64d+63:64d]
+   * - ``fill_done_valid``
+     - out
+     - 1
+     - one pulse for every fill that ends, in fill order
+   * - ``fill_done_cancelled``
+     - out
+     - 1
+     - with ``fill_done_valid``, the line ended invalid because an invalidate met it
+   * - ``inv_valid``
+     - in
+     - 1
+     - cross-invalidate request
+   * - ``inv_ready``
+     - out
+     - 1
+     - the port takes an invalidate in this cycle
+   * - ``inv_line``
+     - in
+     - 40
+     - line address addr[45:6]
+
+.. list-table:: AHB-Lite slave (hclk)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 8
+     - byte address in the register space, word aligned
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - transfer type, a transfer starts when bit 1 is set
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - only 32-bit transfers (2) are defined
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - the previous transfer has ended on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - low for the wait states of an access
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - always 0 (OKAY)
+
+.. list-table:: Scan and TAP
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, takes every synchronized reset straight from its port
+   * - ``scan_in``
+     - in
+     - 40
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - chain outputs
+   * - ``tap_tms``
+     - in
+     - 1
+     - test mode select, sampled on the rising edge of ``tck``
+   * - ``tap_tdi``
+     - in
+     - 1
+     - test data in, sampled on the rising edge of ``tck``
+   * - ``tap_tdo``
+     - out
+     - 1
+     - test data out, changes on the falling edge of ``tck``
+
+
+Loads
+=====
+
+A load responds exactly 6 cycles after acceptance, or 7 if it lost arbitration and was carried, and
+never later. Responses of one port come in order, and the port must take every response. A hit returns
+the doubleword as L2 filled it with every store accepted before the load applied, and a miss returns zero
+data, way 0 and no error flags.
+
+``ldN_req_ready`` is low in these cycles, and high otherwise:
+
+* from reset until initialization has finished, and while MBIST runs
+* in the cycle after the port's load was carried
+* in a forced slot, which an RMW operation takes after waiting 16 cycles
+* while a fill waits for its tag write slot
+* ``ld1`` only, for one cycle to make a slot for an invalidate that has waited
+* while the kill queue is close to full
+
+
+Stores and kill notices
+=======================
+
+The LSU presents a store only for a line that hit, with that hit's way and any byte enables. The store is
+visible to every load accepted after it and to no load accepted in the same cycle. L2 receives the store
+from the LSU, not from the cache. ``st_req_ready`` is low from reset until initialization has finished,
+while MBIST runs, and while any partition's pending-store queue is full.
+
+A kill notice tells the LSU that (``st_kill_set``, ``st_kill_way``) no longer holds the line that earlier
+hit responses named. The cache accepts and drops every store to that set and way from shortly after the
+kill up to and including the notice cycle. A way with its own notice still queued keeps being dropped,
+and no fill makes it valid before its notice. Notices come one per cycle, at least 8 cycles after the
+kill, in the order of the kills, and one event (a tag error, an invalidate) can kill several ways and
+send several notices. A notice can name a way that was already invalid.
+
+
+Fills
+=====
+
+L2 sends a line as beat 0 then beat 1 of the same line, with no other line's beat between them. Let ``B``
+be the cycle beat 0 is accepted. ``fill_ready`` for the next line's beat 0 stays low until the current
+fill has ended, and beat 1 may come in any cycle after ``B``. The victim is chosen in ``B`` + 1.
+
+``fill_done_valid`` pulses exactly once for every fill that ends, in the order of the fills, including a
+fill that an invalidate cancelled. A load accepted in the cycle of the pulse or later hits the line,
+unless ``fill_done_cancelled`` is 1, in which case the line is not in the cache and a replay misses. The
+pulse carries no line address, so the LSU pairs the pulses with the fills in order of ``B``.
+
+
+Invalidates
+===========
+
+An invalidate removes the line from the cache if it is there, or cancels the fill of that line in
+progress. ``inv_ready`` is low from reset until initialization has finished, while MBIST runs, and while
+the one-deep invalidate buffer is full. An invalidate of a line that is not present has no visible
+effect.
+
+
+Where requests meet
+===================
+
+Let ``A`` be the cycle an invalidate is accepted, ``B`` the cycle a fill's beat 0 is accepted, and ``X``
+the cycle of its ``fill_done_valid``. A load's compare cycle is its acceptance cycle + 2, or + 3 if it was
+carried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two loads in one cycle, same sub-bank and set
+     - Both take the slot and respond in cycle 6.
+   * - Two loads in one cycle, same sub-bank, different sets
+     - ``ld1`` is carried (or the new load, if the other port's load is carried) and responds in cycle 7.
+       Its port's ready is low in the next cycle.
+   * - Load and store in one cycle, one doubleword
+     - The load does not see the store.
+   * - Store, then a load of the same doubleword in a later cycle
+     - The load sees the store's enabled bytes. Where several stores wrote a byte, the latest accepted
+       before the load wins.
+   * - Two stores to one row (same set and sub-bank, any ways and bytes)
+     - Both land in order of acceptance, and the later one wins on a shared byte.
+   * - Fill against a load of the filled line
+     - Miss if accepted before ``X``, hit from ``X`` on unless the fill was cancelled.
+   * - Fill against a load of the victim's old line
+     - Hit if the load's compare cycle is ``B`` + 1 or earlier, miss after.
+   * - Fill against a load of another way of the set
+     - No effect, except that both ports' ready is low around the tag write.
+   * - Fill against a store to the victim's old (set, way)
+     - The store is dropped or killed and never reaches the new line. Loads that hit the old line before
+       the kill still see it.
+   * - Fill against a store to another way of the set
+     - The store lands.
+   * - Fill against an invalidate of the filled line
+     - (L2 presents it only after ``B``.) If it reads the tags before ``X`` - 1, the fill ends with
+       ``fill_done_cancelled`` = 1. Otherwise it removes the line after ``X`` and sends a kill notice
+       for it. Either way the line ends invalid. An invalidate accepted before ``B`` that reads the tags
+       after ``B`` also cancels the fill.
+   * - Fill against kills
+     - The victim's kill notice comes before ``X``. No fill makes a killed way valid before that way's
+       notice.
+   * - Invalidate against a load of the line
+     - A load accepted in ``A`` or earlier sees the line as before the invalidate. A load accepted from
+       ``A`` + 5 on misses. In between either outcome is allowed.
+   * - Invalidate against a store to the line
+     - The store lands in a line that is being removed, or is dropped. Loads that hit before the
+       invalidate still see it.
+   * - Kill notice against late hit responses
+     - Every hit response naming the killed (set, way) from a lookup before the kill arrives before the
+       notice. After the notice, a hit naming that (set, way) is for a line filled later.
+   * - Several kills in one cycle
+     - One notice per (set, way), one per cycle, each way dropped until its own notice.
+   * - Load finds a tag error
+     - Parity counts only in ways whose valid flop is set. Bad-parity ways are cleared, killed and
+       counted, and exactly one good match still hits. Two or more matches miss and are all cleared,
+       killed and counted.
+   * - AHB read against counter and log updates
+     - The 32-bit value is taken in one ``clk`` cycle and never mixes two updates.
+   * - AHB clear of a counter against errors
+     - Every event is counted exactly once, either before the clear (and cleared with it) or after it.
+   * - AHB clear of the log against an error
+     - An event in the clear's own cycle is logged afresh. An event before it is cleared.
+   * - AHB write of ``INJ_CTRL`` against an injection
+     - The write wins. An injection in the same cycle still used the old settings.
+   * - ``MBIST_START`` against a running MBIST
+     - Every engine restarts from the first element, and the fail bits are cleared.
+   * - ``MBIST_STATUS`` capture against a running MBIST
+     - ``done`` and ``pass`` read 0, and the fail bits are not meaningful until ``done`` is 1.
+   * - MBIST start against functional traffic
+     - Every ready output goes low from the start until MBIST is done, and operations in flight are lost.
+       The test controller starts MBIST only with the cache idle and resets it with ``rst_n`` afterwards.
+
+Resets at the ports, their minimum lengths and what each does alone are given in the specification's
+Resets section.
+
+
+Obligations of the load-store unit
+==================================
+
+* Take every load response in its cycle.
+* Present a store only for a line that hit, with that response's way, which is below ``WAYS``.
+* Present no store after the notice cycle of a kill of its (set, way) if its way came from a hit response
+  received before that notice. Such a store would be dropped anyway, and L2 already has it.
+* Hold a store to a line with a request outstanding until that line's fill ends, then look the line up
+  again. A line request to L2 never passes an older store to that line, or else the store would go to L2
+  alone and the filled line would miss it.
+* Keep at most one request per line outstanding. Pair ``fill_done_valid`` pulses with fills in the order
+  of their beat 0, replay the waiting loads after the pulse, and request the line again if the replay
+  misses (a cancelled fill, or an eviction).
+* Send every store to L2 itself.
+
+
+Obligations of L2
+=================
+
+* Send beat 0 and then beat 1 of the same line, with equal ``fill_line``.
+* Never fill a line that is valid in the cache or being filled. A duplicate would be found later as a
+  multi-way hit, counted as a tag error and removed.
+* Present an invalidate of a line only after beat 0 of any earlier fill of that line has been accepted. A
+  fill counts as in progress from that acceptance, and an invalidate presented earlier could overtake a
+  fill that is still waiting.
+
+
+AHB-Lite registers
+==================
+
+Registers are 32 bits at word addresses. Only 32-bit transfers are defined. Every access inserts wait
+states while it crosses to ``clk`` and back, through two synchronizers each way, and ``ahb_hresp`` is
+always OKAY. Unmapped addresses read 0 and ignore writes. Every register resets with ``rst_n`` to the
+value shown, and ``hresetn`` changes none of them.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 18 22 10 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - read only
+     - 0x11D0_0008
+     - [31:16] 0x11D0, [7:0] ``WAYS``
+   * - 0x04
+     - ``CE_COUNT``
+     - read, any write clears
+     - 0
+     - corrected data errors, saturating
+   * - 0x08
+     - ``UE_COUNT``
+     - read, any write clears
+     - 0
+     - uncorrectable data errors, saturating
+   * - 0x0C
+     - ``TAG_COUNT``
+     - read, any write clears
+     - 0
+     - tag errors (parity or multi-way hit), saturating
+   * - 0x10
+     - ``LOG_STATUS``
+     - read, write 1 to [0] clears
+     - 0
+     - [0] valid, [1] uncorrectable, [2] tag error, [3] overflow
+   * - 0x14
+     - ``LOG_WHERE``
+     - read only
+     - 0
+     - where the logged error is (see below)
+   * - 0x18
+     - ``INJ_CTRL``
+     - read, write
+     - 0
+     - [0] arm data injection, [1] arm tag injection, [2] tag copy, [6:4] way, [23:16] check-bit flip
+       mask. Bits [0] and [1] clear when used.
+   * - 0x1C
+     - ``INJ_MASK_LO``
+     - read, write
+     - 0
+     - data bits 31:0 to flip (tag injection: tag bits 31:0)
+   * - 0x20
+     - ``INJ_MASK_HI``
+     - read, write
+     - 0
+     - data bits 63:32 to flip (tag injection: [0] valid, [1] parity)
+
+.. list-table:: LOG_WHERE
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - Data error
+     - Tag error
+   * - [7:0]
+     - set
+     - set
+   * - [10:8]
+     - way
+     - 0
+   * - [14:12]
+     - global sub-bank
+     - 0
+   * - [23:16]
+     - syndrome
+     - 0
+   * - [31:24]
+     - 0
+     - mask of the ways in error
+
+Writing 1 to ``LOG_STATUS`` [0] clears all four status bits and ``LOG_WHERE``.
+
+What counts as an event, which event the log keeps and how injection is applied are given in the
+specification's sections Tag and data errors and ECC counters and error log.
+
+
+TAP
+===
+
+The TAP follows IEEE 1149.1. ``trst_n`` resets it asynchronously into Test-Logic-Reset, also with
+``tck`` stopped. The instruction register is 4 bits and captures 0001.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Code
+     - Name
+     - Data register
+   * - 1111
+     - ``BYPASS``
+     - 1 bit
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, 0x111D_0001, selected after reset
+   * - 1000
+     - ``MBIST_START``
+     - 1 bit. Update-DR with a 1 shifted in sends one start pulse, and a 0 sends none.
+   * - 1001
+     - ``MBIST_STATUS``
+     - {fail[N-1:0], pass, done} captured in Capture-DR and shifted out from bit 0 (done first)
+   * - any other
+     - ``BYPASS``
+     - 1 bit
+
+The start leaves the TAP as a one-``tck`` pulse from a flop that resets to 0, and the ``clk`` side starts
+only on its rising edge, through synchronizer and previous-value flops that reset to 1. Neither
+``trst_n`` nor ``rst_n`` therefore starts MBIST. ``MBIST_STATUS`` has N + 2 bits, with N = 4 x 2 x (``WAYS`` + ``CHECKS``) + 2 x ``WAYS`` macros (96 at
+``WAYS`` = 8, 48 at 4) and ``CHECKS`` = (``WAYS`` + 3) / 4. ``pass`` is ``done`` with no fail bit set.
+
+.. list-table:: MBIST_STATUS fail bits (M = WAYS + CHECKS)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fail index
+     - Macro
+   * - 2pM + bM + w
+     - partition ``p``, local sub-bank ``b``, data way ``w``
+   * - 2pM + bM + ``WAYS`` + k
+     - partition ``p``, local sub-bank ``b``, check macro ``k``
+   * - 8M + cW + w (W = ``WAYS``)
+     - tag copy ``c``, way ``w``
+
+Data register bit ``i`` + 2 holds fail index ``i``.
