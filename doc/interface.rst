@@ -3,8 +3,8 @@ Interface
 =========
 
 This document specifies what is seen at the ports and registers of ``l1d_top``. The specification gives
-the internals behind it. Every ``*_valid`` and ``*_ready`` pair transfers at a rising edge of its clock at
-which both are high, and that cycle is the acceptance cycle. Every output comes from a register. Cycle
+the internals behind it. Every ``*_valid`` and ``*_ready`` pair transfers at a rising edge of its clock
+at which both are high, and that cycle is the acceptance cycle. Every output comes from a register. Cycle
 numbers count ``clk`` cycles from acceptance. ``WAYS`` is 8 unless stated.
 
 
@@ -331,8 +331,8 @@ Where requests meet
 ===================
 
 Let ``A`` be the cycle an invalidate is accepted, ``B`` the cycle a fill's beat 0 is accepted, and ``X``
-the cycle of its ``fill_done_valid``. A load's compare cycle is its acceptance cycle + 2, or + 3 if it was
-carried.
+the cycle of its ``fill_done_valid``. A load's compare cycle is its acceptance cycle + 2, or + 3 if it
+was carried.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +557,9 @@ The TAP follows IEEE 1149.1. ``trst_n`` resets it asynchronously into Test-Logic
 
 The start leaves the TAP as a one-``tck`` pulse from a flop that resets to 0, and the ``clk`` side starts
 only on its rising edge, through synchronizer and previous-value flops that reset to 1. Neither
-``trst_n`` nor ``rst_n`` therefore starts MBIST. ``MBIST_STATUS`` has N + 2 bits, with N = 4 x 2 x (``WAYS`` + ``CHECKS``) + 2 x ``WAYS`` macros (96 at
+``trst_n`` nor ``rst_n`` therefore starts MBIST.
+
+``MBIST_STATUS`` has N + 2 bits, with N = 4 x 2 x (``WAYS`` + ``CHECKS``) + 2 x ``WAYS`` macros (96 at
 ``WAYS`` = 8, 48 at 4) and ``CHECKS`` = (``WAYS`` + 3) / 4. ``pass`` is ``done`` with no fail bit set.
 
 .. list-table:: MBIST_STATUS fail bits (M = WAYS + CHECKS)

@@ -4,18 +4,18 @@ Chuckwalla-L1D
 
 Chuckwalla-L1D is the level-one data cache of one core. It holds 128 KB in 256 sets of eight 64-byte
 lines, writes through to L2, and protects every doubleword with a (72,64) SECDED code and every tag with
-even parity. It runs on a 900 ps core clock at the slow corner (SS, 0.63 V, 100 C) in ASAP7. The load-store unit (LSU)
-drives two load ports and one store port. L2 drives a 256-bit line fill port and the cross-invalidates.
-The cache sustains two loads and one store every cycle and never requests anything itself. What is seen
-at the ports and registers is specified in the interface document, and the ordering rules are checked in
-the Protocol models document.
+even parity. It runs on a 900 ps core clock at the slow corner (SS, 0.63 V, 100 C) in ASAP7. The
+load-store unit (LSU) drives two load ports and one store port. L2 drives a 256-bit line fill port and
+the cross-invalidates. The cache sustains two loads and one store every cycle and never requests anything
+itself. What is seen at the ports and registers is specified in the interface document, and the ordering
+rules are checked in the Protocol models document.
 
 The design has two levels. The top ``l1d_top`` holds everything that decides: the port pipeline, the
-sub-bank arbiter and read-modify-write (RMW) scheduler, both tag copies, the valid bits, pseudo-LRU state,
-the fill buffer, invalidate and kill handling, post-reset initialization, the ECC counters with their
-AHB-Lite registers, the TAP and the MBIST control. The partition ``l1d_part`` is hardened once and placed
-four times (``u_part0`` to ``u_part3``). Each instance owns two of the eight sub-banks and holds their
-datapath, and it executes the top's commands at fixed latency.
+sub-bank arbiter and read-modify-write (RMW) scheduler, both tag copies, the valid bits, pseudo-LRU
+state, the fill buffer, invalidate and kill handling, post-reset initialization, the ECC counters with
+their AHB-Lite registers, the TAP and the MBIST control. The partition ``l1d_part`` is hardened once and
+placed four times (``u_part0`` to ``u_part3``). Each instance owns two of the eight sub-banks and holds
+their datapath, and it executes the top's commands at fixed latency.
 
 .. list-table:: Units
    :header-rows: 1
@@ -70,9 +70,10 @@ A 256-bit fill beat therefore gives each partition exactly one doubleword, and a
 all four partitions. The line address is addr[45:6].
 
 A sub-bank row holds one set, which is one doubleword of every way with its 8 check bits (8 x 72 = 576
-bits). It is held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4 ``fakeram7_256x32`` macros.
-Check macro ``k`` holds ways 4k to 4k + 3, way ``w`` at bits [8(w mod 4) + 7 : 8(w mod 4)]. The code is a
-(72,64) Hsiao code per way, in which an all-zero doubleword has all-zero check bits.
+bits). It is held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4
+``fakeram7_256x32`` macros. Check macro ``k`` holds ways 4k to 4k + 3, way ``w`` at bits
+[8(w mod 4) + 7 : 8(w mod 4)]. The code is a (72,64) Hsiao code per way, in which an all-zero doubleword
+has all-zero check bits.
 
 Each load pipe has its own tag copy of one ``fakeram7_256x34`` per way. A tag word is tag[31:0], valid in
 bit 32 and parity in bit 33, set so that the XOR of all 34 bits is 0. The master valid bits are 256 x
@@ -109,12 +110,12 @@ step and reset touch only flops.
      - 16
      - 96
 
-Every macro is single-port without write mask and is reached only through its wrapper
-(``l1d_sram_data``, ``l1d_sram_check``, ``l1d_sram_tag``), which also carries the MBIST path. The kit's
-Verilog models OR each write into the stored word, so every simulation uses our own model of each macro
-type. In it a write replaces the word, read data goes unknown after a cycle with ``ce_in`` low, and a
-test-only setting sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off, so
-every timing figure that rests on them is an estimate.
+Every macro is single-port without write mask and is reached only through its wrapper (``l1d_sram_data``,
+``l1d_sram_check``, ``l1d_sram_tag``), which also carries the MBIST path. The kit's Verilog models OR
+each write into the stored word, so every simulation uses our own model of each macro type. In it a write
+replaces the word, read data goes unknown after a cycle with ``ce_in`` low, and a test-only setting
+sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off, so every
+timing figure that rests on them is an estimate.
 
 
 Load pipeline
@@ -196,8 +197,8 @@ The port registers see what the external delays leave of the cycle.
      - 4.7 ns
 
 Arbitration of cycle 0 works on the load inputs within the 513 ps. ``tap_tdo`` is launched on the falling
-edge of ``tck``, so its output delay is referenced to that edge as IEEE 1149.1 times it. Against the rising
-edge it would leave 10 - 5 - 5 - 0.3 = -0.3 ns.
+edge of ``tck``, so its output delay is referenced to that edge as IEEE 1149.1 times it. Against the
+rising edge it would leave 10 - 5 - 5 - 0.3 = -0.3 ns.
 
 
 Sub-bank arbitration
@@ -215,10 +216,10 @@ nothing. Loads win every slot except a forced one.
   slot, and a carried load never loses again.
 
 Store reads, fill reads and held-row writes take the slots that loads leave free. An RMW read or write
-that has waited 16 cycles asks for a forced slot. Both load ports' ready is then low in the next cycle, and
-the operation takes that slot unless a carried load needs its sub-bank, in which case it takes the one after.
-Every RMW operation therefore issues within 18 cycles of becoming ready, whatever the loads do. A
-forced slot serves every sub-bank with a waiting operation.
+that has waited 16 cycles asks for a forced slot. Both load ports' ready is then low in the next cycle,
+and the operation takes that slot unless a carried load needs its sub-bank, in which case it takes the
+one after. Every RMW operation therefore issues within 18 cycles of becoming ready, whatever the loads
+do. A forced slot serves every sub-bank with a waiting operation.
 
 The sustained rate is two loads and one store every cycle when each cycle's two loads, the store's read
 and an earlier store's write fall in four different sub-banks, as in a sequential stream. The throughput
@@ -235,24 +236,24 @@ also scrubs every correctable error in its row.
 Each sub-bank has one write-hold register of 576 bits and holds at most one row at a time. A set is held
 from its RMW read slot ``r`` to its write slot ``w``.
 
-* The read of slot ``r`` reaches the row register in ``r`` + 3, and the corrected row is in the write-hold
-  at the end of ``r`` + 4.
+* The read of slot ``r`` reaches the row register in ``r`` + 3, and the corrected row is in the
+  write-hold at the end of ``r`` + 4.
 * The write of slot ``w`` writes the macros in ``w`` + 2 and takes its data from the write-hold in that
   cycle, so ``w`` >= ``r`` + 3.
 * A store accepted in cycle ``s`` to a held set merges into that write if ``s`` <= ``w`` - 1, without a
-  read of its own. Its PSQ entry is written at the end of ``s`` + 2, which is why a write slot must satisfy
-  ``w`` >= ``s`` + 1 for every store it merges.
+  read of its own. Its PSQ entry is written at the end of ``s`` + 2, which is why a write slot must
+  satisfy ``w`` >= ``s`` + 1 for every store it merges.
 * A store accepted in ``w`` or later needs its own RMW, which can read no earlier than slot ``w`` + 1.
 
 The write of a held row builds every way in this order: the corrected row from the write-hold, then every
-live PSQ entry of that sub-bank and set in age order, then the fill's doubleword if the write belongs to a
-fill. Only entries already in the PSQ when the write reaches the macros take part, and killed entries
+live PSQ entry of that sub-bank and set in age order, then the fill's doubleword if the write belongs to
+a fill. Only entries already in the PSQ when the write reaches the macros take part, and killed entries
 never do. A way that was uncorrectable in the read row keeps its stored 72 bits unless the write replaces
 its whole doubleword (a fill of that way, or an entry of that way with all eight bytes enabled). A partly
 written uncorrectable way would otherwise be re-encoded as good data with wrong bits in it.
 
-Stores to the same row from consecutive cycles therefore land in order of acceptance, and no store is lost
-to a second read of a row that another store already holds.
+Stores to the same row from consecutive cycles therefore land in order of acceptance, and no store is
+lost to a second read of a row that another store already holds.
 
 
 PSQ forwarding
@@ -297,8 +298,9 @@ line's beat 0 until the current fill has ended.
 
 1. In the cycle after beat 0 is accepted (``D``), the top chooses the victim, clears its valid flop and
    queues a kill of (set, victim).
-2. Once the victim's kill has gone to the partitions, each of the eight sub-banks does an RMW of the line's
-   doubleword into the victim way. Sub-banks 0 to 3 can start after beat 0 and 4 to 7 after beat 1.
+2. Once the victim's kill has gone to the partitions, each of the eight sub-banks does an RMW of the
+   line's doubleword into the victim way. Sub-banks 0 to 3 can start after beat 0, and
+   sub-banks 4 to 7 after beat 1.
 3. When all eight rows are written and the victim's kill notice has been sent, the top writes the new
    tag, valid and parity into the victim way of both copies in a cycle ``X`` with no lookups (see Tag
    writes), sets the valid flop at the end of ``X`` unless the fill was cancelled, and pulses
@@ -309,9 +311,9 @@ old and the new line alike, because the victim's valid flop is clear. Since step
 which comes at least 8 cycles after the kill, a fill takes at least ten cycles from beat 0 to
 ``fill_done_valid``, and the workload's fill every 16 cycles leaves room.
 
-The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. It can never be a way
-with a fill in progress, because there is only one fill and its victim's valid flop is already clear. The
-victim becomes most recently used when it is chosen.
+The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. Only one fill is in
+progress at a time and the next one chooses its victim after it, so a victim is never a way being filled.
+The victim becomes most recently used when it is chosen.
 
 PLRU keeps one bit per way per set in flops, which works for every ``WAYS`` from 4 to 8. A use (a load
 hit, or a victim choice) sets the way's bit, and if every bit of the set is then set, all others are
@@ -319,8 +321,8 @@ cleared. The PLRU way is the lowest-numbered way whose bit is clear. Load hits u
 register in c+3. When several uses meet in one cycle they apply in the order ``ld0`` hit, ``ld1`` hit,
 victim, and the victim is chosen from the state before them. Initialization clears every set's bits.
 
-A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two ways,
-and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
+A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two
+ways, and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
 
 
 Tag writes
@@ -329,10 +331,10 @@ Tag writes
 A single-port tag macro cannot be read in the cycle it is written, and a lookup that lost one way would
 report false misses for other sets. Only step 3 of a fill writes the tag macros in functional operation,
 and it does so in a cycle ``X`` in which neither copy is looked up. The fill holds both load ports' ready
-low until a slot passes without a lookup, and writes the tag in the cycle after that slot. Normally this is
-the first slot with ready low, but a carried load or an invalidate can still take it, and then the write
-waits a cycle. A fill therefore costs about two load slots, so the workload run accepts about 1875 loads
-per 1000 cycles.
+low until a slot passes without a lookup, and writes the tag in the cycle after that slot. Normally this
+is the first slot with ready low, but a carried load or an invalidate can still take it, and then the
+write waits a cycle. A fill therefore costs about two load slots, so the workload run accepts about 1875
+loads per 1000 cycles.
 
 
 Invalidates
@@ -341,9 +343,8 @@ Invalidates
 L2's cross-invalidate needs a tag read. It is buffered one deep and takes the tag slot of an idle load
 pipe, pipe 1 preferred. If it has waited a cycle, ``ld1_req_ready`` is held low for one cycle to make the
 slot. An invalidate accepted in cycle ``A`` takes a slot no later than ``A`` + 4, except while the kill
-queue holds lookups back. It compares in its
-slot + 2 (cycle ``D`` for its kill), clears the valid flop of every way that matches or shows a parity
-error, and queues a kill of those ways.
+queue holds lookups back. It compares in its slot + 2 (cycle ``D`` for its kill), clears the valid flop
+of every way that matches or shows a parity error, and queues a kill of those ways.
 
 In the cycle after its slot, an invalidate also compares its line with the fill in progress. A fill is
 in progress for this from beat-0 acceptance, so invalidates with a slot from then up to ``X`` - 2 match
@@ -365,20 +366,21 @@ end of which the valid flops are cleared:
 * an invalidate, for the ways that match or show a parity error
 
 Kill requests are queued as a set and a way mask and issued to the partitions one per cycle, in cycle
-``K`` >= ``D``. The partition receives the kill in ``K`` + 1 and marks, at the end of ``K`` + 2, every PSQ
-entry of that set and way and a store arriving in that cycle (one accepted in ``K``). A write in ``K`` + 2
-already leaves out entries killed in that cycle. Stores accepted from ``K`` + 1 on are dropped at the top.
-Killed entries keep forwarding to loads accepted before ``K``, because those loads may have hit the old
-line. A store written between ``D`` and ``K`` goes into a way whose valid flop is clear, and that way is
-rewritten whole before it is valid again, because a fill writes its rows only after its victim's kill.
+``K`` >= ``D``. The partition receives the kill in ``K`` + 1 and marks, at the end of ``K`` + 2, every
+PSQ entry of that set and way and a store arriving in that cycle (one accepted in ``K``). A write in
+``K`` + 2 already leaves out entries killed in that cycle. Stores accepted from ``K`` + 1 on are dropped
+at the top. Killed entries keep forwarding to loads accepted before ``K``, because those loads may have
+hit the old line. A store written between ``D`` and ``K`` goes into a way whose valid flop is clear, and
+that way is rewritten whole before it is valid again, because a fill writes its rows only after its
+victim's kill.
 
 The notice (``st_kill_valid``, ``st_kill_set``, ``st_kill_way``) is sent no earlier than ``K`` + 8, one
-(set, way) per cycle, in the order of the kills. Every lookup that could still hit the killed way compared
-in ``D`` or earlier and responds by ``D`` + 4, so every late hit response naming it reaches the LSU before
-the notice. A store to a (set, way) with a kill queued is accepted and dropped up to and including the
-cycle of its last notice. One cycle can kill several ways, so one kill can need several notices, and each
-(set, way) is dropped until its own notice has gone. No fill makes a way valid before the notice of its
-kill.
+(set, way) per cycle, in the order of the kills. Every lookup that could still hit the killed way
+compared in ``D`` or earlier and responds by ``D`` + 4, so every late hit response naming it reaches the
+LSU before the notice. A store to a (set, way) with a kill queued is accepted and dropped up to and
+including the cycle of its last notice. One cycle can kill several ways, so one kill can need several
+notices, and each (set, way) is dropped until its own notice has gone. No fill makes a way valid before
+the notice of its kill.
 
 The queue never loses a kill. When it is close to full, the top stops starting lookups and fills until it
 drains.
@@ -416,9 +418,10 @@ A load hit reports the state of its way's doubleword. A single-bit error is corr
 ``ldN_rsp_uncorrectable``. The way keeps its stored bits until a fill or a full-doubleword store replaces
 them or the line leaves the cache. An RMW read corrects and rewrites every correctable way of its row.
 
-Data injection flips the bits of ``INJ_MASK`` in way ``INJ_CTRL.way`` after encoding, in the next write
-of a held row (the lowest-numbered sub-bank if several write in one cycle). Tag injection flips the tag
-mask in the next tag write of the selected copy.
+Data injection flips the bits set in ``INJ_MASK_LO``, ``INJ_MASK_HI`` and the check-bit mask of
+``INJ_CTRL`` in way ``INJ_CTRL.way`` after encoding, in the next write of a held row (the lowest-numbered
+sub-bank if several write in one cycle). Tag injection flips the tag mask in the next tag write of the
+selected copy.
 
 
 ECC counters and error log
@@ -426,8 +429,8 @@ ECC counters and error log
 
 Each sub-bank reports at most one data event per cycle. For a load read it is the worst error of the hit
 ways it serves, and for an RMW read the worst of the row, uncorrectable first and then the lowest way.
-Each tag pipe (``ld0``, ``ld1``, invalidate) reports one tag event per lookup that finds a parity error or
-a multi-way hit. The same stored error is counted on every read that sees it until a write removes it.
+Each tag pipe (``ld0``, ``ld1``, invalidate) reports one tag event per lookup that finds a parity error
+or a multi-way hit. The same stored error is counted on every read that sees it until a write removes it.
 
 ``CE_COUNT``, ``UE_COUNT`` and ``TAG_COUNT`` add every event of their kind and saturate at 2^32 - 1. The
 log keeps the first event while ``LOG_STATUS.valid`` is clear. Among events of one cycle it takes an
@@ -458,13 +461,13 @@ one at the top (16 tag macros): up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(
 10 x 256 = 2560 macro cycles and a few of pipeline. Every macro gets its own fail bit, read through the
 TAP with ``done`` and ``pass`` (done and no fail).
 
-The TAP's ``MBIST_START`` command leaves the ``tck`` domain as a one-cycle pulse from a flop that resets to
-0. The ``clk`` side passes it through a two-flop synchronizer and a previous-value flop, all resetting to
-1, and starts on a rising edge only. Neither ``trst_n`` nor ``rst_n`` can therefore fire MBIST. The pulse
-lasts one ``tck`` period (10 ns), which spans many ``clk`` cycles. One ``clk`` pulse then starts all five
-engines, a start during a run restarts them, and every ready output is low from the start until every
-engine is done. MBIST destroys the array contents and leaves every word zero, so an ``rst_n`` reset must
-follow before functional use.
+The TAP's ``MBIST_START`` command leaves the ``tck`` domain as a one-cycle pulse from a flop that resets
+to 0. The ``clk`` side passes it through a two-flop synchronizer and a previous-value flop, all resetting
+to 1, and starts on a rising edge only. Neither ``trst_n`` nor ``rst_n`` can therefore fire MBIST. The
+pulse lasts one ``tck`` period (10 ns), which spans many ``clk`` cycles. One ``clk`` pulse then starts
+all five engines, a start during a run restarts them, and every ready output is low from the start until
+every engine is done. MBIST destroys the array contents and leaves every word zero, so an ``rst_n`` reset
+must follow before functional use.
 
 MBIST must pass in simulation on the routed netlist, and with one stuck cell set in one macro's model it
 must fail exactly that macro's bit.
@@ -472,19 +475,20 @@ must fail exactly that macro's bit.
 Scan
 ----
 
-The design has full scan with 40 chains whose lengths are within 2% of each other. Flops become scan flops
-after the floorplan and are stitched in placement order after the first global placement. The TAP's state
-is not on the chains, because it sets up the test, and it uses the kit's asynchronous-reset flop.
+The design has full scan with 40 chains whose lengths are within 2% of each other. Flops become scan
+flops after the floorplan and are stitched in placement order after the first global placement. The TAP's
+flops (the ``tck`` domain) are not on the chains, because the TAP sets up the test, and they use the
+kit's asynchronous-reset flop.
 
 Each partition carries ten fixed chain segments with their own ports (``scan_in[9:0]``,
 ``scan_out[9:0]``). Chain 10 ``p`` + ``j`` of the top runs from ``scan_in`` through top flops near its
-pins, through segment ``j`` of ``u_partp``, and through more top flops to ``scan_out``. Every one of the 40
-chains therefore crosses exactly one partition, and the four partitions' 40 segments are all used. Because
-the four instances are identical, balancing the ten segments inside the partition and the top's share
-over the 40 chains is enough for the 2% target.
+pins, through segment ``j`` of ``u_partp``, and through more top flops to ``scan_out``. Every one of the
+40 chains therefore crosses exactly one partition, and the four partitions' 40 segments are all used.
+Because the four instances are identical, balancing the ten segments inside the partition and the top's
+share over the 40 chains is enough for the 2% target.
 
-A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the launching flop's
-clock) goes wherever a chain crosses a partition boundary or changes clock:
+A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the launching
+flop's clock) goes wherever a chain crosses a partition boundary or changes clock:
 
 * in the top, before each partition segment's ``scan_in``
 * in the partition, at the end of each segment, before ``scan_out``
@@ -601,7 +605,7 @@ No port accepts a transfer while the logic behind it is in reset:
      - 40 ns (4 ``tck`` periods), which covers the synchronizer, the partition's boundary register and
        the ``clk`` halves of the AHB and MBIST crossings
    * - ``hresetn``
-     - Clears the AHB-Lite slave and its half of the crossing. An access in progress is abandoned: its
+     - Clears the AHB-Lite slave and its half of the crossing. An access in progress is abandoned. Its
        read data is lost, and its write takes effect or not. The acknowledge synchronizer resets to 1, so
        an acknowledge left from before the reset cannot end the next access. Counters, log and injection
        state are kept.
@@ -627,13 +631,13 @@ The partition is 2 wide by 1 high, with macro and cell area at 62% of its core. 
 cell area and therefore the final outline.
 
 The ports lie on the south edge, which faces the spine. There are about 590 of them at ``WAYS`` = 8, or
-0.45 um of edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.5 um plus channels. Two
-such rows do not fit side by side in 264 um, so the two rows are stacked along the far (north) edge and
-take 84 um of the 132. Macros keep orientation N or FN, with their M4 pins on a vertical edge, and are
-placed as facing pairs (ways 0 and 1, 2 and 3, 4 and 5, 6 and 7, the two check macros) with their pins
-across a channel that holds those ways' decoders and encoders. Five channels of about 18 um leave about
-12 um at each end of a row. Way select, the PSQ and the boundary registers lie in the 48 um between the
-macro rows and the ports.
+0.45 um of edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.5 um plus
+channels. Two such rows do not fit side by side in 264 um, so the two rows are stacked along the far
+(north) edge and take 84 um of the 132. Macros keep orientation N or FN, with their M4 pins on a vertical
+edge, and are placed as facing pairs (ways 0 and 1, 2 and 3, 4 and 5, 6 and 7, the two check macros) with
+their pins across a channel that holds those ways' decoders and encoders. Five channels of about 18 um
+leave about 12 um at each end of a row. Way select, the PSQ and the boundary registers lie in the 48 um
+between the macro rows and the ports.
 
 Top
 ---
@@ -671,15 +675,15 @@ or FS in a flat view. The west pair is nearest the ports.
      - 10
      - MX
 
-The tag macros (16 x 375 = 6,000 um2), port pipeline, arbiter, valid and PLRU flops and response registers
-sit at the spine's west end. Each copy's eight tag macros form a row of about 72 x 42 um near its load
-port's pins. The top's own logic fills only a small part of its 558 x 274 um spine, because the die is
-square.
+The tag macros (16 x 375 = 6,000 um2), port pipeline, arbiter, valid and PLRU flops and response
+registers sit at the spine's west end. Each copy's eight tag macros form a row of about 72 x 42 um near
+its load port's pins. The top's own logic fills only a small part of its 558 x 274 um spine, because the
+die is square.
 
-All ``ld*``, ``st*``, ``fill*`` and ``inv*`` pins, with ``clk`` and ``rst_n``, sit on the west edge within
-the spine in the order that matches the LSU. These 718 pins share 274 um, 0.38 um each, on the
-horizontal layers (M4 pitch 0.048 um). ``ahb*``, ``hclk``, ``hresetn``, ``scan*``, ``tap*``, ``tck`` and ``trst_n`` (171 pins)
-sit on the south edge.
+All ``ld*``, ``st*``, ``fill*`` and ``inv*`` pins, with ``clk`` and ``rst_n``, sit on the west edge
+within the spine in the order that matches the LSU. These 718 pins share 274 um, 0.38 um each, on the
+horizontal layers (M4 pitch 0.048 um). ``ahb*``, ``hclk``, ``hresetn``, ``scan*``, ``tap*``, ``tck`` and
+``trst_n`` (171 pins) sit on the south edge.
 
 Partitions route signals and power on M1 to M6. Top signals use M1 to M7 and cross the partitions on M7.
 M8 and M9 carry only power.
@@ -689,8 +693,8 @@ Power and IR drop
 =================
 
 One bump array of 50 um pitch covers the whole die, VDD and VSS alternating as a checkerboard, so each
-rail's nearest bumps are 71 um apart. The top's mesh is M9 and M8 under the bumps, and M7 straps come down
-onto the partitions' M6 straps. Each macro gets M5 straps over its M4 pins.
+rail's nearest bumps are 71 um apart. The top's mesh is M9 and M8 under the bumps, and M7 straps come
+down onto the partitions' M6 straps. Each macro gets M5 straps over its M4 pins.
 
 IR drop is judged at 1.25 times the workload's power (two loads and one store every cycle, a line fill
 every 16 cycles). Drop is linear in current, so sign-off's figure at 1.0 times may be at most
@@ -721,5 +725,5 @@ Sizing
      - 283,000
      - 96
 
-The first synthesis counts go here. Associativity moves the size most. At ``WAYS`` = 4 the capacity halves,
-the throughput holds and about a third of the cells go.
+The first synthesis counts go here. Associativity moves the size most. At ``WAYS`` = 4 the capacity
+halves, the throughput holds and about a third of the cells go.
