@@ -252,11 +252,11 @@ Ports
    * - ``scan_in``
      - in
      - 40
-     - chain inputs
+     - chain inputs, left open in the RTL until the chains are stitched
    * - ``scan_out``
      - out
      - 40
-     - chain outputs
+     - chain outputs, tied to 0 in the RTL until the chains are stitched
    * - ``tap_tms``
      - in
      - 1
@@ -375,8 +375,8 @@ was carried.
      - A load accepted in ``A`` or earlier sees the line as before the invalidate. A load accepted from
        ``A`` + 5 on misses. In between either outcome is allowed.
    * - Invalidate against a store to the line
-     - The store lands in a line that is being removed, or is dropped. Loads that hit before the
-       invalidate still see it.
+     - The store is dropped, or written into the way being removed, and no line filled later into that
+       way contains it. Loads that hit before the invalidate still see it.
    * - Kill notice against late hit responses
      - Every hit response naming the killed (set, way) from a lookup before the kill arrives before the
        notice. After the notice, a hit naming that (set, way) is for a line filled later.
@@ -391,7 +391,7 @@ was carried.
    * - AHB clear of a counter against errors
      - Every event is counted exactly once, either before the clear (and cleared with it) or after it.
    * - AHB clear of the log against an error
-     - An event in the clear's own cycle is logged afresh. An event before it is cleared.
+     - An event in the clear's own cycle is logged afresh, and an earlier one is cleared with the log.
    * - AHB write of ``INJ_CTRL`` against an injection
      - The write wins. An injection in the same cycle still used the old settings.
    * - ``MBIST_START`` against a running MBIST

@@ -573,19 +573,21 @@ Resets
 
 All three resets are active-low asynchronous inputs. ``rst_n`` and ``hresetn`` pass through a two-flop
 reset synchronizer in their domain and then reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizer samples the port on its first flop only, so assertion and release
-both take effect at the second rising edge of the domain's clock. The partitions register the
-synchronized ``rst_n`` once more. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires, and
-works with ``tck`` stopped. A domain is in reset from the edge at which its synchronized reset takes
-effect until the edge at which it is released, and every clock keeps running during a reset.
+asynchronous reset. The synchronizer samples the port on its first flop only, so its output follows the
+port two rising edges later in both directions. The flops behind it are therefore cleared from the third
+rising edge after the port falls, and they run again from the third rising edge after it rises. The
+partitions register the synchronized ``rst_n`` once more, one edge later still. ``trst_n`` resets the TAP
+asynchronously, as IEEE 1149.1 requires, and works with ``tck`` stopped. ``clk`` and ``hclk`` must keep
+running while their resets are low.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* Every ready output of the ``clk`` ports is low from the second ``clk`` edge after ``rst_n`` falls until
+* Every ready output of the ``clk`` ports is low from the third ``clk`` edge after ``rst_n`` falls until
   initialization has finished, and no response or notice is sent. Loads, stores, fills and invalidates
   accepted before that edge are lost.
 * While the ``hclk`` side is in reset, ``ahb_hreadyout`` is high (as AHB-Lite requires of a slave in
-  reset) and every transfer is ignored, so the fabric starts none before the release edge. While only the
+  reset) and every transfer is ignored. The first address phase taken is one sampled at the third
+  ``hclk`` edge after ``hresetn`` rises, and the fabric starts none before it. While only the
   ``clk`` side is in reset, an AHB access waits with ``ahb_hreadyout`` low and completes after it.
 * While ``trst_n`` is low, the TAP stays in Test-Logic-Reset with ``IDCODE`` selected.
 
