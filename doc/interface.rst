@@ -285,7 +285,7 @@ data, way 0 and no error flags.
 * in the cycle after the port's load was carried
 * in a forced slot, which an RMW operation takes after waiting 16 cycles
 * while a fill waits for its tag write slot
-* ``ld1`` only, for one cycle to make a slot for an invalidate that has waited
+* ``ld1`` only, in the cycle after each cycle an invalidate has waited for a slot
 * while the kill queue is close to full
 
 
@@ -322,8 +322,9 @@ Invalidates
 ===========
 
 An invalidate removes the line from the cache if it is there, or cancels the fill of that line in
-progress. ``inv_ready`` is low from reset until initialization has finished, while MBIST runs, and while
-the one-deep invalidate buffer is full. An invalidate of a line that is not present has no visible
+progress. ``inv_ready`` is low from reset until initialization has finished, while MBIST runs, while the
+kill queue is close to full, and while the one-deep invalidate buffer holds an invalidate that has no
+slot yet. An invalidate of a line that is not present has no visible
 effect.
 
 
@@ -373,7 +374,7 @@ was carried.
        notice.
    * - Invalidate against a load of the line
      - A load accepted in ``A`` or earlier sees the line as before the invalidate. A load accepted from
-       ``A`` + 5 on misses. In between either outcome is allowed.
+       ``A`` + 6 on misses. In between either outcome is allowed.
    * - Invalidate against a store to the line
      - The store is dropped, or written into the way being removed, and no line filled later into that
        way contains it. Loads that hit before the invalidate still see it.

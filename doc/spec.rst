@@ -341,9 +341,9 @@ Invalidates
 ===========
 
 L2's cross-invalidate needs a tag read. It is buffered one deep and takes the tag slot of an idle load
-pipe, pipe 1 preferred. If it has waited a cycle, ``ld1_req_ready`` is held low for one cycle to make the
-slot. An invalidate accepted in cycle ``A`` takes a slot no later than ``A`` + 4, except while the kill
-queue holds lookups back. It compares in its slot + 2 (cycle ``D`` for its kill), clears the valid flop
+pipe, pipe 1 preferred. For every cycle it waits, ``ld1_req_ready`` is held low in the next cycle to make
+the slot, and it also waits while a fill waits for its tag write slot. An invalidate accepted in cycle
+``A`` therefore takes a slot no later than ``A`` + 5, except while the kill queue holds lookups back. It compares in its slot + 2 (cycle ``D`` for its kill), clears the valid flop
 of every way that matches or shows a parity error, and queues a kill of those ways.
 
 In the cycle after its slot, an invalidate also compares its line with the fill in progress. A fill is
