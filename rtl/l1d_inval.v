@@ -1,0 +1,48 @@
+// One-deep buffer for cross-invalidates waiting for an idle tag slot.
+module l1d_inval (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        run,
+  input  wire        ready_enable,
+  input  wire        hold_ports,
+
+  // INVALIDATE PORT
+  input  wire        inv_valid,
+  output wire        inv_ready,
+  input  wire [39:0] inv_line,
+
+  // SLOT
+  input  wire        grant,
+  output reg         pending,
+  output reg  [39:0] line,
+  output wire        hold_ld1      // port 1 low next cycle
+);
+
+  reg  ready;
+  wire accept;
+  wire pending_next;
+
+  assign inv_ready = ready & ready_enable;
+  assign accept = inv_valid & inv_ready;
+  assign pending_next = (pending & ~grant) | accept;
+
+  // An invalidate that found no idle pipe takes port 1's slot in the next cycle.
+  assign hold_ld1 = pending & ~grant;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      ready <= run & ~hold_ports & ~pending_next;
+      pending <= pending_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept) begin
+      line <= inv_line;
+    end
+  end
+
+endmodule

@@ -1,0 +1,202 @@
+// Kill command queue to the partitions, store kill notices and the store drop check.
+module l1d_kill #(
+  parameter WAYS = 8,
+  parameter REQUEST_DEPTH = 12,
+  parameter NOTICE_DEPTH = 12
+) (
+  input  wire            clk,
+  input  wire            rst_n,
+
+  // KILL REQUESTS
+  input  wire            pipe0_valid,
+  input  wire [7:0]      pipe0_set,
+  input  wire [WAYS-1:0] pipe0_ways,
+  input  wire            pipe1_valid,
+  input  wire [7:0]      pipe1_set,
+  input  wire [WAYS-1:0] pipe1_ways,
+  input  wire            fill_valid,
+  input  wire [7:0]      fill_set,
+  input  wire [WAYS-1:0] fill_ways,
+  output wire            backpressure,    // next cycle
+  output reg             blocked,
+
+  // KILL COMMAND
+  output reg             kill_valid,
+  output reg  [7:0]      kill_set,
+  output reg  [WAYS-1:0] kill_ways,
+
+  // NOTICE
+  output reg             notice_valid,
+  output reg  [7:0]      notice_set,
+  output reg  [2:0]      notice_way,
+
+  // STORE DROP CHECK
+  input  wire [7:0]      store_set,
+  input  wire [2:0]      store_way,
+  output wire            store_drop,
+
+  // FILL VICTIM STATUS
+  input  wire [7:0]      query_set,
+  input  wire [2:0]      query_way,
+  output wire            query_queued,
+  output wire            query_pending
+);
+
+  localparam COUNT_BITS = $clog2(REQUEST_DEPTH + 1);
+  localparam POINTER_BITS = $clog2(NOTICE_DEPTH);
+  // One cycle can push three requests, and six more can arrive after backpressure is raised.
+  localparam THRESHOLD = REQUEST_DEPTH - 8;
+
+  reg  [COUNT_BITS-1:0]     count;
+  reg  [8*REQUEST_DEPTH-1:0]    request_set;
+  reg  [WAYS*REQUEST_DEPTH-1:0] request_ways;
+  reg  [NOTICE_DEPTH-1:0]       notice_live;
+  reg  [8*NOTICE_DEPTH-1:0]     notice_sets;
+  reg  [WAYS*NOTICE_DEPTH-1:0]  notice_ways;
+  reg  [3*NOTICE_DEPTH-1:0]     notice_age;
+  reg  [POINTER_BITS-1:0]       head;
+  reg  [POINTER_BITS-1:0]       tail;
+
+  wire                  pop;
+  wire [COUNT_BITS-1:0] base;
+  wire [COUNT_BITS-1:0] slot1;
+  wire [COUNT_BITS-1:0] slot2;
+  wire [COUNT_BITS-1:0] count_next;
+  wire                  head_due;
+  wire [WAYS-1:0]       head_ways;
+  wire [WAYS-1:0]       head_first;
+  wire [WAYS-1:0]       head_rest;
+  reg  [2:0]            head_index;
+  wire [WAYS-1:0]       store_onehot;
+  wire [WAYS-1:0]       query_onehot;
+  wire [REQUEST_DEPTH-1:0] queued_hit;
+  wire [NOTICE_DEPTH-1:0]  drop_hit;
+  wire [NOTICE_DEPTH-1:0]  pending_hit;
+
+  // REQUEST QUEUE
+  // Entries shift toward index 0, and new requests fill in behind the live ones in port order.
+  assign pop = (count != {COUNT_BITS{1'b0}}) & ~notice_live[tail];
+  assign base = count - pop;
+  assign slot1 = base + pipe0_valid;
+  assign slot2 = slot1 + pipe1_valid;
+  assign count_next = slot2 + fill_valid;
+  assign backpressure = count_next >= THRESHOLD;
+
+  integer i;
+  always @(posedge clk) begin
+    for (i = 0; i < REQUEST_DEPTH - 1; i = i + 1) begin
+      if (pop) begin
+        request_set[8*i +: 8] <= request_set[8*(i+1) +: 8];
+        request_ways[WAYS*i +: WAYS] <= request_ways[WAYS*(i+1) +: WAYS];
+      end
+    end
+    for (i = 0; i < REQUEST_DEPTH; i = i + 1) begin
+      if (pipe0_valid && base == i[COUNT_BITS-1:0]) begin
+        request_set[8*i +: 8] <= pipe0_set;
+        request_ways[WAYS*i +: WAYS] <= pipe0_ways;
+      end
+      if (pipe1_valid && slot1 == i[COUNT_BITS-1:0]) begin
+        request_set[8*i +: 8] <= pipe1_set;
+        request_ways[WAYS*i +: WAYS] <= pipe1_ways;
+      end
+      if (fill_valid && slot2 == i[COUNT_BITS-1:0]) begin
+        request_set[8*i +: 8] <= fill_set;
+        request_ways[WAYS*i +: WAYS] <= fill_ways;
+      end
+    end
+  end
+
+  // KILL COMMAND
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count <= {COUNT_BITS{1'b0}};
+      kill_valid <= 1'b0;
+      blocked <= 1'b0;
+    end else begin
+      count <= count_next;
+      kill_valid <= pop;
+      blocked <= backpressure;
+    end
+  end
+
+  always @(posedge clk) begin
+    kill_set <= request_set[7:0];
+    kill_ways <= request_ways[WAYS-1:0];
+  end
+
+  // NOTICE QUEUE
+  // An entry enters with age 1 in the cycle after its kill and gives its first notice at age 8.
+  assign head_due = notice_live[head] & (notice_age[3*head +: 3] == 3'd7);
+  assign head_ways = notice_ways[WAYS*head +: WAYS];
+  assign head_first = head_ways & ~(head_ways - 1'b1);
+  assign head_rest = head_ways & ~head_first;
+
+  always @(*) begin
+    head_index = 3'd0;
+    for (i = WAYS - 1; i >= 0; i = i - 1) begin
+      if (head_ways[i]) begin
+        head_index = i[2:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      notice_live <= {NOTICE_DEPTH{1'b0}};
+      head <= {POINTER_BITS{1'b0}};
+      tail <= {POINTER_BITS{1'b0}};
+      notice_valid <= 1'b0;
+    end else begin
+      notice_valid <= head_due;
+      if (pop) begin
+        notice_live[tail] <= 1'b1;
+        tail <= (tail == NOTICE_DEPTH - 1) ? {POINTER_BITS{1'b0}} : tail + 1'b1;
+      end
+      if (head_due && head_rest == {WAYS{1'b0}}) begin
+        notice_live[head] <= 1'b0;
+        head <= (head == NOTICE_DEPTH - 1) ? {POINTER_BITS{1'b0}} : head + 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < NOTICE_DEPTH; i = i + 1) begin
+      if (notice_age[3*i +: 3] != 3'd7) begin
+        notice_age[3*i +: 3] <= notice_age[3*i +: 3] + 3'd1;
+      end
+    end
+    if (pop) begin
+      notice_sets[8*tail +: 8] <= request_set[7:0];
+      notice_ways[WAYS*tail +: WAYS] <= request_ways[WAYS-1:0];
+      notice_age[3*tail +: 3] <= 3'd1;
+    end
+    if (head_due) begin
+      notice_ways[WAYS*head +: WAYS] <= head_rest;
+    end
+    if (head_due) begin
+      notice_set <= notice_sets[8*head +: 8];
+      notice_way <= head_index;
+    end
+  end
+
+  // STORE DROP AND FILL VICTIM CHECKS
+  // A (set, way) stays in the drop set from the cycle after its kill through its notice cycle.
+  assign store_onehot = {{WAYS-1{1'b0}}, 1'b1} << store_way;
+  assign query_onehot = {{WAYS-1{1'b0}}, 1'b1} << query_way;
+
+  genvar q;
+  generate
+    for (q = 0; q < REQUEST_DEPTH; q = q + 1) begin : g_request
+      assign queued_hit[q] = (count > q) & (request_set[8*q +: 8] == query_set) & |(request_ways[WAYS*q +: WAYS] & query_onehot);
+    end
+    for (q = 0; q < NOTICE_DEPTH; q = q + 1) begin : g_notice
+      assign drop_hit[q] = notice_live[q] & (notice_sets[8*q +: 8] == store_set) & |(notice_ways[WAYS*q +: WAYS] & store_onehot);
+      assign pending_hit[q] = notice_live[q] & (notice_sets[8*q +: 8] == query_set) & |(notice_ways[WAYS*q +: WAYS] & query_onehot);
+    end
+  endgenerate
+
+  assign store_drop = (|drop_hit) | (notice_valid & (notice_set == store_set) & (notice_way == store_way));
+  assign query_queued = |queued_hit;
+  assign query_pending = query_queued | (|pending_hit) | (notice_valid & (notice_set == query_set) & (notice_way == query_way));
+
+endmodule
