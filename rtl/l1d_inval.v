@@ -5,6 +5,7 @@ module l1d_inval (
   input  wire        run,
   input  wire        ready_enable,
   input  wire        hold_ports,
+  input  wire        kill_blocked,
 
   // INVALIDATE PORT
   input  wire        inv_valid,
@@ -15,7 +16,8 @@ module l1d_inval (
   input  wire        grant,
   output reg         pending,
   output reg  [39:0] line,
-  output wire        hold_ld1      // port 1 low next cycle
+  output wire        hold_ld1,     // port 1 low next cycle
+  output wire        hold_loads    // both ports low next cycle
 );
 
   reg  ready;
@@ -28,6 +30,9 @@ module l1d_inval (
 
   // An invalidate that found no idle pipe takes port 1's slot in the next cycle.
   assign hold_ld1 = pending & ~grant;
+
+  // Once the kill queue lets lookups go again, a waiting invalidate takes the first slot ahead of new loads.
+  assign hold_loads = pending & kill_blocked;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -116,6 +116,7 @@ module l1d_top #(
   wire                   kill_blocked;
   wire                   hold_loads;
   wire                   hold_ld1;
+  wire                   inval_hold;
 
   wire [7:0]             want_read;
   wire [63:0]            read_set;
@@ -222,7 +223,7 @@ module l1d_top #(
   wire [2*WAYS-1:0]      tag_mismatch;
 
   assign ready_enable = core_rst_n & ~mbist_busy;
-  assign hold_loads = force_slot | tag_hold | kill_backpressure;
+  assign hold_loads = force_slot | tag_hold | kill_backpressure | inval_hold;
   assign victim_way_onehot = {{WAYS-1{1'b0}}, 1'b1} << victim_way;
   assign scan_out = 40'd0;
 
@@ -323,13 +324,15 @@ module l1d_top #(
     .run          (init_done),
     .ready_enable (ready_enable),
     .hold_ports   (kill_backpressure),
+    .kill_blocked (kill_blocked),
     .inv_valid    (inv_valid),
     .inv_ready    (inv_ready),
     .inv_line     (inv_line),
     .grant        (inval_grant),
     .pending      (inval_pending),
     .line         (inval_line),
-    .hold_ld1     (hold_ld1)
+    .hold_ld1     (hold_ld1),
+    .hold_loads   (inval_hold)
   );
 
   // TAG PIPES
