@@ -1,0 +1,56 @@
+include = "signoff/l1d_part.limits.toml"
+design = "designs/l1d_part.json"
+
+[files]
+synth = "build/l1d_part/synth/l1d_part.v"
+def = "build/l1d_part/6_final.def"
+gds = "build/l1d_part/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/l1d_part.sdc"]
+
+# PORT BUDGETS
+# The top keeps 650 ps of every crossing for its register, the spine and its logic.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and the ten chain segments are put in after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment starts with a lockup latch, open while clk is low, for hold across the partition boundary"
