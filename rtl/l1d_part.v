@@ -92,14 +92,14 @@ module l1d_part #(
   reg                      mbist_start_q;
 
   // LOAD LOOKUP PER PORT
-  reg  [1:0]               carried3;
   wire [3:0]               look_valid_bank;
-  wire [15:0]              look_set_bank;
   wire [1:0]               look_valid;
   wire [1:0]               look_sb;
   wire [15:0]              look_set;
 
   // SUB-BANK AND QUEUE LINKS
+  wire [1:0]               held_valid;
+  wire [15:0]              held_set;
   wire [1:0]               held_valid_next;
   wire [15:0]              held_set_next;
   wire [1:0]               write_now;
@@ -179,6 +179,7 @@ module l1d_part #(
   generate
     for (b = 0; b < 2; b = b + 1) begin : g_bank
       assign write_now[b] = cmd_valid_q[b] & (cmd_op_q[2*b +: 2] == 2'd2);
+      assign look_valid_bank[2*b +: 2] = {2{cmd_valid_q[b] & (cmd_op_q[2*b +: 2] == 2'd0)}} & cmd_ld_q[2*b +: 2];
 
       l1d_subbank #(
         .WAYS   (WAYS),
@@ -203,10 +204,10 @@ module l1d_part #(
         .merge_data        (merge_data[WAYS*64*b +: WAYS*64]),
         .merge_bytes       (merge_bytes[WAYS*8*b +: WAYS*8]),
         .merge_full        (merge_full[WAYS*b +: WAYS]),
+        .held_valid        (held_valid[b]),
+        .held_set          (held_set[8*b +: 8]),
         .held_valid_next   (held_valid_next[b]),
         .held_set_next     (held_set_next[8*b +: 8]),
-        .look_valid        (look_valid_bank[2*b +: 2]),
-        .look_set          (look_set_bank[8*b +: 8]),
         .ld0_hit           (ld0_hit_q),
         .ld1_hit           (ld1_hit_q),
         .serve             (serve[2*b +: 2]),
@@ -231,15 +232,11 @@ module l1d_part #(
   endgenerate
 
   // LOAD LOOKUP PER PORT
-  always @(posedge clk) begin
-    carried3 <= ld_carried_q;
-  end
-
   generate
     for (n = 0; n < 2; n = n + 1) begin : g_look
       assign look_valid[n] = look_valid_bank[n] | look_valid_bank[2+n];
       assign look_sb[n] = look_valid_bank[2+n];
-      assign look_set[8*n +: 8] = look_valid_bank[2+n] ? look_set_bank[15:8] : look_set_bank[7:0];
+      assign look_set[8*n +: 8] = look_valid_bank[2+n] ? cmd_set_q[15:8] : cmd_set_q[7:0];
     end
   endgenerate
 
@@ -261,13 +258,15 @@ module l1d_part #(
     .kill_valid      (kill_valid_q),
     .kill_set        (kill_set_q),
     .kill_ways       (kill_ways_q),
+    .held_valid      (held_valid),
+    .held_set        (held_set),
     .held_valid_next (held_valid_next),
     .held_set_next   (held_set_next),
     .write_now       (write_now),
     .look_valid      (look_valid),
     .look_sb         (look_sb),
     .look_set        (look_set),
-    .look_carried    (carried3),
+    .look_carried    (ld_carried_q),
     .ld0_hit         (ld0_hit_q),
     .ld1_hit         (ld1_hit_q),
     .fwd_data        (fwd_data),

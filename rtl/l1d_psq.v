@@ -19,6 +19,8 @@ module l1d_psq #(
   input  wire [7:0]                 kill_set,
   input  wire [WAYS-1:0]            kill_ways,
 
+  input  wire [1:0]                 held_valid,
+  input  wire [15:0]                held_set,
   input  wire [1:0]                 held_valid_next,
   input  wire [15:0]                held_set_next,
   input  wire [1:0]                 write_now,
@@ -50,38 +52,34 @@ module l1d_psq #(
   wire [D-1:0]        entry_full;
   wire [64*D-1:0]     entry_data;
   wire [D-1:0]        entry_killed;
-  wire [D-1:0]        entry_kill_old;
-  wire [D-1:0]        entry_done;
-  wire [2*D-1:0]      entry_age;
+  wire [D-1:0]        entry_young;    // written in the previous cycle
+  wire [D-1:0]        held_match;     // live, unkilled, not yet written and of its sub-bank's held set
   reg  [D*D-1:0]      older;          // [e*D+j]: entry e is older than entry j
 
-  // PRECOMPUTED SELECTS
-  reg  [D-1:0]        held_match;
-  reg  [8*D-1:0]      merge_pick;
-  reg  [8*D-1:0]      fwd_pick0;
-  reg  [8*D-1:0]      fwd_pick1;
-
-  // NEXT STATE
+  // UPDATE
   wire [D-1:0]        write_entry;
   wire [D-1:0]        kill_entry;
   wire [D-1:0]        release_entry;
   wire [D-1:0]        included;
-  wire [D-1:0]        live_next;
-  wire [D-1:0]        killed_next;
-  wire [D-1:0]        done_next;
-  wire [D-1:0]        sb_next;
-  wire [8*D-1:0]      set_next;
-  wire [3*D-1:0]      way_next;
-  wire [8*D-1:0]      be_next;
+  wire [D-1:0]        kept_match;
   wire [D*D-1:0]      older_next;
-  wire [D-1:0]        held_match_next;
-  wire [8*D-1:0]      merge_pick_next;
-  wire [2*D-1:0]      eligible;
-  wire [8*D-1:0]      fwd_pick0_next;
-  wire [8*D-1:0]      fwd_pick1_next;
+  reg  [D*D-1:0]      same_key;       // [e*D+j]: entries e and j hold the same sub-bank and way
+  wire [D*D-1:0]      same_key_next;
   wire [WAYS-1:0]     st_way_onehot;
   wire [2*WAYS-1:0]   st_select;
   wire                st_killed;
+  wire                st_match;
+  wire                st_match_next;
+
+  // PRECOMPUTED SELECTS
+  reg  [16*WAYS*D-1:0] merge_pick;    // [8*D*n + 8*e + k] for (sub-bank, way) n
+  wire [16*WAYS*D-1:0] merge_pick_next;
+  reg  [2*D-1:0]      eligible;
+  wire [2*D-1:0]      eligible_next;
+  reg  [8*D-1:0]      fwd_pick0;
+  reg  [8*D-1:0]      fwd_pick1;
+  wire [8*D-1:0]      fwd_pick0_next;
+  wire [8*D-1:0]      fwd_pick1_next;
 
   genvar e;
   genvar j;
@@ -99,62 +97,56 @@ module l1d_psq #(
 
   assign st_select = st_sb ? {st_way_onehot, {WAYS{1'b0}}} : {{WAYS{1'b0}}, st_way_onehot};
   assign st_killed = kill_valid & (kill_set == st_set) & (|(kill_ways & st_way_onehot));
+  assign st_match = ~st_killed & held_valid[st_sb] & (st_set == held_set[8*st_sb +: 8]);
+  assign st_match_next = ~st_killed & held_valid_next[st_sb] & (st_set == held_set_next[8*st_sb +: 8]);
 
-  // ENTRY UPDATE
+  // ENTRIES
   generate
     for (e = 0; e < D; e = e + 1) begin : g_entry
-      wire [WAYS-1:0] way_onehot;
-      wire            gated_clk;
-
-      assign way_onehot = entry_select[2*WAYS*e +: WAYS] | entry_select[2*WAYS*e+WAYS +: WAYS];
-      assign write_entry[e] = st_valid & (st_slot == e);
-      assign kill_entry[e] = kill_valid & (kill_set == entry_set[8*e +: 8]) & (|(kill_ways & way_onehot));
-      assign release_entry[e] = entry_live[e] & (entry_done[e] | entry_kill_old[e]);
-      assign included[e] = held_match[e] & write_now[entry_sb[e]] & ~kill_entry[e];
-
-      assign live_next[e] = write_entry[e] | (entry_live[e] & ~release_entry[e]);
-      assign killed_next[e] = write_entry[e] ? st_killed : (entry_killed[e] | kill_entry[e]);
-      assign done_next[e] = ~write_entry[e] & (entry_done[e] | included[e]);
-      assign sb_next[e] = write_entry[e] ? st_sb : entry_sb[e];
-      assign set_next[8*e +: 8] = write_entry[e] ? st_set : entry_set[8*e +: 8];
-      assign way_next[3*e +: 3] = write_entry[e] ? st_way : entry_way[3*e +: 3];
-      assign be_next[8*e +: 8] = write_entry[e] ? st_be : entry_be[8*e +: 8];
-
-      reg             live;
-      reg             sb;
-      reg  [7:0]      set;
-      reg  [2:0]      way;
+      reg               live;
+      reg               sb;
+      reg  [7:0]        set;
+      reg  [2:0]        way;
       reg  [2*WAYS-1:0] select;
-      reg  [7:0]      be;
-      reg             full;
-      reg  [63:0]     data;
-      reg             killed;
-      reg             kill_old;
-      reg             done;
-      reg  [1:0]      age;
+      reg  [7:0]        be;
+      reg               full;
+      reg  [63:0]       data;
+      reg               killed;
+      reg               kill_old;
+      reg               done;
+      reg               young;
+      reg               matched;
+      wire [WAYS-1:0]   way_onehot;
+      wire              gated_clk;
+
+      assign way_onehot = select[WAYS-1:0] | select[2*WAYS-1:WAYS];
+      assign write_entry[e] = st_valid & (st_slot == e);
+      assign kill_entry[e] = kill_valid & (kill_set == set) & (|(kill_ways & way_onehot));
+      assign release_entry[e] = live & (done | kill_old);
+      assign included[e] = matched & write_now[sb] & ~kill_entry[e];
+      assign kept_match[e] = live & ~done & ~included[e] & ~killed & ~kill_entry[e] & held_valid_next[sb] & (set == held_set_next[8*sb +: 8]);
 
       always @(posedge clk) begin
         if (!rst_n) begin
           live <= 1'b0;
         end else begin
-          live <= live_next[e];
+          live <= write_entry[e] | (live & ~release_entry[e]);
         end
       end
 
       always @(posedge clk) begin
-        killed <= killed_next[e];
+        killed <= write_entry[e] ? st_killed : (killed | kill_entry[e]);
         kill_old <= ~write_entry[e] & killed;
-        done <= done_next[e];
-        sb <= sb_next[e];
-        set <= set_next[8*e +: 8];
-        way <= way_next[3*e +: 3];
-        be <= be_next[8*e +: 8];
+        done <= ~write_entry[e] & (done | included[e]);
+        young <= write_entry[e];
+        matched <= write_entry[e] ? st_match_next : kept_match[e];
         if (write_entry[e]) begin
+          sb <= st_sb;
+          set <= st_set;
+          way <= st_way;
           select <= st_select;
+          be <= st_be;
           full <= &st_be;
-          age <= 2'd0;
-        end else if (!age[1]) begin
-          age <= age + 2'd1;
         end
       end
 
@@ -179,16 +171,22 @@ module l1d_psq #(
       assign entry_full[e] = full;
       assign entry_data[64*e +: 64] = data;
       assign entry_killed[e] = killed;
-      assign entry_kill_old[e] = kill_old;
-      assign entry_done[e] = done;
-      assign entry_age[2*e +: 2] = age;
+      assign entry_young[e] = young;
+      assign held_match[e] = matched;
 
       // AGE ORDER
       for (j = 0; j < D; j = j + 1) begin : g_older
         if (j == e) begin : g_self
           assign older_next[D*e+j] = 1'b0;
+          assign same_key_next[D*e+j] = 1'b1;
         end else begin : g_other
+          wire st_key_equal;
+          wire key_equal;
+
+          assign st_key_equal = (st_sb == entry_sb[j]) & (st_way == entry_way[3*j +: 3]);
+          assign key_equal = (sb == st_sb) & (way == st_way);
           assign older_next[D*e+j] = write_entry[j] | (~write_entry[e] & older[D*e+j]);
+          assign same_key_next[D*e+j] = write_entry[e] ? st_key_equal : (write_entry[j] ? key_equal : same_key[D*e+j]);
         end
       end
     end
@@ -196,36 +194,46 @@ module l1d_psq #(
 
   always @(posedge clk) begin
     older <= older_next;
+    same_key <= same_key_next;
   end
 
   // ROW MERGE SELECTS
   // Entry e gives byte k to the held row when it is the youngest held entry of its sub-bank and way
-  // with that byte enabled. Computed from next state so the write cycle only multiplexes.
+  // with that byte enabled. A kill or a write removes every entry of one key together, so younger
+  // entries are looked up before those two are applied. The selects are kept per sub-bank and way
+  // so that each one drives only its own byte lane in the write cycle.
   generate
     for (e = 0; e < D; e = e + 1) begin : g_held
-      wire held_set_equal;
+      wire st_same_key;
+      wire still_held;
 
-      assign held_set_equal = (set_next[8*e +: 8] == held_set_next[8*sb_next[e] +: 8]);
-      assign held_match_next[e] = live_next[e] & ~done_next[e] & ~killed_next[e] & held_valid_next[sb_next[e]] & held_set_equal;
+      assign st_same_key = st_valid & st_match & (st_sb == entry_sb[e]) & (st_way == entry_way[3*e +: 3]);
+      assign still_held = held_match[e] & ~included[e] & ~kill_entry[e];
 
       for (k = 0; k < 8; k = k + 1) begin : g_byte
         wire [D-1:0] shadow;
+        wire         kept;
+        wire         pick;
 
         for (j = 0; j < D; j = j + 1) begin : g_younger
           if (j == e) begin : g_self
             assign shadow[j] = 1'b0;
           end else begin : g_other
-            assign shadow[j] = older_next[D*e+j] & held_match_next[j] & be_next[8*j+k] & (sb_next[j] == sb_next[e]) & (way_next[3*j +: 3] == way_next[3*e +: 3]);
+            assign shadow[j] = older[D*e+j] & same_key[D*e+j] & held_match[j] & entry_be[8*j+k];
           end
         end
 
-        assign merge_pick_next[8*e+k] = held_match_next[e] & be_next[8*e+k] & ~(|shadow);
+        assign kept = still_held & entry_be[8*e+k] & ~(|shadow) & ~(st_same_key & st_be[k]);
+        assign pick = write_entry[e] ? (st_match & st_be[k]) : kept;
+
+        for (n = 0; n < 2*WAYS; n = n + 1) begin : g_lane
+          assign merge_pick_next[8*D*n+8*e+k] = pick & (write_entry[e] ? st_select[n] : entry_select[2*WAYS*e+n]);
+        end
       end
     end
   endgenerate
 
   always @(posedge clk) begin
-    held_match <= held_match_next;
     merge_pick <= merge_pick_next;
   end
 
@@ -244,7 +252,7 @@ module l1d_psq #(
         wire [D-1:0] byte_term;
 
         for (e = 0; e < D; e = e + 1) begin : g_pick
-          assign byte_term[e] = merge_pick[8*e+k] & entry_select[2*WAYS*e+n];
+          assign byte_term[e] = merge_pick[8*D*n+8*e+k];
         end
 
         assign merge_bytes[8*n+k] = |byte_term;
@@ -262,20 +270,30 @@ module l1d_psq #(
     end
   endgenerate
 
-  // FORWARD SELECTS
-  // A load in its row-register cycle sees entries written at least one cycle earlier (two when
-  // carried) and killed entries until one cycle after the kill flag is set (two when carried).
+  // FORWARD ELIGIBILITY
+  // Decided in the load's macro cycle from the state one cycle ahead of its row register cycle.
+  // A load sees entries written before it was accepted and killed entries until the kill cycle
+  // (plus one cycle for a carried load in both cases).
   generate
     for (n = 0; n < 2; n = n + 1) begin : g_look
       for (e = 0; e < D; e = e + 1) begin : g_eligible
-        wire old_enough;
-        wire not_killed;
+        wire same_row;
+        wire window;
 
-        assign old_enough = look_carried[n] ? entry_age[2*e+1] : (|entry_age[2*e +: 2]);
-        assign not_killed = look_carried[n] ? ~entry_kill_old[e] : ~entry_killed[e];
-        assign eligible[D*n+e] = look_valid[n] & entry_live[e] & (entry_sb[e] == look_sb[n]) & (entry_set[8*e +: 8] == look_set[8*n +: 8]) & old_enough & not_killed;
+        assign same_row = look_valid[n] & entry_live[e] & ~release_entry[e] & ~write_entry[e] & (entry_sb[e] == look_sb[n]) & (entry_set[8*e +: 8] == look_set[8*n +: 8]);
+        assign window = look_carried[n] ? ~(entry_young[e] | entry_killed[e]) : ~(entry_killed[e] | kill_entry[e]);
+        assign eligible_next[D*n+e] = same_row & window;
       end
+    end
+  endgenerate
 
+  always @(posedge clk) begin
+    eligible <= eligible_next;
+  end
+
+  // FORWARD SELECTS
+  generate
+    for (n = 0; n < 2; n = n + 1) begin : g_select
       for (e = 0; e < D; e = e + 1) begin : g_pick
         for (k = 0; k < 8; k = k + 1) begin : g_byte
           wire [D-1:0] shadow;
@@ -285,7 +303,7 @@ module l1d_psq #(
             if (j == e) begin : g_self
               assign shadow[j] = 1'b0;
             end else begin : g_other
-              assign shadow[j] = older[D*e+j] & eligible[D*n+j] & entry_be[8*j+k] & (entry_way[3*j +: 3] == entry_way[3*e +: 3]);
+              assign shadow[j] = older[D*e+j] & same_key[D*e+j] & eligible[D*n+j] & entry_be[8*j+k];
             end
           end
 

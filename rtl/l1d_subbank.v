@@ -25,11 +25,10 @@ module l1d_subbank #(
   input  wire [WAYS*64-1:0]    merge_data,
   input  wire [WAYS*8-1:0]     merge_bytes,
   input  wire [WAYS-1:0]       merge_full,
+  output reg                   held_valid,
+  output reg  [7:0]            held_set,
   output wire                  held_valid_next,
   output wire [7:0]            held_set_next,
-
-  output wire [1:0]            look_valid,
-  output wire [7:0]            look_set,
 
   input  wire [WAYS-1:0]       ld0_hit,
   input  wire [WAYS-1:0]       ld1_hit,
@@ -91,18 +90,19 @@ module l1d_subbank #(
   wire [WAYS-1:0]         way_uncorrectable;
 
   // WRITE-HOLD
-  reg                     held_valid;
-  reg  [7:0]              held_set;
   reg  [WAYS*64-1:0]      hold_data;
   reg  [WAYS*8-1:0]       hold_check;
   reg  [WAYS-1:0]         hold_uncorrectable;
   wire                    hold_clk;
   wire [WAYS-1:0]         kill_now;
+  wire [7:0]              fill_check;
 
   // ERROR EVENT
   wire [WAYS-1:0]         interest;
-  wire [WAYS-1:0]         event_error;
-  wire [WAYS-1:0]         event_uncorrectable;
+  reg  [WAYS-1:0]         event_error;
+  reg  [WAYS-1:0]         event_uncorrectable;
+  reg  [WAYS*8-1:0]       event_row_syndrome;
+  reg  [7:0]              set5;
   wire [WAYS-1:0]         event_pick;
   wire [WAYS-1:0]         event_first;
   wire [WAYS-1:0]         event_lower;
@@ -185,9 +185,6 @@ module l1d_subbank #(
     ld4 <= ld3;
   end
 
-  assign look_valid = {2{valid3 & (op3 == OP_LOAD)}} & ld3;
-  assign look_set = set3;
-
   // SYNDROMES
   generate
     for (w = 0; w < WAYS; w = w + 1) begin : g_syndrome
@@ -250,10 +247,25 @@ module l1d_subbank #(
   endgenerate
 
   // ERROR EVENT
-  // One event per row: the lowest uncorrectable way of interest, else the lowest corrected one.
+  // The per-way flags are registered first and the event is chosen a cycle later, so the
+  // correction cycle carries no priority logic. One event per row: the lowest uncorrectable way
+  // of interest, else the lowest corrected one.
   assign interest = {WAYS{valid4 & (op4 == OP_READ)}} | (ld0_hit & {WAYS{serve[0]}}) | (ld1_hit & {WAYS{serve[1]}});
-  assign event_error = interest & (way_corrected | way_uncorrectable);
-  assign event_uncorrectable = interest & way_uncorrectable;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      event_error <= {WAYS{1'b0}};
+    end else begin
+      event_error <= interest & (way_corrected | way_uncorrectable);
+    end
+  end
+
+  always @(posedge clk) begin
+    event_uncorrectable <= interest & way_uncorrectable;
+    event_row_syndrome <= row_syndrome;
+    set5 <= set4;
+  end
+
   assign event_pick = (|event_uncorrectable) ? event_uncorrectable : event_error;
 
   generate
@@ -261,13 +273,13 @@ module l1d_subbank #(
       if (w == 0) begin : g_first
         assign event_lower[w] = 1'b0;
         assign event_way[w] = 3'd0;
-        assign event_syndrome[w] = row_syndrome[7:0] & {8{event_first[w]}};
+        assign event_syndrome[w] = event_row_syndrome[7:0] & {8{event_first[w]}};
       end else begin : g_next
         localparam [2:0] WAY_INDEX = w;
 
         assign event_lower[w] = event_lower[w-1] | event_pick[w-1];
         assign event_way[w] = event_way[w-1] | (WAY_INDEX & {3{event_first[w]}});
-        assign event_syndrome[w] = event_syndrome[w-1] | (row_syndrome[8*w +: 8] & {8{event_first[w]}});
+        assign event_syndrome[w] = event_syndrome[w-1] | (event_row_syndrome[8*w +: 8] & {8{event_first[w]}});
       end
       assign event_first[w] = event_pick[w] & ~event_lower[w];
     end
@@ -283,13 +295,13 @@ module l1d_subbank #(
 
   always @(posedge clk) begin
     err_uncorrectable <= |event_uncorrectable;
-    err_set <= set4;
+    err_set <= set5;
     err_way <= event_way[WAYS-1];
     err_syndrome <= event_syndrome[WAYS-1];
   end
 
   // HELD ROW
-  assign held_valid_next = (cmd_valid & (cmd_op == OP_READ)) | (held_valid & ~(cmd_valid & cmd_op[1]));
+  assign held_valid_next = cmd_valid ? ((cmd_op == OP_READ) | (held_valid & ~cmd_op[1])) : held_valid;
   assign held_set_next = (cmd_valid & (cmd_op == OP_READ)) ? cmd_set : held_set;
 
   always @(posedge clk) begin
@@ -322,39 +334,47 @@ module l1d_subbank #(
   // error stays visible. Stores to a way killed in this very cycle are left out.
   assign kill_now = {WAYS{kill_valid & (kill_set == held_set)}} & kill_ways;
 
+  // The fill doubleword is encoded on its own so that the merge path carries no extra multiplexer.
+  l1d_secded_enc u_fill_enc (
+    .data  (cmd_fill_data),
+    .check (fill_check)
+  );
+
   generate
     for (w = 0; w < WAYS; w = w + 1) begin : g_write
       wire [63:0] merged;
-      wire [63:0] new_data;
-      wire [7:0]  new_check;
+      wire [7:0]  merged_check;
       wire        fill_here;
       wire        replaced;
       wire        keep;
-      wire [71:0] codeword;
+      wire        use_keep;
+      wire        use_fill;
+      wire        use_merge;
       wire [71:0] flip;
-      wire [71:0] written;
+      wire [7:0]  merged_check_flip;
 
       for (k = 0; k < 8; k = k + 1) begin : g_byte
         assign merged[8*k +: 8] = (merge_bytes[8*w+k] & ~kill_now[w]) ? merge_data[64*w+8*k +: 8] : hold_data[64*w+8*k +: 8];
       end
 
-      assign fill_here = cmd_fill & (cmd_fill_way == w);
-      assign new_data = fill_here ? cmd_fill_data : merged;
-
       l1d_secded_enc u_enc (
-        .data  (new_data),
-        .check (new_check)
+        .data  (merged),
+        .check (merged_check)
       );
 
+      // Initialization (op 3) selects none of the three and so writes zeros, a valid codeword.
+      assign fill_here = cmd_fill & (cmd_fill_way == w);
       assign replaced = fill_here | (merge_full[w] & ~kill_now[w]);
       assign keep = hold_uncorrectable[w] & ~replaced;
-      assign codeword = keep ? {hold_check[8*w +: 8], hold_data[64*w +: 64]} : {new_check, new_data};
+      assign use_keep = keep & ~cmd_op[0];
+      assign use_fill = fill_here & ~cmd_op[0];
+      assign use_merge = ~keep & ~fill_here & ~cmd_op[0];
       assign flip = inj_mask & {72{cmd_inject & (inj_way == w)}};
 
-      // Initialization (op 3) writes zeros, a valid codeword of this code.
-      assign written = (codeword ^ flip) & {72{~cmd_op[0]}};
-      assign write_data[64*w +: 64] = written[63:0];
-      assign write_check[8*w +: 8] = written[71:64];
+      // The injected check-bit flips join the encoder's tree, which leaves the merge path one gate shorter.
+      assign merged_check_flip = merged_check ^ flip[71:64];
+      assign write_data[64*w +: 64] = (({64{use_keep}} & hold_data[64*w +: 64]) | ({64{use_fill}} & cmd_fill_data) | ({64{use_merge}} & merged)) ^ flip[63:0];
+      assign write_check[8*w +: 8] = ({8{use_keep}} & (hold_check[8*w +: 8] ^ flip[71:64])) | ({8{use_fill}} & (fill_check ^ flip[71:64])) | ({8{use_merge}} & merged_check_flip);
     end
   endgenerate
 
