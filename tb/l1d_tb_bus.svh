@@ -1,0 +1,183 @@
+  // REGISTER MAP
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CE_COUNT = 8'h04;
+  localparam bit [7:0] REG_UE_COUNT = 8'h08;
+  localparam bit [7:0] REG_TAG_COUNT = 8'h0C;
+  localparam bit [7:0] REG_LOG_STATUS = 8'h10;
+  localparam bit [7:0] REG_LOG_WHERE = 8'h14;
+  localparam bit [7:0] REG_INJ_CTRL = 8'h18;
+  localparam bit [7:0] REG_INJ_MASK_LO = 8'h1C;
+  localparam bit [7:0] REG_INJ_MASK_HI = 8'h20;
+  localparam bit [31:0] ID_VALUE = {16'h11D0, 8'h00, 8'(WAYS)};
+
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_MBIST_START = 4'b1000;
+  localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [31:0] IDCODE_VALUE = 32'h111D_0001;
+
+  int ahb_wait_limit = 400;
+  int unsigned ahb_longest_wait;
+  bit ahb_aborted;
+
+  // AHB-LITE MASTER
+  // One transfer at a time; a fall of hresetn ends the transfer as the master's own reset would.
+  task automatic ahb_transfer(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata);
+    int waited;
+    ahb_aborted = 1'b0;
+    rdata = '0;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    waited = 0;
+    forever begin
+      #(hclk_period * 0.4);
+      if (hresetn !== 1'b1) begin
+        ahb_aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1)
+        break;
+      @(negedge hclk);
+      waited++;
+      if (waited > ahb_wait_limit) begin
+        fail($sformatf("AHB address phase at %h stalled %0d cycles", addr, waited));
+        ahb_aborted = 1'b1;
+        break;
+      end
+    end
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    if (ahb_aborted)
+      return;
+    waited = 0;
+    forever begin
+      #(hclk_period * 0.4);
+      if (hresetn !== 1'b1) begin
+        ahb_aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1)
+        break;
+      @(negedge hclk);
+      waited++;
+      if (waited > ahb_wait_limit) begin
+        fail($sformatf("AHB data phase at %h stalled %0d cycles", addr, waited));
+        ahb_aborted = 1'b1;
+        break;
+      end
+    end
+    if (waited > ahb_longest_wait)
+      ahb_longest_wait = waited;
+    if (!ahb_aborted) begin
+      rdata = ahb_hrdata;
+      if (ahb_hresp !== 1'b0)
+        fail($sformatf("AHB response ERROR at %h", addr));
+      if ($isunknown(ahb_hrdata) && !write)
+        fail($sformatf("AHB read of %h returned unknown data", addr));
+    end
+  endtask
+
+  task automatic ahb_read(input bit [7:0] addr, output bit [31:0] data);
+    ahb_transfer(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic ahb_write(input bit [7:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    ahb_transfer(1'b1, addr, data, unused);
+  endtask
+
+  task automatic ahb_expect(input bit [7:0] addr, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // TAP MASTER
+  // TMS and TDI change on the falling edge of tck and TDO is taken on the rising edge.
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit unused;
+    repeat (6)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle; returns the captured IR bits.
+  task automatic tap_ir(input bit [3:0] ir, output bit [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, ir[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_dr(input int length, input bit [127:0] din, output bit [127:0] dout);
+    bit tdo;
+    dout = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, din[i], tdo);
+      dout[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_load_ir(input bit [3:0] ir);
+    bit [3:0] captured;
+    tap_ir(ir, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("TAP IR capture %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_read_idcode(input string what);
+    bit [127:0] dout;
+    tap_dr(32, '0, dout);
+    if (dout[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE %h, expected %h", what, dout[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic tap_mbist_start();
+    bit [127:0] dout;
+    tap_load_ir(IR_MBIST_START);
+    tap_dr(1, 128'h1, dout);
+  endtask
+
+  task automatic tap_mbist_status(output bit [127:0] status);
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_dr(MBIST_BITS, '0, status);
+  endtask
+
+  // TDO MONITOR
+  realtime tck_fall_time;
+  bit tdo_check_on;
+
+  always @(negedge tck)
+    tck_fall_time = $realtime;
+
+  always @(tap_tdo)
+    if (tdo_check_on && trst_n === 1'b1 && $realtime != tck_fall_time)
+      fail($sformatf("tap_tdo changed at %0t, away from a falling edge of tck", $realtime));

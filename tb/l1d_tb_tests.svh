@@ -1,0 +1,1282 @@
+  // RESET LENGTHS (specification, Resets)
+  real rst_min_ns = 40.0;
+  real hreset_min_ns = 10.0;
+  real trst_min_ns = 40.0;
+  bit mbist_expected;
+  int unsigned ready_low_streak;
+
+  // A load port held low this long outside reset, initialization and MBIST means lost forward progress.
+  always @(sampled) begin
+    if (!in_reset && cyc >= ready_allowed_from && !mbist_expected && !last_ld_ready[0] && !last_ld_ready[1]) begin
+      ready_low_streak++;
+      if (ready_low_streak == 64)
+        fail("both load ports not ready for 64 cycles");
+    end else begin
+      ready_low_streak = 0;
+    end
+  end
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    tap_tms = 1'b1;
+    fork
+      begin
+        #(rst_min_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(hreset_min_ns + 3.3);
+        hresetn = 1'b1;
+      end
+      begin
+        #(trst_min_ns + 1.9);
+        trst_n = 1'b1;
+      end
+    join
+    wait_ready();
+    note($sformatf("ready %0d cycles after rst_n rose", first_ready_after_reset - reset_rise));
+    x_check_on = 1'b1;
+    tdo_check_on = 1'b1;
+  endtask
+
+  task automatic choose_pool(input int set_count, input int tag_count, input int first_set = -1);
+    pool_sets.delete();
+    pool_tags.delete();
+    while (pool_sets.size() < set_count) begin
+      bit [7:0] set;
+      bit seen;
+      set = first_set >= 0 ? 8'(first_set + pool_sets.size()) : 8'(rnd());
+      seen = 1'b0;
+      foreach (pool_sets[i])
+        if (pool_sets[i] == set)
+          seen = 1'b1;
+      if (!seen)
+        pool_sets.push_back(set);
+    end
+    while (pool_tags.size() < tag_count)
+      pool_tags.push_back(rnd());
+  endtask
+
+  // Reads every doubleword of every resident pool line on both ports.
+  task automatic sweep_pool();
+    foreach (pool_sets[s])
+      foreach (pool_tags[t]) begin
+        bit [39:0] line;
+        line = make_line(pool_tags[t], pool_sets[s]);
+        if (line_resident(line))
+          for (int d = 0; d < 8; d++)
+            load(d % 2, line_addr(line, d));
+      end
+    drain();
+  endtask
+
+  task automatic print_counts(input string what);
+    note($sformatf("%s: loads %0d (hits %0d, misses %0d, carried %0d) stores %0d (withdrawn %0d) fills %0d (done %0d, cancelled %0d) invalidates %0d",
+                   what, count_loads, count_hits, count_misses, count_carried, count_stores, count_store_withdrawn,
+                   count_fills, fills_done, fills_cancelled, count_invalidates));
+  endtask
+
+  // RANDOM
+  task automatic run_random();
+    int length;
+    if (!$value$plusargs("cycles=%d", length))
+      length = 6000;
+    choose_pool(6, 12);
+    traffic = 1;
+    cycles(length);
+    traffic = 0;
+    drain();
+    sweep_pool();
+    print_counts("random");
+    if (count_hits < 100 || fills_done < 20 || count_invalidates < 5)
+      fail("random traffic reached too few hits, fills or invalidates");
+  endtask
+
+  // THROUGHPUT
+  task automatic run_throughput();
+    int unsigned loads_start;
+    int unsigned stores_start;
+    int unsigned window;
+    bit [31:0] tag;
+    int base;
+    tag = rnd();
+    base = rnd_below(200);
+    hot_lines.delete();
+    for (int i = 0; i < 16; i++) begin
+      hot_lines.push_back(make_line(tag, 8'(base + i)));
+      fill(hot_lines[i]);
+    end
+    drain();
+    for (int i = 0; i < 16; i++)
+      load(i % 2, line_addr(hot_lines[i], 0));
+    drain();
+    foreach (hot_lines[i])
+      if (lsu_way(hot_lines[i]) < 0)
+        fail($sformatf("throughput line %h did not hit after its fill", hot_lines[i]));
+
+    window = 1000;
+    traffic = 2;
+    pattern_start = cyc;
+    cycles(100);
+    loads_start = count_loads;
+    stores_start = count_stores;
+    cycles(window);
+    $display("FIGURE loads_per_kcycle %0d", (count_loads - loads_start) * 1000 / window);
+    $display("FIGURE stores_per_kcycle %0d", (count_stores - stores_start) * 1000 / window);
+    traffic = 0;
+    drain();
+    print_counts("throughput");
+    if (count_misses != 0)
+      fail($sformatf("throughput run had %0d misses", count_misses));
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int unsigned loads_start;
+    int unsigned stores_start;
+    int unsigned fills_start;
+    int unsigned hits_start;
+    int unsigned misses_start;
+    int unsigned window;
+    choose_pool(64, 10);
+    foreach (pool_sets[s]) begin
+      fill(make_line(pool_tags[0], pool_sets[s]));
+      hot_lines.push_back(make_line(pool_tags[0], pool_sets[s]));
+    end
+    drain();
+
+    load_percent[0] = 100;
+    load_percent[1] = 100;
+    store_percent = 100;
+    window = 3000;
+    traffic = 3;
+    pattern_start = cyc;
+    cycles(200);
+    loads_start = count_loads;
+    stores_start = count_stores;
+    fills_start = count_fills;
+    hits_start = count_hits;
+    misses_start = count_misses;
+    cycles(window);
+    $display("FIGURE workload_loads_per_kcycle %0d", (count_loads - loads_start) * 1000 / window);
+    $display("FIGURE workload_stores_per_kcycle %0d", (count_stores - stores_start) * 1000 / window);
+    $display("FIGURE workload_fills_per_kcycle %0d", (count_fills - fills_start) * 1000 / window);
+    $display("FIGURE workload_hit_percent %0d",
+             (count_hits - hits_start) * 100 / ((count_hits - hits_start) + (count_misses - misses_start) + 1));
+    $display("FIGURE cycles %0d", window);
+    traffic = 0;
+    drain();
+    print_counts("workload");
+  endtask
+
+
+  // DIRECTED HELPERS
+  int unsigned next_fresh_set;
+
+  function automatic bit [7:0] fresh_set();
+    next_fresh_set = next_fresh_set + 7;
+    return 8'(next_fresh_set * 37 + 11);
+  endfunction
+
+  function automatic bit [39:0] fresh_line(input bit [7:0] set);
+    return make_line(rnd(), set);
+  endfunction
+
+  // A fill with no load to its set around beat 0, so that the bench can predict the victim.
+  task automatic fill_wait(input bit [39:0] line, input bit duplicate = 1'b0);
+    quiet_fill_set = line_set(line);
+    fill(line, duplicate);
+    drain();
+    quiet_fill_set = -1;
+  endtask
+
+  // Fills a line and loads it once so that the LSU knows its way.
+  task automatic install(input bit [39:0] line, output int way);
+    fill_wait(line);
+    touch(line);
+    way = lsu_way(line);
+    if (way < 0)
+      fail($sformatf("line %h missed after its fill", line));
+  endtask
+
+  task automatic expect_notice(input int set, input int way, input int unsigned since, input string what);
+    bit seen;
+    seen = 1'b0;
+    foreach (notice_log[i])
+      if (notice_log[i].set == set && notice_log[i].way == way && notice_log[i].at >= since)
+        seen = 1'b1;
+    if (!seen)
+      fail($sformatf("%s: no kill notice for (%0d,%0d)", what, set, way));
+  endtask
+
+  function automatic response_t last_response(input bit [45:0] addr);
+    response_t r;
+    r = '0;
+    foreach (rsp_log[i])
+      if (rsp_log[i].addr == addr)
+        r = rsp_log[i];
+    return r;
+  endfunction
+
+  task automatic review(input string id, input string name);
+    $display("BENCH review %s %s", id, name);
+  endtask
+
+  // INJECTION THROUGH THE REGISTERS
+  task automatic arm_data(input int way, input bit [63:0] mask, input bit [7:0] check_mask);
+    ahb_write(REG_INJ_MASK_LO, mask[31:0]);
+    ahb_write(REG_INJ_MASK_HI, mask[63:32]);
+    ahb_write(REG_INJ_CTRL, {8'h00, check_mask, 9'h000, 3'(way), 4'b0001});
+  endtask
+
+  task automatic arm_tag(input int copy, input bit [31:0] tag_mask);
+    ahb_write(REG_INJ_MASK_LO, tag_mask);
+    ahb_write(REG_INJ_MASK_HI, 32'h0);
+    ahb_write(REG_INJ_CTRL, {29'h0, 1'(copy), 2'b10});
+    tag_inject_next = copy == 0 ? 2'b01 : 2'b10;
+  endtask
+
+  task automatic expect_counts(input bit [31:0] ce, input bit [31:0] ue, input bit [31:0] tag, input string what);
+    ahb_expect(REG_CE_COUNT, ce, {what, " CE_COUNT"});
+    ahb_expect(REG_UE_COUNT, ue, {what, " UE_COUNT"});
+    ahb_expect(REG_TAG_COUNT, tag, {what, " TAG_COUNT"});
+  endtask
+
+  task automatic clear_errors();
+    ahb_write(REG_CE_COUNT, 32'h0);
+    ahb_write(REG_UE_COUNT, 32'h0);
+    ahb_write(REG_TAG_COUNT, 32'h0);
+    ahb_write(REG_LOG_STATUS, 32'h1);
+  endtask
+
+  task automatic expect_load(input bit [45:0] addr, input int port, input bit hit, input bit corrected,
+                             input bit uncorrectable, input bit [63:0] data, input bit check_data, input string what);
+    response_t r;
+    rsp_log.delete();
+    load(port, addr);
+    drain();
+    r = last_response(addr);
+    if (r.hit !== hit || r.corrected !== corrected || r.uncorrectable !== uncorrectable)
+      fail($sformatf("%s: load %h hit %0d corrected %0d uncorrectable %0d, expected %0d %0d %0d", what, addr,
+                     r.hit, r.corrected, r.uncorrectable, hit, corrected, uncorrectable));
+    if (check_data && r.data !== data)
+      fail($sformatf("%s: load %h data %h, expected %h", what, addr, r.data, data));
+  endtask
+
+  // ECC CASES
+  task automatic ecc_store_single();
+    bit [39:0] line;
+    int way;
+    bit [45:0] addr;
+    bit [31:0] where;
+    bit [31:0] inj;
+    line = fresh_line(fresh_set());
+    install(line, way);
+    addr = line_addr(line, 5);
+    clear_errors();
+    arm_data(way, 64'h1 << 17, 8'h00);
+    ahb_expect(REG_INJ_CTRL, {25'h0, 3'(way), 4'b0001}, "armed injection");
+    store(addr, way, 8'h0F, 64'h1111_2222_3333_4444);
+    drain();
+    ahb_read(REG_INJ_CTRL, inj);
+    if (inj[0] !== 1'b0)
+      fail("INJ_CTRL[0] still set after the store's write");
+    expect_load(addr, 0, 1'b1, 1'b1, 1'b0, mem_read(addr[45:3]), 1'b1, "single-bit error after a store");
+    expect_counts(1, 0, 0, "single-bit store");
+    ahb_expect(REG_LOG_STATUS, 32'h1, "log after a corrected error");
+    ahb_read(REG_LOG_WHERE, where);
+    if (where[7:0] !== line_set(line) || where[10:8] !== 3'(way) || where[14:12] !== 3'd5 || where[23:16] == 8'h00)
+      fail($sformatf("LOG_WHERE %h, expected set %0d way %0d sub-bank 5 and a syndrome", where, line_set(line), way));
+    expect_load(addr, 1, 1'b1, 1'b1, 1'b0, mem_read(addr[45:3]), 1'b1, "second read of the same error");
+    expect_counts(2, 0, 0, "a stored error counts on every read");
+    // A store to the row scrubs it.
+    store(addr, way, 8'hF0, 64'h5555_6666_7777_8888);
+    drain();
+    expect_load(addr, 0, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "row after a scrubbing store");
+    expect_counts(3, 0, 0, "the scrubbing read counts once");
+    clear_errors();
+    expect_counts(0, 0, 0, "counters cleared by writes");
+    ahb_expect(REG_LOG_STATUS, 32'h0, "log cleared");
+    ahb_expect(REG_LOG_WHERE, 32'h0, "log location cleared");
+  endtask
+
+  task automatic ecc_store_double();
+    bit [39:0] line;
+    int way;
+    bit [45:0] addr;
+    bit [63:0] mask;
+    bit [63:0] raw;
+    line = fresh_line(fresh_set());
+    install(line, way);
+    addr = line_addr(line, 2);
+    mask = (64'h1 << 3) | (64'h1 << 40);
+    clear_errors();
+    arm_data(way, mask, 8'h00);
+    store(addr, way, 8'h3C, 64'hA5A5_5A5A_0F0F_F0F0);
+    drain();
+    raw = mem_read(addr[45:3]) ^ mask;
+    expect_load(addr, 0, 1'b1, 1'b0, 1'b1, raw, 1'b1, "double-bit error after a partial store");
+    expect_counts(0, 1, 0, "double-bit store");
+    ahb_expect(REG_LOG_STATUS, 32'h3, "log after an uncorrectable error");
+
+    // A partial store keeps the uncorrectable way's stored bits.
+    store(addr, way, 8'h01, 64'h0000_0000_0000_00EE);
+    drain();
+    expect_load(addr, 1, 1'b1, 1'b0, 1'b1, raw, 1'b1, "uncorrectable way after a partial store");
+    expect_counts(0, 3, 0, "partial store read and a load");
+
+    // A full store encodes the way afresh.
+    store(addr, way, 8'hFF, 64'h0123_4567_89AB_CDEF);
+    drain();
+    expect_load(addr, 0, 1'b1, 1'b0, 1'b0, 64'h0123_4567_89AB_CDEF, 1'b1, "way after a full store");
+    expect_counts(0, 4, 0, "full store read");
+    clear_errors();
+  endtask
+
+  // Exactly one doubleword of the filled line carries the injected error.
+  task automatic ecc_fill(input bit double);
+    bit [39:0] line;
+    bit [7:0] set;
+    int victim;
+    int flagged;
+    bit [63:0] mask;
+    bit unused;
+    set = fresh_set();
+    line = fresh_line(set);
+    victim = predict_victim(set, 1'b1, unused);
+    mask = double ? ((64'h1 << 9) | (64'h1 << 50)) : (64'h1 << 33);
+    clear_errors();
+    arm_data(victim < 0 ? 0 : victim, mask, 8'h00);
+    fill_wait(line);
+    rsp_log.delete();
+    for (int d = 0; d < 8; d++)
+      load(d % 2, line_addr(line, d));
+    drain();
+    flagged = 0;
+    foreach (rsp_log[i]) begin
+      if (!rsp_log[i].hit)
+        fail($sformatf("fill injection: load %h missed", rsp_log[i].addr));
+      if (double ? rsp_log[i].uncorrectable : rsp_log[i].corrected) begin
+        flagged++;
+        if (double && rsp_log[i].data !== (rsp_log[i].expected ^ mask))
+          fail($sformatf("fill injection: raw data %h, expected %h", rsp_log[i].data, rsp_log[i].expected ^ mask));
+      end else if (rsp_log[i].corrected || rsp_log[i].uncorrectable) begin
+        fail($sformatf("fill injection: load %h has the wrong flag", rsp_log[i].addr));
+      end
+    end
+    if (flagged != 1)
+      fail($sformatf("fill injection (%s): %0d doublewords flagged, expected 1", double ? "double" : "single", flagged));
+    if (double)
+      expect_counts(0, 1, 0, "double-bit fill");
+    else
+      expect_counts(1, 0, 0, "single-bit fill");
+
+    // A later fill into the same way replaces the uncorrectable doubleword whole.
+    if (double) begin
+      bit [39:0] next;
+      invalidate(line);
+      drain();
+      next = fresh_line(set);
+      fill_wait(next);
+      if (model_way(next) != victim)
+        fail($sformatf("refill took way %0d, expected the freed way %0d", model_way(next), victim));
+      rsp_log.delete();
+      for (int d = 0; d < 8; d++)
+        load(d % 2, line_addr(next, d));
+      drain();
+      foreach (rsp_log[i])
+        if (!rsp_log[i].hit || rsp_log[i].corrected || rsp_log[i].uncorrectable)
+          fail($sformatf("refill over an uncorrectable way: load %h hit %0d flags %0d %0d", rsp_log[i].addr,
+                         rsp_log[i].hit, rsp_log[i].corrected, rsp_log[i].uncorrectable));
+    end
+    clear_errors();
+  endtask
+
+  task automatic ecc_check_bits();
+    bit [39:0] line;
+    int way;
+    bit [45:0] addr;
+    line = fresh_line(fresh_set());
+    install(line, way);
+    addr = line_addr(line, 7);
+    clear_errors();
+    arm_data(way, 64'h0, 8'h10);
+    store(addr, way, 8'h80, 64'h7700_0000_0000_0000);
+    drain();
+    expect_load(addr, 0, 1'b1, 1'b1, 1'b0, mem_read(addr[45:3]), 1'b1, "check-bit error");
+    expect_counts(1, 0, 0, "check-bit error");
+    clear_errors();
+  endtask
+
+  task automatic run_ecc();
+    ecc_flags_allowed = 1'b1;
+    ecc_store_single();
+    ecc_store_double();
+    ecc_check_bits();
+    ecc_fill(1'b0);
+    ecc_fill(1'b1);
+  endtask
+
+  // TAG ERROR CASES
+  // Bad parity in ld0's copy: the line misses there, its way is killed and one tag error is counted.
+  task automatic tag_parity_load();
+    bit [39:0] line;
+    bit [7:0] set;
+    int way;
+    bit [31:0] where;
+    set = fresh_set();
+    line = fresh_line(set);
+    clear_errors();
+    arm_tag(0, 32'h8);
+    fill_wait(line);
+    way = model_way(line);
+    expect_load(line_addr(line, 0), 0, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "load through the bad tag copy");
+    expect_notice(set, way, 0, "tag parity error");
+    expect_counts(0, 0, 1, "tag parity error");
+    ahb_expect(REG_LOG_STATUS, 32'h5, "log after a tag error");
+    ahb_read(REG_LOG_WHERE, where);
+    if (where !== {8'(1 << way), 16'h0, set})
+      fail($sformatf("LOG_WHERE %h after a tag error in set %0d way %0d", where, set, way));
+    expect_load(line_addr(line, 1), 1, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "line after its tag error");
+    clear_errors();
+  endtask
+
+  // Parity in an invalid way is ignored; parity in another valid way leaves the hit.
+  task automatic tag_parity_other_ways();
+    bit [39:0] good;
+    bit [39:0] bad;
+    bit [39:0] third;
+    bit [7:0] set;
+    int good_way;
+    int bad_way;
+    int third_way;
+    bit [31:0] count;
+    set = fresh_set();
+    good = fresh_line(set);
+    bad = fresh_line(set);
+    third = fresh_line(set);
+    install(good, good_way);
+    clear_errors();
+    arm_tag(0, 32'h100);
+    fill_wait(bad);
+    bad_way = model_way(bad);
+    invalidate(bad);
+    drain();
+    ahb_read(REG_TAG_COUNT, count);
+    for (int d = 0; d < 4; d++)
+      expect_load(line_addr(good, d), 0, 1'b1, 1'b0, 1'b0, mem_read({good, 3'(d)}), 1'b1, "hit beside an invalid bad-parity way");
+    ahb_expect(REG_TAG_COUNT, count, "no tag error from an invalid way");
+
+    arm_tag(0, 32'h100);
+    fill_wait(third);
+    third_way = model_way(third);
+    expect_load(line_addr(good, 4), 0, 1'b1, 1'b0, 1'b0, mem_read({good, 3'd4}), 1'b1, "hit beside a valid bad-parity way");
+    expect_notice(set, third_way, 0, "bad-parity way beside a hit");
+    ahb_expect(REG_TAG_COUNT, count + 1, "one tag error beside a hit");
+    expect_load(line_addr(good, 5), 0, 1'b1, 1'b0, 1'b0, mem_read({good, 3'd5}), 1'b1, "hit after the bad way was cleared");
+    clear_errors();
+  endtask
+
+  // A duplicate fill puts the line in two ways; the next lookup kills both, each with its own notice.
+  task automatic tag_duplicate(input bit by_invalidate);
+    bit [39:0] line;
+    bit [7:0] set;
+    int first;
+    int second;
+    int unsigned since;
+    set = fresh_set();
+    line = fresh_line(set);
+    clear_errors();
+    fill_wait(line);
+    first = model_way(line);
+    fill_wait(line, 1'b1);
+    second = -1;
+    for (int w = 0; w < WAYS; w++)
+      if (slot_state[set][w] == SLOT_VALID && slot_line[set][w] == line && w != first)
+        second = w;
+    since = cyc;
+    if (by_invalidate) begin
+      invalidate(line);
+      drain();
+    end else begin
+      expect_load(line_addr(line, 0), 0, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "load of a line in two ways");
+      expect_counts(0, 0, 1, "multi-way hit");
+    end
+    expect_notice(set, first, since, "duplicate line, first way");
+    expect_notice(set, second, since, "duplicate line, second way");
+    expect_load(line_addr(line, 3), 1, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "duplicate line after its kill");
+    clear_errors();
+  endtask
+
+  // Bad parity in the invalidate's copy still removes the line.
+  task automatic tag_parity_invalidate();
+    bit [39:0] line;
+    bit [7:0] set;
+    int way;
+    int unsigned since;
+    set = fresh_set();
+    line = fresh_line(set);
+    clear_errors();
+    arm_tag(1, 32'h1);
+    fill_wait(line);
+    way = model_way(line);
+    since = cyc;
+    invalidate(line);
+    drain();
+    expect_notice(set, way, since, "invalidate with bad parity in copy 1");
+    expect_load(line_addr(line, 0), 0, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "line after an invalidate with bad parity");
+    clear_errors();
+  endtask
+
+  task automatic run_tagerr();
+    tag_parity_load();
+    tag_parity_other_ways();
+    tag_duplicate(1'b0);
+    tag_duplicate(1'b1);
+    tag_parity_invalidate();
+  endtask
+
+  // AHB
+  task automatic run_ahb();
+    bit [31:0] data;
+    bit [39:0] line;
+    int way;
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    expect_counts(0, 0, 0, "after reset");
+    ahb_expect(REG_LOG_STATUS, 32'h0, "log after reset");
+    ahb_expect(REG_LOG_WHERE, 32'h0, "log location after reset");
+    ahb_expect(REG_INJ_CTRL, 32'h0, "INJ_CTRL after reset");
+    ahb_write(REG_INJ_MASK_LO, 32'h1234_5678);
+    ahb_write(REG_INJ_MASK_HI, 32'h8765_4321);
+    ahb_expect(REG_INJ_MASK_LO, 32'h1234_5678, "INJ_MASK_LO");
+    ahb_expect(REG_INJ_MASK_HI, 32'h8765_4321, "INJ_MASK_HI");
+    ahb_write(REG_INJ_CTRL, 32'h00A5_0074);
+    ahb_expect(REG_INJ_CTRL, 32'h00A5_0074, "INJ_CTRL without arm bits");
+    ahb_write(REG_INJ_CTRL, 32'h0);
+    ahb_write(8'h24, 32'hDEAD_BEEF);
+    ahb_expect(8'h24, 32'h0, "unmapped 0x24");
+    ahb_expect(8'h80, 32'h0, "unmapped 0x80");
+    ahb_expect(8'hFC, 32'h0, "unmapped 0xFC");
+
+    // Counters count, and any write clears them.
+    ecc_flags_allowed = 1'b1;
+    line = fresh_line(fresh_set());
+    install(line, way);
+    arm_data(way, 64'h1 << 60, 8'h00);
+    store(line_addr(line, 1), way, 8'hFF, 64'hCAFE_F00D_0000_1111);
+    drain();
+    ahb_expect(REG_INJ_CTRL, {25'h0, 3'(way), 4'b0000}, "INJ_CTRL after its injection was used");
+    for (int i = 0; i < 3; i++)
+      expect_load(line_addr(line, 1), i % 2, 1'b1, 1'b1, 1'b0, mem_read({line, 3'd1}), 1'b1, "counted load");
+    expect_counts(3, 0, 0, "three reads of one error");
+    ahb_write(REG_CE_COUNT, 32'h1234);
+    ahb_expect(REG_CE_COUNT, 32'h0, "CE_COUNT after a write");
+    ahb_expect(REG_LOG_STATUS, 32'h9, "log overflow after later events");
+    ahb_write(REG_LOG_STATUS, 32'h0);
+    ahb_expect(REG_LOG_STATUS, 32'h9, "log after writing 0");
+    ahb_write(REG_LOG_STATUS, 32'h1);
+    ahb_expect(REG_LOG_STATUS, 32'h0, "log after writing 1");
+    note($sformatf("longest AHB wait %0d hclk cycles", ahb_longest_wait));
+  endtask
+
+  // MBIST
+  task automatic mbist_run(output bit passed);
+    bit [127:0] status;
+    int polls;
+    mbist_expected = 1'b1;
+    tap_mbist_start();
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 20) begin
+      repeat (100)
+        @(posedge tck);
+      tap_mbist_status(status);
+      polls++;
+    end
+    if (!status[0])
+      fail("MBIST not done after 20 polls");
+    passed = status[1];
+    if (status[0] && !status[1])
+      fail($sformatf("MBIST failed, fail bits %h", status[MBIST_BITS - 1:2]));
+    if (status[0] && status[MBIST_BITS - 1:2] != '0)
+      fail($sformatf("MBIST fail bits %h", status[MBIST_BITS - 1:2]));
+    note($sformatf("MBIST done after %0d polls, status %h", polls, status[MBIST_BITS - 1:0]));
+  endtask
+
+  task automatic reset_clk_domain();
+    @(negedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    #(rst_min_ns);
+    rst_n = 1'b1;
+    mbist_expected = 1'b0;
+    wait_ready();
+    note($sformatf("ready %0d cycles after rst_n rose", first_ready_after_reset - reset_rise));
+  endtask
+
+  // A short mix of traffic on a clean cache, checked by the model.
+  task automatic short_traffic(input int length);
+    choose_pool(3, 10);
+    traffic = 1;
+    cycles(length);
+    traffic = 0;
+    drain();
+    if (count_hits == 0)
+      fail("no load hit in the traffic after reset");
+  endtask
+
+  task automatic run_mbist();
+    bit passed;
+    bit [127:0] dout;
+    tap_reset_by_tms();
+    tap_read_idcode("IDCODE after reset");
+    tap_load_ir(IR_IDCODE);
+    tap_read_idcode("IDCODE instruction");
+    tap_load_ir(IR_BYPASS);
+    tap_dr(8, 128'hA5, dout);
+    if (dout[7:1] !== 7'h52 || dout[0] !== 1'b0)
+      fail($sformatf("BYPASS shifted %b", dout[7:0]));
+    mbist_run(passed);
+    reset_clk_domain();
+    short_traffic(600);
+    // Neither trst_n nor rst_n starts MBIST again.
+    trst_n = 1'b0;
+    #(trst_min_ns);
+    trst_n = 1'b1;
+    short_traffic(300);
+    reset_clk_domain();
+    short_traffic(300);
+  endtask
+
+  // RESETS
+  int hreset_edges;
+
+  // While the hclk side is in reset the slave shows HREADYOUT high.
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1)
+      hreset_edges++;
+    else
+      hreset_edges = 0;
+    if (hreset_edges > 2 && x_check_on && ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout low while the hclk side is in reset");
+  end
+
+  task automatic pulse_resets(input bit clk_domain, input bit fabric, input bit tap);
+    fork
+      if (clk_domain) begin
+        rst_n = 1'b0;
+        #(rst_min_ns);
+        rst_n = 1'b1;
+      end
+      if (fabric) begin
+        hresetn = 1'b0;
+        #(hreset_min_ns);
+        hresetn = 1'b1;
+      end
+      if (tap) begin
+        trst_n = 1'b0;
+        #(trst_min_ns);
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The first load after the clk domain's reset is taken in the first cycle that a port is ready.
+  task automatic check_first_access(input string what);
+    int waited;
+    waited = 0;
+    while (waiting_first_ready && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (first_load_after_reset != first_ready_after_reset)
+      fail($sformatf("%s: first load taken in cycle %0d, ports ready from %0d", what, first_load_after_reset,
+                     first_ready_after_reset));
+    note($sformatf("%s: ready %0d cycles after rst_n rose", what, first_ready_after_reset - reset_rise));
+  endtask
+
+  task automatic tap_first_access(input string what);
+    bit unused;
+    tap_step(1'b0, 1'b0, unused);
+    tap_read_idcode(what);
+  endtask
+
+  bit background_stop;
+
+  task automatic ahb_background();
+    bit [31:0] data;
+    while (!background_stop) begin
+      ahb_read(REG_ID, data);
+      if (!ahb_aborted && data !== ID_VALUE)
+        fail($sformatf("background ID read %h", data));
+      ahb_read(REG_CE_COUNT, data);
+    end
+  endtask
+
+  task automatic tap_background();
+    bit [127:0] dout;
+    while (!background_stop) begin
+      tap_load_ir(IR_IDCODE);
+      tap_dr(32, '0, dout);
+    end
+  endtask
+
+  task automatic make_one_corrected_error();
+    bit [39:0] line;
+    int way;
+    ecc_flags_allowed = 1'b1;
+    line = fresh_line(fresh_set());
+    install(line, way);
+    arm_data(way, 64'h1 << 7, 8'h00);
+    store(line_addr(line, 0), way, 8'hFF, 64'h0F0F_0F0F_0F0F_0F0F);
+    drain();
+    load(0, line_addr(line, 0));
+    drain();
+  endtask
+
+  // rst_n in each cycle of an AHB write across the crossing; the write lands after the reset.
+  task automatic reset_during_write(input int delay);
+    bit [31:0] value;
+    bit [31:0] data;
+    realtime fall;
+    realtime done;
+    value = 32'hC0DE_0000 | delay;
+    fork
+      begin
+        ahb_write(REG_INJ_MASK_LO, value);
+        done = $realtime;
+      end
+      begin
+        repeat (delay)
+          @(posedge hclk);
+        #0.4;
+        fall = $realtime;
+        pulse_resets(1'b1, 1'b0, 1'b0);
+      end
+    join
+    wait_ready();
+    ahb_read(REG_INJ_MASK_LO, data);
+    if (done > fall + 3.0 * clk_period && data !== value)
+      fail($sformatf("write caught by rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected %h", delay, data, value));
+    if (done < fall && data !== 32'h0)
+      fail($sformatf("write ended before rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected 0", delay, data));
+    ahb_expect(REG_ID, ID_VALUE, "ID after rst_n during a write");
+  endtask
+
+  // hresetn in each cycle of an AHB read; the next access must not take a stale acknowledge.
+  task automatic fabric_reset_during_read(input int delay);
+    bit [31:0] data;
+    fork
+      ahb_read(REG_ID, data);
+      begin
+        repeat (delay)
+          @(posedge hclk);
+        #0.3;
+        pulse_resets(1'b0, 1'b1, 1'b0);
+      end
+    join
+    ahb_write(REG_INJ_MASK_HI, 32'h5A00_0000 | delay);
+    ahb_expect(REG_INJ_MASK_HI, 32'h5A00_0000 | delay, "write and read after hresetn during a read");
+    ahb_expect(REG_ID, ID_VALUE, "ID after hresetn during a read");
+  endtask
+
+  task automatic run_resets();
+    int length;
+    bit [31:0] data;
+    realtime start;
+
+    // rst_n alone, mid-traffic, with every port offered through the reset
+    make_one_corrected_error();
+    ahb_expect(REG_CE_COUNT, 32'h1, "counter before the resets");
+    choose_pool(4, 10);
+    load_percent[0] = 100;
+    load_percent[1] = 100;
+    present_through_reset = 1'b1;
+    traffic = 1;
+    cycles(300 + rnd_below(50));
+    @(negedge clk);
+    #(rnd_below(800) / 1000.0);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    check_first_access("rst_n alone");
+    cycles(300);
+    ahb_expect(REG_CE_COUNT, 32'h0, "counter after rst_n");
+
+    // hresetn alone, mid-traffic and mid-access
+    make_one_corrected_error();
+    traffic = 1;
+    background_stop = 1'b0;
+    fork
+      ahb_background();
+      begin
+        cycles(100 + rnd_below(40));
+        pulse_resets(1'b0, 1'b1, 1'b0);
+        background_stop = 1'b1;
+      end
+    join
+    ahb_expect(REG_ID, ID_VALUE, "first access after hresetn");
+    ahb_expect(REG_CE_COUNT, 32'h1, "counter kept through hresetn");
+
+    // trst_n alone, mid-traffic and mid-scan; MBIST must not start
+    background_stop = 1'b0;
+    fork
+      tap_background();
+      begin
+        cycles(300 + rnd_below(300));
+        pulse_resets(1'b0, 1'b0, 1'b1);
+        background_stop = 1'b1;
+      end
+    join
+    trst_n = 1'b0;
+    #(trst_min_ns);
+    trst_n = 1'b1;
+    tap_first_access("first scan after trst_n");
+    cycles(200);
+    ahb_expect(REG_CE_COUNT, 32'h1, "counter kept through trst_n");
+
+    // All three together from the state traffic left
+    cycles(rnd_below(100));
+    @(negedge clk);
+    #(rnd_below(800) / 1000.0);
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    fork
+      check_first_access("all resets");
+      ahb_expect(REG_ID, ID_VALUE, "first access after all resets");
+      tap_first_access("first scan after all resets");
+    join
+    cycles(300);
+    traffic = 0;
+    present_through_reset = 1'b0;
+    drain();
+
+    // Each cycle of an AHB transfer across the crossing
+    start = $realtime;
+    ahb_read(REG_CE_COUNT, data);
+    length = int'(($realtime - start) / hclk_period) + 1;
+    note($sformatf("an AHB read takes about %0d hclk cycles", length));
+    for (int delay = 0; delay <= length + 1; delay++)
+      reset_during_write(delay);
+    for (int delay = 0; delay <= length + 1; delay++)
+      fabric_reset_during_read(delay);
+    short_traffic(300);
+  endtask
+
+  // REVIEW CASES
+  // R1: loads of other sets that hit the victim way, in every cycle around each tag write
+  task automatic review_r1();
+    bit [39:0] others [4];
+    bit [39:0] line;
+    int way;
+    int unsigned hits_before;
+    review("R1", "loads hitting the victim way of other sets around the tag write");
+    for (int i = 0; i < 4; i++) begin
+      others[i] = fresh_line(fresh_set());
+      install(others[i], way);
+    end
+    for (int round = 0; round < 3; round++) begin
+      line = fresh_line(fresh_set());
+      hits_before = count_hits;
+      fill(line);
+      for (int c = 0; c < 40; c++) begin
+        load(0, line_addr(others[c % 4], c % 8));
+        load(1, line_addr(others[(c + 1) % 4], (c + 3) % 8));
+        cycles(1);
+      end
+      drain();
+      if (count_hits - hits_before < 70)
+        fail($sformatf("R1: only %0d hits from 80 loads of resident lines", count_hits - hits_before));
+    end
+  endtask
+
+  // R2: store, younger load, then an invalidate or a fill of the victim at each offset
+  task automatic review_r2();
+    bit [39:0] line;
+    bit [7:0] set;
+    int way;
+    bit [45:0] addr;
+    review("R2", "store and younger load against an invalidate or a fill of the victim");
+    for (int offset = 0; offset < 10; offset++) begin
+      line = fresh_line(fresh_set());
+      install(line, way);
+      addr = line_addr(line, offset % 8);
+      store(addr, way, 8'(8'h81 << (offset % 4)), {rnd(), rnd()});
+      cycles(1);
+      load(1, addr);
+      cycles(offset);
+      invalidate(line);
+      drain();
+      fill_wait(line);
+      expect_load(addr, 0, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "R2 refilled line keeps the store");
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [39:0] lines [8];
+      set = fresh_set();
+      // The first line gets way 0, is loaded once, and is the PLRU way after the other seven fills.
+      lines[0] = fresh_line(set);
+      install(lines[0], way);
+      for (int i = 1; i < 8; i++) begin
+        lines[i] = fresh_line(set);
+        fill_wait(lines[i]);
+      end
+      addr = line_addr(lines[0], offset % 8);
+      store(addr, way, 8'hF0, {rnd(), rnd()});
+      cycles(1);
+      load(1, addr);
+      cycles(offset);
+      fill(fresh_line(set));
+      drain();
+      if (find_slot(lines[0]) < 0)
+        fill_wait(lines[0]);
+      expect_load(addr, 0, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "R2 evicted line keeps the store");
+    end
+  endtask
+
+  // R3: stores sent from late hit responses until the victim's notice are dropped
+  task automatic review_r3();
+    bit [39:0] lines [8];
+    bit [39:0] incoming;
+    bit [7:0] set;
+    int way;
+    int unsigned since;
+    bit noticed;
+    int sent;
+    review("R3", "stores from late hit responses up to the kill notice");
+    set = fresh_set();
+    lines[0] = fresh_line(set);
+    install(lines[0], way);
+    for (int i = 1; i < 8; i++) begin
+      lines[i] = fresh_line(set);
+      fill_wait(lines[i]);
+    end
+    incoming = fresh_line(set);
+    since = cyc;
+    fill(incoming);
+    for (int c = 0; c < 4; c++) begin
+      load(c % 2, line_addr(lines[0], c));
+      cycles(1);
+    end
+    noticed = 1'b0;
+    sent = 0;
+    while (!noticed) begin
+      foreach (notice_log[i])
+        if (notice_log[i].set == set && notice_log[i].way == way && notice_log[i].at >= since)
+          noticed = 1'b1;
+      if (!noticed && st_queue.size() == 0 && !st_pending) begin
+        store(line_addr(lines[0], sent % 8), way, 8'hFF, {rnd(), rnd()});
+        sent++;
+      end
+      cycles(1);
+      if (cyc > since + 200)
+        break;
+    end
+    drain();
+    if (sent < 4)
+      fail($sformatf("R3: only %0d stores sent before the notice", sent));
+    for (int d = 0; d < 8; d++)
+      load(d % 2, line_addr(incoming, d));
+    drain();
+    fill_wait(lines[0]);
+    for (int d = 0; d < 8; d++)
+      load(d % 2, line_addr(lines[0], d));
+    drain();
+  endtask
+
+  // R4: the own macro models overwrite; a store can clear bits and reset leaves valid zero rows
+  task automatic review_r4();
+    bit [39:0] line;
+    int way;
+    bit [45:0] addr;
+    review("R4", "stores clear bits and initialized rows read without errors");
+    line = fresh_line(fresh_set());
+    install(line, way);
+    addr = line_addr(line, 3);
+    store(addr, way, 8'hFF, 64'hFFFF_FFFF_FFFF_FFFF);
+    drain();
+    store(addr, way, 8'hFF, 64'h0);
+    drain();
+    expect_load(addr, 0, 1'b1, 1'b0, 1'b0, 64'h0, 1'b1, "R4 store of zeros over ones");
+  endtask
+
+  // R5: back-to-back fills to one set, and a fill after an invalidate
+  task automatic review_r5();
+    bit [39:0] lines [10];
+    bit [7:0] set;
+    review("R5", "back-to-back fills to one set and a fill after an invalidate");
+    set = fresh_set();
+    for (int i = 0; i < 10; i++)
+      lines[i] = fresh_line(set);
+    quiet_fill_set = set;
+    fill(lines[0]);
+    fill(lines[1]);
+    fill(lines[2]);
+    drain();
+    for (int i = 3; i < 8; i++)
+      fill_wait(lines[i]);
+    for (int i = 0; i < 8; i++)
+      if (model_way(lines[i]) != i)
+        fail($sformatf("R5: fill %0d into an empty set took way %0d", i, model_way(lines[i])));
+    invalidate(lines[5]);
+    drain();
+    fill_wait(lines[8]);
+    if (model_way(lines[8]) != 5)
+      fail($sformatf("R5: fill after an invalidate took way %0d, expected the freed way 5", model_way(lines[8])));
+    touch(lines[2]);
+    touch(lines[0]);
+    fill_wait(lines[9]);
+    for (int i = 0; i < 10; i++)
+      if (line_resident(lines[i]))
+        touch(lines[i], i % 2);
+  endtask
+
+  // R6: both ports stream loads to one sub-bank at different sets
+  task automatic review_r6();
+    bit [39:0] lines [6];
+    int way;
+    int unsigned carried_before;
+    review("R6", "both ports on one sub-bank, every load within 7 cycles");
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = fresh_line(fresh_set());
+      install(lines[i], way);
+    end
+    carried_before = count_carried;
+    for (int c = 0; c < 150; c++) begin
+      load(0, line_addr(lines[c % 6], 2));
+      load(1, line_addr(lines[(c + 1) % 6], 2));
+      if (c % 3 == 0)
+        store(line_addr(lines[(c + 2) % 6], 2), lsu_way(lines[(c + 2) % 6]), 8'(rnd()), {rnd(), rnd()});
+      while (ld_queue[0].size() > 2)
+        cycles(1);
+      cycles(1);
+    end
+    drain();
+    if (count_carried - carried_before < 50)
+      fail($sformatf("R6: only %0d loads carried", count_carried - carried_before));
+  endtask
+
+  // R7: stores and a fill to a sub-bank that both load ports keep busy
+  task automatic review_r7();
+    bit [39:0] lines [4];
+    bit [39:0] incoming;
+    int way;
+    int unsigned fill_start;
+    int unsigned stores_before;
+    int unsigned longest;
+    int unsigned waiting;
+    review("R7", "stores and a fill complete while both ports hammer their sub-bank");
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = fresh_line(fresh_set());
+      install(lines[i], way);
+    end
+    incoming = fresh_line(fresh_set());
+    stores_before = count_stores;
+    fill_start = cyc;
+    fill(incoming);
+    longest = 0;
+    waiting = 0;
+    for (int c = 0; c < 200; c++) begin
+      load(0, line_addr(lines[c % 4], 0));
+      load(1, line_addr(lines[(c + 2) % 4], 0));
+      if (st_queue.size() == 0)
+        store(line_addr(lines[(c + 1) % 4], 0), lsu_way(lines[(c + 1) % 4]), 8'(rnd()), {rnd(), rnd()});
+      waiting = (st_pending && !last_st_ready) ? waiting + 1 : 0;
+      if (waiting > longest)
+        longest = waiting;
+      cycles(1);
+    end
+    drain();
+    note($sformatf("R7: %0d stores in 200 cycles, longest store wait %0d, fill ended %0d cycles after beat 0",
+                   count_stores - stores_before, longest, last_fill_done - fill_start));
+    if (longest > 40)
+      fail($sformatf("R7: a store waited %0d cycles", longest));
+    if (last_fill_done < fill_start || last_fill_done - fill_start > 120)
+      fail($sformatf("R7: the fill took %0d cycles", last_fill_done - fill_start));
+    if (count_stores - stores_before < 40)
+      fail($sformatf("R7: only %0d stores accepted", count_stores - stores_before));
+    touch(incoming);
+  endtask
+
+  // R8: stores to one row from consecutive cycles, different ways and bytes
+  task automatic review_r8();
+    bit [39:0] lines [4];
+    bit [7:0] set;
+    int way;
+    review("R8", "stores to one row on consecutive cycles");
+    set = fresh_set();
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = fresh_line(set);
+      install(lines[i], way);
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 4; i++)
+        store(line_addr(lines[i], 6), lsu_way(lines[i]), 8'(1 << (i + round)), {rnd(), rnd()});
+      store(line_addr(lines[0], 6), lsu_way(lines[0]), 8'h0F, {rnd(), rnd()});
+      store(line_addr(lines[0], 6), lsu_way(lines[0]), 8'h3C, {rnd(), rnd()});
+      drain();
+      for (int i = 0; i < 4; i++)
+        load(i % 2, line_addr(lines[i], 6));
+      drain();
+    end
+  endtask
+
+  // R9: invalidates at every offset around a fill's tag write, with bad parity, onto a duplicate
+  task automatic review_r9();
+    bit [39:0] line;
+    int unsigned length;
+    review("R9", "invalidates around the tag write, with bad parity and onto a duplicated line");
+    line = fresh_line(fresh_set());
+    fill_wait(line);
+    length = last_fill_done - fills_last_beat0;
+    for (int offset = -7; offset <= 3; offset++) begin
+      int unsigned start;
+      line = fresh_line(fresh_set());
+      fill(line);
+      while (fills.size() == 0)
+        cycles(1);
+      start = fills[0].beat0;
+      while (cyc < start + length + offset - 1)
+        cycles(1);
+      invalidate(line);
+      drain();
+      load(0, line_addr(line, 0));
+      load(1, line_addr(line, 4));
+      drain();
+    end
+    tag_parity_invalidate();
+    tag_duplicate(1'b1);
+  endtask
+
+  // R14: trst_n resets the TAP with tck stopped
+  task automatic review_r14();
+    bit [3:0] captured;
+    review("R14", "trst_n with tck stopped");
+    tap_load_ir(IR_BYPASS);
+    tck_run = 1'b0;
+    #(3 * tck_period);
+    trst_n = 1'b0;
+    #(trst_min_ns);
+    trst_n = 1'b1;
+    #(tck_period);
+    tck_run = 1'b1;
+    tap_first_access("IDCODE after trst_n with tck stopped");
+  endtask
+
+  // R15 and S4 need the fill_done pulse against loads of the line.
+  task automatic review_r15();
+    bit [39:0] line;
+    bit hit_at_done;
+    review("R15", "a load in the cycle of fill_done_valid hits");
+    for (int round = 0; round < 3; round++) begin
+      line = fresh_line(fresh_set());
+      rsp_log.delete();
+      fill(line);
+      for (int c = 0; c < 30; c++) begin
+        load(1, line_addr(line, c % 8));
+        load(0, line_addr(line, (c + 4) % 8));
+        cycles(1);
+      end
+      drain();
+      hit_at_done = 1'b0;
+      foreach (rsp_log[i])
+        if (rsp_log[i].accepted == last_fill_done && rsp_log[i].hit)
+          hit_at_done = 1'b1;
+      if (!hit_at_done)
+        fail($sformatf("R15: no load accepted in the fill_done cycle %0d hit", last_fill_done));
+    end
+  endtask
+
+  // S1: a store to a line being refilled waits for the fill and looks the line up again
+  task automatic review_s1();
+    bit [39:0] line;
+    int way;
+    bit [45:0] addr;
+    review("S1", "store during a fill of its line waits and is looked up again");
+    line = fresh_line(fresh_set());
+    install(line, way);
+    invalidate(line);
+    drain();
+    fill(line);
+    while (line_in_fills(line) || fill_phase != 0)
+      cycles(1);
+    addr = line_addr(line, 1);
+    touch(line);
+    way = lsu_way(line);
+    store(addr, way, 8'hAA, {rnd(), rnd()});
+    drain();
+    expect_load(addr, 1, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "S1 store after the refill");
+  endtask
+
+  // S2 and S4: an invalidate sent right after beat 0 cancels the fill, which still ends
+  task automatic review_s2();
+    bit [39:0] line;
+    int unsigned done_before;
+    review("S2", "invalidate only after the fill of its line was accepted");
+    review("S4", "a fill cancelled by an invalidate still gives fill_done_valid");
+    for (int round = 0; round < 3; round++) begin
+      line = fresh_line(fresh_set());
+      done_before = fills_done;
+      fill(line);
+      while (fills.size() == 0)
+        cycles(1);
+      cycles(round);
+      invalidate(line);
+      drain();
+      if (fills_done != done_before + 1 || !last_fill_cancelled)
+        fail($sformatf("S2/S4: fill invalidated %0d cycles after beat 0: %0d fill_done pulses, cancelled %0d",
+                       round, fills_done - done_before, last_fill_cancelled));
+      load(0, line_addr(line, 2));
+      drain();
+    end
+  endtask
+
+  // S5: trst_n alone and rst_n after MBIST do not start MBIST again
+  task automatic review_s5();
+    bit [39:0] line;
+    int way;
+    bit passed;
+    review("S5", "trst_n alone and rst_n after MBIST do not start MBIST");
+    line = fresh_line(fresh_set());
+    install(line, way);
+    trst_n = 1'b0;
+    #(trst_min_ns);
+    trst_n = 1'b1;
+    cycles(400);
+    expect_load(line_addr(line, 0), 0, 1'b1, 1'b0, 1'b0, mem_read({line, 3'd0}), 1'b1, "S5 line kept through trst_n");
+    drain();
+    tap_reset_by_tms();
+    mbist_run(passed);
+    reset_clk_domain();
+    cycles(300);
+    short_traffic(300);
+  endtask
+
+  task automatic run_review();
+    review_r1();
+    review_r2();
+    review_r3();
+    review_r4();
+    review_r5();
+    review_r6();
+    review_r7();
+    review_r8();
+    review_r9();
+    review("R10", "tap_tdo changes only on falling edges of tck");
+    tap_reset_by_tms();
+    tap_read_idcode("R10 IDCODE");
+    review("R13", "double-bit errors under fills, full and partial stores");
+    ecc_flags_allowed = 1'b1;
+    ecc_store_double();
+    ecc_fill(1'b1);
+    ecc_flags_allowed = 1'b0;
+    review_r14();
+    review_r15();
+    review_s1();
+    review_s2();
+    review("S3", "several kills in one cycle each get their own notice");
+    tag_duplicate(1'b0);
+    review("S6", "parity errors in an invalid way and beside a hit");
+    tag_parity_other_ways();
+    review_s5();
+  endtask
