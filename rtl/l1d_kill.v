@@ -2,7 +2,7 @@
 module l1d_kill #(
   parameter WAYS = 8,
   parameter REQUEST_DEPTH = 12,
-  parameter NOTICE_DEPTH = 12
+  parameter NOTICE_DEPTH = 8        // a power of two
 ) (
   input  wire            clk,
   input  wire            rst_n,
@@ -44,12 +44,15 @@ module l1d_kill #(
 
   localparam COUNT_BITS = $clog2(REQUEST_DEPTH + 1);
   localparam POINTER_BITS = $clog2(NOTICE_DEPTH);
-  // One cycle can push three requests, and six more can arrive after backpressure is raised.
-  localparam THRESHOLD = REQUEST_DEPTH - 8;
+  // Backpressure counts every possible request, staged or arriving. Six more can come after it is raised.
+  localparam THRESHOLD = REQUEST_DEPTH - 6;
 
   reg  [COUNT_BITS-1:0]     count;
   reg  [8*REQUEST_DEPTH-1:0]    request_set;
   reg  [WAYS*REQUEST_DEPTH-1:0] request_ways;
+  reg  [2:0]                    staged_valid;
+  reg  [23:0]                   staged_set;
+  reg  [3*WAYS-1:0]             staged_ways;
   reg  [NOTICE_DEPTH-1:0]       notice_live;
   reg  [8*NOTICE_DEPTH-1:0]     notice_sets;
   reg  [WAYS*NOTICE_DEPTH-1:0]  notice_ways;
@@ -62,6 +65,7 @@ module l1d_kill #(
   wire [COUNT_BITS-1:0] slot1;
   wire [COUNT_BITS-1:0] slot2;
   wire [COUNT_BITS-1:0] count_next;
+  wire [COUNT_BITS-1:0] arriving;
   wire                  head_due;
   wire [WAYS-1:0]       head_ways;
   wire [WAYS-1:0]       head_first;
@@ -70,17 +74,34 @@ module l1d_kill #(
   wire [WAYS-1:0]       store_onehot;
   wire [WAYS-1:0]       query_onehot;
   wire [REQUEST_DEPTH-1:0] queued_hit;
+  wire [2:0]               staged_hit;
   wire [NOTICE_DEPTH-1:0]  drop_hit;
   wire [NOTICE_DEPTH-1:0]  pending_hit;
 
+  // STAGING
+  // Requests are registered first, because a lookup's ways are known only late in its compare cycle.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 3'd0;
+    end else begin
+      staged_valid <= {fill_valid & (|fill_ways), pipe1_valid & (|pipe1_ways), pipe0_valid & (|pipe0_ways)};
+    end
+  end
+
+  always @(posedge clk) begin
+    staged_set <= {fill_set, pipe1_set, pipe0_set};
+    staged_ways <= {fill_ways, pipe1_ways, pipe0_ways};
+  end
+
   // REQUEST QUEUE
-  // Entries shift toward index 0, and new requests fill in behind the live ones in port order.
+  // Entries shift toward index 0, and staged requests fill in behind the live ones in port order.
   assign pop = (count != {COUNT_BITS{1'b0}}) & ~notice_live[tail];
   assign base = count - pop;
-  assign slot1 = base + pipe0_valid;
-  assign slot2 = slot1 + pipe1_valid;
-  assign count_next = slot2 + fill_valid;
-  assign backpressure = count_next >= THRESHOLD;
+  assign slot1 = base + staged_valid[0];
+  assign slot2 = slot1 + staged_valid[1];
+  assign count_next = slot2 + staged_valid[2];
+  assign arriving = {{COUNT_BITS-2{1'b0}}, 2'd0 + pipe0_valid + pipe1_valid + fill_valid};
+  assign backpressure = count_next + arriving >= THRESHOLD;
 
   integer i;
   always @(posedge clk) begin
@@ -91,17 +112,17 @@ module l1d_kill #(
       end
     end
     for (i = 0; i < REQUEST_DEPTH; i = i + 1) begin
-      if (pipe0_valid && base == i[COUNT_BITS-1:0]) begin
-        request_set[8*i +: 8] <= pipe0_set;
-        request_ways[WAYS*i +: WAYS] <= pipe0_ways;
+      if (staged_valid[0] && base == i[COUNT_BITS-1:0]) begin
+        request_set[8*i +: 8] <= staged_set[7:0];
+        request_ways[WAYS*i +: WAYS] <= staged_ways[WAYS-1:0];
       end
-      if (pipe1_valid && slot1 == i[COUNT_BITS-1:0]) begin
-        request_set[8*i +: 8] <= pipe1_set;
-        request_ways[WAYS*i +: WAYS] <= pipe1_ways;
+      if (staged_valid[1] && slot1 == i[COUNT_BITS-1:0]) begin
+        request_set[8*i +: 8] <= staged_set[15:8];
+        request_ways[WAYS*i +: WAYS] <= staged_ways[2*WAYS-1:WAYS];
       end
-      if (fill_valid && slot2 == i[COUNT_BITS-1:0]) begin
-        request_set[8*i +: 8] <= fill_set;
-        request_ways[WAYS*i +: WAYS] <= fill_ways;
+      if (staged_valid[2] && slot2 == i[COUNT_BITS-1:0]) begin
+        request_set[8*i +: 8] <= staged_set[23:16];
+        request_ways[WAYS*i +: WAYS] <= staged_ways[3*WAYS-1:2*WAYS];
       end
     end
   end
@@ -150,11 +171,11 @@ module l1d_kill #(
       notice_valid <= head_due;
       if (pop) begin
         notice_live[tail] <= 1'b1;
-        tail <= (tail == NOTICE_DEPTH - 1) ? {POINTER_BITS{1'b0}} : tail + 1'b1;
+        tail <= tail + 1'b1;
       end
       if (head_due && head_rest == {WAYS{1'b0}}) begin
         notice_live[head] <= 1'b0;
-        head <= (head == NOTICE_DEPTH - 1) ? {POINTER_BITS{1'b0}} : head + 1'b1;
+        head <= head + 1'b1;
       end
     end
   end
@@ -189,6 +210,9 @@ module l1d_kill #(
     for (q = 0; q < REQUEST_DEPTH; q = q + 1) begin : g_request
       assign queued_hit[q] = (count > q) & (request_set[8*q +: 8] == query_set) & |(request_ways[WAYS*q +: WAYS] & query_onehot);
     end
+    for (q = 0; q < 3; q = q + 1) begin : g_staged
+      assign staged_hit[q] = staged_valid[q] & (staged_set[8*q +: 8] == query_set) & |(staged_ways[WAYS*q +: WAYS] & query_onehot);
+    end
     for (q = 0; q < NOTICE_DEPTH; q = q + 1) begin : g_notice
       assign drop_hit[q] = notice_live[q] & (notice_sets[8*q +: 8] == store_set) & |(notice_ways[WAYS*q +: WAYS] & store_onehot);
       assign pending_hit[q] = notice_live[q] & (notice_sets[8*q +: 8] == query_set) & |(notice_ways[WAYS*q +: WAYS] & query_onehot);
@@ -196,7 +220,7 @@ module l1d_kill #(
   endgenerate
 
   assign store_drop = (|drop_hit) | (notice_valid & (notice_set == store_set) & (notice_way == store_way));
-  assign query_queued = |queued_hit;
+  assign query_queued = (|queued_hit) | (|staged_hit);
   assign query_pending = query_queued | (|pending_hit) | (notice_valid & (notice_set == query_set) & (notice_way == query_way));
 
 endmodule
