@@ -59,7 +59,7 @@ set row_width 0.0
 foreach entry [concat $data_macros $check_macros] {
     if {[lindex $entry 0] == 0} { set row_width [expr {$row_width + [[[lindex $entry 2] getMaster] getWidth] / double($dbu)}] }
 }
-set channel [expr {($core_width - $row_width) / 5.0}]
+set channel [expr {$site_width * floor(($core_width - $row_width) / 5.0 / $site_width)}]
 puts [format "MACROS %d data, %d check, row %.2f um, channels %.2f um" \
     [llength $data_macros] [llength $check_macros] $row_width $channel]
 
@@ -76,7 +76,6 @@ foreach bank {0 1} {
         set right_inst [lindex $right 2]
         place_macro -macro_name [$left_inst getName] -location [list $x $y] -orientation MY
         set x [expr {$x + [[$left_inst getMaster] getWidth] / double($dbu) + $channel}]
-        set x [expr {$site_width * round($x / $site_width)}]
         place_macro -macro_name [$right_inst getName] -location [list $x $y] -orientation R0
         set x [expr {$x + [[$right_inst getMaster] getWidth] / double($dbu)}]
     }

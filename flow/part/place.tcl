@@ -2,8 +2,6 @@ source flow/part/setup.tcl
 read_db $build/2_power.odb
 read_sdc constraints/l1d_part.sdc
 source $platform/setRC.tcl
-# Port delays are fixed times, not shares of the period.
-set_signoff_aim -ports 0
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # CELLS
@@ -18,12 +16,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # PORT BUFFERS
-# Every switching port gets a buffer. The test inputs are under case analysis, which buffer_ports
-# passes over, so they get theirs by name.
+# The test inputs are left free until the reports, so that they get port buffers and scan_en a
+# buffer tree to every flop like any other wide net; the functional mode holds them constant.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
-foreach port {scan_en scan_mode} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
 save_stage 3_scan
 
 # GLOBAL PLACEMENT
@@ -35,10 +31,10 @@ source flow/part/scan_stitch.tcl
 global_connect
 
 # REPAIR
-# scan_en reaches every flop and is constant in the functional mode, so it is buffered explicitly.
 estimate_parasitics -placement
-repair_design -case_ports
-repair_timing -setup
+repair_design
+# Setup repair keeps 30 ps in hand for the clock tree and the routes still to come.
+repair_timing -setup -setup_margin 30
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -46,6 +42,7 @@ check_placement
 save_stage 5_placed
 
 # REPORTS
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -36,14 +36,20 @@ for {set segment 0} {$segment < $segments} {incr segment} {
         set in_net [odb::dbNet_create $block "scan_in\[$segment\]"]
         $scan_in connect $in_net
     }
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$segment"]
+    [$buffer findITerm A] connect $in_net
+    set buffered [odb::dbNet_create $block "scan_in_$segment"]
+    [$buffer findITerm Y] connect $buffered
     set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$segment"]
-    [$lockup findITerm D] connect $in_net
+    [$lockup findITerm D] connect $buffered
     [$lockup findITerm CLK] connect $clock
     set link [odb::dbNet_create $block "scan_link_$segment"]
     [$lockup findITerm Q] connect $link
     lassign [lindex $order 0] x y
-    $lockup setLocation $x $y
-    $lockup setPlacementStatus PLACED
+    foreach inst [list $buffer $lockup] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 
     foreach entry $order {
         set flop [lindex $entry 2]
