@@ -167,8 +167,14 @@ module l1d_kill #(
       head <= {POINTER_BITS{1'b0}};
       tail <= {POINTER_BITS{1'b0}};
       notice_valid <= 1'b0;
+      notice_set <= 8'd0;
+      notice_way <= 3'd0;
     end else begin
       notice_valid <= head_due;
+      if (head_due) begin
+        notice_set <= notice_sets[8*head +: 8];
+        notice_way <= head_index;
+      end
       if (pop) begin
         notice_live[tail] <= 1'b1;
         tail <= tail + 1'b1;
@@ -193,10 +199,6 @@ module l1d_kill #(
     end
     if (head_due) begin
       notice_ways[WAYS*head +: WAYS] <= head_rest;
-    end
-    if (head_due) begin
-      notice_set <= notice_sets[8*head +: 8];
-      notice_way <= head_index;
     end
   end
 
