@@ -106,6 +106,8 @@ module l1d_part #(
   wire [2*WAYS*64-1:0]     merge_data;
   wire [2*WAYS*8-1:0]      merge_bytes;
   wire [2*WAYS-1:0]        merge_full;
+  wire [2*WAYS*8-1:0]      latest_bytes;
+  wire [63:0]              latest_data;
   wire [3:0]               serve;
   wire [255:0]             sel_data;
   wire [3:0]               sel_corrected;
@@ -204,6 +206,8 @@ module l1d_part #(
         .merge_data        (merge_data[WAYS*64*b +: WAYS*64]),
         .merge_bytes       (merge_bytes[WAYS*8*b +: WAYS*8]),
         .merge_full        (merge_full[WAYS*b +: WAYS]),
+        .latest_bytes      (latest_bytes[WAYS*8*b +: WAYS*8]),
+        .latest_data       (latest_data),
         .held_valid        (held_valid[b]),
         .held_set          (held_set[8*b +: 8]),
         .held_valid_next   (held_valid_next[b]),
@@ -274,6 +278,8 @@ module l1d_part #(
     .merge_data      (merge_data),
     .merge_bytes     (merge_bytes),
     .merge_full      (merge_full),
+    .latest_bytes    (latest_bytes),
+    .latest_data     (latest_data),
     .free            (psq_free)
   );
 

@@ -34,9 +34,11 @@ module l1d_psq #(
 
   output wire [127:0]               fwd_data,
   output wire [15:0]                fwd_bytes,
-  output wire [2*WAYS*64-1:0]       merge_data,
-  output wire [2*WAYS*8-1:0]        merge_bytes,
-  output wire [2*WAYS-1:0]          merge_full,
+  output reg  [2*WAYS*64-1:0]       merge_data,
+  output reg  [2*WAYS*8-1:0]        merge_bytes,
+  output reg  [2*WAYS-1:0]          merge_full,
+  output reg  [2*WAYS*8-1:0]        latest_bytes,
+  output reg  [63:0]                latest_data,
   output reg  [PSQ_DEPTH-1:0]       free
 );
 
@@ -72,8 +74,12 @@ module l1d_psq #(
   wire                st_match_next;
 
   // PRECOMPUTED SELECTS
-  reg  [16*WAYS*D-1:0] merge_pick;    // [8*D*n + 8*e + k] for (sub-bank, way) n
-  wire [16*WAYS*D-1:0] merge_pick_next;
+  reg  [8*D-1:0]      merge_pick;
+  wire [8*D-1:0]      merge_pick_next;
+  wire [2*WAYS*64-1:0] merge_data_next;
+  wire [2*WAYS*8-1:0] merge_bytes_next;
+  wire [2*WAYS-1:0]   merge_full_next;
+  wire                latest_clk;
   reg  [2*D-1:0]      eligible;
   wire [2*D-1:0]      eligible_next;
   reg  [8*D-1:0]      fwd_pick0;
@@ -200,8 +206,7 @@ module l1d_psq #(
   // ROW MERGE SELECTS
   // Entry e gives byte k to the held row when it is the youngest held entry of its sub-bank and way
   // with that byte enabled. A kill or a write removes every entry of one key together, so younger
-  // entries are looked up before those two are applied. The selects are kept per sub-bank and way
-  // so that each one drives only its own byte lane in the write cycle.
+  // entries are looked up before those two are applied.
   generate
     for (e = 0; e < D; e = e + 1) begin : g_held
       wire st_same_key;
@@ -225,10 +230,7 @@ module l1d_psq #(
 
         assign kept = still_held & entry_be[8*e+k] & ~(|shadow) & ~(st_same_key & st_be[k]);
         assign pick = write_entry[e] ? (st_match & st_be[k]) : kept;
-
-        for (n = 0; n < 2*WAYS; n = n + 1) begin : g_lane
-          assign merge_pick_next[8*D*n+8*e+k] = pick & (write_entry[e] ? st_select[n] : entry_select[2*WAYS*e+n]);
-        end
+        assign merge_pick_next[8*e+k] = pick;
       end
     end
   endgenerate
@@ -238,6 +240,8 @@ module l1d_psq #(
   end
 
   // ROW MERGE
+  // The merged bytes of the entries already held are registered a cycle ahead of the write. The
+  // store written in that cycle is kept beside them as the latest, which wins every byte it has.
   generate
     for (n = 0; n < 2*WAYS; n = n + 1) begin : g_merge_way
       wire [D-1:0] full_term;
@@ -246,16 +250,16 @@ module l1d_psq #(
         assign full_term[e] = held_match[e] & entry_full[e] & entry_select[2*WAYS*e+n];
       end
 
-      assign merge_full[n] = |full_term;
+      assign merge_full_next[n] = |full_term;
 
       for (k = 0; k < 8; k = k + 1) begin : g_byte
         wire [D-1:0] byte_term;
 
         for (e = 0; e < D; e = e + 1) begin : g_pick
-          assign byte_term[e] = merge_pick[8*D*n+8*e+k];
+          assign byte_term[e] = merge_pick[8*e+k] & entry_select[2*WAYS*e+n];
         end
 
-        assign merge_bytes[8*n+k] = |byte_term;
+        assign merge_bytes_next[8*n+k] = |byte_term;
 
         for (i = 0; i < 8; i = i + 1) begin : g_bit
           wire [D-1:0] bit_term;
@@ -264,11 +268,37 @@ module l1d_psq #(
             assign bit_term[e] = byte_term[e] & entry_data[64*e+8*k+i];
           end
 
-          assign merge_data[64*n+8*k+i] = |bit_term;
+          assign merge_data_next[64*n+8*k+i] = |bit_term;
         end
       end
     end
   endgenerate
+
+  always @(posedge clk) begin
+    merge_data <= merge_data_next;
+    merge_bytes <= merge_bytes_next;
+    merge_full <= merge_full_next;
+  end
+
+  // LATEST STORE
+  generate
+    for (n = 0; n < 2*WAYS; n = n + 1) begin : g_latest
+      always @(posedge clk) begin
+        latest_bytes[8*n +: 8] <= st_be & {8{st_valid & st_match & st_select[n]}};
+      end
+    end
+  endgenerate
+
+  l1d_clock_gate u_latest_gate (
+    .clk         (clk),
+    .enable      (st_valid),
+    .test_enable (scan_en),
+    .gated_clk   (latest_clk)
+  );
+
+  always @(posedge latest_clk) begin
+    latest_data <= st_data;
+  end
 
   // FORWARD ELIGIBILITY
   // Decided in the load's macro cycle from the state one cycle ahead of its row register cycle.

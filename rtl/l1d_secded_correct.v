@@ -1,8 +1,10 @@
 // Single-bit correction of one doubleword from its registered syndrome.
 module l1d_secded_correct (
   input  wire [63:0] data_in,
+  input  wire [7:0]  check_in,
   input  wire [7:0]  syndrome,
   output wire [63:0] data_out,
+  output wire [7:0]  check_out,
   output wire        corrected,
   output wire        uncorrectable
 );
@@ -35,6 +37,7 @@ module l1d_secded_correct (
   endgenerate
 
   assign data_out = data_in ^ flip;
+  assign check_out = check_in ^ check_flip;
 
   // FLAGS
   assign error = |syndrome;

@@ -25,6 +25,8 @@ module l1d_subbank #(
   input  wire [WAYS*64-1:0]    merge_data,
   input  wire [WAYS*8-1:0]     merge_bytes,
   input  wire [WAYS-1:0]       merge_full,
+  input  wire [WAYS*8-1:0]     latest_bytes,
+  input  wire [63:0]           latest_data,
   output reg                   held_valid,
   output reg  [7:0]            held_set,
   output wire                  held_valid_next,
@@ -86,6 +88,7 @@ module l1d_subbank #(
 
   // CORRECTION
   wire [WAYS*64-1:0]      fixed_data;
+  wire [WAYS*8-1:0]       fixed_check;
   wire [WAYS-1:0]         way_corrected;
   wire [WAYS-1:0]         way_uncorrectable;
 
@@ -95,6 +98,8 @@ module l1d_subbank #(
   reg  [WAYS-1:0]         hold_uncorrectable;
   wire                    hold_clk;
   wire [WAYS-1:0]         kill_now;
+  reg  [WAYS-1:0]         kill_last;
+  wire [WAYS-1:0]         kill_any;
   wire [7:0]              fill_check;
 
   // ERROR EVENT
@@ -215,8 +220,10 @@ module l1d_subbank #(
     for (w = 0; w < WAYS; w = w + 1) begin : g_correct
       l1d_secded_correct u_correct (
         .data_in       (row_data[64*w +: 64]),
+        .check_in      (row_check[8*w +: 8]),
         .syndrome      (row_syndrome[8*w +: 8]),
         .data_out      (fixed_data[64*w +: 64]),
+        .check_out     (fixed_check[8*w +: 8]),
         .corrected     (way_corrected[w]),
         .uncorrectable (way_uncorrectable[w])
       );
@@ -325,14 +332,21 @@ module l1d_subbank #(
 
   always @(posedge hold_clk) begin
     hold_data <= fixed_data;
-    hold_check <= row_check;
+    hold_check <= fixed_check;
     hold_uncorrectable <= way_uncorrectable;
   end
 
   // WRITE PATH
-  // An uncorrectable way keeps its stored codeword unless its whole doubleword is replaced, so the
-  // error stays visible. Stores to a way killed in this very cycle are left out.
+  // The held row keeps the corrected codeword of every way, which is also the stored one for an
+  // uncorrectable way. A way that is uncorrectable and not wholly replaced, or that was killed in
+  // this or the previous cycle, is written back from it unchanged; a kill in the previous cycle
+  // is not yet reflected in the registered merge bytes.
   assign kill_now = {WAYS{kill_valid & (kill_set == held_set)}} & kill_ways;
+  assign kill_any = kill_now | kill_last;
+
+  always @(posedge clk) begin
+    kill_last <= kill_now;
+  end
 
   // The fill doubleword is encoded on its own so that the merge path carries no extra multiplexer.
   l1d_secded_enc u_fill_enc (
@@ -347,14 +361,21 @@ module l1d_subbank #(
       wire        fill_here;
       wire        replaced;
       wire        keep;
-      wire        use_keep;
+      wire        use_hold;
       wire        use_fill;
       wire        use_merge;
       wire [71:0] flip;
       wire [7:0]  merged_check_flip;
 
       for (k = 0; k < 8; k = k + 1) begin : g_byte
-        assign merged[8*k +: 8] = (merge_bytes[8*w+k] & ~kill_now[w]) ? merge_data[64*w+8*k +: 8] : hold_data[64*w+8*k +: 8];
+        wire from_latest;
+        wire from_merge;
+        wire from_hold;
+
+        assign from_latest = latest_bytes[8*w+k];
+        assign from_merge = merge_bytes[8*w+k] & ~latest_bytes[8*w+k];
+        assign from_hold = ~(merge_bytes[8*w+k] | latest_bytes[8*w+k]);
+        assign merged[8*k +: 8] = ({8{from_latest}} & latest_data[8*k +: 8]) | ({8{from_merge}} & merge_data[64*w+8*k +: 8]) | ({8{from_hold}} & hold_data[64*w+8*k +: 8]);
       end
 
       l1d_secded_enc u_enc (
@@ -364,17 +385,17 @@ module l1d_subbank #(
 
       // Initialization (op 3) selects none of the three and so writes zeros, a valid codeword.
       assign fill_here = cmd_fill & (cmd_fill_way == w);
-      assign replaced = fill_here | (merge_full[w] & ~kill_now[w]);
+      assign replaced = fill_here | ((merge_full[w] | (&latest_bytes[8*w +: 8])) & ~kill_any[w]);
       assign keep = hold_uncorrectable[w] & ~replaced;
-      assign use_keep = keep & ~cmd_op[0];
+      assign use_hold = (keep | (kill_any[w] & ~fill_here)) & ~cmd_op[0];
       assign use_fill = fill_here & ~cmd_op[0];
-      assign use_merge = ~keep & ~fill_here & ~cmd_op[0];
+      assign use_merge = ~use_hold & ~fill_here & ~cmd_op[0];
       assign flip = inj_mask & {72{cmd_inject & (inj_way == w)}};
 
       // The injected check-bit flips join the encoder's tree, which leaves the merge path one gate shorter.
       assign merged_check_flip = merged_check ^ flip[71:64];
-      assign write_data[64*w +: 64] = (({64{use_keep}} & hold_data[64*w +: 64]) | ({64{use_fill}} & cmd_fill_data) | ({64{use_merge}} & merged)) ^ flip[63:0];
-      assign write_check[8*w +: 8] = ({8{use_keep}} & (hold_check[8*w +: 8] ^ flip[71:64])) | ({8{use_fill}} & (fill_check ^ flip[71:64])) | ({8{use_merge}} & merged_check_flip);
+      assign write_data[64*w +: 64] = (({64{use_hold}} & hold_data[64*w +: 64]) | ({64{use_fill}} & cmd_fill_data) | ({64{use_merge}} & merged)) ^ flip[63:0];
+      assign write_check[8*w +: 8] = ({8{use_hold}} & (hold_check[8*w +: 8] ^ flip[71:64])) | ({8{use_fill}} & (fill_check ^ flip[71:64])) | ({8{use_merge}} & merged_check_flip);
     end
   endgenerate
 
