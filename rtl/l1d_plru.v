@@ -5,7 +5,11 @@ module l1d_plru #(
   input  wire            clk,
   input  wire            scan_en,
 
-  // LOAD HITS
+  // ROW READS IN THE COMPARE CYCLE
+  input  wire [7:0]      read0_set,
+  input  wire [7:0]      read1_set,
+
+  // LOAD HITS FROM THE HIT REGISTERS
   input  wire            hit0_valid,
   input  wire [7:0]      hit0_set,
   input  wire [WAYS-1:0] hit0_way,
@@ -22,8 +26,21 @@ module l1d_plru #(
 );
 
   wire [256*WAYS-1:0] rows;
+  reg  [WAYS-1:0]     read0_row;
+  reg  [WAYS-1:0]     read1_row;
+  reg                 last0_valid;
+  reg  [7:0]          last0_set;
+  reg  [WAYS-1:0]     last0_row;
+  reg                 last1_valid;
+  reg  [7:0]          last1_set;
+  reg  [WAYS-1:0]     last1_row;
+  reg                 last_use_valid;
+  reg  [7:0]          last_use_set;
+  reg  [WAYS-1:0]     last_use_row;
   wire [WAYS-1:0]     row0;
   wire [WAYS-1:0]     row1;
+  wire [WAYS-1:0]     fresh0;
+  wire [WAYS-1:0]     fresh1;
   wire [WAYS-1:0]     row_use;
   wire [WAYS-1:0]     next0;
   wire [WAYS-1:0]     next1;
@@ -40,16 +57,45 @@ module l1d_plru #(
     end
   endfunction
 
+  // READ A CYCLE EARLY
+  // The hit sets are read in the compare cycle, so the 256 to 1 multiplexer is off the update path.
+  always @(posedge clk) begin
+    read0_row <= rows[WAYS*read0_set +: WAYS];
+    read1_row <= rows[WAYS*read1_set +: WAYS];
+  end
+
+  // Rows written at the end of the read cycle are taken from the last update instead.
+  assign fresh0 = (last_use_valid & (last_use_set == hit0_set)) ? last_use_row
+                : (last1_valid & (last1_set == hit0_set)) ? last1_row
+                : (last0_valid & (last0_set == hit0_set)) ? last0_row
+                : read0_row;
+  assign fresh1 = (last_use_valid & (last_use_set == hit1_set)) ? last_use_row
+                : (last1_valid & (last1_set == hit1_set)) ? last1_row
+                : (last0_valid & (last0_set == hit1_set)) ? last0_row
+                : read1_row;
+
   // UPDATES IN ORDER: PORT 0, PORT 1, VICTIM
   assign use_row = rows[WAYS*use_set +: WAYS];
-  assign row0 = rows[WAYS*hit0_set +: WAYS];
+  assign row0 = fresh0;
   assign next0 = touch(row0, hit0_way);
-  assign row1 = (hit0_valid & (hit0_set == hit1_set)) ? next0 : rows[WAYS*hit1_set +: WAYS];
+  assign row1 = (hit0_valid & (hit0_set == hit1_set)) ? next0 : fresh1;
   assign next1 = touch(row1, hit1_way);
   assign row_use = (hit1_valid & (hit1_set == use_set)) ? next1
                  : (hit0_valid & (hit0_set == use_set)) ? next0
                  : use_row;
   assign next_use = use_clear ? {WAYS{1'b0}} : touch(row_use, use_way);
+
+  always @(posedge clk) begin
+    last0_valid <= hit0_valid;
+    last0_set <= hit0_set;
+    last0_row <= next0;
+    last1_valid <= hit1_valid;
+    last1_set <= hit1_set;
+    last1_row <= next1;
+    last_use_valid <= use_valid;
+    last_use_set <= use_set;
+    last_use_row <= next_use;
+  end
 
   // ROWS
   genvar s;

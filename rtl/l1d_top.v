@@ -411,6 +411,8 @@ module l1d_top #(
   ) u_plru (
     .clk        (clk),
     .scan_en    (scan_en),
+    .read0_set  (valid_set[7:0]),
+    .read1_set  (valid_set[15:8]),
     .hit0_valid (|hit_ways[WAYS-1:0]),
     .hit0_set   (result_set[7:0]),
     .hit0_way   (hit_ways[WAYS-1:0]),
