@@ -20,7 +20,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
 # TEST CONTROLS
-# Shift holds both test inputs high; func and mbist hold them low.
+# Shift holds both test inputs high; func and mbist hold them low. The BIST select is a register,
+# so both arms of every macro input multiplexer are timed at core clock in func and mbist alike.
 if {$part_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
