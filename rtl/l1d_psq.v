@@ -301,9 +301,9 @@ module l1d_psq #(
   end
 
   // FORWARD ELIGIBILITY
-  // Decided in the load's macro cycle from the state one cycle ahead of its row register cycle.
-  // A load sees entries written before it was accepted and killed entries until the kill cycle
-  // (plus one cycle for a carried load in both cases).
+  // Decided in the load's macro cycle, two cycles before its forward cycle. A load sees an entry
+  // whose store was accepted before the load, and a killed entry only if the load was accepted
+  // before the kill; a carried load counts from the cycle in which it was accepted.
   generate
     for (n = 0; n < 2; n = n + 1) begin : g_look
       for (e = 0; e < D; e = e + 1) begin : g_eligible
