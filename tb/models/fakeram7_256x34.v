@@ -30,6 +30,7 @@ module fakeram7_256x34 (
   reg [8*200-1:0] path;
   reg [8*200-1:0] pattern;
   reg             matched;
+  reg             warned;
   wire            write_maybe;
   wire            write_sure;
   wire            stuck_here;
@@ -42,6 +43,7 @@ module fakeram7_256x34 (
 
   // STUCK CELL SELECTION
   initial begin
+    warned = 1'b0;
     stuck_word = STUCK_WORD;
     stuck_bit = STUCK_BIT;
     stuck_value = STUCK_VALUE;
@@ -97,7 +99,10 @@ module fakeram7_256x34 (
       for (i = 0; i < WORD_DEPTH; i = i + 1) begin
         mem[i] <= {BITS{1'bx}};
       end
-      $display("fakeram: %0s written with an unknown address at %0t", path, $time);
+      if (!warned) begin
+        $display("fakeram: %0s written with an unknown address at %0t, later ones not shown", path, $time);
+      end
+      warned <= 1'b1;
     end else if (corrupt_mem_on_X_p && write_maybe && !write_sure) begin
       mem[addr_in] <= {BITS{1'bx}};
     end else if (write_sure) begin
