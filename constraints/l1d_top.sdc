@@ -1,0 +1,82 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 900 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+create_clock -name tck -period 10000 [get_ports tck]
+
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -setup 300 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk tck}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The tag macros have only a typical view, so their own delays carry 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x34]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x34]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {ahb_* tap_*} -filter "direction == output"]
+
+# LOAD AND STORE PORTS
+set core_arrival [at_mean_arrival clk]
+set lsu_inputs [get_ports {ld0_* ld1_* st_*} -filter "direction == input"]
+set lsu_outputs [get_ports {ld0_* ld1_* st_*} -filter "direction == output"]
+set_input_delay {*}$core_arrival -max 360 $lsu_inputs
+set_input_delay {*}$core_arrival -min 0 $lsu_inputs
+set_output_delay {*}$core_arrival -max 360 $lsu_outputs
+set_output_delay {*}$core_arrival -min 0 $lsu_outputs
+
+# FILL AND INVALIDATE PORTS
+set l2_inputs [get_ports {fill_* inv_*} -filter "direction == input"]
+set l2_outputs [get_ports {fill_* inv_*} -filter "direction == output"]
+set_input_delay {*}$core_arrival -max 450 $l2_inputs
+set_input_delay {*}$core_arrival -min 0 $l2_inputs
+set_output_delay {*}$core_arrival -max 450 $l2_outputs
+set_output_delay {*}$core_arrival -min 0 $l2_outputs
+
+# AHB-LITE PORTS
+set bus_arrival [at_mean_arrival hclk]
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$bus_arrival -max 1250 $ahb_inputs
+set_input_delay {*}$bus_arrival -min 0 $ahb_inputs
+set_output_delay {*}$bus_arrival -max 1250 $ahb_outputs
+set_output_delay {*}$bus_arrival -min 0 $ahb_outputs
+
+# TAP PORTS
+set tap_arrival [at_mean_arrival tck]
+set_input_delay {*}$tap_arrival -max 5000 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap_arrival -min 0 [get_ports {tap_tms tap_tdi}]
+
+# TDO is launched on the falling edge of tck and sampled on the next one, as IEEE 1149.1 times it.
+set_output_delay {*}$tap_arrival -clock_fall -max 5000 [get_ports tap_tdo]
+set_output_delay {*}$tap_arrival -clock_fall -min 0 [get_ports tap_tdo]
+
+# RESETS
+# Each reset port enters its domain through a two-flop synchronizer, so its delay is bounded by that domain's period and not held.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
+
+# The TAP is reset asynchronously by trst_n, so its recovery is bounded by one tck period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# CROSSINGS
+# Every crossing between the core, bus and TAP clocks goes through a two-flop synchronizer or a handshake.
+# Each is bounded by the faster clock's period so that the synchronized word arrives within one cycle, and not held.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {hclk tck}]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks {hclk tck}] -to [get_clocks clk]
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks {hclk tck}]
+set_false_path -hold -from [get_clocks {hclk tck}] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]
