@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/read_design.tcl
+read_db $::env(RESULTS)/floorplan.odb
+source $::env(FLOW_DIR)/read_constraints.tcl
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+# Cells keep a small gap beside the macros, whose pins need room to escape.
+set_macro_extension 2
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(RESULTS)/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $::env(RESULTS)/place_hold.rpt
+
+write_db $::env(RESULTS)/placed.odb
+write_def $::env(RESULTS)/placed.def
