@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 124000                  # twice the partition's estimate of 62,000
+
+[limits]
+ir_drop_pct = 0.8               # the partition's share of 3% at 1.25 times the workload's power
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_256x32 = 1.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 0.9
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]

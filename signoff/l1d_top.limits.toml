@@ -1,0 +1,88 @@
+kind = "block"
+kit = "asap7"
+cells = 70000                   # twice the top's own estimate of 35,000
+
+[limits]
+ir_drop_pct = 1.6               # the top's share of 3% at 1.25 times the workload's power
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x34 = 1.5
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 0.9
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func", "mbist"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["clk", "hclk", "tck"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# PORTS
+[[timing.port]]
+name = ["ld0_*", "ld1_*", "st_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["fill_*", "inv_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["tap_*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_loads_per_kcycle"
+min = 1980
+
+[[goal]]
+figure = "bench_stores_per_kcycle"
+min = 990
