@@ -46,7 +46,7 @@ module l1d_regs_ahb (
 
   // The reset is synchronized inside, so a master that starts right after
   // hresetn rises meets one or two more cycles of internal reset. An address
-  // phase in those cycles is kept and served; one taken before the reset is
+  // phase in those cycles is kept and served. One taken before the reset is
   // dropped.
   assign late = late_first | late_second;
 

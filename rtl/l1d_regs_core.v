@@ -56,8 +56,8 @@ module l1d_regs_core #(
   wire        write_access;
 
   // HANDSHAKE
-  // Four-phase: a request seen high is captured once, carried out in the next
-  // cycle and acknowledged; the acknowledge falls after the request falls.
+  // A request seen high is captured once, carried out in the next cycle and
+  // acknowledged, and the acknowledge falls after the request has fallen.
   // rst_n stops new accesses but leaves a raised acknowledge to the normal
   // return to idle, so the AHB side always gets the answer it was given.
   assign capture = rst_n & request & ~acknowledge & ~access;

@@ -127,8 +127,8 @@ module l1d_test_ctrl #(
   end
 
   // STATUS
-  // The fail bits are steady once done_all is high; the synchronized done
-  // selects them into the capture.
+  // The fail bits are steady once done_all is high, and only the synchronized
+  // done lets them into the capture.
   l1d_sync u_done_sync (
     .clk   (tck),
     .rst_n (1'b1),

@@ -1,7 +1,7 @@
 // Simulation model of the tag macro in which a write replaces the stored word.
-// To stick one cell of one instance, give +stuck_macro=PATH_END +stuck_word=N +stuck_bit=N +stuck_value=V
-// (PATH_END is the end of the instance path, such as u_part0.u_bank1.u_way3.u_macro; +fakeram_list prints every path),
-// or set the parameters STUCK_WORD, STUCK_BIT and STUCK_VALUE of the instance.
+// To stick one cell of one instance, give +stuck_macro=PATH_END +stuck_word=N +stuck_bit=N +stuck_value=V, where
+// PATH_END is the end of its instance path, such as u_part2.g_bank[1].u_subbank.g_data_macro[3].u_sram.u_macro,
+// or set its parameters STUCK_WORD, STUCK_BIT and STUCK_VALUE. The plusarg +fakeram_list prints every path.
 module fakeram7_256x34 (
   rd_out,
   addr_in,
@@ -48,6 +48,10 @@ module fakeram7_256x34 (
     stuck_bit = STUCK_BIT;
     stuck_value = STUCK_VALUE;
     $sformat(path, "%m");
+    // An escaped name in a netlist ends in a space.
+    while (path[7:0] == " ") begin
+      path = path >> 8;
+    end
     if ($test$plusargs("fakeram_list")) begin
       $display("fakeram: %0s", path);
     end
@@ -67,7 +71,7 @@ module fakeram7_256x34 (
       end
       // The match must start at a level of the hierarchy.
       if (length < 200) begin
-        if (path[8*length +: 8] != 8'd0 && path[8*length +: 8] != "." && path[8*length +: 8] != "/") begin
+        if (path[8*length +: 8] != 8'd0 && path[8*length +: 8] != "." && path[8*length +: 8] != "/" && path[8*length +: 8] != "\\") begin
           matched = 1'b0;
         end
       end
