@@ -25,6 +25,7 @@
       "rtl/l1d_regs_ahb.v",
       "rtl/l1d_regs_log.v",
       "rtl/l1d_regs.v",
+      "rtl/l1d_tap.v",
       "rtl/l1d_test_ctrl.v",
       "rtl/l1d_tag_pipe.v",
       "rtl/l1d_valid_bits.v",
