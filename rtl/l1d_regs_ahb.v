@@ -73,8 +73,10 @@ module l1d_regs_ahb (
   end
 
   // TRANSFER DATA
-  // These registers are left out of hresetn because the core side may still be
-  // sampling them when the reset arrives.
+  // The address and data are left out of hresetn because the core side may
+  // still be sampling them when the reset arrives. The write flag is cleared,
+  // which turns an access that the core side takes up from power-up values, or
+  // one cut by the reset, into a read.
   always @(posedge hclk) begin
     if (address_phase) begin
       pending_address <= ahb_haddr[7:2];
@@ -82,8 +84,15 @@ module l1d_regs_ahb (
     end
     if (launch) begin
       request_address <= pending_address;
-      request_write <= pending_write;
       request_wdata <= ahb_hwdata;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      request_write <= 1'b0;
+    end else if (launch) begin
+      request_write <= pending_write;
     end
   end
 

@@ -80,7 +80,11 @@ module l1d_regs_core #(
 
   // The request fields are steady while the synchronized request is high.
   always @(posedge clk) begin
-    if (capture) begin
+    if (!rst_n) begin
+      command_address <= 6'd0;
+      command_write <= 1'b0;
+      command_wdata <= 32'd0;
+    end else if (capture) begin
       command_address <= request_address;
       command_write <= request_write;
       command_wdata <= request_wdata;
