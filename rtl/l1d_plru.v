@@ -19,8 +19,9 @@ module l1d_plru #(
 
   // VICTIM USE AND INITIALIZATION
   input  wire            use_valid,
-  input  wire            use_clear,
   input  wire [7:0]      use_set,
+  input  wire            init_active,
+  input  wire [7:0]      init_set,
   input  wire [WAYS-1:0] use_way,
   output wire [WAYS-1:0] use_row
 );
@@ -83,7 +84,7 @@ module l1d_plru #(
   assign row_use = (hit1_valid & (hit1_set == use_set)) ? next1
                  : (hit0_valid & (hit0_set == use_set)) ? next0
                  : use_row;
-  assign next_use = use_clear ? {WAYS{1'b0}} : touch(row_use, use_way);
+  assign next_use = init_active ? {WAYS{1'b0}} : touch(row_use, use_way);
 
   always @(posedge clk) begin
     last0_valid <= hit0_valid;
@@ -92,8 +93,8 @@ module l1d_plru #(
     last1_valid <= hit1_valid;
     last1_set <= hit1_set;
     last1_row <= next1;
-    last_use_valid <= use_valid;
-    last_use_set <= use_set;
+    last_use_valid <= use_valid | init_active;
+    last_use_set <= init_active ? init_set : use_set;
     last_use_row <= next_use;
   end
 
@@ -109,7 +110,7 @@ module l1d_plru #(
 
       assign take0 = hit0_valid & (hit0_set == s);
       assign take1 = hit1_valid & (hit1_set == s);
-      assign take_use = use_valid & (use_set == s);
+      assign take_use = (use_valid & (use_set == s)) | (init_active & (init_set == s));
 
       l1d_clock_gate u_gate (
         .clk         (clk),

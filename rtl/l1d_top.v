@@ -106,6 +106,10 @@ module l1d_top #(
   wire                   mbist_start;
   wire                   mbist_busy;
   wire                   ready_enable;
+  wire                   ld0_rsp_registered;
+  wire                   ld1_rsp_registered;
+  wire                   st_kill_registered;
+  wire                   fill_done_registered;
   wire                   init_active;
   wire [7:0]             init_set;
   wire                   init_done;
@@ -223,6 +227,13 @@ module l1d_top #(
   wire [2*WAYS-1:0]      tag_mismatch;
 
   assign ready_enable = core_rst_n & ~mbist_busy;
+
+  // OUTPUT VALIDS
+  // Valids are withheld from the cycle reset reaches the domain, one cycle before their registers clear.
+  assign ld0_rsp_valid = ld0_rsp_registered & core_rst_n;
+  assign ld1_rsp_valid = ld1_rsp_registered & core_rst_n;
+  assign st_kill_valid = st_kill_registered & core_rst_n;
+  assign fill_done_valid = fill_done_registered & core_rst_n;
   assign hold_loads = force_slot | tag_hold | kill_backpressure | inval_hold;
   assign victim_way_onehot = {{WAYS-1{1'b0}}, 1'b1} << victim_way;
   assign scan_out = 40'd0;
@@ -407,23 +418,24 @@ module l1d_top #(
 
   // PSEUDO-LRU
   l1d_plru #(
-    .WAYS (WAYS)
+    .WAYS        (WAYS)
   ) u_plru (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .read0_set  (valid_set[7:0]),
-    .read1_set  (valid_set[15:8]),
-    .hit0_valid (|hit_ways[WAYS-1:0]),
-    .hit0_set   (result_set[7:0]),
-    .hit0_way   (hit_ways[WAYS-1:0]),
-    .hit1_valid (|hit_ways[2*WAYS-1:WAYS]),
-    .hit1_set   (result_set[15:8]),
-    .hit1_way   (hit_ways[2*WAYS-1:WAYS]),
-    .use_valid  (init_active | victim_valid),
-    .use_clear  (init_active),
-    .use_set    (init_active ? init_set : fill_line_q[7:0]),
-    .use_way    (victim_onehot),
-    .use_row    (victim_row_plru)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .read0_set   (valid_set[7:0]),
+    .read1_set   (valid_set[15:8]),
+    .hit0_valid  (|hit_ways[WAYS-1:0]),
+    .hit0_set    (result_set[7:0]),
+    .hit0_way    (hit_ways[WAYS-1:0]),
+    .hit1_valid  (|hit_ways[2*WAYS-1:WAYS]),
+    .hit1_set    (result_set[15:8]),
+    .hit1_way    (hit_ways[2*WAYS-1:WAYS]),
+    .use_valid   (victim_valid),
+    .use_set     (fill_line_q[7:0]),
+    .init_active (init_active),
+    .init_set    (init_set),
+    .use_way     (victim_onehot),
+    .use_row     (victim_row_plru)
   );
 
   // LINE FILL
@@ -441,7 +453,7 @@ module l1d_top #(
     .fill_line           (fill_line),
     .fill_beat           (fill_beat),
     .fill_data           (fill_data),
-    .fill_done_valid     (fill_done_valid),
+    .fill_done_valid     (fill_done_registered),
     .fill_done_cancelled (fill_done_cancelled),
     .active              (fill_active),
     .line                (fill_line_q),
@@ -489,7 +501,7 @@ module l1d_top #(
     .kill_valid    (kill_valid),
     .kill_set      (kill_set),
     .kill_ways     (kill_ways),
-    .notice_valid  (st_kill_valid),
+    .notice_valid  (st_kill_registered),
     .notice_set    (st_kill_set),
     .notice_way    (st_kill_way),
     .store_set     (st_req_addr[13:6]),
@@ -749,7 +761,7 @@ module l1d_top #(
     .part_data          (part0_data),
     .part_corrected     (part0_corrected),
     .part_uncorrectable (part0_uncorrectable),
-    .rsp_valid          (ld0_rsp_valid),
+    .rsp_valid          (ld0_rsp_registered),
     .rsp_data           (ld0_rsp_data),
     .rsp_hit            (ld0_rsp_hit),
     .rsp_way            (ld0_rsp_way),
@@ -767,7 +779,7 @@ module l1d_top #(
     .part_data          (part1_data),
     .part_corrected     (part1_corrected),
     .part_uncorrectable (part1_uncorrectable),
-    .rsp_valid          (ld1_rsp_valid),
+    .rsp_valid          (ld1_rsp_registered),
     .rsp_data           (ld1_rsp_data),
     .rsp_hit            (ld1_rsp_hit),
     .rsp_way            (ld1_rsp_way),
