@@ -107,7 +107,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place.sha
 	$(layout_settings) $(LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # TOP CHECKS
-early-top: $(TOP_BUILD)/placed.def
+early-top: $(TOP_BUILD)/placed.def abstract-part
 	$(LIMIT) signoff run signoff/l1d_top.toml --early $(TOP_BUILD)/placed.def -D part_views=$(PART_VIEWS)
 
 check-top: $(TOP_BUILD)/placed.def

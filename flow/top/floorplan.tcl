@@ -72,12 +72,34 @@ for {set copy 0} {$copy < 2} {incr copy} {
   }
 }
 
+# SCAN FLOPS
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# WEST END
+# All of the top's logic stays in the spine's west half, near the ports and the tag macros, so rows are
+# kept only west of the west partitions' east edge and south of the north partitions. Commands reach the
+# east partitions from registers, which have the whole cycle to cross the spine.
+set west_end [ord::microns_to_dbu [expr {$edge_gap + $part_width}]]
+foreach row [$block getRows] {
+  set bbox [$row getBBox]
+  lassign [$row getOrigin] x y
+  if {[microns [$bbox yMin]] >= $spine_top || $x >= $west_end} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  if {[$bbox xMax] <= $west_end} continue
+  set sites [expr {($west_end - $x) / [$row getSpacing]}]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
 # ROWS AND TAPS
 cut_rows -halo_width_x 2.16 -halo_width_y 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
-
-# SCAN FLOPS
-source $::env(FLOW_DIR)/scan_swap.tcl
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
