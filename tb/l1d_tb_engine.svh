@@ -67,6 +67,13 @@
   bit x_check_on;
 
   event sampled;
+  int edges_in_reset;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      edges_in_reset++;
+    else
+      edges_in_reset = 0;
 
   // RANDOM AND WORKLOAD POOLS
   bit [7:0]  pool_sets [$];
@@ -369,6 +376,8 @@
   endfunction
 
   function automatic void accept_store();
+    if (trace)
+      note($sformatf("store %h way %0d be %h data %h", st_current.addr, st_current.way, st_current.be, st_current.data));
     mem_store(st_current.addr[45:3], st_current.be, st_current.data);
     st_pending = 1'b0;
     count_stores++;
@@ -423,6 +432,7 @@
       if (!in_reset) begin
         in_reset = 1'b1;
         reset_fall = cyc;
+        engine_reset();
       end
     end else if (in_reset) begin
       in_reset = 1'b0;
@@ -430,15 +440,22 @@
       ready_allowed_from = cyc + 256;
       waiting_first_ready = 1'b1;
     end
+    // The synchronized reset takes effect at the second clk edge after rst_n falls (specification, Resets).
     quiet_outputs = in_reset || cyc < ready_allowed_from;
-    if (quiet_outputs && !(in_reset && cyc < reset_fall + 2)) begin
+    if (quiet_outputs && !(in_reset && edges_in_reset < 2)) begin
       if (ready[0] || ready[1] || st_req_ready === 1'b1 || fill_ready === 1'b1 || inv_ready === 1'b1)
         fail($sformatf("a port is ready %0s", in_reset ? "during reset" : "before initialization ends"));
-      if (cyc >= reset_fall + 2 && (ld0_rsp_valid === 1'b1 || ld1_rsp_valid === 1'b1 ||
+      if ((ld0_rsp_valid === 1'b1 || ld1_rsp_valid === 1'b1 ||
                                     st_kill_valid === 1'b1 || fill_done_valid === 1'b1))
-        fail("response, kill notice or fill_done during reset or initialization");
+        fail($sformatf("%0s during %0s (rst_n fell in cycle %0d, rose in %0d, %0d clk edges): ld0_rsp %0d ld1_rsp %0d kill %0d fill_done %0d",
+                       "response, notice or fill_done", in_reset ? "reset" : "initialization", reset_fall,
+                       in_reset ? 0 : reset_rise, edges_in_reset, ld0_rsp_valid, ld1_rsp_valid, st_kill_valid, fill_done_valid));
     end
-    if (in_reset && cyc < reset_fall + 2) begin
+    if (trace && in_reset)
+      note($sformatf("clk edge %0d in rst_n: ready %b%b%b%b%b rsp %b%b kill %b done %b", edges_in_reset, ld0_req_ready,
+                     ld1_req_ready, st_req_ready, fill_ready, inv_ready, ld0_rsp_valid, ld1_rsp_valid, st_kill_valid,
+                     fill_done_valid));
+    if (in_reset && edges_in_reset < 2) begin
       // Outputs may still come from before the reset; none of them is checked.
       ready[0] = 1'b0;
       ready[1] = 1'b0;
@@ -550,8 +567,6 @@
     model_reset();
     forever begin
       @(negedge clk);
-      if (rst_n !== 1'b1 && !in_reset)
-        engine_reset();
       drive_ports();
       #(clk_period / 4.0);
       sample_ports();
@@ -614,6 +629,10 @@
 
   task automatic store(input bit [45:0] addr, input int way, input bit [7:0] be, input bit [63:0] data);
     store_t st;
+    if (way < 0 || way >= WAYS) begin
+      fail($sformatf("bench: store to %h with no known way", addr));
+      return;
+    end
     st.addr = addr;
     st.way = 3'(way);
     st.be = be;

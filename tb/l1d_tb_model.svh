@@ -133,7 +133,7 @@
 
   function automatic void plru_use(input int set, input int way);
     bit [7:0] next [$];
-    foreach (plru[set][i]) begin
+    for (int i = 0; i < plru[set].size(); i++) begin
       bit [7:0] value;
       bit seen;
       value = plru_apply(plru[set][i], way);
@@ -170,6 +170,9 @@
   int unsigned fills_last_beat0;
   bit          last_fill_cancelled;
   int unsigned fills_cancelled;
+  int unsigned victims_checked_invalid;
+  int unsigned victims_checked_plru;
+  int unsigned victims_checked_race;
 
   // Hits that may land before or after a fill's victim choice; resolved once all have answered.
   bit          race_on [SETS];
@@ -324,7 +327,7 @@
     if (!quiet || plru[set].size() == 0)
       return -1;
     way = plru_way(plru[set][0]);
-    foreach (plru[set][i])
+    for (int i = 0; i < plru[set].size(); i++)
       if (plru_way(plru[set][i]) != way)
         return -1;
     return way;
@@ -444,6 +447,8 @@
       if (!seen)
         result.push_back(state);
     end
+    if (snapshot.size() > 0 && race_by_plru[set])
+      victims_checked_race++;
     if (snapshot.size() > 0 && result.size() == 0)
       fail($sformatf("victim rule: set %0d took way %0d, which is not its PLRU way", set, race_victim[set]));
     if (result.size() > 16)
@@ -594,6 +599,10 @@
         fail($sformatf("kill notice (%0d,%0d) %0d cycles after the fill's beat 0", set, way, cyc - fills[f].beat0));
       if (slot_hit_late[set][way])
         fail($sformatf("fill of set %0d took way %0d, whose old line hit a load accepted after beat 0", set, way));
+      if (fills[f].known && fills[f].by_plru)
+        victims_checked_plru++;
+      else if (fills[f].known)
+        victims_checked_invalid++;
       if (fills[f].known && fills[f].predicted != 3'(way))
         fail($sformatf("victim rule: fill of line %h into set %0d took way %0d, expected way %0d (%s)",
                        fills[f].line, set, way, fills[f].predicted, fills[f].by_plru ? "PLRU" : "first invalid"));

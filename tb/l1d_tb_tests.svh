@@ -76,13 +76,15 @@
     note($sformatf("%s: loads %0d (hits %0d, misses %0d, carried %0d) stores %0d (withdrawn %0d) fills %0d (done %0d, cancelled %0d) invalidates %0d",
                    what, count_loads, count_hits, count_misses, count_carried, count_stores, count_store_withdrawn,
                    count_fills, fills_done, fills_cancelled, count_invalidates));
+    note($sformatf("%s: victims checked: first invalid %0d, predicted PLRU %0d, PLRU after racing hits %0d", what,
+                   victims_checked_invalid, victims_checked_plru, victims_checked_race));
   endtask
 
   // RANDOM
   task automatic run_random();
     int length;
     if (!$value$plusargs("cycles=%d", length))
-      length = 6000;
+      length = 20000;
     choose_pool(6, 12);
     traffic = 1;
     cycles(length);
@@ -638,8 +640,8 @@
     tap_read_idcode("IDCODE instruction");
     tap_load_ir(IR_BYPASS);
     tap_dr(8, 128'hA5, dout);
-    if (dout[7:1] !== 7'h52 || dout[0] !== 1'b0)
-      fail($sformatf("BYPASS shifted %b", dout[7:0]));
+    if (dout[7:0] !== 8'h4A)
+      fail($sformatf("BYPASS shifted out %b, expected 01001010", dout[7:0]));
     mbist_run(passed);
     reset_clk_domain();
     short_traffic(600);
@@ -661,8 +663,10 @@
       hreset_edges++;
     else
       hreset_edges = 0;
+    if (trace && hresetn !== 1'b1)
+      note($sformatf("hclk edge %0d in hresetn: hreadyout %b", hreset_edges, ahb_hreadyout));
     if (hreset_edges > 2 && x_check_on && ahb_hreadyout !== 1'b1)
-      fail("ahb_hreadyout low while the hclk side is in reset");
+      fail($sformatf("ahb_hreadyout low at the hclk edge %0d after hresetn fell", hreset_edges));
   end
 
   task automatic pulse_resets(input bit clk_domain, input bit fabric, input bit tap);
@@ -689,6 +693,7 @@
   task automatic check_first_access(input string what);
     int waited;
     waited = 0;
+    cycles(2);
     while (waiting_first_ready && waited < 2000) begin
       cycles(1);
       waited++;
@@ -717,10 +722,12 @@
     end
   endtask
 
+  // A reset in the middle of a scan leaves this walk out of step, so nothing here is checked.
   task automatic tap_background();
     bit [127:0] dout;
+    bit [3:0] captured;
     while (!background_stop) begin
-      tap_load_ir(IR_IDCODE);
+      tap_ir(IR_IDCODE, captured);
       tap_dr(32, '0, dout);
     end
   endtask
@@ -736,6 +743,7 @@
     drain();
     load(0, line_addr(line, 0));
     drain();
+    ecc_flags_allowed = 1'b0;
   endtask
 
   // rst_n in each cycle of an AHB write across the crossing; the write lands after the reset.
@@ -743,6 +751,7 @@
     bit [31:0] value;
     bit [31:0] data;
     realtime fall;
+    realtime rise;
     realtime done;
     value = 32'hC0DE_0000 | delay;
     fork
@@ -756,11 +765,13 @@
         #0.4;
         fall = $realtime;
         pulse_resets(1'b1, 1'b0, 1'b0);
+        rise = $realtime;
       end
     join
     wait_ready();
     ahb_read(REG_INJ_MASK_LO, data);
-    if (done > fall + 3.0 * clk_period && data !== value)
+    // An access still waiting when the reset ends is applied after it; one ended before it is cleared.
+    if (done > rise && data !== value)
       fail($sformatf("write caught by rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected %h", delay, data, value));
     if (done < fall && data !== 32'h0)
       fail($sformatf("write ended before rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected 0", delay, data));
@@ -791,23 +802,30 @@
 
     // rst_n alone, mid-traffic, with every port offered through the reset
     make_one_corrected_error();
+    ecc_flags_allowed = 1'b0;
     ahb_expect(REG_CE_COUNT, 32'h1, "counter before the resets");
     choose_pool(4, 10);
     load_percent[0] = 100;
     load_percent[1] = 100;
     present_through_reset = 1'b1;
     traffic = 1;
-    cycles(300 + rnd_below(50));
-    @(negedge clk);
-    #(rnd_below(800) / 1000.0);
-    pulse_resets(1'b1, 1'b0, 1'b0);
-    check_first_access("rst_n alone");
+    for (int round = 0; round < 3; round++) begin
+      cycles(300 + rnd_below(50));
+      @(negedge clk);
+      #(rnd_below(800) / 1000.0);
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      check_first_access("rst_n alone");
+    end
     cycles(300);
     ahb_expect(REG_CE_COUNT, 32'h0, "counter after rst_n");
 
     // hresetn alone, mid-traffic and mid-access
+    traffic = 0;
+    present_through_reset = 1'b0;
+    drain();
     make_one_corrected_error();
     traffic = 1;
+    present_through_reset = 1'b1;
     background_stop = 1'b0;
     fork
       ahb_background();
@@ -1043,8 +1061,8 @@
     end
     carried_before = count_carried;
     for (int c = 0; c < 150; c++) begin
-      load(0, line_addr(lines[c % 6], 2));
-      load(1, line_addr(lines[(c + 1) % 6], 2));
+      load(0, line_addr(lines[c % 3], 2));
+      load(1, line_addr(lines[3 + (c + 1) % 3], 2));
       if (c % 3 == 0)
         store(line_addr(lines[(c + 2) % 6], 2), lsu_way(lines[(c + 2) % 6]), 8'(rnd()), {rnd(), rnd()});
       while (ld_queue[0].size() > 2)
@@ -1089,11 +1107,13 @@
     drain();
     note($sformatf("R7: %0d stores in 200 cycles, longest store wait %0d, fill ended %0d cycles after beat 0",
                    count_stores - stores_before, longest, last_fill_done - fill_start));
-    if (longest > 40)
+    // Every RMW read or write issues within 18 cycles of becoming ready (specification, Sub-bank
+    // arbitration), so a store waits behind at most a full PSQ of reads and writes.
+    if (longest > 8 * 2 * 18)
       fail($sformatf("R7: a store waited %0d cycles", longest));
-    if (last_fill_done < fill_start || last_fill_done - fill_start > 120)
+    if (last_fill_done < fill_start || last_fill_done - fill_start > 10 * 2 * 18)
       fail($sformatf("R7: the fill took %0d cycles", last_fill_done - fill_start));
-    if (count_stores - stores_before < 40)
+    if (count_stores - stores_before < 200 / (2 * 18))
       fail($sformatf("R7: only %0d stores accepted", count_stores - stores_before));
     touch(incoming);
   endtask
@@ -1198,7 +1218,7 @@
     invalidate(line);
     drain();
     fill(line);
-    while (line_in_fills(line) || fill_phase != 0)
+    while (line_in_fills(line) || fill_phase != 0 || fill_queue.size() != 0)
       cycles(1);
     addr = line_addr(line, 1);
     touch(line);
@@ -1252,31 +1272,61 @@
     short_traffic(300);
   endtask
 
+  string review_only;
+
+  function automatic bit review_selected(input string id);
+    return review_only == "" || review_only == id;
+  endfunction
+
   task automatic run_review();
-    review_r1();
-    review_r2();
-    review_r3();
-    review_r4();
-    review_r5();
-    review_r6();
-    review_r7();
-    review_r8();
-    review_r9();
-    review("R10", "tap_tdo changes only on falling edges of tck");
-    tap_reset_by_tms();
-    tap_read_idcode("R10 IDCODE");
-    review("R13", "double-bit errors under fills, full and partial stores");
-    ecc_flags_allowed = 1'b1;
-    ecc_store_double();
-    ecc_fill(1'b1);
-    ecc_flags_allowed = 1'b0;
-    review_r14();
-    review_r15();
-    review_s1();
-    review_s2();
-    review("S3", "several kills in one cycle each get their own notice");
-    tag_duplicate(1'b0);
-    review("S6", "parity errors in an invalid way and beside a hit");
-    tag_parity_other_ways();
-    review_s5();
+    if (!$value$plusargs("case=%s", review_only))
+      review_only = "";
+    if (review_selected("R1"))
+      review_r1();
+    if (review_selected("R2"))
+      review_r2();
+    if (review_selected("R3"))
+      review_r3();
+    if (review_selected("R4"))
+      review_r4();
+    if (review_selected("R5"))
+      review_r5();
+    if (review_selected("R6"))
+      review_r6();
+    if (review_selected("R7"))
+      review_r7();
+    if (review_selected("R8"))
+      review_r8();
+    if (review_selected("R9"))
+      review_r9();
+    if (review_selected("R10")) begin
+      review("R10", "tap_tdo changes only on falling edges of tck");
+      tap_reset_by_tms();
+      tap_read_idcode("R10 IDCODE");
+    end
+    if (review_selected("R13")) begin
+      review("R13", "double-bit errors under fills, full and partial stores");
+      ecc_flags_allowed = 1'b1;
+      ecc_store_double();
+      ecc_fill(1'b1);
+      ecc_flags_allowed = 1'b0;
+    end
+    if (review_selected("R14"))
+      review_r14();
+    if (review_selected("R15"))
+      review_r15();
+    if (review_selected("S1"))
+      review_s1();
+    if (review_selected("S2"))
+      review_s2();
+    if (review_selected("S3")) begin
+      review("S3", "several kills in one cycle each get their own notice");
+      tag_duplicate(1'b0);
+    end
+    if (review_selected("S6")) begin
+      review("S6", "parity errors in an invalid way and beside a hit");
+      tag_parity_other_ways();
+    end
+    if (review_selected("S5"))
+      review_s5();
   endtask
