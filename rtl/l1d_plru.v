@@ -20,15 +20,19 @@ module l1d_plru #(
   // VICTIM USE AND INITIALIZATION
   input  wire            use_valid,
   input  wire [7:0]      use_set,
-  input  wire            init_active,
-  input  wire [7:0]      init_set,
   input  wire [WAYS-1:0] use_way,
-  output wire [WAYS-1:0] use_row
+  output wire [WAYS-1:0] use_row,
+  input  wire            init_active,
+  input  wire [7:0]      init_set
 );
 
   wire [256*WAYS-1:0] rows;
   reg  [WAYS-1:0]     read0_row;
   reg  [WAYS-1:0]     read1_row;
+  reg                 victim_valid;
+  reg  [7:0]          victim_set;
+  reg  [WAYS-1:0]     victim_way;
+  reg  [WAYS-1:0]     victim_row;
   reg                 last0_valid;
   reg  [7:0]          last0_set;
   reg  [WAYS-1:0]     last0_row;
@@ -38,11 +42,13 @@ module l1d_plru #(
   reg                 last_use_valid;
   reg  [7:0]          last_use_set;
   reg  [WAYS-1:0]     last_use_row;
-  wire [WAYS-1:0]     row0;
-  wire [WAYS-1:0]     row1;
+  wire                use_write;
+  wire [7:0]          use_write_set;
   wire [WAYS-1:0]     fresh0;
   wire [WAYS-1:0]     fresh1;
-  wire [WAYS-1:0]     row_use;
+  wire [WAYS-1:0]     fresh_use;
+  wire [WAYS-1:0]     row0;
+  wire [WAYS-1:0]     row1;
   wire [WAYS-1:0]     next0;
   wire [WAYS-1:0]     next1;
   wire [WAYS-1:0]     next_use;
@@ -58,33 +64,51 @@ module l1d_plru #(
     end
   endfunction
 
+  // the row as the last update left it
+  function [WAYS-1:0] fresh;
+    input [7:0]      set;
+    input [WAYS-1:0] read_row;
+    begin
+      if (last1_valid && last1_set == set) begin
+        fresh = last1_row;
+      end else if (last0_valid && last0_set == set) begin
+        fresh = last0_row;
+      end else if (last_use_valid && last_use_set == set) begin
+        fresh = last_use_row;
+      end else begin
+        fresh = read_row;
+      end
+    end
+  endfunction
+
   // READ A CYCLE EARLY
-  // The hit sets are read in the compare cycle, so the 256 to 1 multiplexer is off the update path.
+  // Rows are read into registers a cycle before their update, so no 256 to 1 multiplexer is on the
+  // update path. A victim is chosen from the state before the hits of its cycle and written in the
+  // next cycle ahead of that cycle's hits, which gives the same state as the order port 0, port 1, victim.
+  assign use_row = rows[WAYS*use_set +: WAYS];
+
   always @(posedge clk) begin
     read0_row <= rows[WAYS*read0_set +: WAYS];
     read1_row <= rows[WAYS*read1_set +: WAYS];
+    victim_valid <= use_valid;
+    victim_set <= use_set;
+    victim_way <= use_way;
+    victim_row <= use_row;
   end
 
-  // Rows written at the end of the read cycle are taken from the last update instead.
-  assign fresh0 = (last_use_valid & (last_use_set == hit0_set)) ? last_use_row
-                : (last1_valid & (last1_set == hit0_set)) ? last1_row
-                : (last0_valid & (last0_set == hit0_set)) ? last0_row
-                : read0_row;
-  assign fresh1 = (last_use_valid & (last_use_set == hit1_set)) ? last_use_row
-                : (last1_valid & (last1_set == hit1_set)) ? last1_row
-                : (last0_valid & (last0_set == hit1_set)) ? last0_row
-                : read1_row;
-
-  // UPDATES IN ORDER: PORT 0, PORT 1, VICTIM
-  assign use_row = rows[WAYS*use_set +: WAYS];
-  assign row0 = fresh0;
+  // UPDATES IN ORDER: VICTIM, PORT 0, PORT 1
+  assign fresh_use = fresh(victim_set, victim_row);
+  assign fresh0 = fresh(hit0_set, read0_row);
+  assign fresh1 = fresh(hit1_set, read1_row);
+  assign next_use = init_active ? {WAYS{1'b0}} : touch(fresh_use, victim_way);
+  assign row0 = (victim_valid & (victim_set == hit0_set)) ? next_use : fresh0;
   assign next0 = touch(row0, hit0_way);
-  assign row1 = (hit0_valid & (hit0_set == hit1_set)) ? next0 : fresh1;
+  assign row1 = (hit0_valid & (hit0_set == hit1_set)) ? next0
+              : (victim_valid & (victim_set == hit1_set)) ? next_use
+              : fresh1;
   assign next1 = touch(row1, hit1_way);
-  assign row_use = (hit1_valid & (hit1_set == use_set)) ? next1
-                 : (hit0_valid & (hit0_set == use_set)) ? next0
-                 : use_row;
-  assign next_use = init_active ? {WAYS{1'b0}} : touch(row_use, use_way);
+  assign use_write = victim_valid | init_active;
+  assign use_write_set = init_active ? init_set : victim_set;
 
   always @(posedge clk) begin
     last0_valid <= hit0_valid;
@@ -93,8 +117,8 @@ module l1d_plru #(
     last1_valid <= hit1_valid;
     last1_set <= hit1_set;
     last1_row <= next1;
-    last_use_valid <= use_valid | init_active;
-    last_use_set <= init_active ? init_set : use_set;
+    last_use_valid <= use_write;
+    last_use_set <= use_write_set;
     last_use_row <= next_use;
   end
 
@@ -110,7 +134,7 @@ module l1d_plru #(
 
       assign take0 = hit0_valid & (hit0_set == s);
       assign take1 = hit1_valid & (hit1_set == s);
-      assign take_use = (use_valid & (use_set == s)) | (init_active & (init_set == s));
+      assign take_use = use_write & (use_write_set == s);
 
       l1d_clock_gate u_gate (
         .clk         (clk),
@@ -120,7 +144,7 @@ module l1d_plru #(
       );
 
       always @(posedge row_clk) begin
-        row <= take_use ? next_use : take1 ? next1 : next0;
+        row <= take1 ? next1 : take0 ? next0 : next_use;
       end
 
       assign rows[WAYS*s +: WAYS] = row;

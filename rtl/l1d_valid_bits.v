@@ -38,7 +38,7 @@ module l1d_valid_bits #(
   assign read2_row = rows[WAYS*read2_set +: WAYS];
 
   // ROWS
-  // Each row has its own clock gate, since a row changes only on a fill, a kill or initialization.
+  // Each row has its own clock gate, opened only by a lookup, a fill or initialization of its set.
   genvar s;
   generate
     for (s = 0; s < 256; s = s + 1) begin : g_row
