@@ -80,13 +80,15 @@
       "+test=throughput",
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=review",
       "+test=ecc",
       "+test=tagerr",
       "+test=resets",
       "+test=mbist",
       "+test=ahb"
-    ]
+    ],
+    "seconds": 12
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -150,7 +150,11 @@
     end
     if (int'(line_set(line)) == quiet_fill_set)
       return;
-    ld_current[port] = line_addr(line, rnd_below(8));
+    // Workload loads mostly walk the doublewords in order, so the two ports meet different sub-banks.
+    if (traffic == 3 && chance(85))
+      ld_current[port] = line_addr(line, int'((2 * cyc + port) % 8));
+    else
+      ld_current[port] = line_addr(line, rnd_below(8));
     ld_pending[port] = 1'b1;
   endfunction
 

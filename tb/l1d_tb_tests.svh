@@ -27,6 +27,11 @@
         rst_n = 1'b1;
       end
       begin
+        // Every output is known once all three resets have acted.
+        #(trst_min_ns + 5.0);
+        x_check_on = 1'b1;
+      end
+      begin
         #(hreset_min_ns + 3.3);
         hresetn = 1'b1;
       end
@@ -809,8 +814,14 @@
     load_percent[1] = 100;
     present_through_reset = 1'b1;
     traffic = 1;
-    for (int round = 0; round < 3; round++) begin
-      cycles(300 + rnd_below(50));
+    for (int round = 0; round < 6; round++) begin
+      cycles(150 + rnd_below(50));
+      // Loads of two sets in one sub-bank, so that a carried load is in flight when the reset lands.
+      for (int i = 0; i < 12; i++) begin
+        load(0, line_addr(make_line(pool_tags[i % 3], pool_sets[0]), 6));
+        load(1, line_addr(make_line(pool_tags[i % 3], pool_sets[1]), 6));
+      end
+      cycles(8 + round);
       @(negedge clk);
       #(rnd_below(800) / 1000.0);
       pulse_resets(1'b1, 1'b0, 1'b0);
