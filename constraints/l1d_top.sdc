@@ -70,13 +70,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # CROSSINGS
-# Every crossing between the core, bus and TAP clocks goes through a two-flop synchronizer or a handshake.
-# Each is bounded by the faster clock's period so that the synchronized word arrives within one cycle, and not held.
+# The bus and TAP clocks each cross only to and from the core clock, through a two-flop synchronizer or a
+# handshake. Each crossing is bounded by the core period, so that a synchronized word arrives within one
+# core cycle, and is not held.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {hclk tck}]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks {hclk tck}] -to [get_clocks clk]
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks {hclk tck}]
 set_false_path -hold -from [get_clocks {hclk tck}] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]

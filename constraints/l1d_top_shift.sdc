@@ -42,6 +42,15 @@ set_input_delay {*}$tap_arrival -min 0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap_arrival -clock_fall -max 5000 [get_ports tap_tdo]
 set_output_delay {*}$tap_arrival -clock_fall -min 0 [get_ports tap_tdo]
 
+# FUNCTIONAL PORTS
+# The tester drives and strobes the other ports like the scan ports, and holds them while it shifts.
+set functional_inputs [get_ports {ld0_* ld1_* st_* fill_* inv_* ahb_*} -filter "direction == input"]
+set functional_outputs [get_ports {ld0_* ld1_* st_* fill_* inv_* ahb_*} -filter "direction == output"]
+set_input_delay {*}$tester_arrival -max 5000 $functional_inputs
+set_input_delay {*}$tester_arrival -min 0 $functional_inputs
+set_output_delay {*}$tester_arrival -max 5000 $functional_outputs
+set_output_delay {*}$tester_arrival -min 0 $functional_outputs
+
 # RESETS
 # In scan mode each reset reaches its flops straight from the port, which the tester holds during a shift.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
