@@ -48,3 +48,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are put in after the floorplan and the chains stitched after global placement"
+
+# PORT BUDGETS
+# While the chains shift, the tester drives and strobes the functional ports like the scan ports.
+[[timing.port]]
+name = ["ld0_*", "ld1_*", "st_*", "fill_*", "inv_*", "ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
