@@ -1,37 +1,32 @@
 # WEST EDGE ORDER
-# North to south, as the load-store unit presents its ports across the abutment.
-# Load pipe 0 meets the north tag row and pipe 1 the south one; the L2 fill bus
-# enters at the south end, where it comes through the load-store unit's channel.
+# North to south, as the load-store unit presents its ports across the abutment. The requests, which
+# the arbiter reads in the cycle they arrive, sit in the middle beside it; the wide data buses, which
+# only meet registers, take the ends. Load pipe 0 is on the north side with its tag row and pipe 1 on
+# the south side with its own, and the L2 fill bus enters at the south end through the unit's channel.
 set west_order {
-  ld0_req_valid
-  ld0_req_ready
-  ld0_req_addr
+  ld0_rsp_data
   ld0_rsp_valid
   ld0_rsp_hit
   ld0_rsp_way
   ld0_rsp_corrected
   ld0_rsp_uncorrectable
-  ld0_rsp_data
-  st_req_valid
-  st_req_ready
-  st_req_addr
-  st_req_way
-  st_req_be
   st_req_data
+  st_req_be
   st_kill_valid
   st_kill_set
   st_kill_way
+  ld0_req_addr
+  ld0_req_ready
+  ld0_req_valid
+  st_req_valid
+  st_req_ready
+  st_req_way
+  st_req_addr
   clk
   rst_n
   ld1_req_valid
   ld1_req_ready
   ld1_req_addr
-  ld1_rsp_valid
-  ld1_rsp_hit
-  ld1_rsp_way
-  ld1_rsp_corrected
-  ld1_rsp_uncorrectable
-  ld1_rsp_data
   inv_valid
   inv_ready
   inv_line
@@ -39,9 +34,15 @@ set west_order {
   fill_ready
   fill_beat
   fill_line
-  fill_data
   fill_done_valid
   fill_done_cancelled
+  ld1_rsp_valid
+  ld1_rsp_hit
+  ld1_rsp_way
+  ld1_rsp_corrected
+  ld1_rsp_uncorrectable
+  ld1_rsp_data
+  fill_data
 }
 
 # SOUTH EDGE ORDER

@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/read_constraints.tcl
 # PORT BUFFERS
 buffer_ports
 
+# EFFORT
+set_effort high
+
 # GLOBAL PLACEMENT
 # Cells keep a small gap beside the macros, whose pins need room to escape.
 set_macro_extension 2
