@@ -444,7 +444,7 @@
       ready_allowed_from = cyc + 256;
       waiting_first_ready = 1'b1;
     end
-    // The synchronized reset takes effect at the second clk edge after rst_n falls (specification, Resets).
+    // The synchronized reset takes effect at the second clk edge after rst_n falls.
     quiet_outputs = in_reset || cyc < ready_allowed_from;
     if (quiet_outputs && !(in_reset && edges_in_reset < 2)) begin
       if (ready[0] || ready[1] || st_req_ready === 1'b1 || fill_ready === 1'b1 || inv_ready === 1'b1)

@@ -1,4 +1,4 @@
-  // RESET LENGTHS (specification, Resets)
+  // MINIMUM RESET LENGTHS
   real rst_min_ns = 40.0;
   real hreset_min_ns = 10.0;
   real trst_min_ns = 40.0;
@@ -90,7 +90,16 @@
     int length;
     if (!$value$plusargs("cycles=%d", length))
       length = 20000;
-    choose_pool(6, 12);
+    // Even seeds crowd three sets with stores, for merges into held rows, full PSQs and forced slots.
+    if (seed % 2 == 0) begin
+      choose_pool(3, 11);
+      load_percent[0] = 90;
+      load_percent[1] = 90;
+      store_percent = 85;
+      full_store_percent = 10;
+    end else begin
+      choose_pool(6, 12);
+    end
     traffic = 1;
     cycles(length);
     traffic = 0;
@@ -602,6 +611,8 @@
       repeat (100)
         @(posedge tck);
       tap_mbist_status(status);
+      if (!status[0] && (last_ld_ready[0] || last_ld_ready[1] || last_st_ready || last_fill_ready || last_inv_ready))
+        fail("a port is ready while MBIST runs");
       polls++;
     end
     if (!status[0])
@@ -1118,8 +1129,8 @@
     drain();
     note($sformatf("R7: %0d stores in 200 cycles, longest store wait %0d, fill ended %0d cycles after beat 0",
                    count_stores - stores_before, longest, last_fill_done - fill_start));
-    // Every RMW read or write issues within 18 cycles of becoming ready (specification, Sub-bank
-    // arbitration), so a store waits behind at most a full PSQ of reads and writes.
+    // Every RMW read or write issues within 18 cycles of becoming ready, so a store waits behind at most
+    // a full PSQ of reads and writes.
     if (longest > 8 * 2 * 18)
       fail($sformatf("R7: a store waited %0d cycles", longest));
     if (last_fill_done < fill_start || last_fill_done - fill_start > 10 * 2 * 18)
