@@ -140,7 +140,6 @@ module l1d_tag_pipe #(
   // An invalidate clears every matching way, a lookup only the ways in error.
   assign clear_ways = stage2_valid ? (parity_error | ((multiple | ~stage2_load) ? match : {WAYS{1'b0}}))
                                    : {WAYS{1'b0}};
-  // The valid flops of the looked-up set are clocked in every lookup, so only the late ways reach their data.
   assign clear_valid = stage2_valid;
   assign clear_set = stage2_line[7:0];
 

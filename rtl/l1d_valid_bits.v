@@ -35,33 +35,55 @@ module l1d_valid_bits #(
 );
 
   wire [256*WAYS-1:0] rows;
-  reg                 held_valid;
-  reg  [7:0]          held_set;
-  reg  [WAYS-1:0]     held_ways;
+  reg                 held0_valid;
+  reg  [7:0]          held0_set;
+  reg  [WAYS-1:0]     held0_ways;
+  reg                 held1_valid;
+  reg  [7:0]          held1_set;
+  reg  [WAYS-1:0]     held1_ways;
+  reg                 held2_valid;
+  reg  [7:0]          held2_set;
+  reg  [WAYS-1:0]     held2_ways;
   wire                clear2_valid;
   wire [7:0]          clear2_set;
   wire [WAYS-1:0]     clear2_ways;
 
-  // VICTIM CLEAR
-  // A victim's clear is registered and lands a cycle later, so its choice does not fan out to every row.
-  // Reads in that cycle already see the way cleared.
+  // the ways a read must see cleared although their flops clear only at the end of this cycle
+  function [WAYS-1:0] landing;
+    input [7:0] set;
+    begin
+      landing = ({WAYS{held0_valid & (held0_set == set)}} & held0_ways)
+              | ({WAYS{held1_valid & (held1_set == set)}} & held1_ways)
+              | ({WAYS{held2_valid & (held2_set == set)}} & held2_ways);
+    end
+  endfunction
+
+  // CLEARS LAND A CYCLE LATER
+  // Every clear is registered and written in the next cycle, so the late compare result and the victim
+  // choice reach only these registers. Reads in that cycle already see the ways cleared.
   always @(posedge clk) begin
-    held_valid <= victim_valid;
-    held_set <= victim_set;
-    held_ways <= victim_ways;
+    held0_valid <= clear0_valid & (|clear0_ways);
+    held0_set <= clear0_set;
+    held0_ways <= clear0_ways;
+    held1_valid <= clear1_valid & (|clear1_ways);
+    held1_set <= clear1_set;
+    held1_ways <= clear1_ways;
+    held2_valid <= victim_valid;
+    held2_set <= victim_set;
+    held2_ways <= victim_ways;
   end
 
-  assign clear2_valid = held_valid | init_active;
-  assign clear2_set = init_active ? init_set : held_set;
-  assign clear2_ways = init_active ? {WAYS{1'b1}} : held_ways;
+  assign clear2_valid = held2_valid | init_active;
+  assign clear2_set = init_active ? init_set : held2_set;
+  assign clear2_ways = init_active ? {WAYS{1'b1}} : held2_ways;
 
   // READ
-  assign read0_row = rows[WAYS*read0_set +: WAYS] & ~({WAYS{held_valid & (held_set == read0_set)}} & held_ways);
-  assign read1_row = rows[WAYS*read1_set +: WAYS] & ~({WAYS{held_valid & (held_set == read1_set)}} & held_ways);
-  assign read2_row = rows[WAYS*read2_set +: WAYS] & ~({WAYS{held_valid & (held_set == read2_set)}} & held_ways);
+  assign read0_row = rows[WAYS*read0_set +: WAYS] & ~landing(read0_set);
+  assign read1_row = rows[WAYS*read1_set +: WAYS] & ~landing(read1_set);
+  assign read2_row = rows[WAYS*read2_set +: WAYS] & ~landing(read2_set);
 
   // ROWS
-  // Each row has its own clock gate, opened only by a lookup, a fill or initialization of its set.
+  // Each row has its own clock gate, opened only by a clear, a fill or initialization of its set.
   genvar s;
   generate
     for (s = 0; s < 256; s = s + 1) begin : g_row
@@ -74,11 +96,11 @@ module l1d_valid_bits #(
       wire            row_clk;
       reg  [WAYS-1:0] row;
 
-      assign hit0 = clear0_valid & (clear0_set == s);
-      assign hit1 = clear1_valid & (clear1_set == s);
+      assign hit0 = held0_valid & (held0_set == s);
+      assign hit1 = held1_valid & (held1_set == s);
       assign hit2 = clear2_valid & (clear2_set == s);
       assign hit_set = set_valid & (set_set == s);
-      assign clear = ({WAYS{hit0}} & clear0_ways) | ({WAYS{hit1}} & clear1_ways) | ({WAYS{hit2}} & clear2_ways);
+      assign clear = ({WAYS{hit0}} & held0_ways) | ({WAYS{hit1}} & held1_ways) | ({WAYS{hit2}} & clear2_ways);
       assign fresh = {WAYS{hit_set}} & set_ways;
 
       l1d_clock_gate u_gate (
