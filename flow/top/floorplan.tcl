@@ -76,19 +76,21 @@ for {set copy 0} {$copy < 2} {incr copy} {
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # WEST END
-# All of the top's logic stays in the spine's west half, near the ports and the tag macros, so rows are
-# kept only west of the west partitions' east edge and south of the north partitions. Commands reach the
-# east partitions from registers, which have the whole cycle to cross the spine.
-set west_end [ord::microns_to_dbu [expr {$edge_gap + $part_width}]]
+# All of the top's logic stays in the spine's west half, near the ports and the tag macros. Rows beside
+# the partitions are kept only west of the west partitions' east edge and south of the north partitions,
+# and the spine's east half is softly blocked, so that only repeaters on the way to the east partitions
+# stand there. Commands reach the east partitions from registers, which have the whole cycle.
+set west_end [expr {$edge_gap + $part_width}]
 foreach row [$block getRows] {
   set bbox [$row getBBox]
+  if {[microns [$bbox yMin]] >= $spine_bottom && [microns [$bbox yMax]] <= $spine_top} continue
   lassign [$row getOrigin] x y
-  if {[microns [$bbox yMin]] >= $spine_top || $x >= $west_end} {
+  if {[microns [$bbox yMin]] >= $spine_top || [microns $x] >= $west_end} {
     odb::dbRow_destroy $row
     continue
   }
-  if {[$bbox xMax] <= $west_end} continue
-  set sites [expr {($west_end - $x) / [$row getSpacing]}]
+  if {[microns [$bbox xMax]] <= $west_end} continue
+  set sites [expr {([ord::microns_to_dbu $west_end] - $x) / [$row getSpacing]}]
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
@@ -96,6 +98,26 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
 }
+create_blockage -soft -region [list $west_end $spine_bottom [expr {$die_side - $core_margin}] $spine_top]
+
+# ARBITER
+# The arbiter and the read-modify-write scheduler read the requests in the cycle they arrive, so their
+# registers are held beside the middle of the west edge, where the requests enter; the commands they
+# register have the next cycle to reach the partitions.
+set arbiter_units {u_arbiter.* u_rmw_sched.*}
+set arbiter_region [odb::dbRegion_create $block arbiter]
+odb::dbBox_create $arbiter_region [ord::microns_to_dbu $core_margin] [ord::microns_to_dbu [expr {$spine_middle - 70.0}]] \
+  [ord::microns_to_dbu 70.0] [ord::microns_to_dbu [expr {$spine_middle + 70.0}]]
+set arbiter_group [odb::dbGroup_create $arbiter_region arbiter]
+foreach inst [$block getInsts] {
+  foreach pattern $arbiter_units {
+    if {[string match $pattern [$inst getName]]} {
+      $arbiter_group addInst $inst
+      break
+    }
+  }
+}
+puts "arbiter: [llength [$arbiter_group getInsts]] registers"
 
 # ROWS AND TAPS
 cut_rows -halo_width_x 2.16 -halo_width_y 1.08
