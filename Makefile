@@ -83,11 +83,11 @@ $(TOP_BUILD)/abstract/l1d_part.lef: $(TOP_BUILD)/abstract/l1d_part_SS.lib
 
 # TOP LAYOUT
 layout_settings = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
-    PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=$(TOP_SDC) FLOW_DIR=flow/top RESULTS=$(TOP_BUILD) \
+    PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=constraints/l1d_top_func.sdc FLOW_DIR=flow/top RESULTS=$(TOP_BUILD) \
     DONT_USE_CELLS="$(TOP_DONT_USE)" NETLIST=$(TOP_BUILD)/synth/l1d_top.v
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-floorplan_INPUTS = $(TOP_BUILD)/synth/l1d_top.v $(PART_LEF) $(PART_LIB) $(TOP_SDC) flow/top/read_design.tcl \
+floorplan_INPUTS = $(TOP_BUILD)/synth/l1d_top.v $(PART_LEF) $(PART_LIB) $(TOP_SDC) $(TOP_MODE_SDCS) flow/top/read_design.tcl \
     flow/top/read_constraints.tcl flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pins.tcl flow/top/power_grid.tcl
 floorplan_SETTINGS = $(layout_settings)
 floorplan-top: $(TOP_BUILD)/floorplan.odb
