@@ -33,7 +33,7 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
 .PHONY: all test signoff model clean-top FORCE
 .PHONY: synth floorplan place early
-.PHONY: synth-top abstract-part floorplan-top place-top early-top check-top check-cases bench-top bench-part
+.PHONY: synth-top abstract-part floorplan-top place-top early-top check-top check-part check-cases bench-top bench-part
 
 all: place
 
@@ -111,7 +111,10 @@ early-top: $(TOP_BUILD)/placed.def abstract-part
 	$(LIMIT) signoff run signoff/l1d_top.toml --early $(TOP_BUILD)/placed.def -D part_views=$(PART_VIEWS)
 
 check-top: $(TOP_BUILD)/placed.def
-	CHECK_DEF=$(TOP_BUILD)/placed.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_BUILD)/placed.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+
+check-part: $(PART_BUILD)/5_placed.def
+	CHECK_LEVEL=part CHECK_DEF=$(PART_BUILD)/5_placed.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
 
 bench-top:
 	$(LIMIT) signoff run signoff/l1d_top.toml --only lock,design,bench -D part_views=$(PART_VIEWS)
@@ -121,7 +124,7 @@ bench-part:
 
 # TEST
 # What CI runs on every landing. Each step runs even where an earlier one failed, and the last line counts them.
-TEST_STEPS := bench-part bench-top place-part early-part place-top early-top check-top check-cases
+TEST_STEPS := bench-part bench-top place-part early-part check-part place-top early-top check-top check-cases
 
 test:
 	@passed=0; failed=0; \
@@ -135,7 +138,7 @@ test:
 # The floorplan check must fail on a placed top whose tag macro is upside down, and for that reason.
 check-cases: $(PART_LEF)
 	mkdir -p $(TOP_BUILD)
-	! CHECK_DEF=tests/cases/top_tag_macro_upside_down.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
+	! CHECK_LEVEL=top CHECK_DEF=tests/cases/top_tag_macro_upside_down.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
 	    > $(TOP_BUILD)/check_case.log 2>&1
 	grep -q "is R180, not N or FN" $(TOP_BUILD)/check_case.log
 

@@ -6,13 +6,24 @@ if {[info exists ::env(CHECK_DEF)]} {
 if {$def_file eq "" || ![file readable $def_file]} {
   error "check_floorplan: cannot read '$def_file'"
 }
+set level top
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set level $::env(CHECK_LEVEL)
+}
+if {$level ni {top part}} {
+  error "check_floorplan: unknown level '$level'"
+}
 
 read_lef $::env(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-read_lef $::env(KIT_DIR)/lef/fakeram7_256x34.lef
-read_lef $::env(PART_LEF)
+foreach macro {fakeram7_256x34 fakeram_256x64 fakeram7_256x32} {
+  read_lef $::env(KIT_DIR)/lef/$macro.lef
+}
+if {$level eq "top"} {
+  read_lef $::env(PART_LEF)
+}
 read_def $def_file
 
 set block [ord::get_db_block]
@@ -34,114 +45,179 @@ proc box {inst} {
 # TARGETS
 set edge_gap 10.0
 set max_channel 12.0
-set keep_out 1.0
-set max_utilization 70.0
-set top_signal_layer M7
+dict set max_pin_channel top 12.0
+dict set max_pin_channel part 30.0
+dict set keep_out top 1.0
+dict set keep_out part 0.0
+set keep_out [dict get $keep_out $level]
+set part_aspect 2.0
+set part_utilization 62.0
+set max_top_utilization 70.0
+dict set signal_layer top M7
+dict set signal_layer part M6
+dict set flow_script top flow/top/floorplan.tcl
+dict set flow_script part flow/part/place.tcl
 
-# DIE
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-if {[near $die_width $die_height]} {
-  pass "die is square, $die_width um"
-} else {
-  fail "die is $die_width by $die_height um, not square"
-}
-
-# PARTITIONS
 set partitions {}
-set tags {}
+set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  switch -- [$master getName] {
-    l1d_part { lappend partitions $inst }
-    fakeram7_256x34 { lappend tags $inst }
-    default {
-      if {![$master isBlock]} { lappend cells $inst }
+  if {[$master getName] eq "l1d_part"} {
+    lappend partitions $inst
+  } elseif {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# TOP OUTLINE
+# A square die, twice the partition width plus 30 um, with the partitions in its corners.
+if {$level eq "top"} {
+  if {[llength $partitions] != 4} {
+    error "check_floorplan: [llength $partitions] partitions found, not 4"
+  }
+  if {[near $die_width $die_height]} {
+    pass "die is square, $die_width um"
+  } else {
+    fail "die is $die_width by $die_height um, not square"
+  }
+  set part_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
+  set part_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+  set side [expr {2 * $part_width + 3 * $edge_gap}]
+  if {[near $die_width $side]} {
+    pass "die side is twice the partition width plus 30 um"
+  } else {
+    fail "die side $die_width um, expected $side um"
+  }
+  set spine_bottom [expr {$edge_gap + $part_height}]
+  set spine_top [expr {$die_height - $edge_gap - $part_height}]
+  foreach inst $partitions {
+    set name [$inst getName]
+    if {![regexp {u_part(\d)$} $name -> index]} {
+      fail "partition $name has no index"
+      continue
+    }
+    lassign [box $inst] x0 y0
+    set want_x [expr {$index < 2 ? $edge_gap : $die_width - $edge_gap - $part_width}]
+    set want_y [expr {$index % 2 == 0 ? $die_height - $edge_gap - $part_height : $edge_gap}]
+    set want_orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
+    if {[near $x0 $want_x] && [near $y0 $want_y]} {
+      pass "$name in its corner at ($x0, $y0)"
+    } else {
+      fail "$name at ($x0, $y0), expected ($want_x, $want_y)"
+    }
+    if {[$inst getOrient] eq $want_orient} {
+      pass "$name is $want_orient"
+    } else {
+      fail "$name is [$inst getOrient], expected $want_orient"
     }
   }
-}
-if {[llength $partitions] != 4} {
-  error "check_floorplan: [llength $partitions] partitions found, not 4"
-}
-set part_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
-set part_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
-set side [expr {2 * $part_width + 3 * $edge_gap}]
-if {[near $die_width $side]} {
-  pass "die side is twice the partition width plus 30 um"
-} else {
-  fail "die side $die_width um, expected $side um"
-}
-set spine_bottom [expr {$edge_gap + $part_height}]
-set spine_top [expr {$die_height - $edge_gap - $part_height}]
-
-foreach inst $partitions {
-  set name [$inst getName]
-  if {![regexp {u_part(\d)$} $name -> index]} {
-    fail "partition $name has no index"
-    continue
-  }
-  lassign [box $inst] x0 y0 x1 y1
-  set want_x [expr {$index < 2 ? $edge_gap : $die_width - $edge_gap - $part_width}]
-  set want_y [expr {$index % 2 == 0 ? $die_height - $edge_gap - $part_height : $edge_gap}]
-  set want_orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
-  if {[near $x0 $want_x] && [near $y0 $want_y]} {
-    pass "$name in its corner at ($x0, $y0)"
+  set channel [expr {$die_width - 2 * $part_width - 2 * $edge_gap}]
+  if {$channel <= $max_channel} {
+    pass "channel between west and east partitions is $channel um"
   } else {
-    fail "$name at ($x0, $y0), expected ($want_x, $want_y)"
+    fail "channel between west and east partitions is $channel um, over $max_channel"
   }
-  if {[$inst getOrient] eq $want_orient} {
-    pass "$name is $want_orient"
-  } else {
-    fail "$name is [$inst getOrient], expected $want_orient"
+  if {[llength $macros] != 16} {
+    fail "[llength $macros] tag macros, expected 16"
   }
-}
-set channel [expr {$die_width - 2 * $part_width - 2 * $edge_gap}]
-if {$channel <= $max_channel} {
-  pass "channel between west and east partitions is $channel um"
-} else {
-  fail "channel between west and east partitions is $channel um, over $max_channel"
 }
 
-# TAG MACROS
-# They keep N or FN, lie in the west half of the spine, and face a partner across a channel of at most 12 um.
-if {[llength $tags] != 16} {
-  fail "[llength $tags] tag macros, expected 16"
-}
-foreach inst $tags {
-  set name [$inst getName]
-  set orient [$inst getOrient]
-  lassign [box $inst] x0 y0 x1 y1
-  if {$orient ni {R0 MY}} {
-    fail "tag macro $name is $orient, not N or FN"
-    continue
-  }
-  if {$y0 < $spine_bottom || $y1 > $spine_top || $x1 > $die_width / 2} {
-    fail "tag macro $name at ($x0, $y0) is outside the spine's west half"
-    continue
-  }
-  set partner ""
-  foreach other $tags {
-    if {$other eq $inst} continue
-    lassign [box $other] ox0 oy0 ox1 oy1
-    if {$oy1 <= $y0 || $oy0 >= $y1} continue
-    if {$orient eq "R0" && $ox1 <= $x0 && $x0 - $ox1 <= $max_channel && [$other getOrient] eq "MY"} { set partner $other }
-    if {$orient eq "MY" && $ox0 >= $x1 && $ox0 - $x1 <= $max_channel && [$other getOrient] eq "R0"} { set partner $other }
-  }
-  if {$partner eq ""} {
-    fail "tag macro $name has no partner facing its pins within $max_channel um"
-  }
-}
-pass "[llength $tags] tag macros seen"
-
-# KEEP-OUTS
-set macro_boxes [lmap inst [concat $partitions $tags] { box $inst }]
-set intruders 0
+# PARTITION OUTLINE
+# Twice as wide as high, with macros and cells filling 62% of the core.
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 foreach inst $cells {
   lassign [box $inst] x0 y0 x1 y1
   set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set macro_area 0.0
+set kept_area 0.0
+foreach inst [concat $partitions $macros] {
+  lassign [box $inst] x0 y0 x1 y1
+  set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
+  set kept_area [expr {$kept_area + ($x1 - $x0 + 2 * $keep_out) * ($y1 - $y0 + 2 * $keep_out)}]
+}
+if {$level eq "part"} {
+  set aspect [expr {$die_width / $die_height}]
+  if {abs($aspect - $part_aspect) <= 0.02 * $part_aspect} {
+    pass [format "die is %.1f by %.1f um, aspect %.3f" $die_width $die_height $aspect]
+  } else {
+    fail [format "die aspect %.3f, not within 2%% of %.1f" $aspect $part_aspect]
+  }
+  set utilization [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
+  if {$utilization >= $part_utilization - 2.0 && $utilization <= $part_utilization + 10.0} {
+    pass [format "macros and cells fill %.1f%% of the core" $utilization]
+  } else {
+    fail [format "macros and cells fill %.1f%% of the core, against %.0f%% (at most 10 points more once placed)" $utilization $part_utilization]
+  }
+}
+
+# TOP UTILIZATION
+if {$level eq "top"} {
+  set utilization [expr {100.0 * $cell_area / ($core_area - $kept_area)}]
+  if {$utilization <= $max_top_utilization} {
+    pass [format "cells fill %.1f%% of the area beside the macros" $utilization]
+  } else {
+    fail [format "cells fill %.1f%% of the area beside the macros, over %.0f%%" $utilization $max_top_utilization]
+  }
+}
+
+# MACROS
+# They keep N or FN, so that their pins on M4 face the pins of a partner across one channel; the plain
+# channel between two backs is at most 12 um. At the top they lie in the west half of the spine.
+set pin_channel_limit [dict get $max_pin_channel $level]
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  lassign [box $inst] x0 y0 x1 y1
+  if {$orient ni {R0 MY}} {
+    fail "macro $name is $orient, not N or FN"
+    continue
+  }
+  if {$level eq "top" && ($y0 < $spine_bottom || $y1 > $spine_top || $x1 > $die_width / 2)} {
+    fail "macro $name at ($x0, $y0) is outside the spine's west half"
+    continue
+  }
+  set pin_side ""
+  set pin_gap 1e9
+  set back_gap 1e9
+  foreach other $macros {
+    if {$other eq $inst} continue
+    lassign [box $other] ox0 oy0 ox1 oy1
+    if {$oy1 <= $y0 || $oy0 >= $y1} continue
+    set west_gap [expr {$x0 - $ox1}]
+    set east_gap [expr {$ox0 - $x1}]
+    set toward_pins [expr {$orient eq "R0" ? $west_gap : $east_gap}]
+    set toward_back [expr {$orient eq "R0" ? $east_gap : $west_gap}]
+    if {$toward_pins >= 0 && $toward_pins < $pin_gap} {
+      set pin_gap $toward_pins
+      set pin_side $other
+    }
+    if {$toward_back >= 0 && $toward_back < $back_gap} {
+      set back_gap $toward_back
+    }
+  }
+  if {$pin_side eq "" || [$pin_side getOrient] eq $orient || $pin_gap > $pin_channel_limit} {
+    fail "macro $name faces no partner's pins within $pin_channel_limit um"
+  }
+  if {$back_gap < 1e9 && $back_gap > $max_channel} {
+    fail [format "macro %s has a plain channel of %.2f um behind it, over %.0f um" $name $back_gap $max_channel]
+  }
+}
+pass "[llength $macros] macros seen"
+
+# KEEP-OUTS
+set intruders 0
+set macro_boxes [lmap inst [concat $partitions $macros] { box $inst }]
+foreach inst $cells {
+  lassign [box $inst] x0 y0 x1 y1
   foreach macro $macro_boxes {
     lassign $macro mx0 my0 mx1 my1
     if {$x1 > $mx0 - $keep_out && $x0 < $mx1 + $keep_out && $y1 > $my0 - $keep_out && $y0 < $my1 + $keep_out} {
@@ -155,32 +231,26 @@ if {$intruders == 0} {
   pass "no cell within $keep_out um of a macro"
 }
 
-# UTILIZATION
-set core [$block getCoreArea]
-set free_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-foreach macro $macro_boxes {
-  lassign $macro x0 y0 x1 y1
-  set free_area [expr {$free_area - ($x1 - $x0 + 2 * $keep_out) * ($y1 - $y0 + 2 * $keep_out)}]
-}
-set utilization [expr {100.0 * $cell_area / $free_area}]
-if {$utilization <= $max_utilization} {
-  pass [format "cells fill %.1f%% of the area beside the macros" $utilization]
-} else {
-  fail [format "cells fill %.1f%% of the area beside the macros, over %.0f%%" $utilization $max_utilization]
-}
-
 # PIN SIDES
-set west_patterns {ld0_* ld1_* st_* fill_* inv_* clk rst_n}
-set south_patterns {ahb_* hclk hresetn scan_* tap_* tck trst_n}
+# At the top, the load, store, fill and invalidate ports with clk and rst_n lie on the west edge within
+# the spine, and the bus, scan and TAP ports on the south edge. Every port of the partition faces the spine.
+dict set edge_patterns top west {ld0_* ld1_* st_* fill_* inv_* clk rst_n}
+dict set edge_patterns top south {ahb_* hclk hresetn scan_* tap_* tck trst_n}
+dict set edge_patterns part south {*}
+set top_layer [dict get $signal_layer $level]
 set misplaced 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set bbox [$bterm getBBox]
   set x [microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
   set y [microns [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
   set side ""
-  foreach pattern $west_patterns { if {[string match $pattern $name]} { set side west } }
-  foreach pattern $south_patterns { if {[string match $pattern $name]} { set side south } }
+  dict for {edge patterns} [dict get $edge_patterns $level] {
+    foreach pattern $patterns {
+      if {$side eq "" && [string match $pattern $name]} { set side $edge }
+    }
+  }
   if {$side eq "west" && !([microns [$bbox xMin]] == 0.0 && $y >= $spine_bottom && $y <= $spine_top)} {
     incr misplaced
     fail "port $name at ($x, $y) is not on the west edge within the spine"
@@ -194,9 +264,9 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
       set layer [[$shape getTechLayer] getName]
-      if {[scan $layer M%d number] == 1 && $number > [string range $top_signal_layer 1 end]} {
+      if {[scan $layer M%d number] == 1 && $number > [string range $top_layer 1 end]} {
         incr misplaced
-        fail "port $name is on $layer, above $top_signal_layer"
+        fail "port $name is on $layer, above $top_layer"
       }
     }
   }
@@ -206,18 +276,19 @@ if {$misplaced == 0} {
 }
 
 # ROUTING LAYERS
-# M8 and M9 carry only supply wires, and the flow routes signals up to M7.
+# Only supply nets have special wires, and the flow routes signals up to the level's top layer.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getSWires]] > 0} {
     fail "signal net [$net getName] has special wires"
   }
 }
-set flow_layers [exec grep -h {set_routing_layers} [file join [file dirname [info script]] .. flow top floorplan.tcl]]
-if {[regexp -- {-signal M\d+-(M\d+)} $flow_layers -> flow_top] && $flow_top eq $top_signal_layer} {
+set script [file join [file dirname [info script]] .. [dict get $flow_script $level]]
+set flow_layers [exec grep -h {set_routing_layers} $script]
+if {[regexp -- {-signal M\d+-(M\d+)} $flow_layers -> flow_top] && $flow_top eq $top_layer} {
   pass "the flow routes signals up to $flow_top"
 } else {
-  fail "the flow's routing layers ($flow_layers) do not end at $top_signal_layer"
+  fail "the flow's routing layers ($flow_layers) do not end at $top_layer"
 }
 
 # SCAN
