@@ -22,6 +22,7 @@ TOP_BUILD := build/l1d_top
 TOP_FILES := $(call design_files,designs/l1d_top.json)
 TOP_SDC := constraints/l1d_top.sdc
 TOP_MODE_SDCS := $(wildcard constraints/l1d_top_*.sdc)
+TOP_FLOW_SDC := constraints/l1d_top_func.sdc
 
 # PARTITION VIEWS
 # Until the partition's flow writes views of its routed layout, the top is built against an
@@ -36,6 +37,9 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 .PHONY: synth-top abstract-part floorplan-top place-top early-top check-top check-part check-cases bench-top bench-part
 
 all: place
+
+# A step that fails leaves no output behind, so that its stamp cannot pass it off as done.
+.DELETE_ON_ERROR:
 
 include $(wildcard tools/*.mk)
 
@@ -83,7 +87,7 @@ $(TOP_BUILD)/abstract/l1d_part.lef: $(TOP_BUILD)/abstract/l1d_part_SS.lib
 
 # TOP LAYOUT
 layout_settings = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
-    PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=constraints/l1d_top_func.sdc FLOW_DIR=flow/top RESULTS=$(TOP_BUILD) \
+    PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=$(TOP_FLOW_SDC) FLOW_DIR=flow/top RESULTS=$(TOP_BUILD) \
     DONT_USE_CELLS="$(TOP_DONT_USE)" NETLIST=$(TOP_BUILD)/synth/l1d_top.v
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
