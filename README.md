@@ -28,9 +28,21 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
+Both levels are synthesized and placed at full size; neither is routed yet, so the design is not
+signed off. The top is built against an abstract of the placed partition, so its figures are
+estimates.
+
 Closed:
 
+- The top's floorplan: a square die with the partitions in its corners, the tag macros in facing
+  pairs at the spine's west end, and every port on its edge, as `scripts/check_floorplan.tcl` holds it.
+- The constraints of every mode at both levels pass the early sign-off run on the placed layouts.
+
 Open:
+
+- Clock tree, routing, GDS and the hand-off views of both levels.
+- Placed setup timing of the top at SS, where the arbitration of cycle 0 reads the ports directly.
+- Scan chains of the top, which are swapped but not yet stitched, and the IR-drop feed points of the bumps.
 
 ## Tools
 
