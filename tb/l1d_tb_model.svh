@@ -341,6 +341,8 @@
     bit by_plru;
     bit quiet;
     set = line_set(line);
+    if (fills.size() > 1 || (fills.size() == 1 && fill_done_valid !== 1'b1))
+      fail($sformatf("beat 0 of line %h accepted while the fill of line %h is in progress", line, fills[0].line));
     quiet = (load_last[set] + 9 <= cyc || load_last[set] == 0) && quiet_fill_set == set;
     victim = predict_victim(set, quiet, by_plru);
     f = '0;

@@ -603,13 +603,31 @@
   task automatic mbist_run(output bit passed);
     bit [127:0] status;
     int polls;
+    int unsigned busy_from;
+    int waited;
     mbist_expected = 1'b1;
     tap_mbist_start();
+
+    // March C- is ten passes over 256 words, and the ports stay low for all of them.
+    waited = 0;
+    while (last_ld_ready[0] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    busy_from = cyc;
+    while (!last_ld_ready[0] && waited < 8000) begin
+      cycles(1);
+      waited++;
+    end
+    note($sformatf("ports low for %0d cycles of MBIST", cyc - busy_from));
+    if (cyc - busy_from < 10 * 256)
+      fail($sformatf("MBIST ended %0d cycles after it started, March C- needs %0d", cyc - busy_from, 10 * 256));
     polls = 0;
     status = '0;
     while (!status[0] && polls < 20) begin
-      repeat (100)
-        @(posedge tck);
+      if (polls > 0)
+        repeat (100)
+          @(posedge tck);
       tap_mbist_status(status);
       if (!status[0] && (last_ld_ready[0] || last_ld_ready[1] || last_st_ready || last_fill_ready || last_inv_ready))
         fail("a port is ready while MBIST runs");
@@ -658,10 +676,24 @@
     tap_dr(8, 128'hA5, dout);
     if (dout[7:0] !== 8'h4A)
       fail($sformatf("BYPASS shifted out %b, expected 01001010", dout[7:0]));
+    tap_mbist_status(dout);
+    if (dout[1:0] !== 2'b00)
+      fail($sformatf("MBIST_STATUS done %0d pass %0d before any start", dout[0], dout[1]));
     mbist_run(passed);
+
+    // trst_n keeps the results; rst_n clears them. Neither starts MBIST again.
+    trst_n = 1'b0;
+    #(trst_min_ns);
+    trst_n = 1'b1;
+    tap_first_access("IDCODE after trst_n following MBIST");
+    tap_mbist_status(dout);
+    if (dout[1:0] !== 2'b11)
+      fail($sformatf("MBIST_STATUS done %0d pass %0d after trst_n, expected the results kept", dout[0], dout[1]));
     reset_clk_domain();
+    tap_mbist_status(dout);
+    if (dout[1:0] !== 2'b00)
+      fail($sformatf("MBIST_STATUS done %0d pass %0d after rst_n, expected cleared", dout[0], dout[1]));
     short_traffic(600);
-    // Neither trst_n nor rst_n starts MBIST again.
     trst_n = 1'b0;
     #(trst_min_ns);
     trst_n = 1'b1;
