@@ -42,6 +42,15 @@ module l1d_plru #(
   reg                 last_use_valid;
   reg  [7:0]          last_use_set;
   reg  [WAYS-1:0]     last_use_row;
+  reg                 prior0_valid;
+  reg  [7:0]          prior0_set;
+  reg  [WAYS-1:0]     prior0_row;
+  reg                 prior1_valid;
+  reg  [7:0]          prior1_set;
+  reg  [WAYS-1:0]     prior1_row;
+  reg                 prior_use_valid;
+  reg  [7:0]          prior_use_set;
+  reg  [WAYS-1:0]     prior_use_row;
   wire                use_write;
   wire [7:0]          use_write_set;
   wire [WAYS-1:0]     fresh0;
@@ -64,28 +73,46 @@ module l1d_plru #(
     end
   endfunction
 
-  // the row as the last update left it
-  function [WAYS-1:0] fresh;
+  // a row with the update that is being written in this cycle
+  function [WAYS-1:0] pending;
     input [7:0]      set;
-    input [WAYS-1:0] read_row;
+    input [WAYS-1:0] state_row;
     begin
       if (last1_valid && last1_set == set) begin
-        fresh = last1_row;
+        pending = last1_row;
       end else if (last0_valid && last0_set == set) begin
-        fresh = last0_row;
+        pending = last0_row;
       end else if (last_use_valid && last_use_set == set) begin
-        fresh = last_use_row;
+        pending = last_use_row;
       end else begin
-        fresh = read_row;
+        pending = state_row;
       end
     end
   endfunction
 
-  // READ A CYCLE EARLY
-  // Rows are read into registers a cycle before their update, so no 256 to 1 multiplexer is on the
-  // update path. A victim is chosen from the state before the hits of its cycle and written in the
-  // next cycle ahead of that cycle's hits, which gives the same state as the order port 0, port 1, victim.
-  assign use_row = rows[WAYS*use_set +: WAYS];
+  // a row read in the cycle before, with the two updates it could not see yet
+  function [WAYS-1:0] fresh;
+    input [7:0]      set;
+    input [WAYS-1:0] read_row;
+    begin
+      if (prior1_valid && prior1_set == set) begin
+        fresh = pending(set, prior1_row);
+      end else if (prior0_valid && prior0_set == set) begin
+        fresh = pending(set, prior0_row);
+      end else if (prior_use_valid && prior_use_set == set) begin
+        fresh = pending(set, prior_use_row);
+      end else begin
+        fresh = pending(set, read_row);
+      end
+    end
+  endfunction
+
+  // READ A CYCLE EARLY, WRITE A CYCLE LATE
+  // Rows are read into registers a cycle before their update is computed and written from registers a
+  // cycle after, so neither the 256 to 1 multiplexer nor the fan-out to 256 rows is on the update path.
+  // A victim is chosen from the state before the hits of its cycle and applied in the next cycle ahead of
+  // that cycle's hits, which gives the same state as the order port 0, port 1, victim.
+  assign use_row = pending(use_set, rows[WAYS*use_set +: WAYS]);
 
   always @(posedge clk) begin
     read0_row <= rows[WAYS*read0_set +: WAYS];
@@ -120,6 +147,15 @@ module l1d_plru #(
     last_use_valid <= use_write;
     last_use_set <= use_write_set;
     last_use_row <= next_use;
+    prior0_valid <= last0_valid;
+    prior0_set <= last0_set;
+    prior0_row <= last0_row;
+    prior1_valid <= last1_valid;
+    prior1_set <= last1_set;
+    prior1_row <= last1_row;
+    prior_use_valid <= last_use_valid;
+    prior_use_set <= last_use_set;
+    prior_use_row <= last_use_row;
   end
 
   // ROWS
@@ -132,9 +168,9 @@ module l1d_plru #(
       wire            row_clk;
       reg  [WAYS-1:0] row;
 
-      assign take0 = hit0_valid & (hit0_set == s);
-      assign take1 = hit1_valid & (hit1_set == s);
-      assign take_use = use_write & (use_write_set == s);
+      assign take0 = last0_valid & (last0_set == s);
+      assign take1 = last1_valid & (last1_set == s);
+      assign take_use = last_use_valid & (last_use_set == s);
 
       l1d_clock_gate u_gate (
         .clk         (clk),
@@ -144,7 +180,7 @@ module l1d_plru #(
       );
 
       always @(posedge row_clk) begin
-        row <= take1 ? next1 : take0 ? next0 : next_use;
+        row <= take1 ? last1_row : take0 ? last0_row : last_use_row;
       end
 
       assign rows[WAYS*s +: WAYS] = row;
