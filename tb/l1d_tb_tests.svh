@@ -600,7 +600,7 @@
   endtask
 
   // MBIST
-  task automatic mbist_run(output bit passed);
+  task automatic mbist_run(output bit passed, input bit restart = 1'b0);
     bit [127:0] status;
     int polls;
     int unsigned busy_from;
@@ -615,13 +615,19 @@
       waited++;
     end
     busy_from = cyc;
-    while (!last_ld_ready[0] && waited < 8000) begin
+    // A second start during the run begins every engine again from its first element.
+    if (restart) begin
+      cycles(900);
+      tap_mbist_start();
+      busy_from = cyc;
+    end
+    while (!last_ld_ready[0] && waited < 12000) begin
       cycles(1);
       waited++;
     end
-    note($sformatf("ports low for %0d cycles of MBIST", cyc - busy_from));
+    note($sformatf("ports low for %0d cycles of MBIST after its last start", cyc - busy_from));
     if (cyc - busy_from < 10 * 256)
-      fail($sformatf("MBIST ended %0d cycles after it started, March C- needs %0d", cyc - busy_from, 10 * 256));
+      fail($sformatf("MBIST ended %0d cycles after its last start, March C- needs %0d", cyc - busy_from, 10 * 256));
     polls = 0;
     status = '0;
     while (!status[0] && polls < 20) begin
@@ -679,6 +685,7 @@
     tap_mbist_status(dout);
     if (dout[1:0] !== 2'b00)
       fail($sformatf("MBIST_STATUS done %0d pass %0d before any start", dout[0], dout[1]));
+    mbist_run(passed, 1'b1);
     mbist_run(passed);
 
     // trst_n keeps the results; rst_n clears them. Neither starts MBIST again.
