@@ -12,10 +12,6 @@
     bit [63:0]   expected;
   } load_t;
 
-  typedef struct packed {
-    bit [39:0] line;
-    bit        duplicate;
-  } fill_req_t;
 
   bit [45:0] ld_queue [2][$];
   bit        ld_pending [2];
@@ -26,9 +22,9 @@
   bit        st_pending;
   store_t    st_current;
 
-  fill_req_t fill_queue [$];
+  bit [39:0] fill_queue [$];
   int        fill_phase;
-  fill_req_t fill_current;
+  bit [39:0] fill_current;
   bit [511:0] fill_buffer;
   int unsigned fill_hold_until;
   int unsigned quiet_release_at;
@@ -253,8 +249,7 @@
     end
     if (!found)
       return;
-    fill_current.line = line;
-    fill_current.duplicate = 1'b0;
+    fill_current = line;
     fill_phase = 1;
     if (traffic == 1 && chance(quiet_percent) && quiet_fill_set < 0) begin
       quiet_fill_set = line_set(line);
@@ -281,9 +276,9 @@
     set = line_set(line);
     if (fill_of_set(set, 1'b1) >= 0)
       return;
-    if (fill_phase != 0 && int'(line_set(fill_current.line)) == set && fill_hold_until >= cyc)
+    if (fill_phase != 0 && int'(line_set(fill_current)) == set && fill_hold_until >= cyc)
       return;
-    if (fill_phase == 1 && int'(line_set(fill_current.line)) == set)
+    if (fill_phase == 1 && int'(line_set(fill_current)) == set)
       return;
     if (inv_last[set] != 0 && cyc < inv_last[set] + 64)
       return;
@@ -296,7 +291,7 @@
 
   function automatic void load_fill_buffer();
     for (int d = 0; d < 8; d++)
-      fill_buffer[64*d +: 64] = mem_read({fill_current.line, 3'(d)});
+      fill_buffer[64*d +: 64] = mem_read({fill_current, 3'(d)});
   endfunction
 
   // DRIVE, half a cycle before the edge that samples
@@ -348,7 +343,7 @@
     st_req_be = st_current.be;
     st_req_data = st_current.data;
     fill_valid = fill_phase != 0 && cyc >= fill_hold_until;
-    fill_line = fill_current.line;
+    fill_line = fill_current;
     fill_beat = fill_phase == 2;
     fill_data = fill_phase == 2 ? fill_buffer[511:256] : fill_buffer[255:0];
     inv_valid = inv_pending;
@@ -478,8 +473,8 @@
         accept_store();
       if (fill_valid && fill_ready === 1'b1) begin
         if (fill_phase == 1) begin
-          on_fill_accept(fill_current.line, fill_current.duplicate);
-          if (int'(line_set(fill_current.line)) == quiet_fill_set)
+          on_fill_accept(fill_current);
+          if (int'(line_set(fill_current)) == quiet_fill_set)
             quiet_release_at = cyc + 5;
           count_fills++;
           fill_phase = 2;
@@ -644,11 +639,8 @@
     st_queue.push_back(st);
   endtask
 
-  task automatic fill(input bit [39:0] line, input bit duplicate = 1'b0);
-    fill_req_t f;
-    f.line = line;
-    f.duplicate = duplicate;
-    fill_queue.push_back(f);
+  task automatic fill(input bit [39:0] line);
+    fill_queue.push_back(line);
   endtask
 
   task automatic invalidate(input bit [39:0] line);

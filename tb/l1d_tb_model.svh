@@ -150,7 +150,6 @@
   // FILLS IN PROGRESS
   typedef struct packed {
     bit [39:0]   line;
-    bit          duplicate;
     int unsigned beat0;
     int unsigned beat1;
     bit          beat1_done;
@@ -334,7 +333,7 @@
   endfunction
 
   // EVENTS FROM THE PORTS
-  function automatic void on_fill_accept(input bit [39:0] line, input bit duplicate);
+  function automatic void on_fill_accept(input bit [39:0] line);
     fill_t f;
     int set;
     int victim;
@@ -347,7 +346,6 @@
     victim = predict_victim(set, quiet, by_plru);
     f = '0;
     f.line = line;
-    f.duplicate = duplicate;
     f.beat0 = cyc;
     f.by_plru = by_plru;
     if (victim >= 0) begin

@@ -201,9 +201,9 @@
   endfunction
 
   // A fill with no load to its set around beat 0, so that the bench can predict the victim.
-  task automatic fill_wait(input bit [39:0] line, input bit duplicate = 1'b0);
+  task automatic fill_wait(input bit [39:0] line);
     quiet_fill_set = line_set(line);
-    fill(line, duplicate);
+    fill(line);
     drain();
     quiet_fill_set = -1;
   endtask
@@ -507,7 +507,7 @@
     clear_errors();
     fill_wait(line);
     first = model_way(line);
-    fill_wait(line, 1'b1);
+    fill_wait(line);
     second = -1;
     for (int w = 0; w < WAYS; w++)
       if (slot_state[set][w] == SLOT_VALID && slot_line[set][w] == line && w != first)
