@@ -11,7 +11,7 @@ set_effort high
 # GLOBAL PLACEMENT
 # Cells keep a small gap beside the macros, whose pins need room to escape.
 set_macro_extension 2
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 # REPAIR
 estimate_parasitics -placement

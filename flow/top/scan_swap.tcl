@@ -27,10 +27,10 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm $pin] connect $net
   }
 
-  # Until the chains are stitched after global placement, SI follows scan_en, which holds it at 0 in functional operation.
-  foreach pin {SE SI} {
-    [$scan_flop findITerm $pin] connect $scan_enable_net
-  }
+  # Until the chains are stitched after global placement, each flop's scan input takes its own output,
+  # the one short load that a chain will put there.
+  [$scan_flop findITerm SE] connect $scan_enable_net
+  [$scan_flop findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
 puts "scan flops: $swapped"
