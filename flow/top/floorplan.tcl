@@ -100,31 +100,51 @@ foreach row [$block getRows] {
 }
 create_blockage -soft -region [list $west_end $spine_bottom [expr {$die_side - $core_margin}] $spine_top]
 
-# ARBITER
-# The arbiter and the read-modify-write scheduler read the requests in the cycle they arrive, so their
-# registers are held beside the middle of the west edge, where the requests enter; the commands they
-# register have the next cycle to reach the partitions.
-set arbiter_units {u_arbiter.* u_rmw_sched.*}
-set arbiter_region [odb::dbRegion_create $block arbiter]
-odb::dbBox_create $arbiter_region [ord::microns_to_dbu $core_margin] [ord::microns_to_dbu [expr {$spine_middle - 70.0}]] \
-  [ord::microns_to_dbu 70.0] [ord::microns_to_dbu [expr {$spine_middle + 70.0}]]
-set arbiter_group [odb::dbGroup_create $arbiter_region arbiter]
-foreach inst [$block getInsts] {
-  foreach pattern $arbiter_units {
-    if {[string match $pattern [$inst getName]]} {
-      $arbiter_group addInst $inst
-      break
-    }
-  }
-}
-puts "arbiter: [llength [$arbiter_group getInsts]] registers"
-
 # ROWS AND TAPS
 cut_rows -halo_width_x 2.16 -halo_width_y 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
+
+# UNITS BY THEIR PORTS
+# Units that take a port in the cycle it arrives, or drive one from a register, keep their registers
+# beside those ports on the west edge; what they register for the partitions has the next cycle to
+# cross the spine.
+proc hold_near_ports {name units ports depth height} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach port [get_ports $ports] {
+    set bbox [[$block findBTerm [get_full_name $port]] getBBox]
+    lappend places [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  }
+  set middle [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$places] / [llength $places]}]]
+  set bottom [expr {max($::spine_bottom + 1.0, $middle - $height / 2)}]
+  set top [expr {min($::spine_top - 1.0, $bottom + $height)}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $::core_margin] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $depth] [ord::microns_to_dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $units {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  puts [format "%s: %d registers between %.1f and %.1f um" $name [llength [$group getInsts]] $bottom $top]
+}
+
+# The arbiter, scheduler and invalidate buffer read the requests as they arrive.
+hold_near_ports arbiter {u_arbiter.* u_rmw_sched.* u_inval.*} {ld0_req_* ld1_req_* st_req_* inv_*} 70.0 140.0
+
+# The fill buffer takes the L2 beats at the south end.
+hold_near_ports fill {u_fill.*} {fill_*} 70.0 100.0
+
+# Each load port's response registers drive its data pins.
+hold_near_ports response0 {u_resp0.*} {ld0_rsp_*} 50.0 60.0
+hold_near_ports response1 {u_resp1.*} {ld1_rsp_*} 50.0 60.0
 
 # POWER GRID
 source $::env(FLOW_DIR)/power_grid.tcl
