@@ -32,6 +32,7 @@ module l1d_tag_pipe #(
 
   // HIT REGISTER
   output reg  [WAYS-1:0] hit_ways,
+  output reg  [WAYS-1:0] result_ways,
   output reg             result_load,
   output reg  [2:0]      result_way,
   output reg  [7:0]      result_set,
@@ -154,13 +155,16 @@ module l1d_tag_pipe #(
   end
 
   // HIT REGISTER
+  // The copy in hit_ways drives only the long wires to the four partitions, result_ways the top's own use.
   always @(posedge clk) begin
     if (!rst_n) begin
       hit_ways <= {WAYS{1'b0}};
+      result_ways <= {WAYS{1'b0}};
       result_load <= 1'b0;
       error_valid <= 1'b0;
     end else begin
       hit_ways <= hit_next;
+      result_ways <= hit_next;
       result_load <= stage2_valid & stage2_load;
       error_valid <= tag_error;
     end

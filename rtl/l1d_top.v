@@ -153,6 +153,7 @@ module l1d_top #(
   wire [15:0]            clear_set;
   wire [2*WAYS-1:0]      clear_ways;
   wire [2*WAYS-1:0]      hit_ways;
+  wire [2*WAYS-1:0]      result_ways;
   wire [1:0]             result_load;
   wire [5:0]             result_way;
   wire [15:0]            result_set;
@@ -371,6 +372,7 @@ module l1d_top #(
         .clear_set     (clear_set[8*n +: 8]),
         .clear_ways    (clear_ways[WAYS*n +: WAYS]),
         .hit_ways      (hit_ways[WAYS*n +: WAYS]),
+        .result_ways   (result_ways[WAYS*n +: WAYS]),
         .result_load   (result_load[n]),
         .result_way    (result_way[3*n +: 3]),
         .result_set    (result_set[8*n +: 8]),
@@ -426,12 +428,12 @@ module l1d_top #(
     .scan_en     (scan_en),
     .read0_set   (valid_set[7:0]),
     .read1_set   (valid_set[15:8]),
-    .hit0_valid  (|hit_ways[WAYS-1:0]),
+    .hit0_valid  (|result_ways[WAYS-1:0]),
     .hit0_set    (result_set[7:0]),
-    .hit0_way    (hit_ways[WAYS-1:0]),
-    .hit1_valid  (|hit_ways[2*WAYS-1:WAYS]),
+    .hit0_way    (result_ways[WAYS-1:0]),
+    .hit1_valid  (|result_ways[2*WAYS-1:WAYS]),
     .hit1_set    (result_set[15:8]),
-    .hit1_way    (hit_ways[2*WAYS-1:WAYS]),
+    .hit1_way    (result_ways[2*WAYS-1:WAYS]),
     .use_valid   (victim_valid),
     .use_set     (fill_line_q[7:0]),
     .init_active (init_active),
@@ -757,7 +759,7 @@ module l1d_top #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .lookup_load        (result_load[0]),
-    .lookup_hit         (|hit_ways[WAYS-1:0]),
+    .lookup_hit         (|result_ways[WAYS-1:0]),
     .lookup_way         (result_way[2:0]),
     .part_valid         (part0_valid),
     .part_data          (part0_data),
@@ -775,7 +777,7 @@ module l1d_top #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .lookup_load        (result_load[1]),
-    .lookup_hit         (|hit_ways[2*WAYS-1:WAYS]),
+    .lookup_hit         (|result_ways[2*WAYS-1:WAYS]),
     .lookup_way         (result_way[5:3]),
     .part_valid         (part1_valid),
     .part_data          (part1_data),
