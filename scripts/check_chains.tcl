@@ -117,6 +117,7 @@ set chains [dict get $chain_count $level]
 set on_chain [dict create]
 set lengths {}
 set rows {}
+set segments_used {}
 set failures 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -163,6 +164,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr length [dict get $segment_length $segment]
       incr inversions [dict get $segment_inversions $segment]
       incr segments
+      lappend segments_used "[$inst getName] $segment"
       lassign [output_net $inst [list "scan_out\[$segment\]"]] net inverted
     }
   }
@@ -188,6 +190,19 @@ if {$missing} {
   puts "FAIL $missing of $scan_flops scan flops are on no chain"
 } else {
   puts "ok   all $scan_flops scan flops of this level are on the $chains chains"
+}
+
+# SEGMENTS
+# At the top each chain crosses exactly one partition, and every segment of the four is used.
+if {$level eq "top"} {
+  set crossings [lmap row $rows {lindex $row 4}]
+  set distinct [llength [lsort -unique $segments_used]]
+  if {[lsort -unique $crossings] eq {1} && $distinct == 4 * [dict get $chain_count part]} {
+    puts "ok   every chain crosses one partition, and all $distinct segments are used"
+  } else {
+    incr failures
+    puts "FAIL chains cross [lsort -unique $crossings] partitions each, and $distinct segments are used"
+  }
 }
 
 # BALANCE
