@@ -1,0 +1,169 @@
+# OWN CHECKS
+# Layout checks by laypnr, simulations by poppy; every run has a time-out and a pinned thread count.
+CHECK_BUILD := build/checks
+CHECK_LIMIT := timeout 1800
+CHECK_LEFS = KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)"
+CHECK_LAYOUT = $(CHECK_LEFS) $(CHECK_LIMIT) laypnr -threads 4 -exit
+SIMULATE = $(CHECK_LIMIT) poppy sim --threads 4 --build-threads 4 -nospecify --seed 1
+MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v tb/models/fakeram7_256x34.v
+TOP_RTL_NO_PART = $(filter-out rtl/l1d_part.v,$(TOP_FILES))
+
+# Layouts and netlists under check. The routed ones are given by check-own-routed.
+PART_LAYOUT ?= $(PART_BUILD)/5_placed.odb
+TOP_LAYOUT ?= $(TOP_BUILD)/placed.odb
+PART_ROUTED := $(PART_BUILD)/6_final.def
+TOP_ROUTED := $(TOP_BUILD)/final.def
+PART_SYNTH := $(PART_BUILD)/synth/l1d_part.v
+TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
+
+.PHONY: check-own check-own-routed check-cases-own cell-models
+.PHONY: check-shares-part check-shares-top check-chains-part check-chains-top scan-shift-part scan-shift-top
+.PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-layout xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-layout
+.PHONY: check-ir-share
+
+# What the placed partition, the synthesized netlists and the RTL allow today.
+check-own: check-shares-part check-shares-top check-chains-part scan-shift-part mbist-rtl mbist-part-synth \
+    mbist-synth xcheck-rtl xcheck-synth check-cases-own
+
+# Both routed levels, once they exist.
+check-own-routed:
+	$(MAKE) --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
+	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-layout xcheck-layout check-ir-share
+
+# CELL MODELS
+# The kit models its cells in RVT only. Copies renamed to the LVT and SLVT names stand in for those,
+# whose function is the same.
+cell-models: $(CHECK_BUILD)/cells/cells.f
+
+$(CHECK_BUILD)/cells/cells.f:
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+	    for model in $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	        name=$$(basename $$model .v); \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$${name/RVT/$$vt}.v; \
+	    done; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_DIR)/verilog/stdcell/empty.v > $(@D)/empty_$$vt.v; \
+	done
+	ls $(@D)/*.v > $@.new
+	test $$(wc -l < $@.new) -eq 18
+	mv $@.new $@
+
+# SHARES
+check-shares-part:
+	CHECK_DESIGN=$(PART_LAYOUT) $(CHECK_LAYOUT) scripts/check_shares.tcl
+
+check-shares-top:
+	CHECK_DESIGN=$(TOP_LAYOUT) PART_LEF=$(PART_LEF) $(CHECK_LAYOUT) scripts/check_shares.tcl
+
+# CHAINS
+# The trace writes each level's chain table, the bench's include and the netlist of the layout.
+check-chains-part:
+	mkdir -p $(CHECK_BUILD)/part
+	CHECK_LEVEL=part CHECK_DESIGN=$(PART_LAYOUT) CHAIN_TABLE=$(CHECK_BUILD)/part/chains.txt \
+	    CHAIN_BENCH=$(CHECK_BUILD)/part/chains.svh CHAIN_NETLIST=$(CHECK_BUILD)/part/l1d_part.v \
+	    $(CHECK_LAYOUT) scripts/check_chains.tcl > $(CHECK_BUILD)/part/chains.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/part/chains.log; exit 1; }
+	grep -E "^(ok|FAIL|check_chains)" $(CHECK_BUILD)/part/chains.log
+
+check-chains-top: check-chains-part
+	mkdir -p $(CHECK_BUILD)/top
+	CHECK_LEVEL=top CHECK_DESIGN=$(TOP_LAYOUT) PART_LEF=$(PART_LEF) CHAIN_PART_TABLE=$(CHECK_BUILD)/part/chains.txt \
+	    CHAIN_TABLE=$(CHECK_BUILD)/top/chains.txt CHAIN_BENCH=$(CHECK_BUILD)/top/chains.svh \
+	    CHAIN_NETLIST=$(CHECK_BUILD)/top/l1d_top.v \
+	    $(CHECK_LAYOUT) scripts/check_chains.tcl > $(CHECK_BUILD)/top/chains.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/top/chains.log; exit 1; }
+	grep -E "^(ok|FAIL|check_chains)" $(CHECK_BUILD)/top/chains.log
+
+# SCAN SHIFT
+# run_bench: folder, bench, pass line, then the simulator's arguments.
+run_bench = $(SIMULATE) $(4) --top $(2) > $(1)/$(2).log 2>&1 || { grep -v "^fakeram" $(1)/$(2).log | tail -n 20; exit 1; }; \
+    grep -h "^$(3)" $(1)/$(2).log | tail -n 4; grep -q "^$(3) PASS" $(1)/$(2).log || exit 1
+
+scan-shift-part: check-chains-part cell-models
+	@$(call run_bench,$(CHECK_BUILD)/part,scan_shift_tb,scan_shift:,-I $(CHECK_BUILD)/part \
+	    -f $(CHECK_BUILD)/cells/cells.f $(MACRO_MODELS) $(CHECK_BUILD)/part/l1d_part.v tb/scan_shift_tb.sv)
+
+scan-shift-top: check-chains-top cell-models
+	@$(call run_bench,$(CHECK_BUILD)/top,scan_shift_tb,scan_shift:,-I $(CHECK_BUILD)/top -DSCAN_TOP \
+	    -f $(CHECK_BUILD)/cells/cells.f $(MACRO_MODELS) $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v \
+	    tb/scan_shift_tb.sv)
+
+# MBIST
+# Each design runs March C- with good macros, then once with a stuck cell in a data macro of
+# u_part2 (fail bit 53) and once in a tag macro of the second copy (fail bit 93).
+STUCK_DATA := '+stuck_macro=u_part2.g_bank[1].u_subbank.g_data_macro[3].u_sram.u_macro' +stuck_word=77 +stuck_bit=5 \
+    +stuck_value=1 +expect_fail=53
+STUCK_TAG := '+stuck_macro=g_pipe[1].u_tag_pipe.g_way[5].u_tag.u_macro' +stuck_word=130 +stuck_bit=33 +stuck_value=0 \
+    +expect_fail=93
+mbist_runs = mkdir -p $(1) $(1)/data $(1)/tag; \
+    $(call run_bench,$(1),mbist_tap_tb,mbist_tap:,$(2)); \
+    $(call run_bench,$(1)/data,mbist_tap_tb,mbist_tap:,$(2) $(STUCK_DATA)); \
+    $(call run_bench,$(1)/tag,mbist_tap_tb,mbist_tap:,$(2) $(STUCK_TAG))
+
+mbist-rtl: cell-models
+	@$(call mbist_runs,$(CHECK_BUILD)/mbist_rtl,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+
+mbist-part-synth: cell-models
+	@$(call mbist_runs,$(CHECK_BUILD)/mbist_part_synth,-f $(CHECK_BUILD)/cells/cells.f $(TOP_RTL_NO_PART) $(PART_SYNTH) \
+	    $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+
+mbist-synth: cell-models
+	@$(call mbist_runs,$(CHECK_BUILD)/mbist_synth,-f $(CHECK_BUILD)/cells/cells.f $(TOP_SYNTH) $(PART_SYNTH) \
+	    $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+
+mbist-layout: check-chains-top cell-models
+	@$(call mbist_runs,$(CHECK_BUILD)/mbist_layout,-f $(CHECK_BUILD)/cells/cells.f $(CHECK_BUILD)/top/l1d_top.v \
+	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+
+# X CHECK
+xcheck-rtl: cell-models
+	mkdir -p $(CHECK_BUILD)/xcheck_rtl
+	@$(call run_bench,$(CHECK_BUILD)/xcheck_rtl,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) \
+	    $(MACRO_MODELS) tb/xcheck_tb.sv)
+
+# Unknown payloads while valid is low; not required by the specification, kept to show the pessimism.
+xcheck-rtl-idle-x: cell-models
+	mkdir -p $(CHECK_BUILD)/xcheck_idle_x
+	@$(call run_bench,$(CHECK_BUILD)/xcheck_idle_x,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) \
+	    $(MACRO_MODELS) tb/xcheck_tb.sv +idle_x)
+
+xcheck-synth: cell-models
+	mkdir -p $(CHECK_BUILD)/xcheck_synth
+	@$(call run_bench,$(CHECK_BUILD)/xcheck_synth,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_SYNTH) \
+	    $(PART_SYNTH) $(MACRO_MODELS) tb/xcheck_tb.sv)
+
+xcheck-layout: check-chains-top cell-models
+	mkdir -p $(CHECK_BUILD)/xcheck_layout
+	@$(call run_bench,$(CHECK_BUILD)/xcheck_layout,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f \
+	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/xcheck_tb.sv)
+
+# IR DROP SHARES
+check-ir-share:
+	tclsh scripts/check_ir_share.tcl build/signoff/l1d_part/report.json build/signoff/l1d_top/report.json
+
+# CASES
+# Each own check must fail on its case, and for the stated reason.
+expect_failure = { $(1); } > $(CHECK_BUILD)/cases/$(2).log 2>&1 && { echo "$(2): the check passed"; exit 1; }; \
+    grep -q "$(strip $(3))" $(CHECK_BUILD)/cases/$(2).log || { tail -n 20 $(CHECK_BUILD)/cases/$(2).log; exit 1; }; \
+    echo "$(2): fails as it must"
+
+check-cases-own: cell-models
+	mkdir -p $(CHECK_BUILD)/cases
+	@$(call expect_failure,CHECK_DESIGN=tests/cases/shares_slvt_hold.def $(CHECK_LAYOUT) scripts/check_shares.tcl,shares,\
+	    FAIL 2 hold buffers)
+	@$(call expect_failure,CHECK_LEVEL=part CHECK_DESIGN=tests/cases/scan_short_chain/l1d_part.v \
+	    $(CHECK_LAYOUT) scripts/check_chains.tcl,chains,FAIL 10 chains of 1 to 2 flops)
+	@$(call expect_failure,CHECK_LEVEL=top CHECK_DESIGN=tests/cases/top_chain_bypass/l1d_top.v \
+	    PART_LEF=tests/cases/top_chain_bypass/l1d_part.lef CHAIN_PART_TABLE=tests/cases/top_chain_bypass/part_chains.txt \
+	    $(CHECK_LAYOUT) scripts/check_chains.tcl,chains_top,FAIL chains cross 0 1 partitions)
+	@$(call expect_failure,$(SIMULATE) -I tests/cases/scan_short_chain -f $(CHECK_BUILD)/cells/cells.f \
+	    tests/cases/scan_short_chain/l1d_part.v tb/scan_shift_tb.sv --top scan_shift_tb,scan_shift,\
+	    chain 9$(comma) 1 flops$(comma) 1 inversions: [1-9])
+	@$(call expect_failure,$(SIMULATE) -f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) $(MACRO_MODELS) tb/mbist_tap_tb.sv \
+	    --top mbist_tap_tb -f tests/cases/mbist_stuck_unexpected.f,mbist,fail bit 29 set)
+	@$(call expect_failure,$(SIMULATE) tests/cases/xcheck_unreset_ready/l1d_top.v tb/xcheck_tb.sv --top xcheck_tb,xcheck,\
+	    ld0_req_ready is x)
+	@$(call expect_failure,tclsh scripts/check_ir_share.tcl tests/cases/ir_share/part.json \
+	    tests/cases/ir_share/top_over_share.json,ir_share,FAIL top drop 1.950%)
+	@$(call expect_failure,tclsh scripts/check_ir_share.tcl tests/cases/ir_share/part.json \
+	    tests/cases/ir_share/top_no_ir.json,ir_missing,has no result of the ir check)
+
+comma := ,
