@@ -164,7 +164,7 @@ can therefore be added anywhere on the load path, and each load waits at most on
 
 Three of the six cycles only move data across the spine (c+1, c+3 and c+5), with a register at each end,
 so no spine wire shares its cycle with logic. The longest of them is the hit vector from the hit register
-at the spine's west end to the east partitions' ports, about 540 um along the spine and 140 um across it,
+at the spine's west end to the east partitions' ports, about 490 um along the spine and 124 um across it,
 in 873 ps (900 ps less 27 ps of uncertainty). Cycle 4 holds only correction, way select and forwarding
 because the syndromes were computed in cycle 3. It still needs LVT or SLVT cells on that cone, which
 compete with the 25% SLVT cap.
@@ -215,11 +215,18 @@ nothing. Loads win every slot except a forced one.
 * The port whose load was carried has ready low in the next cycle. At most one load is carried into any
   slot, and a carried load never loses again.
 
-Store reads, fill reads and held-row writes take the slots that loads leave free. An RMW read or write
-that has waited 16 cycles asks for a forced slot. Both load ports' ready is then low in the next cycle,
-and the operation takes that slot unless a carried load needs its sub-bank, in which case it takes the
-one after. Every RMW operation therefore issues within 18 cycles of becoming ready, whatever the loads
-do. A forced slot serves every sub-bank with a waiting operation.
+Store reads, fill reads and held-row writes take the slots that loads leave free. Each RMW operation
+counts the cycles in which it waits and could issue. A read counts only while no row is held in its
+sub-bank, and a write counts from slot ``r`` + 3 of its read. An operation whose count reaches 16 asks for
+a forced slot. Both load ports' ready is then low in the next cycle, and the operation takes that slot
+unless a carried load needs its sub-bank or another forced operation of the same sub-bank goes first. An
+operation therefore waits at most 16 counted cycles, plus one for a carried load and one for each other
+forced operation of its sub-bank, whatever the loads do. A forced slot serves every sub-bank with a
+waiting operation.
+
+A read that counted while another row was held could become forced in a slot that the held-row rule
+forbids it, and the arbiter would then deadlock, which is why a read counts only while its sub-bank holds
+no row.
 
 The sustained rate is two loads and one store every cycle when each cycle's two loads, the store's read
 and an earlier store's write fall in four different sub-banks, as in a sequential stream. The throughput
@@ -234,16 +241,26 @@ way, merge the new bytes into one way, encode every way afresh and write. A stor
 also scrubs every correctable error in its row.
 
 Each sub-bank has one write-hold register of 576 bits and holds at most one row at a time. A set is held
-from its RMW read slot ``r`` to its write slot ``w``.
+from its RMW read slot ``r`` to its write slot ``w``, and a sub-bank issues an RMW read only while it
+holds no row, that is, from slot ``w`` + 1 of the previous write on.
 
 * The read of slot ``r`` reaches the row register in ``r`` + 3, and the corrected row is in the
   write-hold at the end of ``r`` + 4.
 * The write of slot ``w`` writes the macros in ``w`` + 2 and takes its data from the write-hold in that
   cycle, so ``w`` >= ``r`` + 3.
-* A store accepted in cycle ``s`` to a held set merges into that write if ``s`` <= ``w`` - 1, without a
-  read of its own. Its PSQ entry is written at the end of ``s`` + 2, which is why a write slot must
-  satisfy ``w`` >= ``s`` + 1 for every store it merges.
-* A store accepted in ``w`` or later needs its own RMW, which can read no earlier than slot ``w`` + 1.
+* A store accepted in cycle ``s`` to a held set merges into that write if ``r`` <= ``s`` <= ``w`` - 1,
+  without a read of its own. This includes a store accepted in the cycle of the read itself. Its PSQ
+  entry is written at the end of ``s`` + 2, which is why a write slot must satisfy ``w`` >= ``s`` + 1 for
+  every store it merges.
+* A store is never read in its own acceptance cycle. A store accepted in ``w`` or later, or one to
+  another set of the sub-bank, needs its own RMW, which can read no earlier than slot ``w`` + 1.
+
+A second read while a row is held would lose a store. If a fill read set ``S`` after a store's read of
+``S`` and before that store's write, the fill's write would put back the old doubleword of the store's
+way. A fill of a held set therefore merges into the held row like a store. With one row at a time, a
+sub-bank completes at most one RMW per four slots when consecutive stores go to different sets. A fill's
+row is read first when a store and a fill both wait in one sub-bank, and the stores of one sub-bank are
+read in turn by their PSQ entry.
 
 The write of a held row builds every way in this order: the corrected row from the write-hold, then every
 live PSQ entry of that sub-bank and set in age order, then the fill's doubleword if the write belongs to
@@ -293,23 +310,23 @@ Fills
 =====
 
 A line arrives in two 256-bit beats, beat 0 (doublewords 0 to 3) first and then beat 1 of the same line,
-into one 512-bit fill buffer. One fill is in progress at a time, so ``fill_ready`` stays low for the next
-line's beat 0 until the current fill has ended.
+into one 512-bit fill buffer. Let ``B`` be the cycle in which beat 0 is accepted. One fill is in progress
+at a time, so ``fill_ready`` stays low for the next line's beat 0 until the current fill has ended.
 
-1. In the cycle after beat 0 is accepted (``D``), the top chooses the victim, clears its valid flop and
-   queues a kill of (set, victim).
+1. In cycle ``D`` = ``B`` + 1 the top chooses the victim, clears its valid flop and queues a kill of
+   (set, victim).
 2. Once the victim's kill has gone to the partitions, each of the eight sub-banks does an RMW of the
    line's doubleword into the victim way. Sub-banks 0 to 3 can start after beat 0, and
    sub-banks 4 to 7 after beat 1.
-3. When all eight rows are written and the victim's kill notice has been sent, the top writes the new
-   tag, valid and parity into the victim way of both copies in a cycle ``X`` with no lookups (see Tag
-   writes), sets the valid flop at the end of ``X`` unless the fill was cancelled, and pulses
-   ``fill_done_valid`` in ``X``.
+3. The top writes the new tag, valid and parity into the victim way of both copies in a cycle ``X``
+   with no lookups (see Tag writes), sets the valid flop at the end of ``X`` unless the fill was
+   cancelled, and pulses ``fill_done_valid`` in ``X``.
 
 A load accepted in ``X`` or later hits the new line. A load to the line during the fill misses on the
-old and the new line alike, because the victim's valid flop is clear. Since step 3 waits for the notice,
-which comes at least 8 cycles after the kill, a fill takes at least ten cycles from beat 0 to
-``fill_done_valid``, and the workload's fill every 16 cycles leaves room.
+old and the new line alike, because the victim's valid flop is clear. The victim's kill is issued in
+``K`` >= ``D`` + 2 and its notice sent in ``K`` + 8 or later (see Kills and notices), and ``X`` comes
+at least three cycles after the notice, so ``X`` >= ``B`` + 14. ``fill_ready`` is high again from
+``X`` + 1, and the workload's fill every 16 cycles leaves room.
 
 The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. Only one fill is in
 progress at a time and the next one chooses its victim after it, so a victim is never a way being filled.
@@ -324,17 +341,26 @@ victim, and the victim is chosen from the state before them. Initialization clea
 A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two
 ways, and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
 
+The cache cannot see the order of stores and line requests between the LSU and L2, so fills also rest on
+rules of the LSU and L2, which the protocol models showed to be needed. They are listed as obligations
+in the interface document. Without them a fill can miss a store that the LSU sent to L2 after the
+request, or a stale miss can ask for a line that is already valid.
+
 
 Tag writes
 ==========
 
 A single-port tag macro cannot be read in the cycle it is written, and a lookup that lost one way would
 report false misses for other sets. Only step 3 of a fill writes the tag macros in functional operation,
-and it does so in a cycle ``X`` in which neither copy is looked up. The fill holds both load ports' ready
-low until a slot passes without a lookup, and writes the tag in the cycle after that slot. Normally this
-is the first slot with ready low, but a carried load or an invalidate can still take it, and then the
-write waits a cycle. A fill therefore costs about two load slots, so the workload run accepts about 1875
-loads per 1000 cycles.
+and it does so in a cycle ``X`` in which neither copy is looked up.
+
+The tag write waits for two conditions. The write slots of all eight rows have been issued, so their
+macro writes (slot + 2) come before ``X``, and the cycle of the victim's last notice has passed. From the
+next cycle on, the fill holds both load ports' ready low and keeps invalidates out of the tag slots until
+a slot passes without a lookup, and it writes the tag in the cycle after that slot. So both ports' ready
+is low in ``X`` - 1 and no load is carried into it. Normally this is the first slot with ready low, but a
+carried load can still take it, and then the write waits a cycle. A fill therefore costs about two load
+slots, so the workload run accepts about 1875 loads per 1000 cycles.
 
 
 Invalidates
@@ -343,8 +369,9 @@ Invalidates
 L2's cross-invalidate needs a tag read. It is buffered one deep and takes the tag slot of an idle load
 pipe, pipe 1 preferred. For every cycle it waits, ``ld1_req_ready`` is held low in the next cycle to make
 the slot, and it also waits while a fill waits for its tag write slot. An invalidate accepted in cycle
-``A`` therefore takes a slot no later than ``A`` + 5, except while the kill queue holds lookups back. It compares in its slot + 2 (cycle ``D`` for its kill), clears the valid flop
-of every way that matches or shows a parity error, and queues a kill of those ways.
+``A`` therefore takes a slot no later than ``A`` + 5, except while the kill queue holds lookups back. It
+compares in its slot + 2 (cycle ``D`` for its kill), clears the valid flop of every way that matches or
+shows a parity error, and queues a kill of those ways.
 
 In the cycle after its slot, an invalidate also compares its line with the fill in progress. A fill is
 in progress for this from beat-0 acceptance, so invalidates with a slot from then up to ``X`` - 2 match
@@ -358,21 +385,25 @@ Kills and notices
 =================
 
 A kill of (set, way) makes every store to it that is not yet written never be written, at every stage
-from the port register to the write-hold. It comes from three places, each found in cycle ``D``, at the
-end of which the valid flops are cleared:
+from the port register to the write-hold. It comes from three places, each found in cycle ``D``:
 
 * a fill's step 1, for its victim
 * a lookup's tag error, for the ways in error
 * an invalidate, for the ways that match or show a parity error
 
-Kill requests are queued as a set and a way mask and issued to the partitions one per cycle, in cycle
-``K`` >= ``D``. The partition receives the kill in ``K`` + 1 and marks, at the end of ``K`` + 2, every
-PSQ entry of that set and way and a store arriving in that cycle (one accepted in ``K``). A write in
-``K`` + 2 already leaves out entries killed in that cycle. Stores accepted from ``K`` + 1 on are dropped
-at the top. Killed entries keep forwarding to loads accepted before ``K``, because those loads may have
-hit the old line. A store written between ``D`` and ``K`` goes into a way whose valid flop is clear, and
-that way is rewritten whole before it is valid again, because a fill writes its rows only after its
-victim's kill.
+The valid flops are written at the end of ``D`` + 1, and every lookup that compares from ``D`` + 1 on
+already sees the ways cleared. Kill requests are queued as a set and a way mask and issued to the
+partitions one per cycle, in cycle ``K`` >= ``D`` + 2. The partition receives the kill in ``K`` + 1 and
+marks, at the end of ``K`` + 2, every PSQ entry of that set and way and a store arriving in that cycle
+(one accepted in ``K``). Stores accepted from ``K`` + 1 on are dropped at the top. Killed entries keep
+forwarding to loads accepted before ``K``, because those loads may have hit the old line.
+
+A kill issued in ``K`` keeps every store to its (set, way) out of every write whose macro cycle is
+``K`` + 2 or later. A write whose macro cycle is ``K`` + 1 or earlier can still carry such a store into
+the old line's row. This is harmless because the way's valid flop has been clear since ``D`` + 1, and a
+fill writes its rows only after its victim's kill, so that way is rewritten whole before it is valid
+again. The partition's merge selects are registered a cycle ahead of a write, so a write in ``K`` + 2
+or ``K`` + 3 writes a killed way back unchanged from the write-hold.
 
 The notice (``st_kill_valid``, ``st_kill_set``, ``st_kill_way``) is sent no earlier than ``K`` + 8, one
 (set, way) per cycle, in the order of the kills. Every lookup that could still hit the killed way
@@ -382,8 +413,14 @@ including the cycle of its last notice. One cycle can kill several ways, so one 
 notices, and each (set, way) is dropped until its own notice has gone. No fill makes a way valid before
 the notice of its kill.
 
-The queue never loses a kill. When it is close to full, the top stops starting lookups and fills until it
-drains.
+The kill request queue has twelve entries and the notice queue eight, each entry one set with a way
+mask, so a fill needs one entry and so does an invalidate, whatever the number of ways it clears. A kill
+is issued only while the notice queue has room, and a notice entry is freed after its last notice. The
+top holds both load ports' ready, ``fill_ready`` and ``inv_ready`` low, and keeps invalidates out of the
+tag slots, while six or more request entries are taken, counting the requests staged and arriving in
+that cycle. After that cycle at most six more requests can come (the compares of two, two and one
+carried lookup, and the victim of a fill accepted in that cycle), so the queue never overflows and never
+loses a kill.
 
 
 Tag and data errors
@@ -413,10 +450,15 @@ give no errors. For a lookup of one tag copy:
 A single good match can hit beside bad-parity ways because a line sits in one way only, and a miss is
 always safe because L2 holds every line. An invalidate clears the ways that match and the ``perr`` ways.
 
-A load hit reports the state of its way's doubleword. A single-bit error is corrected
-(``ldN_rsp_corrected``). A double-bit error returns the raw stored data merged with forwarded bytes and
+A load hit reports the state of its way's doubleword. A single-bit error in the data or in the check
+bits is corrected and sets ``ldN_rsp_corrected``, and a check-bit error leaves the data as stored. Any
+other nonzero syndrome returns the raw stored data merged with forwarded bytes and sets
 ``ldN_rsp_uncorrectable``. The way keeps its stored bits until a fill or a full-doubleword store replaces
 them or the line leaves the cache. An RMW read corrects and rewrites every correctable way of its row.
+
+The partition's response valid pulses for every load that it serves, hit or miss, with the flags of the
+hit way and zero flags on a miss. The top's response register takes hit and way from its own hit
+register and clears data and flags on a miss.
 
 Data injection flips the bits set in ``INJ_MASK_LO``, ``INJ_MASK_HI`` and the check-bit mask of
 ``INJ_CTRL`` in way ``INJ_CTRL.way`` after encoding, in the next write of a held row (the lowest-numbered
@@ -429,15 +471,44 @@ ECC counters and error log
 
 Each sub-bank reports at most one data event per cycle. For a load read it is the worst error of the hit
 ways it serves, and for an RMW read the worst of the row, uncorrectable first and then the lowest way.
-Each tag pipe (``ld0``, ``ld1``, invalidate) reports one tag event per lookup that finds a parity error
-or a multi-way hit. The same stored error is counted on every read that sees it until a write removes it.
+Two loads that share a read therefore give one event. Each tag pipe (``ld0``, ``ld1``, invalidate)
+reports one tag event per lookup that finds a parity error or a multi-way hit. The same stored error is
+counted on every read that sees it until a write removes it.
+
+.. list-table:: Event timing (``c`` the slot of a load or lookup, ``r`` of an RMW read)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Event
+     - Registered at its source
+     - Registered by the log
+     - Counters and log updated
+   * - data error of a load
+     - end of ``c`` + 5
+     - end of ``c`` + 6
+     - end of ``c`` + 8
+   * - data error of an RMW read
+     - end of ``r`` + 5
+     - end of ``r`` + 6
+     - end of ``r`` + 8
+   * - tag error of a lookup or invalidate
+     - end of ``c`` + 2
+     - end of ``c`` + 3
+     - end of ``c`` + 5
+
+The partition registers a data event one cycle after its load response, so the priority choice has a
+cycle of its own. A load's event is therefore visible in ``CE_COUNT`` or ``UE_COUNT`` from ``c`` + 9,
+three cycles after its ``ldN_rsp_valid``. The events that the log registers in one cycle are the data
+events of slot ``c`` and the tag events of slot ``c`` + 3.
 
 ``CE_COUNT``, ``UE_COUNT`` and ``TAG_COUNT`` add every event of their kind and saturate at 2^32 - 1. The
-log keeps the first event while ``LOG_STATUS.valid`` is clear. Among events of one cycle it takes an
-uncorrectable data error first, then a corrected one, each from the lowest sub-bank, then a tag error
-from the lowest pipe, and it sets ``overflow`` if any other event came in that cycle. Every later event
-sets ``overflow``. These registers are held in the ``clk`` domain and reached from ``hclk`` through a
-four-phase request and acknowledge crossing. The register map is in the interface document.
+log keeps the first event while ``LOG_STATUS.valid`` is clear. Among the events that it registers in one
+cycle it takes an uncorrectable data error first, then a corrected one, each from the lowest sub-bank,
+then a tag error of ``ld0``, ``ld1`` and the invalidate in that order, and it sets ``overflow`` if any
+other event came in that cycle. Every later event sets ``overflow``. A clear of a counter or of the log
+in the cycle of an update keeps the events of that update. These registers are held in the ``clk``
+domain and reached from ``hclk`` through a four-phase request and acknowledge crossing. The register map
+is in the interface document.
 
 
 Post-reset initialization
@@ -446,8 +517,12 @@ Post-reset initialization
 After ``rst_n`` the valid flops, PLRU, fill buffer, PSQ, queues, counters, log and injection state are
 clear. The top then writes every set of every sub-bank with zeros and zero check bits (a valid codeword),
 all eight sub-banks in parallel, 256 cycles, so that later RMW reads find no false errors. The tag macros
-are not written, because clear valid flops hide them. No ready output is high before the last
-initialization write has issued.
+are not written, because clear valid flops hide them.
+
+Counting the first ``clk`` edge at which the synchronizer samples ``rst_n`` high as edge 1, the domain
+runs from edge 3, and the partitions from edge 4. Initialization waits one more cycle for them and takes
+the slots of the 256 cycles after edges 4 to 259. Every ready output is high from edge 261 on, so the
+first transfer of any ``clk`` port can be taken at edge 262.
 
 
 Test
@@ -583,42 +658,73 @@ running while their resets are low.
 No port accepts a transfer while the logic behind it is in reset:
 
 * Every ready output of the ``clk`` ports is low from the third ``clk`` edge after ``rst_n`` falls until
-  initialization has finished, and no response or notice is sent. Loads, stores, fills and invalidates
-  accepted before that edge are lost.
-* While the ``hclk`` side is in reset, ``ahb_hreadyout`` is high (as AHB-Lite requires of a slave in
-  reset) and every transfer is ignored. The first address phase taken is one sampled at the third
-  ``hclk`` edge after ``hresetn`` rises, and the fabric starts none before it. While only the
-  ``clk`` side is in reset, an AHB access waits with ``ahb_hreadyout`` low and completes after it.
-* While ``trst_n`` is low, the TAP stays in Test-Logic-Reset with ``IDCODE`` selected.
+  initialization has finished, and no response, notice or ``fill_done_valid`` is sent from that edge
+  on. Loads, stores, fills and invalidates accepted before it are lost.
+* The ``hclk`` side is in reset from the third ``hclk`` edge after ``hresetn`` falls to the second edge
+  after it rises. The third edge sets ``ahb_hreadyout`` high (as AHB-Lite requires of a slave in reset),
+  so it can still be low in the cycle before that edge, and the slave drops its request to the ``clk``
+  side at the same edge. An address phase sampled at the first or
+  second ``hclk`` edge after ``hresetn`` rises, while the synchronized reset is still low, is kept and
+  served with wait states like any later one.
+* While only the ``clk`` side is in reset, an AHB access waits with ``ahb_hreadyout`` low and completes
+  after the ``clk`` side has left reset, which does not wait for initialization.
+* While ``trst_n`` is low, and while ``scan_mode`` is 1, the TAP stays in Test-Logic-Reset with
+  ``IDCODE`` selected.
 
-.. list-table:: Resets
+.. list-table:: What each reset does alone
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 12 88
 
    * - Reset
-     - Alone it does
-     - Minimum length
+     - Effect
    * - ``rst_n``
      - Clears the ``clk`` domain: valid flops, PLRU, fill (a fill in progress is lost), PSQ, kill and
-       notice queues, counters, log, injection state, MBIST engines and results, and the ``clk`` halves
-       of both crossings. Then runs initialization. An AHB access caught in it completes afterwards, a
-       read with the value after the reset and a write applied after the reset. The TAP and the AHB side
-       are not reset, and MBIST does not start.
-     - 40 ns (4 ``tck`` periods), which covers the synchronizer, the partition's boundary register and
-       the ``clk`` halves of the AHB and MBIST crossings
+       notice queues, counters, log, injection state, MBIST engines and results, and the MBIST start
+       synchronizer, which resets to 1. Then runs initialization. It does not clear an acknowledge
+       already raised to the AHB side, so an access answered before the reset keeps its answer. An
+       access not yet answered waits through the reset and is then served from the contents after it,
+       a read with the value after the reset and a write applied after the reset. The TAP and the AHB
+       side are not reset, and MBIST does not start.
    * - ``hresetn``
-     - Clears the AHB-Lite slave and its half of the crossing. An access in progress is abandoned. Its
-       read data is lost, and its write takes effect or not. The acknowledge synchronizer resets to 1, so
-       an acknowledge left from before the reset cannot end the next access. Counters, log and injection
-       state are kept.
-     - 10 ns (4 ``hclk`` periods)
+     - Clears the AHB-Lite slave and its half of the crossing, and the slave drops its request. An
+       access in progress is abandoned and its read data is lost. An aborted write may land or not, and
+       an access that the ``clk`` side takes up after the reset has cut it becomes a read. The
+       acknowledge synchronizer resets to 1, so no new request goes out until the ``clk`` side has been
+       seen idle, and an acknowledge left from before the reset cannot end the next access. Counters,
+       log and injection state are kept.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset and clears the start flop. A running MBIST finishes and its
        results stay readable. No start is sent.
-     - 40 ns (4 ``tck`` periods)
 
-.. reset length to be confirmed: the three minimum lengths above are placeholders of four periods of the
-   slowest clock in each reset's crossings.
+Each reset must be long enough for everything that it clears. The minimum length is the longest of
+these needs.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 12 63 25
+
+   * - Reset
+     - Needs
+     - Minimum length
+   * - ``rst_n``
+     - Two ``clk`` periods low at the port, so that the synchronizer's first flop samples it low at
+       least once with a cycle to resolve. Every flop of the domain then clears at a single edge.
+       Initialization follows before any port is ready.
+     - 1.8 ns (2 ``clk`` periods)
+   * - ``hresetn``
+     - Two ``hclk`` periods for the synchronizer. The request that the slave drops must also stay low
+       long enough for the ``clk`` side's two-flop synchronizer to see it fall, which takes 3 ``clk``
+       periods plus resolution time (2.7 ns). The internal reset holds it low for at least two
+       ``hclk`` periods (5.0 ns), which covers that.
+     - 5.0 ns (2 ``hclk`` periods)
+   * - ``trst_n``
+     - The minimum pulse width at the reset pin of the kit's asynchronous-reset flop
+       (``DFFASRHQNx1``), which the SS Liberty gives as 35 to 81 ps for input slews of 5 to 80 ps and
+       321 ps at its largest slew of 320 ps. Any such pulse resets the TAP, with ``tck`` stopped or
+       running.
+     - 0.33 ns
+
+The minimum lengths hold for each reset alone and for any overlap of them.
 
 
 Floorplan
@@ -628,18 +734,24 @@ Partition
 ---------
 
 The partition is 2 wide by 1 high, with macro and cell area at 62% of its core. Its macros take
-16 x 702.24 + 4 x 351.12 = 12,640 um2. At about 9,000 um2 for 62,000 cells, the core needs
-21,640 / 0.62 = 34,900 um2, so H = sqrt(34,900 / 2) = 132 um and W = 264 um. The first synthesis sets the
-cell area and therefore the final outline.
+16 x 702.24 + 4 x 351.12 = 12,640 um2. The plan's first estimate was about 9,000 um2 for 62,000 cells, so
+the core would have needed 21,640 / 0.62 = 34,900 um2, with H = sqrt(34,900 / 2) = 132 um and W = 264 um.
 
-The ports lie on the south edge, which faces the spine. There are about 590 of them at ``WAYS`` = 8, or
-0.45 um of edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.5 um plus
-channels. Two such rows do not fit side by side in 264 um, so the two rows are stacked along the far
-(north) edge and take 84 um of the 132. Macros keep orientation N or FN, with their M4 pins on a vertical
-edge, and are placed as facing pairs (ways 0 and 1, 2 and 3, 4 and 5, 6 and 7, the two check macros) with
-their pins across a channel that holds those ways' decoders and encoders. Five channels of about 18 um
-leave about 12 um at each end of a row. Way select, the PSQ and the boundary registers lie in the 48 um
-between the macro rows and the ports.
+The first synthesis gives 4,980 um2 of standard cells (see Sizing). The core then needs
+(12,640 + 4,980) / 0.62 = 28,420 um2. On the row and site grid that is 238.19 x 119.34 um, and with a
+1.08 um margin on each side the partition outline is W x H = 240.35 x 121.50 um. The floorplan script
+derives the outline in this way from the synthesized netlist, so it follows the cell area.
+
+The ports lie on the south edge, which faces the spine. There are 592 of them at ``WAYS`` = 8, or
+0.41 um of edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.48 um plus
+channels. Two such rows do not fit side by side in 238 um, so the two rows are stacked along the far
+(north) edge, sub-bank 1 outermost, and take about 84 um of the core's 119.34 um. Macros keep
+orientation N or FN, with their M4 pins on a vertical edge, and are placed as facing pairs (ways 0 and
+1, 2 and 3, the two check macros, 4 and 5, 6 and 7) with their pins across a channel that holds those
+ways' decoders and encoders. The five channels share the rest of the core width, (238.19 - 150.48) / 5
+= 17.5 um each on the site grid, so the pairs abut one another and no plain channel is left between
+them. Way select, the PSQ and the boundary registers lie in the remaining 35 um between the macro rows
+and the ports.
 
 Top
 ---
@@ -649,8 +761,8 @@ east to west. ``u_part0`` (north-west) and ``u_part2`` (north-east) are placed R
 (south-west) and ``u_part3`` (south-east) MX, so their ports face the spine and their macros read as S
 or FS in a flat view. The west pair is nearest the ports.
 
-* Die side = 10 + W + 10 + W + 10 = 2W + 30 = 558 um.
-* Spine height = die side - 2 x 10 - 2H = 2W + 10 - 2H = 274 um.
+* Die side = 10 + W + 10 + W + 10 = 2W + 30 = 510.7 um (558 um at the plan's W = 264 um).
+* Spine height = die side - 2 x 10 - 2H = 2W + 10 - 2H = 247.7 um (274 um in the plan).
 
 .. list-table:: Partition origins (lower left, um)
    :header-rows: 1
@@ -662,28 +774,28 @@ or FS in a flat view. The west pair is nearest the ports.
      - Orientation
    * - ``u_part0``
      - 10
-     - 416
+     - 379.2
      - R0
    * - ``u_part1``
      - 10
      - 10
      - MX
    * - ``u_part2``
-     - 284
-     - 416
+     - 260.35
+     - 379.2
      - R0
    * - ``u_part3``
-     - 284
+     - 260.35
      - 10
      - MX
 
 The tag macros (16 x 375 = 6,000 um2), port pipeline, arbiter, valid and PLRU flops and response
 registers sit at the spine's west end. Each copy's eight tag macros form a row of about 72 x 42 um near
-its load port's pins. The top's own logic fills only a small part of its 558 x 274 um spine, because the
-die is square.
+its load port's pins. The top's own logic fills only a small part of its 510.7 x 247.7 um spine,
+because the die is square.
 
 All ``ld*``, ``st*``, ``fill*`` and ``inv*`` pins, with ``clk`` and ``rst_n``, sit on the west edge
-within the spine in the order that matches the LSU. These 718 pins share 274 um, 0.38 um each, on the
+within the spine in the order that matches the LSU. These 718 pins share 247.7 um, 0.34 um each, on the
 horizontal layers (M4 pitch 0.048 um). ``ahb*``, ``hclk``, ``hresetn``, ``scan*``, ``tap*``, ``tck`` and
 ``trst_n`` (171 pins) sit on the south edge.
 
@@ -710,22 +822,35 @@ high side.
 Sizing
 ======
 
-.. list-table:: Planned sizes at WAYS = 8
+.. list-table:: Sizes at WAYS = 8
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 24 15 15
 
    * - Level
-     - Cells
+     - Planned cells
+     - First synthesis, cells
      - Macros
+     - Outline (um)
    * - ``l1d_part`` (each of four)
      - 62,000
+     - 32,290
      - 20
+     - 240.35 x 121.50
    * - ``l1d_top`` (own logic)
      - 35,000
+     - to be filled from the top's first synthesis
      - 16
+     - 510.7 x 510.7
    * - whole cache
      - 283,000
+     - 129,160 in the four partitions, plus the top
      - 96
+     -
 
-The first synthesis counts go here. Associativity moves the size most. At ``WAYS`` = 4 the capacity
-halves, the throughput holds and about a third of the cells go.
+The partition synthesizes to 32,290 cells at ``WAYS`` = 8, among them 5,876 flip-flops and 13 clock
+gates, with about 4,980 um2 of standard cells. That is about half of the planned 62,000 cells and
+9,000 um2. ``WAYS`` is already at its top value, so the planned partition size is corrected to the
+measured one, and nothing is added to reach the plan's figure. The outline, die side and spine above
+follow from it. Associativity moves the size most. At ``WAYS`` = 4 the capacity halves, the throughput
+holds and about a third of the cells go. The macro timing views are typical-only, so the timing figures
+that rest on them are estimates.
