@@ -83,12 +83,12 @@ Ports
    * - ``ldN_rsp_corrected``
      - out
      - 1
-     - the hit way's doubleword had a single-bit error, which is corrected in the data
+     - the hit way's doubleword had a single-bit error in its data or check bits, which is corrected
    * - ``ldN_rsp_uncorrectable``
      - out
      - 1
-     - the hit way's doubleword is uncorrectable, and the data is the raw stored doubleword with forwarded
-       bytes merged
+     - the hit way's doubleword has any other error, and the data is the raw stored doubleword with
+       forwarded bytes merged
 
 .. list-table:: Store port and kill notice
    :header-rows: 1
@@ -283,10 +283,10 @@ data, way 0 and no error flags.
 
 * from reset until initialization has finished, and while MBIST runs
 * in the cycle after the port's load was carried
-* in a forced slot, which an RMW operation takes after waiting 16 cycles
+* in a forced slot, which an RMW operation takes after 16 cycles of waiting
 * while a fill waits for its tag write slot
 * ``ld1`` only, in the cycle after each cycle an invalidate has waited for a slot
-* while the kill queue is close to full
+* while the kill queue lacks room for the kills that new requests could make
 
 
 Stores and kill notices
@@ -304,18 +304,26 @@ and no fill makes it valid before its notice. Notices come one per cycle, at lea
 kill, in the order of the kills, and one event (a tag error, an invalidate) can kill several ways and
 send several notices. A notice can name a way that was already invalid.
 
+A store that the LSU presents to the (set, way) of a notice and that is not accepted in the notice cycle
+may be withdrawn. ``st_req_valid`` can then fall in the next cycle without a transfer, and the LSU looks
+the line up again. This is the only case in which a presented request is withdrawn.
+
 
 Fills
 =====
 
 L2 sends a line as beat 0 then beat 1 of the same line, with no other line's beat between them. Let ``B``
 be the cycle beat 0 is accepted. ``fill_ready`` for the next line's beat 0 stays low until the current
-fill has ended, and beat 1 may come in any cycle after ``B``. The victim is chosen in ``B`` + 1.
+fill has ended, and beat 1 may come in any cycle after ``B``. ``fill_ready`` is also low from reset until
+initialization has finished, while MBIST runs, and while the kill queue lacks room for the victim's
+kill. The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` + 14.
 
 ``fill_done_valid`` pulses exactly once for every fill that ends, in the order of the fills, including a
 fill that an invalidate cancelled. A load accepted in the cycle of the pulse or later hits the line,
-unless ``fill_done_cancelled`` is 1, in which case the line is not in the cache and a replay misses. The
-pulse carries no line address, so the LSU pairs the pulses with the fills in order of ``B``.
+unless ``fill_done_cancelled`` is 1, in which case the line is not in the cache and a replay misses. A
+load of the line accepted before the pulse misses, although its response can come up to four cycles
+after the pulse. The pulse carries no line address, so the LSU pairs the pulses with the fills in order
+of ``B``.
 
 
 Invalidates
@@ -323,8 +331,8 @@ Invalidates
 
 An invalidate removes the line from the cache if it is there, or cancels the fill of that line in
 progress. ``inv_ready`` is low from reset until initialization has finished, while MBIST runs, while the
-kill queue is close to full, and while the one-deep invalidate buffer holds an invalidate that has no
-slot yet. An invalidate of a line that is not present has no visible
+kill queue lacks room for the invalidate's kill, and while the one-deep invalidate buffer holds an
+invalidate that has no slot yet. An invalidate of a line that is not present has no visible
 effect.
 
 
@@ -354,7 +362,8 @@ was carried.
    * - Two stores to one row (same set and sub-bank, any ways and bytes)
      - Both land in order of acceptance, and the later one wins on a shared byte.
    * - Fill against a load of the filled line
-     - Miss if accepted before ``X``, hit from ``X`` on unless the fill was cancelled.
+     - Miss if accepted before ``X``, hit from ``X`` on unless the fill was cancelled. A miss accepted
+       before ``X`` can respond up to ``X`` + 4, and the LSU replays it.
    * - Fill against a load of the victim's old line
      - Hit if the load's compare cycle is ``B`` + 1 or earlier, miss after.
    * - Fill against a load of another way of the set
@@ -387,6 +396,16 @@ was carried.
      - Parity counts only in ways whose valid flop is set. Bad-parity ways are cleared, killed and
        counted, and exactly one good match still hits. Two or more matches miss and are all cleared,
        killed and counted.
+   * - Two loads that share a read, both hitting ways with errors
+     - Each response carries the flags of its own hit way. The sub-bank reports one event, the worst of
+       the two (uncorrectable first, then the lower way), so ``CE_COUNT`` or ``UE_COUNT`` counts one.
+   * - Error events of several sub-banks or tag pipes that reach the log together
+     - The counters add all of them. The log keeps an uncorrectable data error from the lowest
+       sub-bank, else a corrected one from the lowest sub-bank, else a tag error of ``ld0``, ``ld1``
+       and the invalidate in that order, and sets ``overflow`` for the others.
+   * - Load response against the counters
+     - A load's data event is counted three cycles after its ``ldN_rsp_valid``, so an AHB read whose
+       ``clk``-side access comes later sees it.
    * - AHB read against counter and log updates
      - The 32-bit value is taken in one ``clk`` cycle and never mixes two updates.
    * - AHB clear of a counter against errors
@@ -413,13 +432,21 @@ Obligations of the load-store unit
 * Take every load response in its cycle.
 * Present a store only for a line that hit, with that response's way, which is below ``WAYS``.
 * Present no store after the notice cycle of a kill of its (set, way) if its way came from a hit response
-  received before that notice. Such a store would be dropped anyway, and L2 already has it.
-* Hold a store to a line with a request outstanding until that line's fill ends, then look the line up
-  again. A line request to L2 never passes an older store to that line, or else the store would go to L2
-  alone and the filled line would miss it.
+  received before that notice. Such a store would be dropped anyway, and L2 already has it. A presented
+  store to that (set, way) that was not accepted in the notice cycle may be withdrawn in the next cycle
+  and looked up again.
+* Send no line request to L2 while a store to that line is between its lookup and its acceptance at
+  ``st_req``. L2 takes the store only when the cache has accepted it, so a fill sent earlier would miss
+  the store.
+* Hold a store whose lookup missed while a request for its line is outstanding until that line's
+  ``fill_done_valid``, then look the line up again. A store sent to L2 alone while L2 fills the line
+  would be missing from the filled line.
+* Replay, and do not request again, a load of a line that was accepted before that line's
+  ``fill_done_valid`` and missed, even when its response arrives after the pulse. A second request would
+  fill a line that is already valid.
 * Keep at most one request per line outstanding. Pair ``fill_done_valid`` pulses with fills in the order
-  of their beat 0, replay the waiting loads after the pulse, and request the line again if the replay
-  misses (a cancelled fill, or an eviction).
+  of their beat 0, replay the waiting loads after the pulse, and request the line again only if a load
+  accepted at or after the pulse misses (a cancelled fill, or an eviction).
 * Send every store to L2 itself.
 
 
@@ -460,17 +487,17 @@ value shown, and ``hresetn`` changes none of them.
      - ``CE_COUNT``
      - read, any write clears
      - 0
-     - corrected data errors, saturating
+     - corrected data events, saturating
    * - 0x08
      - ``UE_COUNT``
      - read, any write clears
      - 0
-     - uncorrectable data errors, saturating
+     - uncorrectable data events, saturating
    * - 0x0C
      - ``TAG_COUNT``
      - read, any write clears
      - 0
-     - tag errors (parity or multi-way hit), saturating
+     - tag error events (parity or multi-way hit), saturating
    * - 0x10
      - ``LOG_STATUS``
      - read, write 1 to [0] clears
@@ -523,8 +550,8 @@ value shown, and ``hresetn`` changes none of them.
 
 Writing 1 to ``LOG_STATUS`` [0] clears all four status bits and ``LOG_WHERE``.
 
-What counts as an event, which event the log keeps and how injection is applied are given in the
-specification's sections Tag and data errors and ECC counters and error log.
+What counts as an event, when it is counted, which event the log keeps and how injection is applied are
+given in the specification's sections Tag and data errors and ECC counters and error log.
 
 
 TAP
