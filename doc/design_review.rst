@@ -3,9 +3,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases
-through it. Every finding below is fixed in the specification. Rows R1 to R15 come from that review, and
-rows S1 to S6 from a second review of the plan's port rules. The last columns name the testbench run
-(``+test=NAME``) or the script that covers the case.
+through it. Every finding below is fixed in the specification. Rows R1 to R15 come from that review,
+rows S1 to S6 from a second review of the plan's port rules, and rows M1 to M5 from the counterexamples
+and decisions of the protocol models. The last columns name the testbench run (``+test=NAME``) or the
+script that covers the case. In the ``review`` run each row has its own case, selected with
+``+case=`` and the row's ID, or for rows M1 to M5 the case name given in the row.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - Valid bits in flops. Tag macros are written only by a fill's step 3, in a cycle with no lookup,
        and lookups always read every way.
-     - fill, random
+     - review, random
      - open
    * - R2
      - A store waits for its row read, a younger load hits the same way, and a kill then drops the PSQ
@@ -32,7 +34,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - A kill marks stores at every stage as never written, and a killed entry still forwards to loads
        accepted before the kill.
-     - kill
+     - review
      - open
    * - R3
      - A load that looked up just before a kill returns a hit after it. The LSU's store from that hit
@@ -40,7 +42,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - The kill notice goes out at least 8 cycles after the kill, after every earlier lookup has
        responded, and stores to the killed way are dropped up to the notice.
-     - kill
+     - review
      - open
    * - R4
      - The kit's macro models OR each write into the word, so initialization leaves unknowns, stores can
@@ -48,7 +50,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - Our own model of each macro type, which overwrites, goes unknown after an idle cycle and can stick
        one cell, in every simulation.
-     - mbist, random
+     - review, mbist, random
      - open
    * - R5
      - Two fills to one set without a hit between them both choose the PLRU way. Overlapping, they mix
@@ -56,7 +58,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - Victim is the first invalid way, else the PLRU way, never a way being filled, and it becomes most
        recently used when chosen.
-     - fill
+     - review
      - open
    * - R6
      - Both ports load from one sub-bank at different sets two cycles running. With ready left high, a
@@ -70,7 +72,9 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - Both ports stream loads to one sub-bank, so a store's or fill's RMW never gets a slot, the PSQ
        fills and the misses that wait for the fill livelock.
      - high
-     - An RMW read or write that has waited 16 cycles gets a forced slot, so it issues within 18 cycles.
+     - An RMW operation that has waited 16 counted cycles gets a forced slot, with both load ports'
+       ready low. It issues within 16 counted cycles, one more for a carried load and one for each other
+       forced operation of its sub-bank (see M4).
      - review
      - open
    * - R8
@@ -88,7 +92,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - Lookups and invalidates clear and kill every way in error or matching more than once, and an
        invalidate matches the fill in progress until its tag write.
-     - tagerr, fill
+     - review, tagerr
      - open
    * - R10
      - ``tap_tdo`` changes on the falling edge of ``tck``. Timed to the rising edge with a 5 ns output
@@ -131,7 +135,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - medium
      - ``fill_done_valid`` pulses once for every fill, in order, from the first cycle in which loads
        to the line hit.
-     - fill
+     - review
      - open
    * - S1
      - A store to a line with a request outstanding goes to L2 after L2 has read the line for the fill.
@@ -139,7 +143,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - The LSU holds such a store until the fill ends and looks the line up again, and a line request
        never passes an older store to that line.
-     - fill
+     - review
      - open
    * - S2
      - L2 presents an invalidate while the line's fill waits for ``fill_ready``. The invalidate finds
@@ -147,7 +151,7 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - L2 presents an invalidate of a line only after the first beat of any earlier fill of it has been
        accepted, and the fill counts as in progress from then.
-     - fill
+     - review
      - open
    * - S3
      - A tag error kills several ways in one cycle, but only one notice is sent. Stores to the other ways
@@ -155,14 +159,14 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - high
      - Notices are queued, one per (set, way). Each way is dropped until its own notice, and no fill
        makes it valid before then.
-     - kill, tagerr
+     - review, tagerr
      - open
    * - S4
      - A fill cancelled by an invalidate ends without a pulse, and the LSU waits for ever to replay.
      - medium
      - ``fill_done_valid`` pulses for every fill that ends, in order, with ``fill_done_cancelled`` = 1
        for a cancelled one. A replay that misses requests the line again.
-     - fill
+     - review
      - open
    * - S5
      - A start toggle reset by ``trst_n``, or a synchronizer reset by ``rst_n``, looks like a new start
@@ -179,4 +183,50 @@ rows S1 to S6 from a second review of the plan's port rules. The last columns na
      - Parity is checked only in ways whose valid flop is set. With exactly one good match the load hits,
        and the bad-parity ways are cleared and killed.
      - tagerr
+     - open
+   * - M1
+     - Line A hits way 0 for a store lookup. An invalidate of A clears way 0, and a load of A misses, so
+       the LSU asks L2 for A. The store is then accepted in the notice window and dropped, and L2 sends
+       the fill before it takes the store from the LSU. The line ends valid without the store.
+     - high
+     - The LSU sends no request for a line while a store to it is between its lookup and its acceptance
+       at ``st_req``.
+     - review (``model_store_refill_race``)
+     - open
+   * - M2
+     - A load of A accepted in ``X`` - 2, while A is being filled, misses and answers in ``X`` + 4, after
+       ``fill_done_valid``. The LSU asks for A again, and L2 fills a line that is already valid.
+     - high
+     - A miss of a load accepted before its line's ``fill_done_valid`` is replayed, not requested again.
+       A store whose lookup missed while its line is requested waits for that pulse and is looked up
+       again.
+     - review (``model_stale_miss``)
+     - open
+   * - M3
+     - A store to (S, way 1) takes its RMW read, and a fill of (S, way 0) reads S again before the
+       store's write. The fill's write puts back the old way 1, and the store is lost.
+     - high
+     - A sub-bank issues an RMW read only while it holds no row, and a store or fill of the held set
+       merges into that row, a store accepted in the read's own cycle included.
+     - review (``model_second_read``)
+     - open
+   * - M4
+     - A read whose wait count ran while another row of its sub-bank was held became forced in a slot
+       that the held-row rule forbade it, and the arbiter deadlocked. Two operations of one sub-bank that
+       become forced together issue one after the other, and a carried load can take the slot first, so
+       the stated bound of one cycle past the count failed.
+     - high
+     - A read counts only while no row is held in its sub-bank, and a write counts from ``r`` + 3. The
+       bound is 16 counted cycles plus one for a carried load and one for each other forced operation of
+       the sub-bank.
+     - review (``model_forced_slots``)
+     - open
+   * - M5
+     - A store to (S, v) accepted shortly before a fill's kill of (S, v) in ``K`` is still merged by a
+       write whose macro cycle is ``K`` + 1. Read as killed from ``K``, the rules forbid that write, and
+       the reason why the store never reaches the new line was not written down.
+     - medium
+     - A kill keeps its stores out of every write from macro cycle ``K`` + 2 on. A write in ``K`` + 1 can
+       carry one into the old row, whose way is invalid and which the fill's own write replaces.
+     - review (``model_kill_write``)
      - open
