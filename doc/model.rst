@@ -85,14 +85,14 @@ Sub-bank model
 --------------
 
 One sub-bank is modelled from the top's arbitration in slot ``c`` to the
-partition's P4 stage, with the cycle numbers of the contract: the macro is
+partition's P4 stage, with the cycle numbers of the specification: the macro is
 read or written in ``c+2``, the hold base is loaded at the end of ``r+4``,
 a PSQ entry is written at the end of ``s+2``, and a kill decided in ``K``
 reaches the partition's input register in ``K+2`` and sets the flags at the
 end of that cycle. Each cycle chooses the tag write slot, the load port, the
 arbiter's use of the slot, the store port and the kill port. The arbiter may
 leave a free slot idle unless an operation is forced, so every schedule that
-the contract allows is explored. The LSU presents a store only for a
+the specification allows is explored. The LSU presents a store only for a
 (set, way) that one of its loads hit, and it forgets that hit when the
 (set, way)'s notice goes out.
 
@@ -155,8 +155,8 @@ and it was settled by a rule that the committed models now hold.
 
 The first version of the sub-bank model counted a kill as sitting in the
 partition's input register in ``K+1`` and failed with a killed store
-written in ``K+2``. The contract's wording was reread and the model fixed;
-this found no fault in the contract's timing, but it shows that the rule
+written in ``K+2``. The specification's wording was reread and the model fixed;
+this found no fault in the specification's timing, but it shows that the rule
 needs the explicit cycle numbers below.
 
 Decisions for the specification
