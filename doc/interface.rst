@@ -305,8 +305,8 @@ kill, in the order of the kills, and one event (a tag error, an invalidate) can 
 send several notices. A notice can name a way that was already invalid.
 
 A store that the LSU presents to the (set, way) of a notice and that is not accepted in the notice cycle
-may be withdrawn. ``st_req_valid`` can then fall in the next cycle without a transfer, and the LSU looks
-the line up again. This is the only case in which a presented request is withdrawn.
+is withdrawn. ``st_req_valid`` then falls in the next cycle without a transfer, and the LSU looks the line
+up again. This is the only case in which a presented request is withdrawn.
 
 
 Fills
@@ -433,8 +433,8 @@ Obligations of the load-store unit
 * Present a store only for a line that hit, with that response's way, which is below ``WAYS``.
 * Present no store after the notice cycle of a kill of its (set, way) if its way came from a hit response
   received before that notice. Such a store would be dropped anyway, and L2 already has it. A presented
-  store to that (set, way) that was not accepted in the notice cycle may be withdrawn in the next cycle
-  and looked up again.
+  store to that (set, way) that was not accepted in the notice cycle is withdrawn in the next cycle and
+  looked up again, because after the notice cycle the cache would write it.
 * Send no line request to L2 while a store to that line is between its lookup and its acceptance at
   ``st_req``. L2 takes the store only when the cache has accepted it, so a fill sent earlier would miss
   the store.
