@@ -432,9 +432,10 @@ Obligations of the load-store unit
 * Take every load response in its cycle.
 * Present a store only for a line that hit, with that response's way, which is below ``WAYS``.
 * Present no store after the notice cycle of a kill of its (set, way) if its way came from a hit response
-  received before that notice. Such a store would be dropped anyway, and L2 already has it. A presented
-  store to that (set, way) that was not accepted in the notice cycle is withdrawn in the next cycle and
-  looked up again, because after the notice cycle the cache would write it.
+  received before that notice, because the cache would write it into whatever line the way holds then.
+  Up to and in the notice cycle such a store is accepted and dropped, and L2 has it from the LSU. A
+  presented store to that (set, way) that was not accepted in the notice cycle is withdrawn in the next
+  cycle and looked up again.
 * Send no line request to L2 while a store to that line is between its lookup and its acceptance at
   ``st_req``. L2 takes the store only when the cache has accepted it, so a fill sent earlier would miss
   the store.
