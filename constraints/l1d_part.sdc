@@ -31,7 +31,11 @@ if {$part_mode eq "shift"} {
 }
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, which the model would count into every arc
+# on top of the top's own driver.
+if {![info exists ::part_views] || !$::part_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set scan_inputs [get_ports {scan_in[*]}]
@@ -68,3 +72,15 @@ if {$part_mode eq "shift"} {
 }
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# RESET
+# With scan_mode low, rst_n reaches only its boundary register, but synthesis merges the scan
+# bypass into the reset logic of every register, where case analysis does not cut it. Those paths
+# take setup only in shift, at 100 MHz; their hold stays checked in every mode.
+if {$part_mode ne "shift"} {
+    set bypass_ends {}
+    foreach pin [all_registers -data_pins] {
+        if {![string match rst_q* [get_full_name $pin]]} { lappend bypass_ends $pin }
+    }
+    set_false_path -setup -from [get_ports rst_n] -to $bypass_ends
+}

@@ -64,11 +64,14 @@ puts [format "MACROS %d data, %d check, row %.2f um, channels %.2f um" \
     [llength $data_macros] [llength $check_macros] $row_width $channel]
 
 set macro_height 42.0
+# The two rows stand apart by a few tracks. Abutted, the lower macro's top pin cannot be reached
+# without breaking M4 spacing to the macro above it.
+set row_gap 0.576
 foreach bank {0 1} {
     set ways [lsort -integer -index 1 [lsearch -all -inline -index 0 $data_macros $bank]]
     set checks [lsort -integer -index 1 [lsearch -all -inline -index 0 $check_macros $bank]]
     set order [concat [lrange $ways 0 3] $checks [lrange $ways 4 7]]
-    set y [expr {$margin + $core_height - (2 - $bank) * $macro_height}]
+    set y [expr {$margin + $core_height - (2 - $bank) * $macro_height - (1 - $bank) * $row_gap}]
     set y [expr {0.048 * floor($y / 0.048 + 1e-6)}]
     set x $margin
     foreach {left right} $order {

@@ -1,0 +1,103 @@
+set corners {slow fast}
+source flow/part/setup.tcl
+read_db $build/5_placed.odb
+read_sdc constraints/l1d_part.sdc
+source $platform/setRC.tcl
+# The platform prices clock wires at the M5 of a finished tree rather than its own average of 51 ohm/um.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
+
+# SRAM CLOCK PINS
+# The tree builder would give the twenty macros a tree of their own, early against the registers
+# and their hold. Take them off the clock and hang them on the register tree once it is built.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend macro_pins $pin
+    $pin disconnect
+}
+
+# CLOCK TREE
+clock_tree_synthesis -max_skew 25
+
+# SRAMS ON THE TREE
+# Each macro gets a buffer like the leaf buffer nearest to its clock pin, driven from that
+# leaf's own input, so that its clock arrives with the registers around it.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks && $driver ne "" && ![[$driver getMaster] isSequential]} {
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        lappend leaves [list $x $y $driver $input]
+    }
+}
+set count 0
+foreach pin $macro_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf
+        }
+    }
+    lassign $best x y driver input
+    set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$count"]
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr count
+}
+puts "SRAM CLOCKS $count macro clock pins on buffers beside their nearest leaves"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+
+# PORT BUDGETS AGAINST THE TREE
+set ::clock_tree_built 1
+read_sdc constraints/l1d_part.sdc
+set_propagated_clock [all_clocks]
+# Repair sees scan_en free, so that the chains get hold buffers at core clock, which covers the
+# slower shift. scan_mode stays low: its reset bypass would time rst_n straight into every
+# register's reset at core clock, a path that only the 100 MHz shift has.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# REPAIR
+# Both corners at once. Setup keeps 20 ps in hand for the routes, and hold 10 ps for the
+# flat timing of the top, which reads hold inside a block a few picoseconds worse.
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+save_stage 6_1_cts
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+source flow/part/report.tcl
