@@ -154,6 +154,12 @@ module mbist_tap_tb;
     $fatal(1);
   endtask
 
+  // WATCHDOG
+  initial begin
+    #1000000;
+    fail("the run did not end within 1 ms");
+  end
+
   // TEST
   // +expect_fail=N names the one fail bit that a stuck cell must set; without it every macro
   // must pass.

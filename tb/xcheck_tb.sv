@@ -178,6 +178,7 @@ module xcheck_tb;
         report_unknown("st_kill_valid", st_kill_valid, "clk");
         report_unknown("fill_ready", fill_ready, "clk");
         report_unknown("fill_done_valid", fill_done_valid, "clk");
+        report_unknown("fill_done_cancelled", fill_done_cancelled, "clk");
         report_unknown("inv_ready", inv_ready, "clk");
       end
     end
@@ -401,6 +402,14 @@ module xcheck_tb;
       @(negedge tck) tap_tms = 1'b0;
     end
   endtask
+
+  // WATCHDOG
+  // A handshake that never completes ends the run instead of holding it until the time-out.
+  initial begin
+    #50000;
+    $error("xcheck: FAIL, the run did not end within 50 us");
+    $fatal(1);
+  end
 
   // SEQUENCE
   // Power-on reset of every domain at once, longer than each minimum length, then initialization
