@@ -18,17 +18,19 @@ TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 
 .PHONY: check-own check-own-routed check-cases-own cell-models
 .PHONY: check-shares-part check-shares-top check-chains-part check-chains-top scan-shift-part scan-shift-top
-.PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-layout xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-layout
+.PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-part-layout mbist-layout
+.PHONY: xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-part-layout xcheck-layout
 .PHONY: check-ir-share
 
 # What the placed partition, the synthesized netlists and the RTL allow today.
 check-own: check-shares-part check-shares-top check-chains-part scan-shift-part mbist-rtl mbist-part-synth \
-    mbist-synth xcheck-rtl xcheck-synth check-cases-own
+    mbist-synth mbist-part-layout xcheck-rtl xcheck-synth xcheck-part-layout check-cases-own
 
 # Both routed levels, once they exist.
 check-own-routed:
 	$(MAKE) --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
-	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-layout xcheck-layout check-ir-share
+	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-part-layout mbist-layout \
+	    xcheck-part-layout xcheck-layout check-ir-share
 
 # CELL MODELS
 # The kit models its cells in RVT only. Copies renamed to the LVT and SLVT names stand in for those,
@@ -109,6 +111,11 @@ mbist-synth: cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_synth,-f $(CHECK_BUILD)/cells/cells.f $(TOP_SYNTH) $(PART_SYNTH) \
 	    $(MACRO_MODELS) tb/mbist_tap_tb.sv)
 
+# The top's RTL around the partition's netlist written from its layout.
+mbist-part-layout: check-chains-part cell-models
+	@$(call mbist_runs,$(CHECK_BUILD)/mbist_part_layout,-f $(CHECK_BUILD)/cells/cells.f $(TOP_RTL_NO_PART) \
+	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+
 mbist-layout: check-chains-top cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_layout,-f $(CHECK_BUILD)/cells/cells.f $(CHECK_BUILD)/top/l1d_top.v \
 	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv)
@@ -129,6 +136,11 @@ xcheck-synth: cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_synth
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_synth,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_SYNTH) \
 	    $(PART_SYNTH) $(MACRO_MODELS) tb/xcheck_tb.sv)
+
+xcheck-part-layout: check-chains-part cell-models
+	mkdir -p $(CHECK_BUILD)/xcheck_part_layout
+	@$(call run_bench,$(CHECK_BUILD)/xcheck_part_layout,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f \
+	    $(TOP_RTL_NO_PART) $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/xcheck_tb.sv)
 
 xcheck-layout: check-chains-top cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_layout
