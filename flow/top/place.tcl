@@ -16,7 +16,7 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -keep_res
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 
 # LEGALIZATION
 detailed_placement
