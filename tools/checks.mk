@@ -22,19 +22,21 @@ TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 .PHONY: xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-part-layout xcheck-layout
 .PHONY: check-ir-share
 
-# What the placed partition, the synthesized netlists and the RTL allow today.
+# What can be checked before routing.
 check-own: check-shares-part check-shares-top check-chains-part scan-shift-part mbist-rtl mbist-part-synth \
     mbist-synth mbist-part-layout xcheck-rtl xcheck-synth xcheck-part-layout check-cases-own
 
 # Both routed levels, once they exist.
 check-own-routed:
-	$(MAKE) --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
+	$(MAKE) -k --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
 	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-part-layout mbist-layout \
 	    xcheck-part-layout xcheck-layout check-ir-share
 
 # CELL MODELS
 # The kit models its cells in RVT only. Copies renamed to the LVT and SLVT names stand in for those,
-# whose function is the same.
+# whose function is the same. Flop and latch outputs get 10 ps in the copies, so that a flop on a
+# shallower branch of a built clock tree cannot change its output before a deeper flop has taken the
+# same edge; without delays the order of such events in zero time is the simulator's choice.
 cell-models: $(CHECK_BUILD)/cells/cells.f
 
 $(CHECK_BUILD)/cells/cells.f:
@@ -42,7 +44,8 @@ $(CHECK_BUILD)/cells/cells.f:
 	for vt in R L SL; do \
 	    for model in $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
 	        name=$$(basename $$model .v); \
-	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$${name/RVT/$$vt}.v; \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\tbuf (Q/\tbuf #0.01 (Q/' $$model \
+	            > $(@D)/$${name/RVT/$$vt}.v; \
 	    done; \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_DIR)/verilog/stdcell/empty.v > $(@D)/empty_$$vt.v; \
 	done
