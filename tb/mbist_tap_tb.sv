@@ -232,16 +232,18 @@ module mbist_tap_tb;
         fail("a ready output is not low while MBIST runs");
       end
     end
-    if (^status === 1'bx) begin
-      fail($sformatf("status holds unknown bits: %b", status));
-    end
 
     // RESULT
     $display("mbist_tap: done after %0d polls, pass %b, %0d fail bits set", polls, status[1], $countones(status[STATUS_BITS-1:2]));
     for (i = 0; i < MACROS; i = i + 1) begin
-      if (status[i + 2]) begin
+      if (status[i + 2] === 1'b1) begin
         $display("mbist_tap: fail bit %0d set", i);
+      end else if (status[i + 2] !== 1'b0) begin
+        $display("mbist_tap: fail bit %0d unknown", i);
       end
+    end
+    if (^status === 1'bx) begin
+      fail($sformatf("status holds unknown bits: %b", status));
     end
     if (status[STATUS_BITS-1:2] !== expected_fail) begin
       fail($sformatf("fail bits %h, expected %h", status[STATUS_BITS-1:2], expected_fail));
