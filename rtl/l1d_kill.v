@@ -59,8 +59,10 @@ module l1d_kill #(
   reg  [3*NOTICE_DEPTH-1:0]     notice_age;
   reg  [POINTER_BITS-1:0]       head;
   reg  [POINTER_BITS-1:0]       tail;
+  reg  [POINTER_BITS:0]         notice_count;
 
   wire                  pop;
+  wire                  retire;
   wire [COUNT_BITS-1:0] base;
   wire [COUNT_BITS-1:0] slot1;
   wire [COUNT_BITS-1:0] slot2;
@@ -95,7 +97,7 @@ module l1d_kill #(
 
   // REQUEST QUEUE
   // Entries shift toward index 0, and staged requests fill in behind the live ones in port order.
-  assign pop = (count != {COUNT_BITS{1'b0}}) & ~notice_live[tail];
+  assign pop = (count != {COUNT_BITS{1'b0}}) & (notice_count != NOTICE_DEPTH);
   assign base = count - pop;
   assign slot1 = base + staged_valid[0];
   assign slot2 = slot1 + staged_valid[1];
@@ -151,6 +153,7 @@ module l1d_kill #(
   assign head_ways = notice_ways[WAYS*head +: WAYS];
   assign head_first = head_ways & ~(head_ways - 1'b1);
   assign head_rest = head_ways & ~head_first;
+  assign retire = head_due & (head_rest == {WAYS{1'b0}});
 
   always @(*) begin
     head_index = 3'd0;
@@ -166,10 +169,12 @@ module l1d_kill #(
       notice_live <= {NOTICE_DEPTH{1'b0}};
       head <= {POINTER_BITS{1'b0}};
       tail <= {POINTER_BITS{1'b0}};
+      notice_count <= {(POINTER_BITS+1){1'b0}};
       notice_valid <= 1'b0;
       notice_set <= 8'd0;
       notice_way <= 3'd0;
     end else begin
+      notice_count <= notice_count + pop - retire;
       notice_valid <= head_due;
       if (head_due) begin
         notice_set <= notice_sets[8*head +: 8];
@@ -179,7 +184,7 @@ module l1d_kill #(
         notice_live[tail] <= 1'b1;
         tail <= tail + 1'b1;
       end
-      if (head_due && head_rest == {WAYS{1'b0}}) begin
+      if (retire) begin
         notice_live[head] <= 1'b0;
         head <= head + 1'b1;
       end

@@ -68,6 +68,9 @@ module l1d_rmw_sched #(
   wire [SLOT_BITS-1:0] alloc_index;
   wire [8*SLOT_BITS-1:0] pick;
   wire [7:0]           store_waiting;
+  reg  [8*SLOT_BITS-1:0] chosen;
+  reg  [7:0]           chosen_live;
+  wire [7:0]           store_ready_bank;
   wire [39:0]          wait_next;
 
   // lowest set bit of a vector
@@ -169,9 +172,12 @@ module l1d_rmw_sched #(
       end
       assign store_waiting[k] = |candidates;
       assign pick[k*SLOT_BITS +: SLOT_BITS] = rotate_pick(candidates, pointer[k*SLOT_BITS +: SLOT_BITS]);
-      assign want_read[k] = ~hold_active[k] & (store_waiting[k] | fill_pending[k]);
+
+      // The store to read next is picked a cycle ahead, and taken only if it still waits.
+      assign store_ready_bank[k] = chosen_live[k] & candidates[chosen[k*SLOT_BITS +: SLOT_BITS]];
+      assign want_read[k] = ~hold_active[k] & (store_ready_bank[k] | fill_pending[k]);
       assign read_set[8*k +: 8] = fill_pending[k] ? fill_set
-                                : entry_set[8*((k % 4)*PSQ_DEPTH + pick[k*SLOT_BITS +: SLOT_BITS]) +: 8];
+                                : entry_set[8*((k % 4)*PSQ_DEPTH + chosen[k*SLOT_BITS +: SLOT_BITS]) +: 8];
       assign want_write[k] = hold_active[k] & (hold_age[2*k +: 2] == 2'd3);
       assign write_set[8*k +: 8] = hold_set[8*k +: 8];
       assign write_fill[k] = fill_pending[k] & (fill_set == hold_set[8*k +: 8]);
@@ -192,15 +198,19 @@ module l1d_rmw_sched #(
       hold_active <= 8'd0;
       hold_age <= 16'd0;
       pointer <= {8*SLOT_BITS{1'b0}};
+      chosen <= {8*SLOT_BITS{1'b0}};
+      chosen_live <= 8'd0;
       wait_count <= 40'd0;
     end else begin
       wait_count <= wait_next;
+      chosen <= pick;
+      chosen_live <= store_waiting;
       for (j = 0; j < 8; j = j + 1) begin
         if (read_grant[j]) begin
           hold_active[j] <= 1'b1;
           hold_age[2*j +: 2] <= 2'd1;
           if (!fill_pending[j]) begin
-            pointer[j*SLOT_BITS +: SLOT_BITS] <= pick[j*SLOT_BITS +: SLOT_BITS] + 1'b1;
+            pointer[j*SLOT_BITS +: SLOT_BITS] <= chosen[j*SLOT_BITS +: SLOT_BITS] + 1'b1;
           end
         end else if (write_grant[j]) begin
           hold_active[j] <= 1'b0;
