@@ -75,12 +75,14 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESET
 # With scan_mode low, rst_n reaches only its boundary register, but synthesis merges the scan
-# bypass into the reset logic of every register, where case analysis does not cut it. Those paths
-# take setup only in shift, at 100 MHz; their hold stays checked in every mode.
+# bypass into the reset logic of every register, where case analysis does not cut it. In func and
+# mbist such a path changes nothing, so its setup may take a second cycle; its hold stays on the
+# first edge, which shift also needs.
 if {$part_mode ne "shift"} {
     set bypass_ends {}
     foreach pin [all_registers -data_pins] {
         if {![string match rst_q* [get_full_name $pin]]} { lappend bypass_ends $pin }
     }
-    set_false_path -setup -from [get_ports rst_n] -to $bypass_ends
+    set_multicycle_path -setup 2 -from [get_ports rst_n] -to $bypass_ends
+    set_multicycle_path -hold 1 -from [get_ports rst_n] -to $bypass_ends
 }

@@ -25,7 +25,20 @@ clock_tree_synthesis -max_skew 25
 
 # SRAMS ON THE TREE
 # Each macro gets a buffer like the leaf buffer nearest to its clock pin, driven from that
-# leaf's own input, so that its clock arrives with the registers around it.
+# leaf's own input, so that its clock arrives with the registers around it. Leaves behind a
+# clock gate are passed over, since the macros take the free-running clock.
+proc ungated {net} {
+    while {[$net getBTerms] eq ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 1
+}
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -38,12 +51,11 @@ foreach net [$block getNets] {
             incr sinks
         }
     }
-    if {$sinks && $driver ne "" && ![[$driver getMaster] isSequential]} {
-        set input [[$driver findITerm A] getNet]
-        if {$input eq "NULL"} continue
-        lassign [$driver getLocation] x y
-        lappend leaves [list $x $y $driver $input]
-    }
+    if {!$sinks || $driver eq "" || [$driver findITerm A] eq "NULL"} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || ![ungated $input]} continue
+    lassign [$driver getLocation] x y
+    lappend leaves [list $x $y $driver $input]
 }
 set count 0
 foreach pin $macro_pins {
@@ -90,7 +102,7 @@ estimate_parasitics -placement
 # flat timing of the top, which reads hold inside a block a few picoseconds worse.
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -21,18 +21,19 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental
 check_placement
 save_stage 6_2_grt
 
-# Detailed routing starts only with setup within 10 ps and hold met.
+# Detailed routing starts only with setup within 2% of the period and hold within 5 ps; the
+# routed repair below takes the rest.
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "GLOBAL ROUTE setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < -10 || $hold_slack < 0} {
+if {$setup_slack < -18 || $hold_slack < -5} {
     puts "GLOBAL ROUTE timing too far off for detailed routing"
     exit 1
 }
@@ -45,6 +46,11 @@ if {[check_antennas] > 0} { repair_antennas -jumper_only }
 set_thread_count 8
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
     -droute_time_limit 3000 -verbose 1
+
+# REPAIR ON EXTRACTED ROUTES
+repair_routed_timing -setup_margin 0 -hold_margin 5 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -output_drc $build/route_drc.rpt -droute_time_limit 1500]
 set_thread_count 4
 save_stage 6_3_route
 
