@@ -15,11 +15,6 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# The bench holds the whole cache, so the top's tag macros need their model here too.
-[[macro]]
-name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.v"]
-
 # The partition is tested where it stands, in the top's bench, which also holds the tag macros.
 [[macro]]
 name = "fakeram7_256x34"
