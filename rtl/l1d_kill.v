@@ -1,7 +1,7 @@
 // Kill command queue to the partitions, store kill notices and the store drop check.
 module l1d_kill #(
   parameter WAYS = 8,
-  parameter REQUEST_DEPTH = 12,
+  parameter REQUEST_DEPTH = 16,      // a power of two
   parameter NOTICE_DEPTH = 8        // a power of two
 ) (
   input  wire            clk,
@@ -47,9 +47,14 @@ module l1d_kill #(
   // Backpressure counts every possible request, staged or arriving. Six more can come after it is raised.
   localparam THRESHOLD = REQUEST_DEPTH - 6;
 
+  localparam SLOT_BITS = $clog2(REQUEST_DEPTH);
+
   reg  [COUNT_BITS-1:0]     count;
+  reg  [REQUEST_DEPTH-1:0]      request_live;
   reg  [8*REQUEST_DEPTH-1:0]    request_set;
   reg  [WAYS*REQUEST_DEPTH-1:0] request_ways;
+  reg  [SLOT_BITS-1:0]          request_head;
+  reg  [SLOT_BITS-1:0]          request_tail;
   reg  [2:0]                    staged_valid;
   reg  [23:0]                   staged_set;
   reg  [3*WAYS-1:0]             staged_ways;
@@ -63,9 +68,9 @@ module l1d_kill #(
 
   wire                  pop;
   wire                  retire;
-  wire [COUNT_BITS-1:0] base;
-  wire [COUNT_BITS-1:0] slot1;
-  wire [COUNT_BITS-1:0] slot2;
+  wire [SLOT_BITS-1:0]  slot1;
+  wire [SLOT_BITS-1:0]  slot2;
+  wire [SLOT_BITS-1:0]  tail_next;
   wire [COUNT_BITS-1:0] count_next;
   wire [COUNT_BITS-1:0] arriving;
   wire                  head_due;
@@ -96,35 +101,51 @@ module l1d_kill #(
   end
 
   // REQUEST QUEUE
-  // Entries shift toward index 0, and staged requests fill in behind the live ones in port order.
+  // A ring, written in port order from the tail and read one entry a cycle from the head.
   assign pop = (count != {COUNT_BITS{1'b0}}) & (notice_count != NOTICE_DEPTH);
-  assign base = count - pop;
-  assign slot1 = base + staged_valid[0];
+  assign slot1 = request_tail + staged_valid[0];
   assign slot2 = slot1 + staged_valid[1];
-  assign count_next = slot2 + staged_valid[2];
+  assign tail_next = slot2 + staged_valid[2];
+  assign count_next = count - pop + staged_valid[0] + staged_valid[1] + staged_valid[2];
   assign arriving = {{COUNT_BITS-2{1'b0}}, 2'd0 + pipe0_valid + pipe1_valid + fill_valid};
   assign backpressure = count_next + arriving >= THRESHOLD;
 
   integer i;
   always @(posedge clk) begin
-    for (i = 0; i < REQUEST_DEPTH - 1; i = i + 1) begin
-      if (pop) begin
-        request_set[8*i +: 8] <= request_set[8*(i+1) +: 8];
-        request_ways[WAYS*i +: WAYS] <= request_ways[WAYS*(i+1) +: WAYS];
-      end
-    end
     for (i = 0; i < REQUEST_DEPTH; i = i + 1) begin
-      if (staged_valid[0] && base == i[COUNT_BITS-1:0]) begin
+      if (staged_valid[0] && request_tail == i[SLOT_BITS-1:0]) begin
         request_set[8*i +: 8] <= staged_set[7:0];
         request_ways[WAYS*i +: WAYS] <= staged_ways[WAYS-1:0];
       end
-      if (staged_valid[1] && slot1 == i[COUNT_BITS-1:0]) begin
+      if (staged_valid[1] && slot1 == i[SLOT_BITS-1:0]) begin
         request_set[8*i +: 8] <= staged_set[15:8];
         request_ways[WAYS*i +: WAYS] <= staged_ways[2*WAYS-1:WAYS];
       end
-      if (staged_valid[2] && slot2 == i[COUNT_BITS-1:0]) begin
+      if (staged_valid[2] && slot2 == i[SLOT_BITS-1:0]) begin
         request_set[8*i +: 8] <= staged_set[23:16];
         request_ways[WAYS*i +: WAYS] <= staged_ways[3*WAYS-1:2*WAYS];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_live <= {REQUEST_DEPTH{1'b0}};
+      request_head <= {SLOT_BITS{1'b0}};
+      request_tail <= {SLOT_BITS{1'b0}};
+    end else begin
+      for (i = 0; i < REQUEST_DEPTH; i = i + 1) begin
+        if ((staged_valid[0] && request_tail == i[SLOT_BITS-1:0])
+            || (staged_valid[1] && slot1 == i[SLOT_BITS-1:0])
+            || (staged_valid[2] && slot2 == i[SLOT_BITS-1:0])) begin
+          request_live[i] <= 1'b1;
+        end else if (pop && request_head == i[SLOT_BITS-1:0]) begin
+          request_live[i] <= 1'b0;
+        end
+      end
+      request_tail <= tail_next;
+      if (pop) begin
+        request_head <= request_head + 1'b1;
       end
     end
   end
@@ -143,8 +164,8 @@ module l1d_kill #(
   end
 
   always @(posedge clk) begin
-    kill_set <= request_set[7:0];
-    kill_ways <= request_ways[WAYS-1:0];
+    kill_set <= request_set[8*request_head +: 8];
+    kill_ways <= request_ways[WAYS*request_head +: WAYS];
   end
 
   // NOTICE QUEUE
@@ -198,8 +219,8 @@ module l1d_kill #(
       end
     end
     if (pop) begin
-      notice_sets[8*tail +: 8] <= request_set[7:0];
-      notice_ways[WAYS*tail +: WAYS] <= request_ways[WAYS-1:0];
+      notice_sets[8*tail +: 8] <= request_set[8*request_head +: 8];
+      notice_ways[WAYS*tail +: WAYS] <= request_ways[WAYS*request_head +: WAYS];
       notice_age[3*tail +: 3] <= 3'd1;
     end
     if (head_due) begin
@@ -215,7 +236,7 @@ module l1d_kill #(
   genvar q;
   generate
     for (q = 0; q < REQUEST_DEPTH; q = q + 1) begin : g_request
-      assign queued_hit[q] = (count > q) & (request_set[8*q +: 8] == query_set) & |(request_ways[WAYS*q +: WAYS] & query_onehot);
+      assign queued_hit[q] = request_live[q] & (request_set[8*q +: 8] == query_set) & |(request_ways[WAYS*q +: WAYS] & query_onehot);
     end
     for (q = 0; q < 3; q = q + 1) begin : g_staged
       assign staged_hit[q] = staged_valid[q] & (staged_set[8*q +: 8] == query_set) & |(staged_ways[WAYS*q +: WAYS] & query_onehot);
