@@ -25,10 +25,10 @@ TOP_MODE_SDCS := $(wildcard constraints/l1d_top_*.sdc)
 TOP_FLOW_SDC := constraints/l1d_top_func.sdc
 
 # PARTITION VIEWS
-# Until the partition's flow writes views of its routed layout, the top is built against an
-# abstract of the placed partition.
+# The top is built against the views of the routed partition once its routing exists, and against
+# an abstract of the placed partition before that.
 PART_BUILD := build/l1d_part
-PART_VIEWS := $(TOP_BUILD)/abstract
+PART_VIEWS := $(if $(wildcard $(PART_BUILD)/6_final.def),$(PART_BUILD)/views,$(TOP_BUILD)/abstract)
 PART_LEF := $(PART_VIEWS)/l1d_part.lef
 PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
@@ -101,7 +101,7 @@ $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/l1d_top.v $(PART_LEF) $(PA
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 	$(layout_settings) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1
 
-place_INPUTS = $(TOP_BUILD)/floorplan.odb flow/top/place.tcl
+place_INPUTS = $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.tcl
 place_SETTINGS = $(layout_settings)
 place-top: $(TOP_BUILD)/placed.def
 

@@ -552,22 +552,23 @@ Scan
 
 The design has full scan with 40 chains whose lengths are within 2% of each other. Flops become scan
 flops after the floorplan and are stitched in placement order after the first global placement. The TAP's
-flops (the ``tck`` domain) are not on the chains, because the TAP sets up the test, and they use the
-kit's asynchronous-reset flop.
+own flops are not on the chains, because the TAP sets up the test, and they use the kit's
+asynchronous-reset flop. The other ``tck`` flops of the test controller are scan flops like the rest.
 
 Each partition carries ten fixed chain segments with their own ports (``scan_in[9:0]``,
-``scan_out[9:0]``). Chain 10 ``p`` + ``j`` of the top runs from ``scan_in`` through top flops near its
-pins, through segment ``j`` of ``u_partp``, and through more top flops to ``scan_out``. Every one of the
-40 chains therefore crosses exactly one partition, and the four partitions' 40 segments are all used.
+``scan_out[9:0]``). Chain 10 ``p`` + ``j`` of the top runs from ``scan_in`` through its share of the top's
+flops, in placement order towards the ports of ``u_partp``, then through segment ``j`` of ``u_partp`` and a
+lockup latch to ``scan_out``. Every one of the 40 chains therefore crosses exactly one partition, and the
+four partitions' 40 segments are all used.
 Because the four instances are identical, balancing the ten segments inside the partition and the top's
 share over the 40 chains is enough for the 2% target.
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the launching
 flop's clock) goes wherever a chain crosses a partition boundary or changes clock:
 
-* in the top, before each partition segment's ``scan_in``
-* in the partition, at the end of each segment, before ``scan_out``
-* in the top, at each change between the ``clk`` and ``hclk`` flops of a chain
+* in the partition, at the start of each segment, behind ``scan_in``
+* in the top, behind each partition segment's ``scan_out``
+* in the top, at each change between the ``clk``, ``hclk`` and ``tck`` flops of a chain
 
 Each clock's flops are kept together within a chain so that a chain changes clock as few times as
 possible. A latch adds no shift cycle.

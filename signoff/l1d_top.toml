@@ -1,9 +1,10 @@
 include = "signoff/l1d_top.limits.toml"
 design = "designs/l1d_top.json"
 
-# Views of the partition; the flow builds against an abstract of the placed partition until its routed views exist.
+# Views of the routed partition. Make passes the abstract of the placed partition instead while the
+# partition is not routed.
 [vars]
-part_views = "build/l1d_top/abstract"
+part_views = "build/l1d_part/views"
 
 [files]
 synth = "build/l1d_top/synth/l1d_top.v"

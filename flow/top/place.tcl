@@ -13,6 +13,9 @@ set_effort high
 set_macro_extension 2
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
