@@ -77,3 +77,7 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {
 set_max_delay 900 -ignore_clock_latency -from [get_clocks {hclk tck}] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks {hclk tck}]
 set_false_path -hold -from [get_clocks {hclk tck}] -to [get_clocks clk]
+
+# The partitions' MBIST fail bits hold still from done until the next start, and the TAP captures them only
+# after done has passed its synchronizer into tck, two tck periods later. One tck period bounds them.
+set_max_delay 10000 -ignore_clock_latency -from [get_pins {u_part*/mbist_fail[*]}] -to [get_clocks tck]

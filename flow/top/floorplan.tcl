@@ -139,8 +139,9 @@ proc hold_near_ports {name units ports depth height} {
 # The arbiter, scheduler and invalidate buffer read the requests as they arrive.
 hold_near_ports arbiter {u_arbiter.* u_rmw_sched.* u_inval.*} {ld0_req_* ld1_req_* st_req_* inv_*} 70.0 140.0
 
-# The fill buffer takes the L2 beats at the south end.
-hold_near_ports fill {u_fill.*} {fill_*} 70.0 100.0
+# The fill buffer takes the L2 beats at the south end. Its region reaches twice as far east as the others,
+# so that the buffer can stand between its pins and the east partitions, which its data must reach in a cycle.
+hold_near_ports fill {u_fill.*} {fill_*} 140.0 100.0
 
 # Each load port's response registers drive its data pins.
 hold_near_ports response0 {u_resp0.*} {ld0_rsp_*} 50.0 60.0

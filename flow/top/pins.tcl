@@ -3,6 +3,8 @@
 # the arbiter reads in the cycle they arrive, sit in the middle beside it; the wide data buses, which
 # only meet registers, take the ends. Load pipe 0 is on the north side with its tag row and pipe 1 on
 # the south side with its own, and the L2 fill bus enters at the south end through the unit's channel.
+# The fill line address and handshake sit against the fill data, so that the fill buffer, which takes
+# the line address in its arrival cycle, lies beside all of its pins.
 set west_order {
   ld0_rsp_data
   ld0_rsp_valid
@@ -30,18 +32,18 @@ set west_order {
   inv_valid
   inv_ready
   inv_line
-  fill_valid
-  fill_ready
-  fill_beat
-  fill_line
-  fill_done_valid
-  fill_done_cancelled
   ld1_rsp_valid
   ld1_rsp_hit
   ld1_rsp_way
   ld1_rsp_corrected
   ld1_rsp_uncorrectable
   ld1_rsp_data
+  fill_done_valid
+  fill_done_cancelled
+  fill_valid
+  fill_ready
+  fill_beat
+  fill_line
   fill_data
 }
 
