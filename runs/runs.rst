@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+One row for each layout run that decided something. Timing is at the SS corner with 5% OCV and the
+specification's uncertainty; placed figures use the placer's wire estimates and ideal clocks, routed ones
+the extracted routes. Area is the standard-cell area unless the row says otherwise. A record of each run
+stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 9 9 9 8 9 8 12 12
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - ``part-place-1``
+     - l1d_part
+     - placed
+     - -118.3
+     - -1.70
+     - -6.3
+     - n/a
+     - n/a
+     - 18,532 with macros
+     - ed9fcaa
+   * - ``part-place-2``
+     - l1d_part
+     - placed
+     - 0.0
+     - 0
+     - +18.7
+     - n/a
+     - n/a
+     - 18,638 with macros
+     - 0de0402
+   * - ``top-place-1``
+     - l1d_top
+     - placed
+     - -253
+     - -521
+     -
+     - n/a
+     - n/a
+     -
+     - 8422d59
+   * - ``top-place-2``
+     - l1d_top
+     - placed
+     - -106
+     - -0.77
+     - +31
+     - n/a
+     - n/a
+     - 132,522 with macros
+     - db5171b
+   * - ``part-route-1``
+     - l1d_part
+     - routed, sign-off
+     - 0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 6,351
+     - 9f7db85
