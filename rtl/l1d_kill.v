@@ -111,6 +111,11 @@ module l1d_kill #(
   assign backpressure = count_next + arriving >= THRESHOLD;
 
   integer i;
+  integer r;
+  integer n;
+  integer m;
+  integer w;
+
   always @(posedge clk) begin
     for (i = 0; i < REQUEST_DEPTH; i = i + 1) begin
       if (staged_valid[0] && request_tail == i[SLOT_BITS-1:0]) begin
@@ -134,13 +139,13 @@ module l1d_kill #(
       request_head <= {SLOT_BITS{1'b0}};
       request_tail <= {SLOT_BITS{1'b0}};
     end else begin
-      for (i = 0; i < REQUEST_DEPTH; i = i + 1) begin
-        if ((staged_valid[0] && request_tail == i[SLOT_BITS-1:0])
-            || (staged_valid[1] && slot1 == i[SLOT_BITS-1:0])
-            || (staged_valid[2] && slot2 == i[SLOT_BITS-1:0])) begin
-          request_live[i] <= 1'b1;
-        end else if (pop && request_head == i[SLOT_BITS-1:0]) begin
-          request_live[i] <= 1'b0;
+      for (r = 0; r < REQUEST_DEPTH; r = r + 1) begin
+        if ((staged_valid[0] && request_tail == r[SLOT_BITS-1:0])
+            || (staged_valid[1] && slot1 == r[SLOT_BITS-1:0])
+            || (staged_valid[2] && slot2 == r[SLOT_BITS-1:0])) begin
+          request_live[r] <= 1'b1;
+        end else if (pop && request_head == r[SLOT_BITS-1:0]) begin
+          request_live[r] <= 1'b0;
         end
       end
       request_tail <= tail_next;
@@ -178,9 +183,9 @@ module l1d_kill #(
 
   always @(*) begin
     head_index = 3'd0;
-    for (i = WAYS - 1; i >= 0; i = i - 1) begin
-      if (head_ways[i]) begin
-        head_index = i[2:0];
+    for (w = WAYS - 1; w >= 0; w = w - 1) begin
+      if (head_ways[w]) begin
+        head_index = w[2:0];
       end
     end
   end
@@ -202,29 +207,37 @@ module l1d_kill #(
         notice_way <= head_index;
       end
       if (pop) begin
-        notice_live[tail] <= 1'b1;
         tail <= tail + 1'b1;
       end
       if (retire) begin
-        notice_live[head] <= 1'b0;
         head <= head + 1'b1;
+      end
+      for (n = 0; n < NOTICE_DEPTH; n = n + 1) begin
+        if (retire && head == n[POINTER_BITS-1:0]) begin
+          notice_live[n] <= 1'b0;
+        end else if (pop && tail == n[POINTER_BITS-1:0]) begin
+          notice_live[n] <= 1'b1;
+        end
       end
     end
   end
 
+  // Entries are written by a compare with each index, because a write at a computed bit offset is read
+  // differently by the simulator and by synthesis front ends when the offset runs past the vector.
   always @(posedge clk) begin
-    for (i = 0; i < NOTICE_DEPTH; i = i + 1) begin
-      if (notice_age[3*i +: 3] != 3'd7) begin
-        notice_age[3*i +: 3] <= notice_age[3*i +: 3] + 3'd1;
+    for (m = 0; m < NOTICE_DEPTH; m = m + 1) begin
+      if (pop && tail == m[POINTER_BITS-1:0]) begin
+        notice_sets[8*m +: 8] <= request_set[8*request_head +: 8];
+        notice_ways[WAYS*m +: WAYS] <= request_ways[WAYS*request_head +: WAYS];
+        notice_age[3*m +: 3] <= 3'd1;
+      end else begin
+        if (head_due && head == m[POINTER_BITS-1:0]) begin
+          notice_ways[WAYS*m +: WAYS] <= head_rest;
+        end
+        if (notice_age[3*m +: 3] != 3'd7) begin
+          notice_age[3*m +: 3] <= notice_age[3*m +: 3] + 3'd1;
+        end
       end
-    end
-    if (pop) begin
-      notice_sets[8*tail +: 8] <= request_set[8*request_head +: 8];
-      notice_ways[WAYS*tail +: WAYS] <= request_ways[WAYS*request_head +: WAYS];
-      notice_age[3*tail +: 3] <= 3'd1;
-    end
-    if (head_due) begin
-      notice_ways[WAYS*head +: WAYS] <= head_rest;
     end
   end
 

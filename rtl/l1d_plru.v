@@ -26,6 +26,8 @@ module l1d_plru #(
   input  wire [7:0]      init_set
 );
 
+  localparam UPDATE = WAYS + 9;   // valid, set and row of one update
+
   wire [256*WAYS-1:0] rows;
   reg  [WAYS-1:0]     read0_row;
   reg  [WAYS-1:0]     read1_row;
@@ -61,6 +63,8 @@ module l1d_plru #(
   wire [WAYS-1:0]     next0;
   wire [WAYS-1:0]     next1;
   wire [WAYS-1:0]     next_use;
+  wire [3*UPDATE-1:0] writing;
+  wire [3*UPDATE-1:0] written;
 
   // Set the way's bit, and when every bit is then set keep only that way's.
   function [WAYS-1:0] touch;
@@ -73,36 +77,18 @@ module l1d_plru #(
     end
   endfunction
 
-  // a row with the update that is being written in this cycle
-  function [WAYS-1:0] pending;
-    input [7:0]      set;
-    input [WAYS-1:0] state_row;
+  // A row with the newest of three updates of its set applied, the first in the list taking precedence.
+  function [WAYS-1:0] newest;
+    input [7:0]          set;
+    input [WAYS-1:0]     row;
+    input [3*UPDATE-1:0] updates;
+    integer u;
     begin
-      if (last1_valid && last1_set == set) begin
-        pending = last1_row;
-      end else if (last0_valid && last0_set == set) begin
-        pending = last0_row;
-      end else if (last_use_valid && last_use_set == set) begin
-        pending = last_use_row;
-      end else begin
-        pending = state_row;
-      end
-    end
-  endfunction
-
-  // a row read in the cycle before, with the two updates it could not see yet
-  function [WAYS-1:0] fresh;
-    input [7:0]      set;
-    input [WAYS-1:0] read_row;
-    begin
-      if (prior1_valid && prior1_set == set) begin
-        fresh = pending(set, prior1_row);
-      end else if (prior0_valid && prior0_set == set) begin
-        fresh = pending(set, prior0_row);
-      end else if (prior_use_valid && prior_use_set == set) begin
-        fresh = pending(set, prior_use_row);
-      end else begin
-        fresh = pending(set, read_row);
+      newest = row;
+      for (u = 2; u >= 0; u = u - 1) begin
+        if (updates[UPDATE*u+WAYS+8] && updates[UPDATE*u+WAYS +: 8] == set) begin
+          newest = updates[UPDATE*u +: WAYS];
+        end
       end
     end
   endfunction
@@ -112,7 +98,13 @@ module l1d_plru #(
   // cycle after, so neither the 256 to 1 multiplexer nor the fan-out to 256 rows is on the update path.
   // A victim is chosen from the state before the hits of its cycle and applied in the next cycle ahead of
   // that cycle's hits, which gives the same state as the order port 0, port 1, victim.
-  assign use_row = pending(use_set, rows[WAYS*use_set +: WAYS]);
+  assign writing = {last_use_valid, last_use_set, last_use_row,
+                    last0_valid, last0_set, last0_row,
+                    last1_valid, last1_set, last1_row};
+  assign written = {prior_use_valid, prior_use_set, prior_use_row,
+                    prior0_valid, prior0_set, prior0_row,
+                    prior1_valid, prior1_set, prior1_row};
+  assign use_row = newest(use_set, rows[WAYS*use_set +: WAYS], writing);
 
   always @(posedge clk) begin
     read0_row <= rows[WAYS*read0_set +: WAYS];
@@ -124,9 +116,10 @@ module l1d_plru #(
   end
 
   // UPDATES IN ORDER: VICTIM, PORT 0, PORT 1
-  assign fresh_use = fresh(victim_set, victim_row);
-  assign fresh0 = fresh(hit0_set, read0_row);
-  assign fresh1 = fresh(hit1_set, read1_row);
+  // A row read in the cycle before misses the updates written in that cycle and in this one.
+  assign fresh_use = newest(victim_set, newest(victim_set, victim_row, written), writing);
+  assign fresh0 = newest(hit0_set, newest(hit0_set, read0_row, written), writing);
+  assign fresh1 = newest(hit1_set, newest(hit1_set, read1_row, written), writing);
   assign next_use = init_active ? {WAYS{1'b0}} : touch(fresh_use, victim_way);
   assign row0 = (victim_valid & (victim_set == hit0_set)) ? next_use : fresh0;
   assign next0 = touch(row0, hit0_way);

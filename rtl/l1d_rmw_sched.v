@@ -193,6 +193,7 @@ module l1d_rmw_sched #(
 
   // A write needs three slots after its read, so the write-hold base has been loaded.
   integer j;
+  integer g;
   always @(posedge clk) begin
     if (!rst_n) begin
       hold_active <= 8'd0;
@@ -222,9 +223,9 @@ module l1d_rmw_sched #(
   end
 
   always @(posedge clk) begin
-    for (j = 0; j < 8; j = j + 1) begin
-      if (read_grant[j]) begin
-        hold_set[8*j +: 8] <= read_set[8*j +: 8];
+    for (g = 0; g < 8; g = g + 1) begin
+      if (read_grant[g]) begin
+        hold_set[8*g +: 8] <= read_set[8*g +: 8];
       end
     end
   end

@@ -47,16 +47,8 @@ module l1d_valid_bits #(
   wire                clear2_valid;
   wire [7:0]          clear2_set;
   wire [WAYS-1:0]     clear2_ways;
-
-  // the ways a read must see cleared although their flops clear only at the end of this cycle
-  function [WAYS-1:0] landing;
-    input [7:0] set;
-    begin
-      landing = ({WAYS{held0_valid & (held0_set == set)}} & held0_ways)
-              | ({WAYS{held1_valid & (held1_set == set)}} & held1_ways)
-              | ({WAYS{held2_valid & (held2_set == set)}} & held2_ways);
-    end
-  endfunction
+  wire [23:0]         read_sets;
+  wire [3*WAYS-1:0]   read_rows;
 
   // CLEARS LAND A CYCLE LATER
   // Every clear is registered and written in the next cycle, so the late compare result and the victim
@@ -78,9 +70,25 @@ module l1d_valid_bits #(
   assign clear2_ways = init_active ? {WAYS{1'b1}} : held2_ways;
 
   // READ
-  assign read0_row = rows[WAYS*read0_set +: WAYS] & ~landing(read0_set);
-  assign read1_row = rows[WAYS*read1_set +: WAYS] & ~landing(read1_set);
-  assign read2_row = rows[WAYS*read2_set +: WAYS] & ~landing(read2_set);
+  // A read also sees the ways whose clear is being written in this cycle.
+  genvar r;
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : g_read
+      wire [7:0]      set;
+      wire [WAYS-1:0] landing;
+
+      assign set = read_sets[8*r +: 8];
+      assign landing = ({WAYS{held0_valid & (held0_set == set)}} & held0_ways)
+                     | ({WAYS{held1_valid & (held1_set == set)}} & held1_ways)
+                     | ({WAYS{held2_valid & (held2_set == set)}} & held2_ways);
+      assign read_rows[WAYS*r +: WAYS] = rows[WAYS*set +: WAYS] & ~landing;
+    end
+  endgenerate
+
+  assign read_sets = {read2_set, read1_set, read0_set};
+  assign read0_row = read_rows[WAYS-1:0];
+  assign read1_row = read_rows[2*WAYS-1:WAYS];
+  assign read2_row = read_rows[3*WAYS-1:2*WAYS];
 
   // ROWS
   // Each row has its own clock gate, opened only by a clear, a fill or initialization of its set.
