@@ -279,6 +279,12 @@ never later. Responses of one port come in order, and the port must take every r
 the doubleword as L2 filled it with every store accepted before the load applied, and a miss returns zero
 data, way 0 and no error flags.
 
+In every cycle in which ``ldN_rsp_valid`` is low, ``ldN_rsp_data``, ``ldN_rsp_hit``, ``ldN_rsp_way``,
+``ldN_rsp_corrected`` and ``ldN_rsp_uncorrectable`` are 0, and so is ``fill_done_cancelled`` while
+``fill_done_valid`` is low. The one exception is the ``clk`` cycle that ends at the third edge after
+``rst_n`` falls, in which the reset already withholds the valids and these outputs can still carry the
+withheld response.
+
 ``ldN_req_ready`` is low in these cycles, and high otherwise:
 
 * from reset until initialization has finished, and while MBIST runs
@@ -559,7 +565,8 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1. ``trst_n`` resets it asynchronously into Test-Logic-Reset, also with
-``tck`` stopped. The instruction register is 4 bits and captures 0001.
+``tck`` stopped. The instruction register is 4 bits and captures 0001. ``tap_tdo`` is 0 from the falling
+edge of ``tck`` in every state other than Shift-IR and Shift-DR.
 
 .. list-table:: Instructions
    :header-rows: 1

@@ -182,6 +182,7 @@ module l1d_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
     rng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (rng_state == 0)
       rng_state = 1;

@@ -21,13 +21,16 @@
   bit ahb_aborted;
 
   // AHB-LITE MASTER
-  // One transfer at a time; a fall of hresetn ends the transfer as the master's own reset would.
+  // One transfer at a time, none while hresetn is low; a fall of hresetn ends the transfer as the master's
+  // own reset would.
   task automatic ahb_transfer(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
                               output bit [31:0] rdata);
     int waited;
     ahb_aborted = 1'b0;
     rdata = '0;
     @(negedge hclk);
+    while (hresetn !== 1'b1)
+      @(negedge hclk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = addr;
@@ -174,6 +177,43 @@
   // TDO MONITOR
   realtime tck_fall_time;
   bit tdo_check_on;
+
+  // The bench follows the TAP controller from tap_tms; tap_tdo must be 0 outside the two shift states.
+  typedef enum int {TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+                    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+                    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR} tap_state_t;
+  tap_state_t tap_state = TAP_RESET;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (trst_n !== 1'b1) begin
+      tap_state <= TAP_RESET;
+    end else begin
+      if (tdo_check_on && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tap_tdo !== 1'b0)
+        fail($sformatf("tap_tdo is %b in TAP state %s", tap_tdo, tap_state.name()));
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
 
   always @(negedge tck)
     tck_fall_time = $realtime;

@@ -46,6 +46,7 @@
   int unsigned count_misses;
   int unsigned count_carried;
   int unsigned count_store_withdrawn;
+  int unsigned last_store_accepted;
 
   bit ready_history [2][16];
   bit last_ld_ready [2];
@@ -54,6 +55,7 @@
   bit last_inv_ready;
 
   bit in_reset;
+  bit mbist_expected;
   int unsigned reset_fall;
   int unsigned reset_rise;
   int unsigned ready_allowed_from;
@@ -63,13 +65,26 @@
   bit x_check_on;
 
   event sampled;
-  int edges_in_reset;
+
+  // Edges of clk counted from the fall of rst_n and from the first edge that samples it high.
+  int unsigned clk_edges;
+  int unsigned rst_fall_edge;
+  int unsigned rst_rise_edge = 32'hFFFF_FFFF;
+  int unsigned edge_after_fall;
+  int unsigned edge_after_rise;
+  bit reset_event = 1'b1;
 
   always @(posedge clk)
-    if (rst_n !== 1'b1)
-      edges_in_reset++;
-    else
-      edges_in_reset = 0;
+    clk_edges++;
+
+  always @(negedge rst_n) begin
+    rst_fall_edge = clk_edges;
+    rst_rise_edge = 32'hFFFF_FFFF;
+    reset_event = 1'b1;
+  end
+
+  always @(posedge rst_n)
+    rst_rise_edge = clk_edges + 1;
 
   // RANDOM AND WORKLOAD POOLS
   bit [7:0]  pool_sets [$];
@@ -378,6 +393,7 @@
     if (trace)
       note($sformatf("store %h way %0d be %h data %h", st_current.addr, st_current.way, st_current.be, st_current.data));
     mem_store(st_current.addr[45:3], st_current.be, st_current.data);
+    last_store_accepted = cyc;
     st_pending = 1'b0;
     count_stores++;
   endfunction
@@ -417,6 +433,20 @@
     end
   endfunction
 
+  // Response fields are zero while their valid is low, except while the reset withholds a response.
+  function automatic void check_idle_outputs(input bit withheld);
+    if (withheld)
+      return;
+    if (ld0_rsp_valid !== 1'b1 && {ld0_rsp_data, ld0_rsp_hit, ld0_rsp_way, ld0_rsp_corrected, ld0_rsp_uncorrectable} !== '0)
+      fail($sformatf("ld0 response fields %h %b %0d %b %b while ld0_rsp_valid is low", ld0_rsp_data, ld0_rsp_hit,
+                     ld0_rsp_way, ld0_rsp_corrected, ld0_rsp_uncorrectable));
+    if (ld1_rsp_valid !== 1'b1 && {ld1_rsp_data, ld1_rsp_hit, ld1_rsp_way, ld1_rsp_corrected, ld1_rsp_uncorrectable} !== '0)
+      fail($sformatf("ld1 response fields %h %b %0d %b %b while ld1_rsp_valid is low", ld1_rsp_data, ld1_rsp_hit,
+                     ld1_rsp_way, ld1_rsp_corrected, ld1_rsp_uncorrectable));
+    if (fill_done_valid !== 1'b1 && fill_done_cancelled !== 1'b0)
+      fail("fill_done_cancelled high while fill_done_valid is low");
+  endfunction
+
   task automatic sample_ports();
     bit ready [2];
     bit quiet_outputs;
@@ -431,31 +461,46 @@
       if (!in_reset) begin
         in_reset = 1'b1;
         reset_fall = cyc;
+        ready_allowed_from = 32'hFFFF_FFFF;
         engine_reset();
       end
     end else if (in_reset) begin
       in_reset = 1'b0;
       reset_rise = cyc;
-      ready_allowed_from = cyc + 256;
       waiting_first_ready = 1'b1;
     end
-    // The synchronized reset takes effect at the second clk edge after rst_n falls.
-    quiet_outputs = in_reset || cyc < ready_allowed_from;
-    if (quiet_outputs && !(in_reset && edges_in_reset < 2)) begin
+
+    // The outputs seen now come from edge edge_after_fall of the reset and edge_after_rise of its release.
+    // The domain is cleared from the third edge after the fall, and every ready is high from edge 261 after
+    // the release.
+    edge_after_fall = clk_edges - rst_fall_edge;
+    edge_after_rise = clk_edges >= rst_rise_edge ? clk_edges - rst_rise_edge + 1 : 0;
+    quiet_outputs = reset_event && edge_after_fall >= 3 && edge_after_rise <= 260;
+    if (quiet_outputs) begin
       if (ready[0] || ready[1] || st_req_ready === 1'b1 || fill_ready === 1'b1 || inv_ready === 1'b1)
-        fail($sformatf("a port is ready %0s", in_reset ? "during reset" : "before initialization ends"));
+        fail($sformatf("a port is ready after clk edge %0d of rst_n, edge %0d of its release", edge_after_fall,
+                       edge_after_rise));
       if ((ld0_rsp_valid === 1'b1 || ld1_rsp_valid === 1'b1 ||
                                     st_kill_valid === 1'b1 || fill_done_valid === 1'b1))
-        fail($sformatf("%0s during %0s (rst_n fell in cycle %0d, rose in %0d, %0d clk edges): ld0_rsp %0d ld1_rsp %0d kill %0d fill_done %0d",
-                       "response, notice or fill_done", in_reset ? "reset" : "initialization", reset_fall,
-                       in_reset ? 0 : reset_rise, edges_in_reset, ld0_rsp_valid, ld1_rsp_valid, st_kill_valid, fill_done_valid));
+        fail($sformatf("%0s after clk edge %0d of rst_n, edge %0d of its release: ld0_rsp %0d ld1_rsp %0d kill %0d fill_done %0d",
+                       "response, notice or fill_done", edge_after_fall, edge_after_rise, ld0_rsp_valid, ld1_rsp_valid,
+                       st_kill_valid, fill_done_valid));
     end
-    if (trace && in_reset)
-      note($sformatf("clk edge %0d in rst_n: ready %b%b%b%b%b rsp %b%b kill %b done %b", edges_in_reset, ld0_req_ready,
-                     ld1_req_ready, st_req_ready, fill_ready, inv_ready, ld0_rsp_valid, ld1_rsp_valid, st_kill_valid,
-                     fill_done_valid));
-    if (in_reset && edges_in_reset < 2) begin
-      // Outputs may still come from before the reset; none of them is checked.
+    if (reset_event && edge_after_rise == 261) begin
+      reset_event = 1'b0;
+      ready_allowed_from = cyc;
+      if (!mbist_expected && !(ready[0] && ready[1] && st_req_ready === 1'b1 && fill_ready === 1'b1 && inv_ready === 1'b1))
+        fail($sformatf("ready %b%b%b%b%b after clk edge 261 of the release of rst_n, expected all high", ld0_req_ready,
+                       ld1_req_ready, st_req_ready, fill_ready, inv_ready));
+    end
+    if (trace && reset_event)
+      note($sformatf("clk edge %0d of rst_n, %0d of release: ready %b%b%b%b%b rsp %b%b kill %b done %b", edge_after_fall,
+                     edge_after_rise, ld0_req_ready, ld1_req_ready, st_req_ready, fill_ready, inv_ready, ld0_rsp_valid,
+                     ld1_rsp_valid, st_kill_valid, fill_done_valid));
+    check_idle_outputs(reset_event && (edge_after_fall == 2 || clk_edges <= 2));
+
+    // A transfer at one of the first three edges after the fall may be taken and is lost; none is recorded.
+    if (reset_event && edge_after_fall < 3) begin
       ready[0] = 1'b0;
       ready[1] = 1'b0;
     end else begin

@@ -1,8 +1,7 @@
   // MINIMUM RESET LENGTHS
-  real rst_min_ns = 40.0;
-  real hreset_min_ns = 10.0;
-  real trst_min_ns = 40.0;
-  bit mbist_expected;
+  real rst_min_ns = 1.8;
+  real hreset_min_ns = 5.0;
+  real trst_min_ns = 0.33;
   int unsigned ready_low_streak;
 
   // A load port held low this long outside reset, initialization and MBIST means lost forward progress.
@@ -25,11 +24,6 @@
       begin
         #(rst_min_ns);
         rst_n = 1'b1;
-      end
-      begin
-        // Every output is known once all three resets have acted.
-        #(trst_min_ns + 5.0);
-        x_check_on = 1'b1;
       end
       begin
         #(hreset_min_ns + 3.3);
@@ -710,19 +704,66 @@
   endtask
 
   // RESETS
-  int hreset_edges;
+  // The hclk side is in reset from the third hclk edge after hresetn falls to the second edge after it
+  // rises, and the third edge sets ahb_hreadyout high. Each edge's value is read at the following falling
+  // edge. An address phase sampled after hresetn rises is served with wait states, so the check ends there.
+  int unsigned hclk_edges;
+  int unsigned hreset_fall_edge;
+  int unsigned hreset_rise_edge = 32'hFFFF_FFFF;
+  bit hreset_event = 1'b1;
+  bit hreset_access;
+  bit hreadyout_before_third;
+  int unsigned hresets_checked;
+  int unsigned hresets_low_before_third;
 
-  // While the hclk side is in reset the slave shows HREADYOUT high.
   always @(posedge hclk) begin
-    if (hresetn !== 1'b1)
-      hreset_edges++;
-    else
-      hreset_edges = 0;
-    if (trace && hresetn !== 1'b1)
-      note($sformatf("hclk edge %0d in hresetn: hreadyout %b", hreset_edges, ahb_hreadyout));
-    if (hreset_edges > 2 && x_check_on && ahb_hreadyout !== 1'b1)
-      fail($sformatf("ahb_hreadyout low at the hclk edge %0d after hresetn fell", hreset_edges));
+    hclk_edges++;
+    if (hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1)
+      hreset_access = 1'b1;
   end
+
+  // A master in reset drives no transfer.
+  always @(negedge hresetn) begin
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    hreset_fall_edge = hclk_edges;
+    hreset_rise_edge = 32'hFFFF_FFFF;
+    hreset_event = 1'b1;
+    hreset_access = 1'b0;
+  end
+
+  always @(posedge hresetn)
+    hreset_rise_edge = hclk_edges + 1;
+
+  always @(negedge hclk) begin
+    int unsigned after_fall;
+    after_fall = hclk_edges - hreset_fall_edge;
+    if (hreset_event && after_fall == 2)
+      hreadyout_before_third = ahb_hreadyout === 1'b1;
+    if (hreset_event && after_fall >= 3 && !hreset_access) begin
+      if (trace)
+        note($sformatf("hclk edge %0d after hresetn fell: hreadyout %b", after_fall, ahb_hreadyout));
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout low after hclk edge %0d of hresetn", after_fall));
+      if (after_fall == 3) begin
+        hresets_checked++;
+        if (!hreadyout_before_third)
+          hresets_low_before_third++;
+      end
+    end
+    if (hreset_event && hreset_rise_edge != 32'hFFFF_FFFF && hclk_edges >= hreset_rise_edge + 1)
+      hreset_event = 1'b0;
+  end
+
+  // A random point in the clk cycle after a falling edge, kept 20 ps away from the rising edge so that the
+  // reset never meets it in the same time step.
+  function automatic real reset_offset();
+    real offset;
+    offset = rnd_below(int'(clk_period * 1000.0) - 20) / 1000.0;
+    if (offset > clk_period / 2.0 - 0.02)
+      offset = offset + 0.04;
+    return offset;
+  endfunction
 
   task automatic pulse_resets(input bit clk_domain, input bit fabric, input bit tap);
     fork
@@ -801,7 +842,9 @@
     ecc_flags_allowed = 1'b0;
   endtask
 
-  // rst_n in each cycle of an AHB write across the crossing; the write lands after the reset.
+  // rst_n in each cycle of an AHB write across the crossing
+  int unsigned writes_after_reset;
+
   task automatic reset_during_write(input int delay);
     bit [31:0] value;
     bit [31:0] data;
@@ -825,11 +868,18 @@
     join
     wait_ready();
     ahb_read(REG_INJ_MASK_LO, data);
-    // An access still waiting when the reset ends is applied after it; one ended before it is cleared.
-    if (done > rise && data !== value)
-      fail($sformatf("write caught by rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected %h", delay, data, value));
+    // An access answered before the reset keeps its answer, and its write is cleared by the reset. One still
+    // waiting is applied after the reset. The answer crosses to hclk in at most five hclk periods, so a write
+    // that ends later than that after the release was answered after it.
+    if (done > rise + 6.0 * hclk_period && data !== value)
+      fail($sformatf("write caught by rst_n %0d hclk cycles in, ended %0.1f ns after it: INJ_MASK_LO %h, expected %h",
+                     delay, done - rise, data, value));
+    if (done <= rise + 6.0 * hclk_period && data !== value && data !== 32'h0)
+      fail($sformatf("write caught by rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected %h or 0", delay, data, value));
     if (done < fall && data !== 32'h0)
       fail($sformatf("write ended before rst_n %0d hclk cycles in: INJ_MASK_LO %h, expected 0", delay, data));
+    if (done > rise + 6.0 * hclk_period)
+      writes_after_reset++;
     ahb_expect(REG_ID, ID_VALUE, "ID after rst_n during a write");
   endtask
 
@@ -873,7 +923,7 @@
       end
       cycles(8 + round);
       @(negedge clk);
-      #(rnd_below(800) / 1000.0);
+      #(reset_offset());
       pulse_resets(1'b1, 1'b0, 1'b0);
       check_first_access("rst_n alone");
     end
@@ -919,7 +969,7 @@
     // All three together from the state traffic left
     cycles(rnd_below(100));
     @(negedge clk);
-    #(rnd_below(800) / 1000.0);
+    #(reset_offset());
     pulse_resets(1'b1, 1'b1, 1'b1);
     fork
       check_first_access("all resets");
@@ -938,9 +988,16 @@
     note($sformatf("an AHB read takes about %0d hclk cycles", length));
     for (int delay = 0; delay <= length + 1; delay++)
       reset_during_write(delay);
+    note($sformatf("rst_n during an AHB write: %0d of %0d writes answered after the reset", writes_after_reset, length + 2));
+    if (writes_after_reset == 0)
+      fail("rst_n caught no AHB write before its answer");
     for (int delay = 0; delay <= length + 1; delay++)
       fabric_reset_during_read(delay);
     short_traffic(300);
+    note($sformatf("hresetn: ahb_hreadyout high after the third hclk edge in %0d resets, %0d of them low before it",
+                   hresets_checked, hresets_low_before_third));
+    if (hresets_low_before_third == 0)
+      fail("no hresetn caught an AHB access in its wait states");
   endtask
 
   // REVIEW CASES
