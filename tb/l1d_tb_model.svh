@@ -209,6 +209,21 @@
 
   notice_t notice_log [$];
 
+  // The LSU and L2 rules can be broken on purpose in the protocol model cases, and the bench's own checks
+  // must then see the break.
+  bit break_expected;
+  bit duplicate_fill_allowed;
+  int unsigned breaks_seen;
+
+  function automatic void rule_broken(input string message);
+    if (break_expected) begin
+      breaks_seen++;
+      note($sformatf("seen as expected: %s", message));
+    end else begin
+      fail(message);
+    end
+  endfunction
+
   function automatic void model_reset();
     for (int s = 0; s < SETS; s++) begin
       for (int w = 0; w < WAYS; w++) begin
@@ -343,6 +358,8 @@
     if (fills.size() > 1 || (fills.size() == 1 && fill_done_valid !== 1'b1))
       fail($sformatf("beat 0 of line %h accepted while the fill of line %h is in progress", line, fills[0].line));
     quiet = (load_last[set] + 9 <= cyc || load_last[set] == 0) && quiet_fill_set == set;
+    if (!duplicate_fill_allowed && (line_in_fills(line) || line_resident(line)))
+      rule_broken($sformatf("L2 fills line %h, which is valid in the cache or being filled", line));
     victim = predict_victim(set, quiet, by_plru);
     f = '0;
     f.line = line;
@@ -547,7 +564,7 @@
         fail($sformatf("%s: hit in way %0d, the line is in way %0d", where, way, w));
       end else begin
         if (!uncorrectable && data !== expected)
-          fail($sformatf("%s: data %h expected %h", where, data, expected));
+          rule_broken($sformatf("%s: data %h expected %h", where, data, expected));
         if ((corrected || uncorrectable) && !ecc_flags_allowed)
           fail($sformatf("%s: corrected %0d uncorrectable %0d with no error injected", where, corrected, uncorrectable));
         if (slot_maybe[set][w] && accepted >= slot_maybe_from[set][w])

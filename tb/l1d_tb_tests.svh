@@ -501,7 +501,9 @@
     clear_errors();
     fill_wait(line);
     first = model_way(line);
+    duplicate_fill_allowed = 1'b1;
     fill_wait(line);
+    duplicate_fill_allowed = 1'b0;
     second = -1;
     for (int w = 0; w < WAYS; w++)
       if (slot_state[set][w] == SLOT_VALID && slot_line[set][w] == line && w != first)
@@ -1390,6 +1392,263 @@
     short_traffic(300);
   endtask
 
+  // PROTOCOL MODEL CASES
+  // Finding 1: a line request sent while a store to the line is between its lookup and its acceptance
+  task automatic model_store_refill_race(input bit rule_kept);
+    bit [39:0] line;
+    int way;
+    bit [45:0] addr;
+    bit [63:0] data;
+    int unsigned seen_before;
+    response_t miss;
+    review("M1", $sformatf("model_store_refill_race, LSU rule %s", rule_kept ? "kept" : "broken"));
+    line = fresh_line(fresh_set());
+    install(line, way);
+    if (way != 0)
+      fail($sformatf("model_store_refill_race: line %h filled into way %0d, expected way 0", line, way));
+    addr = line_addr(line, 3);
+    data = {rnd(), rnd()};
+    rsp_log.delete();
+    invalidate(line);
+    while (inv_pending || inv_queue.size() > 0)
+      cycles(1);
+    cycles(6);
+    load(1, addr);
+    if (rule_kept) begin
+      store(addr, way, 8'hFF, data);
+      while (st_pending || st_queue.size() > 0)
+        cycles(1);
+      fill(line);
+    end else begin
+      fill(line);
+      cycles(1);
+      store(addr, way, 8'hFF, data);
+    end
+    drain();
+    miss = last_response(addr);
+    if (miss.hit !== 1'b0 || miss.port !== 1'b1)
+      fail($sformatf("model_store_refill_race: ld1 load of %h after the invalidate did not miss", addr));
+    if (count_store_withdrawn != 0 && st_pending)
+      fail("model_store_refill_race: the store was withdrawn instead of accepted in the notice window");
+    seen_before = breaks_seen;
+    break_expected = !rule_kept;
+    load(0, addr);
+    drain();
+    break_expected = 1'b0;
+    if (!rule_kept && breaks_seen == seen_before)
+      fail("model_store_refill_race: the refill without the store went unseen");
+  endtask
+
+  // Finding 2: a miss accepted two cycles before the tag write answers after fill_done_valid
+  task automatic model_stale_miss(input bit rule_kept);
+    bit [39:0] line;
+    int unsigned length;
+    int unsigned start;
+    int unsigned seen_before;
+    response_t first;
+    response_t second;
+    bit [45:0] addr;
+    review("M2", $sformatf("model_stale_miss, LSU rule %s", rule_kept ? "kept" : "broken"));
+    fill_wait(fresh_line(fresh_set()));
+    length = last_fill_done - fills_last_beat0;
+    line = fresh_line(fresh_set());
+    addr = line_addr(line, 2);
+    rsp_log.delete();
+    fill(line);
+    while (fills.size() == 0)
+      cycles(1);
+    start = fills[0].beat0;
+    while (cyc < start + length - 2)
+      cycles(1);
+    load(0, addr);
+    load(0, addr);
+    drain();
+    if (rsp_log.size() != 2) begin
+      fail($sformatf("model_stale_miss: %0d responses, expected 2", rsp_log.size()));
+      return;
+    end
+    first = rsp_log[0];
+    second = rsp_log[1];
+    if (first.accepted + 2 != last_fill_done || first.hit || first.answered != last_fill_done + 4)
+      fail($sformatf("model_stale_miss: first load accepted %0d, answered %0d, hit %0d; fill_done in %0d", first.accepted,
+                     first.answered, first.hit, last_fill_done));
+    if (second.accepted != last_fill_done || !second.hit)
+      fail($sformatf("model_stale_miss: second load accepted %0d, hit %0d; fill_done in %0d", second.accepted, second.hit,
+                     last_fill_done));
+
+    // The LSU pairs the stale miss with the fill that ended after its acceptance.
+    seen_before = breaks_seen;
+    if (rule_kept) begin
+      expect_load(addr, 1, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "model_stale_miss replay");
+    end else begin
+      break_expected = 1'b1;
+      duplicate_fill_allowed = 1'b0;
+      fill(line);
+      drain();
+      break_expected = 1'b0;
+      if (breaks_seen == seen_before)
+        fail("model_stale_miss: the second fill of a valid line went unseen");
+      invalidate(line);
+      drain();
+      expect_load(addr, 1, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "model_stale_miss after the duplicate was removed");
+    end
+  endtask
+
+  // Finding 3: a fill of set S while a store's row of S is held merges and does not read again
+  task automatic model_second_read(input int offset);
+    bit [39:0] old_line;
+    bit [39:0] kept;
+    bit [39:0] incoming;
+    bit [7:0] set;
+    int way;
+    bit [45:0] addr;
+    set = fresh_set();
+    old_line = fresh_line(set);
+    kept = fresh_line(set);
+    incoming = fresh_line(set);
+    fill_wait(old_line);
+    install(kept, way);
+    invalidate(old_line);
+    drain();
+    if (way != 1 || model_way(old_line) >= 0)
+      fail($sformatf("model_second_read: store line in way %0d, expected way 1 with way 0 free", way));
+    addr = line_addr(kept, 0);
+    quiet_fill_set = set;
+    store(addr, way, 8'hFF, {rnd(), rnd()});
+    cycles(offset);
+    fill(incoming);
+    drain();
+    quiet_fill_set = -1;
+    if (fills_last_beat0 != last_store_accepted + offset)
+      fail($sformatf("model_second_read: store accepted %0d, beat 0 in %0d, offset %0d", last_store_accepted,
+                     fills_last_beat0, offset));
+    if (model_way(incoming) != 0)
+      fail($sformatf("model_second_read: fill took way %0d, expected way 0", model_way(incoming)));
+    expect_load(addr, offset % 2, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "model_second_read store");
+    for (int d = 0; d < 8; d++)
+      load(d % 2, line_addr(incoming, d));
+    drain();
+  endtask
+
+  // Forced slots: every RMW operation of one sub-bank that both load ports keep busy issues within
+  // 16 counted cycles, one more for a carried load and one more for another forced operation. A forced
+  // slot shows as a run of cycles with both load ports' ready low, and the operation takes its last cycle.
+  localparam int FORCED_WAIT_LIMIT = 18;
+  int unsigned forced_longest_wait;
+
+  task automatic model_forced_slots();
+    bit [39:0] lines [4];
+    bit [39:0] incoming;
+    int way;
+    int n0;
+    int n1;
+    int unsigned store_at;
+    int unsigned run_end [$];
+    bit low;
+    bit in_run;
+    int unsigned deadline;
+    int unsigned waited;
+    review("M4", "model_forced_slots");
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = fresh_line(fresh_set());
+      install(lines[i], way);
+    end
+    incoming = fresh_line(fresh_set());
+    n0 = 0;
+    n1 = 0;
+    in_run = 1'b0;
+    store_at = 0;
+    for (int c = 0; c < 260; c++) begin
+      while (ld_queue[0].size() < 2)
+        load(0, line_addr(lines[n0++ % 2], 0));
+      while (ld_queue[1].size() < 2)
+        load(1, line_addr(lines[2 + n1++ % 2], 0));
+      if (c == 12) begin
+        store(line_addr(lines[0], 0), lsu_way(lines[0]), 8'(rnd()), {rnd(), rnd()});
+        fill(incoming);
+      end
+      cycles(1);
+      if (c == 13)
+        store_at = last_store_accepted;
+      low = !last_ld_ready[0] && !last_ld_ready[1];
+      if (trace)
+        note($sformatf("model_forced_slots: ready %b%b store %b fill %0d", last_ld_ready[0], last_ld_ready[1], last_st_ready,
+                       fill_phase));
+      if (c > 13 && !low && in_run)
+        run_end.push_back(cyc - 2);
+      in_run = c > 13 && low;
+    end
+    ld_queue[0].delete();
+    ld_queue[1].delete();
+    drain();
+    if (store_at == 0 || last_fill_done < store_at)
+      fail("model_forced_slots: the store or the fill did not complete");
+
+    // The four operations issue read, write, read, write, each in the last cycle of a run. The tag write's
+    // run leaves its last slot free, and it counts only when an operation took that slot, which shows as
+    // four runs in all instead of five.
+    if (run_end.size() == 5) begin
+      foreach (run_end[i])
+        if (run_end[i] + 1 == last_fill_done) begin
+          run_end.delete(i);
+          break;
+        end
+    end
+    if (run_end.size() != 4) begin
+      fail($sformatf("model_forced_slots: %0d runs with both load ports low, expected one for each of four RMW operations",
+                     run_end.size()));
+      return;
+    end
+    deadline = store_at + 1 + FORCED_WAIT_LIMIT;
+    forced_longest_wait = 0;
+    foreach (run_end[i]) begin
+      waited = run_end[i] + FORCED_WAIT_LIMIT - deadline;
+      if (waited > forced_longest_wait)
+        forced_longest_wait = waited;
+      if (run_end[i] > deadline)
+        fail($sformatf("model_forced_slots: %s issued in slot %0d, %0d cycles after it could issue, limit %0d",
+                       i % 2 == 0 ? "read" : "write", run_end[i], waited, FORCED_WAIT_LIMIT));
+      deadline = run_end[i] + (i % 2 == 0 ? 3 : 1) + FORCED_WAIT_LIMIT;
+    end
+    note($sformatf("model_forced_slots: store accepted %0d, issues in %0d %0d %0d %0d, fill_done %0d, longest wait %0d cycles",
+                   store_at, run_end[0], run_end[1], run_end[2], run_end[3], last_fill_done, forced_longest_wait));
+  endtask
+
+  // Decision on kills: a store to (S, v) accepted shortly before the fill that evicts v never reaches the
+  // new line.
+  task automatic model_kill_write(input int offset);
+    bit [39:0] lines [8];
+    bit [39:0] incoming;
+    bit [7:0] set;
+    int way;
+    bit [45:0] addr;
+    set = fresh_set();
+    lines[0] = fresh_line(set);
+    install(lines[0], way);
+    for (int i = 1; i < 8; i++) begin
+      lines[i] = fresh_line(set);
+      fill_wait(lines[i]);
+    end
+    incoming = fresh_line(set);
+    addr = line_addr(lines[0], offset);
+    quiet_fill_set = set;
+    store(addr, way, 8'hFF, {rnd(), rnd()});
+    cycles(offset);
+    fill(incoming);
+    drain();
+    quiet_fill_set = -1;
+    if (fills_last_beat0 != last_store_accepted + offset)
+      fail($sformatf("model_kill_write: store accepted %0d, beat 0 in %0d, offset %0d", last_store_accepted,
+                     fills_last_beat0, offset));
+    if (model_way(incoming) != way)
+      fail($sformatf("model_kill_write: fill took way %0d, expected the store's way %0d", model_way(incoming), way));
+    for (int d = 0; d < 8; d++)
+      load(d % 2, line_addr(incoming, d));
+    drain();
+    fill_wait(lines[0]);
+    expect_load(addr, 1, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1, "model_kill_write refilled line with its store");
+  endtask
+
   string review_only;
 
   function automatic bit review_selected(input string id);
@@ -1447,4 +1706,24 @@
     end
     if (review_selected("S5"))
       review_s5();
+    if (review_selected("model_store_refill_race")) begin
+      model_store_refill_race(1'b1);
+      model_store_refill_race(1'b0);
+    end
+    if (review_selected("model_stale_miss")) begin
+      model_stale_miss(1'b1);
+      model_stale_miss(1'b0);
+    end
+    if (review_selected("model_second_read")) begin
+      review("M3", "model_second_read");
+      for (int offset = 0; offset <= 8; offset++)
+        model_second_read(offset);
+    end
+    if (review_selected("model_forced_slots"))
+      model_forced_slots();
+    if (review_selected("model_kill_write")) begin
+      review("M5", "model_kill_write");
+      for (int offset = 0; offset <= 6; offset++)
+        model_kill_write(offset);
+    end
   endtask
