@@ -56,7 +56,8 @@ module l1d_rmw_sched #(
   reg [63:0]           hold_set;
   reg [15:0]           hold_age;
   reg [8*SLOT_BITS-1:0] pointer;
-  reg [39:0]           wait_count;
+  reg [39:0]           read_count;
+  reg [39:0]           write_count;
 
   wire                 accept;
   wire [1:0]           part;
@@ -71,7 +72,9 @@ module l1d_rmw_sched #(
   reg  [8*SLOT_BITS-1:0] chosen;
   reg  [7:0]           chosen_live;
   wire [7:0]           store_ready_bank;
-  wire [39:0]          wait_next;
+  wire [39:0]          read_next;
+  wire [39:0]          write_next;
+  wire [7:0]           read_waiting;
 
   // lowest set bit of a vector
   function [SLOT_BITS-1:0] lowest;
@@ -182,10 +185,16 @@ module l1d_rmw_sched #(
       assign write_set[8*k +: 8] = hold_set[8*k +: 8];
       assign write_fill[k] = fill_pending[k] & (fill_set == hold_set[8*k +: 8]);
 
-      // Waiting counts only while the operation could take a slot.
-      assign wait_next[5*k +: 5] = ((want_read[k] | want_write[k]) & ~(read_grant[k] | write_grant[k]))
-                                   ? (wait_count[5*k+4] ? wait_count[5*k +: 5] : wait_count[5*k +: 5] + 5'd1)
-                                   : 5'd0;
+      // WAIT COUNTS
+      // A read counts only while no row is held, and the count is kept across the rows held for other
+      // operations until no read waits, so that a read queued behind another never starts again from zero.
+      assign read_waiting[k] = store_waiting[k] | fill_pending[k];
+      assign read_next[5*k +: 5] = ~read_waiting[k] ? 5'd0
+                                 : (want_read[k] & ~read_grant[k] & ~read_count[5*k+4]) ? read_count[5*k +: 5] + 5'd1
+                                 : read_count[5*k +: 5];
+      assign write_next[5*k +: 5] = ~(want_write[k] & ~write_grant[k]) ? 5'd0
+                                  : write_count[5*k+4] ? write_count[5*k +: 5]
+                                  : write_count[5*k +: 5] + 5'd1;
     end
   endgenerate
 
@@ -201,9 +210,11 @@ module l1d_rmw_sched #(
       pointer <= {8*SLOT_BITS{1'b0}};
       chosen <= {8*SLOT_BITS{1'b0}};
       chosen_live <= 8'd0;
-      wait_count <= 40'd0;
+      read_count <= 40'd0;
+      write_count <= 40'd0;
     end else begin
-      wait_count <= wait_next;
+      read_count <= read_next;
+      write_count <= write_next;
       chosen <= pick;
       chosen_live <= store_waiting;
       for (j = 0; j < 8; j = j + 1) begin
@@ -235,7 +246,8 @@ module l1d_rmw_sched #(
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_force
-      assign overdue[k] = wait_next[5*k+4];
+      assign overdue[k] = (want_read[k] & ~read_grant[k] & read_next[5*k+4])
+                        | (want_write[k] & ~write_grant[k] & write_next[5*k+4]);
     end
   endgenerate
 
