@@ -78,7 +78,8 @@ module l1d_fill #(
   // FILL PORT
   assign fill_ready = ready & ready_enable;
   assign accept = fill_valid & fill_ready;
-  assign have_next = tag_write ? 2'b00 : (have | ({1'b0, accept} << fill_beat));
+  // Each beat's bit is an AND with accept, so an unknown fill_beat under a low fill_valid stays out of ready.
+  assign have_next = tag_write ? 2'b00 : (have | {accept & fill_beat, accept & ~fill_beat});
   assign active_next = tag_write ? 1'b0 : (active | accept);
 
   always @(posedge clk) begin
