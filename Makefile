@@ -34,7 +34,8 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
 .PHONY: all test signoff model clean-top FORCE
 .PHONY: synth floorplan place early
-.PHONY: synth-top abstract-part floorplan-top place-top early-top check-top check-part check-cases bench-top bench-part
+.PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top gds-top early-top check-top check-part check-cases
+.PHONY: bench-top bench-part
 
 all: place
 
@@ -86,6 +87,9 @@ $(TOP_BUILD)/abstract/l1d_part_%.lib: $(TOP_BUILD)/stamps/abstract.sha
 $(TOP_BUILD)/abstract/l1d_part.lef: $(TOP_BUILD)/abstract/l1d_part_SS.lib
 
 # TOP LAYOUT
+# The last step of the top's flow that CI runs, checks and proves equal to the RTL: placed, cts or final.
+TOP_LAST := final
+TOP_LAST_STEP := $(if $(filter final,$(TOP_LAST)),route-top,$(if $(filter cts,$(TOP_LAST)),cts-top,place-top))
 layout_settings = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
     PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=$(TOP_FLOW_SDC) FLOW_DIR=flow/top RESULTS=$(TOP_BUILD) \
     DONT_USE_CELLS="$(TOP_DONT_USE)" NETLIST=$(TOP_BUILD)/synth/l1d_top.v
@@ -110,12 +114,53 @@ $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place.sha
 	$(layout_settings) $(LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
+cts_INPUTS = $(TOP_BUILD)/placed.odb $(PART_VIEWS)/l1d_part_FF.lib flow/top/read_corners.tcl flow/top/cts.tcl \
+    flow/top/report.tcl
+cts_SETTINGS = $(layout_settings)
+cts-top: $(TOP_BUILD)/cts.def
+
+$(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/placed.def $(PART_VIEWS)/l1d_part_FF.lib
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts.sha
+	$(layout_settings) $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
+
+route_INPUTS = $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/report.tcl
+route_SETTINGS = $(layout_settings)
+route-top: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/cts.def
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/route.sha
+	$(layout_settings) $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
+
+gds_INPUTS = $(TOP_BUILD)/final.odb $(PART_BUILD)/6_final.gds flow/top/gds.tcl
+gds_SETTINGS = $(layout_settings)
+gds-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.def $(PART_BUILD)/6_final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
+	$(layout_settings) PART_GDS=$(PART_BUILD)/6_final.gds $(LAYOUT) flow/top/gds.tcl > $(TOP_BUILD)/gds.log 2>&1
+
 # TOP CHECKS
 early-top: $(TOP_BUILD)/placed.def abstract-part
 	$(LIMIT) signoff run signoff/l1d_top.toml --early $(TOP_BUILD)/placed.def -D part_views=$(PART_VIEWS)
 
 check-top: $(TOP_BUILD)/placed.def
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_BUILD)/placed.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+
+# FLOW CHECKS
+# The last layout of each level: macros, supplies, routes, router DRC and slack in functional operation.
+flow_check = CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(SLOW_LIBS) $(4)" CHECK_TREE=$(5) \
+    CHECK_DRC=$(6) $(LAYOUT_CHECK) scripts/check_flow.tcl
+
+flow-check-part: $(PART_BUILD)/6_final.def
+	$(call flow_check,l1d_part,$(PART_BUILD)/6_final.odb,constraints/l1d_part.sdc,\
+	    $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib,1,$(PART_BUILD)/final_drc.rpt)
+
+flow-check-top: $(TOP_BUILD)/$(TOP_LAST).def
+	$(call flow_check,l1d_top,$(TOP_BUILD)/$(TOP_LAST).odb,$(TOP_FLOW_SDC),$(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB),\
+	    $(if $(filter placed,$(TOP_LAST)),0,1),$(if $(filter final,$(TOP_LAST)),$(TOP_BUILD)/final_drc.rpt))
 
 check-part: $(PART_BUILD)/5_placed.def
 	CHECK_LEVEL=part CHECK_DEF=$(PART_BUILD)/5_placed.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
@@ -128,23 +173,31 @@ bench-part:
 
 # TEST
 # What CI runs on every landing. Each step runs even where an earlier one failed, and the last line counts them.
-TEST_STEPS := bench-part bench-top place-part early-part check-part place-top early-top check-top check-cases
+# The partition is routed before the top is built, so that the top reads its routed views, and the top's
+# equivalence is proved on the last layout that its flow reaches.
+TEST_STEPS := bench-part bench-top place-part early-part check-part route-part flow-check-part \
+    place-top early-top check-top $(TOP_LAST_STEP) flow-check-top check-cases check-own check-cases-own \
+    eqcheck-part eqcheck-top
+
 
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	    if $(MAKE) --no-print-directory $$step EQCHECK_TOP_LAYOUT=$(TOP_BUILD)/$(TOP_LAST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The floorplan check must fail on a placed top whose tag macro is upside down, and for that reason.
+# The floorplan and flow checks must fail on a placed top whose tag macro is upside down, and for that reason.
 check-cases: $(PART_LEF)
 	mkdir -p $(TOP_BUILD)
 	! CHECK_LEVEL=top CHECK_DEF=tests/cases/top_tag_macro_upside_down.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
 	    > $(TOP_BUILD)/check_case.log 2>&1
 	grep -q "is R180, not N or FN" $(TOP_BUILD)/check_case.log
+	! $(call flow_check,l1d_top,tests/cases/top_tag_macro_upside_down.def,$(TOP_FLOW_SDC),\
+	    $(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB),0,) > $(TOP_BUILD)/flow_check_case.log 2>&1
+	grep -q "FAIL macro .*u_tag.u_macro is R180" $(TOP_BUILD)/flow_check_case.log
 
 # SIGN-OFF
 # Runs what exists so far; routing, GDS and views follow.

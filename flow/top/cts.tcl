@@ -1,0 +1,110 @@
+source $::env(FLOW_DIR)/read_corners.tcl
+read_db $::env(RESULTS)/placed.odb
+source $::env(FLOW_DIR)/read_constraints.tcl
+
+# The platform prices clock wires at its own average of 51 ohm/um; the tree is routed on M5 and up.
+set_wire_rc -clock -layer M5
+
+# TAG MACRO CLOCK PINS
+# The tree builder would give the sixteen tag macros a tree of their own, early against the registers
+# and their hold. Take them off the clock and hang them on the register tree once it is built.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x34"} continue
+  set pin [$inst findITerm clk]
+  lappend macro_pins $pin
+  $pin disconnect
+}
+
+# CLOCK TREES
+# The partitions stay on the tree, which counts the latency of their views' own trees, so that their
+# registers and the top's take the same edge.
+clock_tree_synthesis -max_skew 25
+
+# TAG MACROS ON THE TREE
+# Each macro gets a buffer like the leaf buffer nearest to its clock pin, driven from that leaf's own
+# input, so that its clock arrives with the registers around it. Leaves behind a clock gate are passed
+# over, since the macros take the free-running clock.
+proc ungated {net} {
+  while {[$net getBTerms] eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {!$sinks || $driver eq "" || [$driver findITerm A] eq "NULL"} continue
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL" || ![ungated $input]} continue
+  lassign [$driver getLocation] x y
+  lappend leaves [list $x $y $driver $input]
+}
+set count 0
+foreach pin $macro_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  lassign $best x y driver input
+  set buffer [odb::dbInst_create $block [$driver getMaster] "tag_clock_buffer_$count"]
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block "tag_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+puts "TAG CLOCKS $count macro clock pins on buffers beside their nearest leaves"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+
+# PORT BUDGETS AGAINST THE TREE
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read_constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+# Both corners at once. Setup keeps 20 ps in hand for the routes, hold 10 ps. Placement has already
+# buffered the long nets, and a second pass of repair_design here only strings more buffers onto them.
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report.tcl
+
+write_db $::env(RESULTS)/cts.odb
+write_def $::env(RESULTS)/cts.def
