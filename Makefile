@@ -200,10 +200,11 @@ check-cases: $(PART_LEF)
 	grep -q "FAIL macro .*u_tag.u_macro is R180" $(TOP_BUILD)/flow_check_case.log
 
 # SIGN-OFF
-# Runs what exists so far; routing, GDS and views follow.
-signoff: place
-	$(LIMIT) signoff run signoff/l1d_part.toml
+# Both levels to GDS and views, the command on each level in turn, then the own checks of the routed levels.
+signoff: gds-part views-part gds-top
+	$(LIMIT) signoff run signoff/l1d_part.toml -j 4
 	$(LIMIT) signoff run signoff/l1d_top.toml -D part_views=$(PART_VIEWS)
+	$(MAKE) --no-print-directory check-own-routed
 
 # MODELS
 model:

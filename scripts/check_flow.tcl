@@ -17,11 +17,12 @@ proc fail {message} {
 }
 
 # PENDING
-# A miss that signoff/pending lists under the key LEVEL_flow_setup or LEVEL_flow_hold is reported
-# and does not fail.
+# A miss that the project's list of open items (tb/pending or signoff/pending, whichever it keeps)
+# holds under the key LEVEL_flow_setup or LEVEL_flow_hold is reported and does not fail.
 set pending {}
-if {[file readable signoff/pending]} {
-  set file [open signoff/pending]
+foreach list_file {tb/pending signoff/pending} {
+  if {![file readable $list_file]} continue
+  set file [open $list_file]
   while {[gets $file line] >= 0} {
     if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
   }
