@@ -98,11 +98,13 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
-# Both corners at once. Setup keeps 20 ps in hand for the routes, and hold 10 ps for the
-# flat timing of the top, which reads hold inside a block a few picoseconds worse.
+# Both corners at once. Setup keeps 20 ps in hand for the routes, and hold 5 ps for the flat
+# timing of the top, which reads hold inside a block a few picoseconds worse. A larger hold margin
+# costs the input ports, whose hold buffers, sized at the fast corner, take twice as long at the
+# slow one, where the same paths need setup.
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -20,8 +20,8 @@ global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -48,7 +48,9 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_ro
     -droute_time_limit 3000 -verbose 1
 
 # REPAIR ON EXTRACTED ROUTES
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
+# Sign-off takes its own register for the mean clock arrival that the ports count from, up to
+# 10 ps later than ours, so setup keeps 15 ps in hand.
+repair_routed_timing -setup_margin 15 -hold_margin 3 -all_gains -more_rounds \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $build/route_drc.rpt -droute_time_limit 1500]
 set_thread_count 4
