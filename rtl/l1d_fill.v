@@ -21,6 +21,8 @@ module l1d_fill #(
   // LINE STATE
   output reg             active,
   output reg  [39:0]     line,
+  output wire [7:0]      choose_set,
+  output wire [39:0]     match_line,
   output wire [511:0]    line_data,
   output reg  [2:0]      victim_way,
 
@@ -61,6 +63,11 @@ module l1d_fill #(
   reg        chosen;
   reg  [7:0] need;
   reg        cancel;
+  reg        taken;
+  reg        taken_beat;
+  reg [39:0] taken_line;
+  reg [255:0] taken_data;
+  wire       taken_clk;
 
   wire       accept;
   wire [1:0] have_next;
@@ -94,31 +101,66 @@ module l1d_fill #(
     end
   end
 
+  // PORT REGISTERS
+  // The line and data go straight into registers beside the pins, and every decision reads the
+  // registered copy, because the fill budget leaves no room for logic or a long wire.
   always @(posedge clk) begin
-    if (accept && !active) begin
-      line <= fill_line;
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
     end
   end
 
+  always @(posedge clk) begin
+    taken_line <= fill_line;
+    taken_beat <= fill_beat;
+  end
+
+  l1d_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always @(posedge taken_clk) begin
+    taken_data <= fill_data;
+  end
+
+  // LINE ADDRESS
+  // The victim is chosen in the cycle after beat 0 from the port register, and the line is held from the
+  // next cycle on. Only an invalidate's compare needs the line in the cycle of the choice.
+  always @(posedge clk) begin
+    if (choose) begin
+      line <= taken_line;
+    end
+  end
+
+  assign choose_set = taken_line[7:0];
+  assign match_line = choose ? taken_line : line;
+
   // LINE BUFFER
-  genvar h;
+  // One register per doubleword, so that each lies beside the partition that writes it.
+  genvar d;
   generate
-    for (h = 0; h < 2; h = h + 1) begin : g_half
-      wire         half_clk;
-      reg  [255:0] half;
+    for (d = 0; d < 8; d = d + 1) begin : g_word
+      localparam [0:0] BEAT = (d >= 4);
+      wire        word_clk;
+      reg  [63:0] word;
 
       l1d_clock_gate u_gate (
         .clk         (clk),
-        .enable      (accept & (fill_beat == h)),
+        .enable      (taken & (taken_beat == BEAT)),
         .test_enable (scan_en),
-        .gated_clk   (half_clk)
+        .gated_clk   (word_clk)
       );
 
-      always @(posedge half_clk) begin
-        half <= fill_data;
+      always @(posedge word_clk) begin
+        word <= taken_data[64*(d%4) +: 64];
       end
 
-      assign line_data[256*h +: 256] = half;
+      assign line_data[64*d +: 64] = word;
     end
   endgenerate
 

@@ -15,7 +15,7 @@ module l1d_inval (
   // SLOT
   input  wire        grant,
   output reg         pending,
-  output reg  [39:0] line,
+  output wire [39:0] line,
   output wire        hold_ld1,     // port 1 low next cycle
   output wire        hold_loads    // both ports low next cycle
 );
@@ -23,6 +23,9 @@ module l1d_inval (
   reg  ready;
   wire accept;
   wire pending_next;
+  reg        taken;
+  reg [39:0] taken_line;
+  reg [39:0] held_line;
 
   assign inv_ready = ready & ready_enable;
   assign accept = inv_valid & inv_ready;
@@ -44,10 +47,23 @@ module l1d_inval (
     end
   end
 
+  // PORT REGISTER
+  // The line is registered beside the pins and held from there, so no decision sits behind the port.
   always @(posedge clk) begin
-    if (accept) begin
-      line <= inv_line;
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
     end
   end
+
+  always @(posedge clk) begin
+    taken_line <= inv_line;
+    if (taken) begin
+      held_line <= taken_line;
+    end
+  end
+
+  assign line = taken ? taken_line : held_line;
 
 endmodule

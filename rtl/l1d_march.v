@@ -1,6 +1,7 @@
 // March C- memory BIST engine for a group of macros tested in parallel.
 module l1d_march #(
-  parameter MACROS = 20
+  parameter MACROS = 20,
+  parameter LATENCY = 0     // register stages between these pins and the wrappers
 ) (
   input  wire              clk,
   input  wire              rst_n,
@@ -19,9 +20,12 @@ module l1d_march #(
 
   // Elements of March C- as in Design for Testability and ATPG, section MBIST test algorithms:
   // 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
+  localparam DRAIN = 2 + LATENCY;
+  localparam DRAIN_BITS = $clog2(DRAIN + 1);
+
   reg  [2:0] element;
   reg        second;                // write step of a two-step element
-  reg  [1:0] drain;                 // cycles left for the last compare
+  reg  [DRAIN_BITS-1:0] drain;      // cycles left for the last compare
 
   wire       element_down;
   wire       element_single;
@@ -72,7 +76,7 @@ module l1d_march #(
       bist_wvalue <= element_next[0];
       element <= element_next;
       second <= second_next;
-    end else if (drain == 2'd1) begin
+    end else if (drain == 1) begin
       bist_sel <= 1'b0;
     end
   end
@@ -92,20 +96,20 @@ module l1d_march #(
   // RESULT
   always @(posedge clk) begin
     if (!rst_n) begin
-      drain <= 2'd0;
+      drain <= {DRAIN_BITS{1'b0}};
       done <= 1'b0;
       fail <= {MACROS{1'b0}};
     end else if (start) begin
-      drain <= 2'd0;
+      drain <= {DRAIN_BITS{1'b0}};
       done <= 1'b0;
       fail <= {MACROS{1'b0}};
     end else begin
       if (bist_ce & run_last) begin
-        drain <= 2'd2;
-      end else if (drain != 2'd0) begin
-        drain <= drain - 2'd1;
+        drain <= DRAIN;
+      end else if (drain != 0) begin
+        drain <= drain - 1'b1;
       end
-      if (drain == 2'd1) begin
+      if (drain == 1) begin
         done <= 1'b1;
       end
       if (bist_sel) begin

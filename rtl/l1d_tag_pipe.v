@@ -94,6 +94,35 @@ module l1d_tag_pipe #(
   // An invalidate in the cycle after its slot checks the line being filled.
   assign fill_match = stage1_valid & ~stage1_load & fill_active & (stage1_line == fill_line);
 
+  // MEMORY BIST PINS
+  // A registered copy of the engine's pins per tag copy keeps the broadcast off the wrappers' inputs.
+  reg        test_sel;
+  reg        test_ce;
+  reg        test_we;
+  reg  [7:0] test_addr;
+  reg        test_wvalue;
+  reg        test_check;
+  reg        test_expect;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      test_sel <= 1'b0;
+      test_ce <= 1'b0;
+      test_check <= 1'b0;
+    end else begin
+      test_sel <= bist_sel;
+      test_ce <= bist_ce;
+      test_check <= bist_check;
+    end
+  end
+
+  always @(posedge clk) begin
+    test_we <= bist_we;
+    test_addr <= bist_addr;
+    test_wvalue <= bist_wvalue;
+    test_expect <= bist_expect;
+  end
+
   // TAG MACROS
   genvar w;
   generate
@@ -105,13 +134,13 @@ module l1d_tag_pipe #(
         .addr          (write_valid ? write_set : stage1_line[7:0]),
         .wdata         (write_word),
         .rdata         (tag_word[34*w +: 34]),
-        .bist_sel      (bist_sel),
-        .bist_ce       (bist_ce),
-        .bist_we       (bist_we),
-        .bist_addr     (bist_addr),
-        .bist_wvalue   (bist_wvalue),
-        .bist_check    (bist_check),
-        .bist_expect   (bist_expect),
+        .bist_sel      (test_sel),
+        .bist_ce       (test_ce),
+        .bist_we       (test_we),
+        .bist_addr     (test_addr),
+        .bist_wvalue   (test_wvalue),
+        .bist_check    (test_check),
+        .bist_expect   (test_expect),
         .bist_mismatch (bist_mismatch[w])
       );
 

@@ -83,8 +83,10 @@ module l1d_test_ctrl #(
   end
 
   // TAG MACRO ENGINE
+  // Each tag pipe registers the pins once more, so no net drives all sixteen wrappers.
   l1d_march #(
-    .MACROS (2 * WAYS)
+    .MACROS  (2 * WAYS),
+    .LATENCY (1)
   ) u_march (
     .clk         (clk),
     .rst_n       (rst_n),

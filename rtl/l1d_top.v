@@ -163,7 +163,11 @@ module l1d_top #(
   wire [2*WAYS-1:0]      tag_error_ways;
 
   wire                   fill_active;
-  wire [39:0]            fill_line_q;
+  // verilator lint_off UNUSEDSIGNAL
+  wire [39:0]            fill_line_q;     // the tag is used inside the fill unit
+  // verilator lint_on UNUSEDSIGNAL
+  wire [7:0]             fill_choose_set;
+  wire [39:0]            fill_match_line;
   wire [511:0]           fill_line_data;
   wire [2:0]             victim_way;
   wire [WAYS-1:0]        victim_row_valid;
@@ -366,7 +370,7 @@ module l1d_top #(
         .valid_set     (valid_set[8*n +: 8]),
         .valid_row     (valid_row[WAYS*n +: WAYS]),
         .fill_active   (fill_active),
-        .fill_line     (fill_line_q),
+        .fill_line     (fill_match_line),
         .fill_match    (inval_match[n]),
         .clear_valid   (clear_valid[n]),
         .clear_set     (clear_set[8*n +: 8]),
@@ -402,7 +406,7 @@ module l1d_top #(
     .read0_row    (valid_row[WAYS-1:0]),
     .read1_set    (valid_set[15:8]),
     .read1_row    (valid_row[2*WAYS-1:WAYS]),
-    .read2_set    (fill_line_q[7:0]),
+    .read2_set    (fill_choose_set),
     .read2_row    (victim_row_valid),
     .clear0_valid (clear_valid[0]),
     .clear0_set   (clear_set[7:0]),
@@ -411,7 +415,7 @@ module l1d_top #(
     .clear1_set   (clear_set[15:8]),
     .clear1_ways  (clear_ways[2*WAYS-1:WAYS]),
     .victim_valid (victim_valid),
-    .victim_set   (fill_line_q[7:0]),
+    .victim_set   (fill_choose_set),
     .victim_ways  (victim_onehot),
     .init_active  (init_active),
     .init_set     (init_set),
@@ -435,7 +439,7 @@ module l1d_top #(
     .hit1_set    (result_set[15:8]),
     .hit1_way    (result_ways[2*WAYS-1:WAYS]),
     .use_valid   (victim_valid),
-    .use_set     (fill_line_q[7:0]),
+    .use_set     (fill_choose_set),
     .init_active (init_active),
     .init_set    (init_set),
     .use_way     (victim_onehot),
@@ -461,6 +465,8 @@ module l1d_top #(
     .fill_done_cancelled (fill_done_cancelled),
     .active              (fill_active),
     .line                (fill_line_q),
+    .choose_set          (fill_choose_set),
+    .match_line          (fill_match_line),
     .line_data           (fill_line_data),
     .victim_way          (victim_way),
     .valid_row           (victim_row_valid),
@@ -498,7 +504,7 @@ module l1d_top #(
     .pipe1_set     (clear_set[15:8]),
     .pipe1_ways    (clear_ways[2*WAYS-1:WAYS]),
     .fill_valid    (victim_valid),
-    .fill_set      (fill_line_q[7:0]),
+    .fill_set      (fill_choose_set),
     .fill_ways     (victim_onehot),
     .backpressure  (kill_backpressure),
     .blocked       (kill_blocked),
