@@ -64,6 +64,7 @@ module l1d_fill #(
   reg  [7:0] need;
   reg        cancel;
   reg        taken;
+  reg        line_parity;
   reg        taken_beat;
   reg [39:0] taken_line;
   reg [255:0] taken_data;
@@ -79,7 +80,6 @@ module l1d_fill #(
   wire       tag_start;
   wire       tag_fire;
   wire       cancel_final;
-  wire [32:0] tag_body;
   wire [33:0] tag_word;
 
   // FILL PORT
@@ -134,6 +134,7 @@ module l1d_fill #(
   always @(posedge clk) begin
     if (choose) begin
       line <= taken_line;
+      line_parity <= ^taken_line[39:8];
     end
   end
 
@@ -199,8 +200,8 @@ module l1d_fill #(
   assign tag_fire = tag_pending & ~slot_lookup;
   assign tag_hold = (tag_pending & ~tag_fire) | tag_start;
   assign cancel_final = cancel | inval_match;
-  assign tag_body = {~cancel_final, line[39:8]};
-  assign tag_word = {^tag_body, tag_body};
+  // The tag's parity is taken with the line, so only the late cancel passes through the parity.
+  assign tag_word = {line_parity ^ ~cancel_final, ~cancel_final, line[39:8]};
   assign inj_tag_used = tag_fire & inj_tag_armed;
   assign set_valid = tag_write & ~cancel;
 
