@@ -46,8 +46,8 @@ module l1d_fill #(
   output wire            tag_hold,        // both load ports low next cycle
   output reg             tag_pending,
   output reg             tag_write,
-  output reg  [33:0]     tag_word0,
-  output reg  [33:0]     tag_word1,
+  output wire [33:0]     tag_word0,
+  output wire [33:0]     tag_word1,
   output wire            set_valid,
 
   // TAG ERROR INJECTION
@@ -65,6 +65,8 @@ module l1d_fill #(
   reg        cancel;
   reg        taken;
   reg        line_parity;
+  reg [33:0] tag_flip0;
+  reg [33:0] tag_flip1;
   reg        taken_beat;
   reg [39:0] taken_line;
   reg [255:0] taken_data;
@@ -200,8 +202,7 @@ module l1d_fill #(
   assign tag_fire = tag_pending & ~slot_lookup;
   assign tag_hold = (tag_pending & ~tag_fire) | tag_start;
   assign cancel_final = cancel | inval_match;
-  // The tag's parity is taken with the line, so only the late cancel passes through the parity.
-  assign tag_word = {line_parity ^ ~cancel_final, ~cancel_final, line[39:8]};
+  assign tag_word = {line_parity ^ ~cancel, ~cancel, line[39:8]};
   assign inj_tag_used = tag_fire & inj_tag_armed;
   assign set_valid = tag_write & ~cancel;
 
@@ -236,11 +237,15 @@ module l1d_fill #(
     end
   end
 
+  // The word is built in the write cycle from registers, where cancel already holds the last compare.
   always @(posedge clk) begin
     if (tag_fire) begin
-      tag_word0 <= tag_word ^ ((inj_tag_armed & ~inj_tag_copy) ? inj_tag_mask : 34'd0);
-      tag_word1 <= tag_word ^ ((inj_tag_armed & inj_tag_copy) ? inj_tag_mask : 34'd0);
+      tag_flip0 <= (inj_tag_armed & ~inj_tag_copy) ? inj_tag_mask : 34'd0;
+      tag_flip1 <= (inj_tag_armed & inj_tag_copy) ? inj_tag_mask : 34'd0;
     end
   end
+
+  assign tag_word0 = tag_word ^ tag_flip0;
+  assign tag_word1 = tag_word ^ tag_flip1;
 
 endmodule
