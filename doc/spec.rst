@@ -839,12 +839,12 @@ Sizing
      - 240.35 x 121.50
    * - ``l1d_top`` (own logic)
      - 35,000
-     - to be filled from the top's first synthesis
+     - 40,667 (45,037 after the timing changes of the first placements)
      - 16
      - 510.7 x 510.7
    * - whole cache
      - 283,000
-     - 129,160 in the four partitions, plus the top
+     - 169,827 (174,197 after the timing changes)
      - 96
      -
 
@@ -855,3 +855,11 @@ measured one, and nothing is added to reach the plan's figure. The outline, die 
 follow from it. Associativity moves the size most. At ``WAYS`` = 4 the capacity halves, the throughput
 holds and about a third of the cells go. The macro timing views are typical-only, so the timing figures
 that rest on them are estimates.
+
+The top's own logic first synthesized to 40,667 cells with 7,370 flip-flops, above the planned 35,000,
+mostly in the two 2,048-flop arrays of valid and PLRU bits and their 256-to-1 read multiplexers. Timing
+changes of the first placements (registered fill and invalidate inputs, a fill buffer word beside each
+partition, registered copies of the BIST pins) brought it to 45,037 cells with 7,950 flip-flops. The
+planned sizes are corrected to these figures: 32,290 for each partition, about 45,000 for the top and about
+174,000 for the whole cache, against the first estimate of 283,000. Both stay inside the cell counts of
+their sign-off limits (124,000 and 70,000).
