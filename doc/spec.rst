@@ -859,7 +859,7 @@ that rest on them are estimates.
 The top's own logic first synthesized to 40,667 cells with 7,370 flip-flops, above the planned 35,000,
 mostly in the two 2,048-flop arrays of valid and PLRU bits and their 256-to-1 read multiplexers. Timing
 changes of the first placements (registered fill and invalidate inputs, a fill buffer word beside each
-partition, registered copies of the BIST pins) brought it to 45,037 cells with 7,950 flip-flops. The
+partition, registered copies of the BIST pins) brought it to 45,037 cells with 7,970 registers. The
 planned sizes are corrected to these figures: 32,290 for each partition, about 45,000 for the top and about
 174,000 for the whole cache, against the first estimate of 283,000. Both stay inside the cell counts of
 their sign-off limits (124,000 and 70,000).
