@@ -60,13 +60,15 @@ set_output_delay {*}$tap_arrival -clock_fall -min 0 [get_ports tap_tdo]
 
 # SCAN PORTS
 # The chains shift only while scan_en is 1, and the shift mode times them at 10 ns against the tester.
-# Here scan_en is 0, so scan_in reaches no register and scan_out carries nothing that is read: the ports
-# get the tester's budget, and their paths are left untimed.
+# Here scan_en is 0, so scan_in reaches no register and scan_out carries nothing that is read. The ports
+# get the tester's budget, scan_in is bounded by the shift period, since it may enter a chain on any
+# clock, and scan_out is left untimed.
 set_input_delay {*}$core_arrival -max 5000 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # RESETS
@@ -89,7 +91,7 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks {hclk tck}] -to [get_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks {hclk tck}]
 set_false_path -hold -from [get_clocks {hclk tck}] -to [get_clocks clk]
 
-# The partitions' MBIST fail bits hold still from done until the next start, and the TAP captures them only
-# after done has passed its synchronizer into tck, two tck periods later. One tck period bounds them.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_pins {u_part*/mbist_fail[*]}] \
-    -to [get_clocks tck]
+# The MBIST status that the TAP captures from clk holds still from done until the next start, and the TAP
+# captures it only after done has passed its synchronizer into tck, two tck periods later. One tck period
+# bounds it, since the partitions' fail bits cross the whole die.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_test_ctrl.u_tap.data_shift*/D}]
