@@ -152,8 +152,8 @@ check-top: $(TOP_BUILD)/placed.def
 
 # FLOW CHECKS
 # The last layout of each level: macros, supplies, routes, router DRC and slack in functional operation.
-flow_check = CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(SLOW_LIBS) $(4)" CHECK_TREE=$(5) \
-    CHECK_DRC=$(6) $(LAYOUT_CHECK) scripts/check_flow.tcl
+flow_check = CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(SLOW_LIBS) $(4)" CHECK_TREE=$(strip $(5)) \
+    CHECK_DRC=$(strip $(6)) $(LAYOUT_CHECK) scripts/check_flow.tcl
 
 flow-check-part: $(PART_BUILD)/6_final.def
 	$(call flow_check,l1d_part,$(PART_BUILD)/6_final.odb,constraints/l1d_part.sdc,\

@@ -157,7 +157,7 @@ foreach {kind path_delay} {setup max hold min} {
   } elseif {$slack >= 0} {
     puts [format "ok   %s slack %.1f ps" $kind $slack]
   } elseif {$key in $pending} {
-    puts [format "open %s slack %.1f ps, listed as %s in signoff/pending" $kind $slack $key]
+    puts [format "open %s slack %.1f ps, listed as %s among the open items" $kind $slack $key]
   } else {
     fail [format "%s slack %.1f ps" $kind $slack]
   }
