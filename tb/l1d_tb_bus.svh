@@ -53,9 +53,12 @@
         break;
       end
     end
+    // Address and direction are free while the bus is idle, so the slave must have taken them already.
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
+    ahb_haddr = 8'(rnd());
+    ahb_hwrite = rnd() % 2 == 1;
     ahb_hwdata = wdata;
     if (ahb_aborted)
       return;

@@ -653,7 +653,16 @@
     end
     if (waited >= limit)
       fail($sformatf("traffic did not drain in %0d cycles", limit));
-    cycles(20);
+
+    // An idle cache has no reason to hold a load, fill or invalidate port low.
+    cycles(8);
+    for (int c = 0; c < 12; c++) begin
+      cycles(1);
+      if (!in_reset && !reset_event && !mbist_expected && !(last_ld_ready[0] && last_ld_ready[1] && last_fill_ready
+                                                            && last_inv_ready))
+        fail($sformatf("idle cache with ready %b%b%b%b on ld0, ld1, fill and invalidate", last_ld_ready[0],
+                       last_ld_ready[1], last_fill_ready, last_inv_ready));
+    end
   endtask
 
   task automatic wait_ready(input int limit = 2000);

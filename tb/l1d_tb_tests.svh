@@ -420,8 +420,51 @@
     clear_errors();
   endtask
 
+  // A single-bit error in every way of every sub-bank, at a different bit each time, is corrected, counted
+  // and logged with its place; a second store then scrubs the row.
+  task automatic ecc_every_way();
+    bit [39:0] lines [8];
+    bit [7:0] set;
+    int way;
+    int bit_index;
+    bit [45:0] addr;
+    bit [63:0] data;
+    bit [31:0] where;
+    set = fresh_set();
+    for (int w = 0; w < 8; w++) begin
+      lines[w] = fresh_line(set);
+      install(lines[w], way);
+      if (way != w)
+        fail($sformatf("ECC sweep: line %0d filled into way %0d", w, way));
+    end
+    clear_errors();
+    for (int w = 0; w < 8; w++) begin
+      for (int sb = 0; sb < 8; sb++) begin
+        bit_index = (8 * w + sb) * 9 / 8;
+        addr = line_addr(lines[w], sb);
+        if (bit_index < 64)
+          arm_data(w, 64'h1 << bit_index, 8'h00);
+        else
+          arm_data(w, 64'h0, 8'(1 << (bit_index - 64)));
+        data = {rnd(), rnd()};
+        store(addr, w, 8'hFF, data);
+        drain();
+        expect_load(addr, (w + sb) % 2, 1'b1, 1'b1, 1'b0, data, 1'b1, $sformatf("ECC sweep bit %0d", bit_index));
+        ahb_read(REG_LOG_WHERE, where);
+        if (where[7:0] !== set || where[10:8] !== 3'(w) || where[14:12] !== 3'(sb) || where[23:16] == 8'h00)
+          fail($sformatf("ECC sweep: LOG_WHERE %h, expected set %0d way %0d sub-bank %0d", where, set, w, sb));
+        store(addr, w, 8'h01, {rnd(), rnd()});
+        drain();
+        ahb_write(REG_LOG_STATUS, 32'h1);
+      end
+    end
+    expect_counts(128, 0, 0, "ECC sweep, a load and a scrubbing read for each error");
+    clear_errors();
+  endtask
+
   task automatic run_ecc();
     ecc_flags_allowed = 1'b1;
+    ecc_every_way();
     ecc_store_single();
     ecc_store_double();
     ecc_check_bits();
@@ -585,6 +628,9 @@
     for (int i = 0; i < 3; i++)
       expect_load(line_addr(line, 1), i % 2, 1'b1, 1'b1, 1'b0, mem_read({line, 3'd1}), 1'b1, "counted load");
     expect_counts(3, 0, 0, "three reads of one error");
+    // Every unmapped word reads 0 while the counters, log and masks hold values.
+    for (int a = 9; a < 64; a++)
+      ahb_expect(8'(4 * a), 32'h0, "unmapped word while the registers hold values");
     ahb_write(REG_CE_COUNT, 32'h1234);
     ahb_expect(REG_CE_COUNT, 32'h0, "CE_COUNT after a write");
     ahb_expect(REG_LOG_STATUS, 32'h9, "log overflow after later events");
@@ -902,10 +948,34 @@
     ahb_expect(REG_ID, ID_VALUE, "ID after hresetn during a read");
   endtask
 
+  // A line in every set hits, and after rst_n every set misses.
+  task automatic every_set_through_reset();
+    bit [31:0] tag;
+    tag = rnd();
+    for (int s = 0; s < SETS; s++)
+      fill(make_line(tag, 8'(s)));
+    drain(8000);
+    for (int s = 0; s < SETS; s++)
+      load(s % 2, line_addr(make_line(tag, 8'(s)), s % 8));
+    drain();
+    if (count_hits < SETS)
+      fail($sformatf("only %0d of %0d filled sets hit", count_hits, SETS));
+    @(negedge clk);
+    #(reset_offset());
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_ready();
+    for (int s = 0; s < SETS; s++)
+      load(s % 2, line_addr(make_line(tag, 8'(s)), s % 8));
+    drain();
+    ahb_expect(REG_TAG_COUNT, 32'h0, "tag errors after every set was loaded following rst_n");
+  endtask
+
   task automatic run_resets();
     int length;
     bit [31:0] data;
     realtime start;
+
+    every_set_through_reset();
 
     // rst_n alone, mid-traffic, with every port offered through the reset
     make_one_corrected_error();
