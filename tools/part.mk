@@ -10,7 +10,7 @@ PART_VIEW_DIR := $(PART_BUILD)/views
 PART_CORNERS := SS TT FF
 
 .PHONY: synth-part floorplan-part power-part place-part early-part
-.PHONY: cts-part route-part gds-part views-part signoff-part
+.PHONY: cts-part route-part gds-part views-part signoff-part picture-part
 
 synth-part: $(PART_BUILD)/synth/l1d_part.v
 floorplan-part: $(PART_BUILD)/1_floorplan.odb
@@ -56,3 +56,8 @@ signoff-part: $(PART_BUILD)/6_final.gds views-part
 
 early-part: $(PART_BUILD)/5_placed.def
 	$(PART_LIMIT) signoff run signoff/l1d_part.toml --early $(PART_BUILD)/5_placed.def
+
+picture-part: doc/images/l1d_part.png
+
+doc/images/l1d_part.png: $(PART_BUILD)/6_final.gds flow/part/picture.py
+	$(PART_LIMIT) $(PYTHON_EXE) flow/part/picture.py $< $@
