@@ -7,7 +7,8 @@ through it. Every finding below is fixed in the specification. Rows R1 to R15 co
 rows S1 to S6 from a second review of the plan's port rules, and rows M1 to M5 from the counterexamples
 and decisions of the protocol models. The last columns name the testbench run (``+test=NAME``) or the
 script that covers the case. In the ``review`` run each row has its own case, selected with
-``+case=`` and the row's ID, or for rows M1 to M5 the case name given in the row.
+``+case=`` and the row's ID, or for rows M1 to M5 the case name given in the row. The status is that
+of the bench at commit f899f8a, where every run passes, and of the layouts recorded in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Valid bits in flops. Tag macros are written only by a fill's step 3, in a cycle with no lookup,
        and lookups always read every way.
      - review, random
-     - open
+     - passes
    * - R2
      - A store waits for its row read, a younger load hits the same way, and a kill then drops the PSQ
        entry. The load misses its own older store, and a store still in the partition's input register
@@ -35,7 +36,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - A kill marks stores at every stage as never written, and a killed entry still forwards to loads
        accepted before the kill.
      - review
-     - open
+     - passes
    * - R3
      - A load that looked up just before a kill returns a hit after it. The LSU's store from that hit
        arrives after the kill and merges into the new line.
@@ -43,7 +44,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - The kill notice goes out at least 8 cycles after the kill, after every earlier lookup has
        responded, and stores to the killed way are dropped up to the notice.
      - review
-     - open
+     - passes
    * - R4
      - The kit's macro models OR each write into the word, so initialization leaves unknowns, stores can
        only set bits and March C- fails on good macros.
@@ -51,7 +52,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Our own model of each macro type, which overwrites, goes unknown after an idle cycle and can stick
        one cell, in every simulation.
      - review, mbist, random
-     - open
+     - passes
    * - R5
      - Two fills to one set without a hit between them both choose the PLRU way. Overlapping, they mix
        two lines in one way, and in sequence they evict each other while other ways are empty.
@@ -59,7 +60,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Victim is the first invalid way, else the PLRU way, never a way being filled, and it becomes most
        recently used when chosen.
      - review
-     - open
+     - passes
    * - R6
      - Both ports load from one sub-bank at different sets two cycles running. With ready left high, a
        load waits twice and answers after 8 cycles.
@@ -67,7 +68,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - A port whose load was carried has ready low in the next cycle, and the carried load has first
        priority. Forced slots never take a slot a carried load needs.
      - throughput, review
-     - open
+     - passes
    * - R7
      - Both ports stream loads to one sub-bank, so a store's or fill's RMW never gets a slot, the PSQ
        fills and the misses that wait for the fill livelock.
@@ -76,7 +77,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
        ready low. It issues within 16 counted cycles, one more for a carried load and one for each other
        forced operation of its sub-bank (see M4).
      - review
-     - open
+     - passes
    * - R8
      - Two stores to one row close together both read the macro, and the second write loses the first
        store.
@@ -84,7 +85,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - A set is held from its RMW read, and a later store or fill to it merges into that write without a
        read.
      - review, random
-     - open
+     - passes
    * - R9
      - An invalidate reads one tag copy, finds a parity error and clears nothing while the other copy
        keeps hitting. An invalidate racing a fill's tag write sees neither. A multi-way hit treated as a
@@ -93,28 +94,30 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Lookups and invalidates clear and kill every way in error or matching more than once, and an
        invalidate matches the fill in progress until its tag write.
      - review, tagerr
-     - open
+     - passes
    * - R10
      - ``tap_tdo`` changes on the falling edge of ``tck``. Timed to the rising edge with a 5 ns output
        delay, it has -0.3 ns of slack.
      - high
      - The output delay of ``tap_tdo`` is referenced to the falling edge, as IEEE 1149.1 times it.
      - sign-off timing, mbist
-     - open
+     - Open. The early sign-off run accepts the ``tap_tdo`` constraint, but the top has had no full
+       timing sign-off yet.
    * - R11
      - The outline did not add up. Two 270 um partitions with three 10 um gaps need 570 um in a 560 um
        die, and 270 x 135 um is 59% utilized, not 62%.
      - medium
      - Partition 264 x 132 um at 62%, die side 2W + 30 = 558 um, spine 2W + 10 - 2H = 274 um.
      - floorplan check in CI
-     - open
+     - passes at both placed levels
    * - R12
      - Correction, way select and forwarding in one cycle take about 1.07 ns at SS in RVT cells.
      - medium
      - Syndromes are computed in cycle 3 into the row register, and the cycle 4 cone uses LVT or SLVT
        within the 25% cap.
      - sign-off timing, SLVT share script
-     - open
+     - Open. The SLVT share passes at both levels and the partition's correction cone meets at
+       sign-off, but the top misses setup.
    * - R13
      - A fill's victim or an 8-byte store that is found uncorrectable keeps its old bits, and the new
        doubleword is lost for good.
@@ -122,21 +125,21 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Only a partly written uncorrectable way keeps its bits. A wholly replaced doubleword is encoded
        afresh.
      - ecc
-     - open
+     - passes
    * - R14
      - A synchronized ``trst_n`` cannot reset the TAP with ``tck`` stopped. A level MBIST start fires
        again after the reset that must follow MBIST.
      - medium
      - ``trst_n`` resets the TAP asynchronously, and the start is a one-shot command.
      - resets, mbist
-     - open
+     - passes
    * - R15
      - The LSU cannot tell when a missed line becomes valid.
      - medium
      - ``fill_done_valid`` pulses once for every fill, in order, from the first cycle in which loads
        to the line hit.
      - review
-     - open
+     - passes
    * - S1
      - A store to a line with a request outstanding goes to L2 after L2 has read the line for the fill.
        The filled line lacks the store, and the next load returns stale data.
@@ -144,7 +147,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - The LSU holds such a store until the fill ends and looks the line up again, and a line request
        never passes an older store to that line.
      - review
-     - open
+     - passes
    * - S2
      - L2 presents an invalidate while the line's fill waits for ``fill_ready``. The invalidate finds
        nothing, and the fill then installs a line that L2 has invalidated.
@@ -152,7 +155,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - L2 presents an invalidate of a line only after the first beat of any earlier fill of it has been
        accepted, and the fill counts as in progress from then.
      - review
-     - open
+     - passes
    * - S3
      - A tag error kills several ways in one cycle, but only one notice is sent. Stores to the other ways
        are no longer dropped, and a fill can make one of them valid with a stale store still coming.
@@ -160,14 +163,14 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Notices are queued, one per (set, way). Each way is dropped until its own notice, and no fill
        makes it valid before then.
      - review, tagerr
-     - open
+     - passes
    * - S4
      - A fill cancelled by an invalidate ends without a pulse, and the LSU waits for ever to replay.
      - medium
      - ``fill_done_valid`` pulses for every fill that ends, in order, with ``fill_done_cancelled`` = 1
        for a cancelled one. A replay that misses requests the line again.
      - review
-     - open
+     - passes
    * - S5
      - A start toggle reset by ``trst_n``, or a synchronizer reset by ``rst_n``, looks like a new start
        and runs MBIST over live data, so a fill in progress can then validate a line of zeros.
@@ -175,7 +178,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - The start is a one-``tck`` pulse from a flop that resets to 0. The ``clk`` side starts only on its
        rising edge, with synchronizer and previous-value flops that reset to 1.
      - mbist, resets
-     - open
+     - passes
    * - S6
      - Tag macros hold random bits after reset, so every lookup reports parity errors in invalid ways.
        A parity error in one way also turns a good hit in another way into a miss and a refill.
@@ -183,7 +186,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - Parity is checked only in ways whose valid flop is set. With exactly one good match the load hits,
        and the bad-parity ways are cleared and killed.
      - tagerr
-     - open
+     - passes
    * - M1
      - Line A hits way 0 for a store lookup. An invalidate of A clears way 0, and a load of A misses, so
        the LSU asks L2 for A. The store is then accepted in the notice window and dropped, and L2 sends
@@ -192,7 +195,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - The LSU sends no request for a line while a store to it is between its lookup and its acceptance
        at ``st_req``.
      - review (``model_store_refill_race``)
-     - open
+     - passes
    * - M2
      - A load of A accepted in ``X`` - 2, while A is being filled, misses and answers in ``X`` + 4, after
        ``fill_done_valid``. The LSU asks for A again, and L2 fills a line that is already valid.
@@ -201,7 +204,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
        A store whose lookup missed while its line is requested waits for that pulse and is looked up
        again.
      - review (``model_stale_miss``)
-     - open
+     - passes
    * - M3
      - A store to (S, way 1) takes its RMW read, and a fill of (S, way 0) reads S again before the
        store's write. The fill's write puts back the old way 1, and the store is lost.
@@ -209,7 +212,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - A sub-bank issues an RMW read only while it holds no row, and a store or fill of the held set
        merges into that row, a store accepted in the read's own cycle included.
      - review (``model_second_read``)
-     - open
+     - passes
    * - M4
      - A read whose wait count ran while another row of its sub-bank was held became forced in a slot
        that the held-row rule forbade it, and the arbiter deadlocked. Two operations of one sub-bank that
@@ -220,7 +223,7 @@ script that covers the case. In the ``review`` run each row has its own case, se
        bound is 16 counted cycles plus one for a carried load and one for each other forced operation of
        the sub-bank.
      - review (``model_forced_slots``)
-     - open
+     - passes
    * - M5
      - A store to (S, v) accepted shortly before a fill's kill of (S, v) in ``K`` is still merged by a
        write whose macro cycle is ``K`` + 1. Read as killed from ``K``, the rules forbid that write, and
@@ -229,4 +232,4 @@ script that covers the case. In the ``review`` run each row has its own case, se
      - A kill keeps its stores out of every write from macro cycle ``K`` + 2 on. A write in ``K`` + 1 can
        carry one into the old row, whose way is invalid and which the fill's own write replaces.
      - review (``model_kill_write``)
-     - open
+     - passes
