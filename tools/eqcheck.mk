@@ -49,6 +49,8 @@ eqcheck-part: $(EQCHECK_PART_LAYOUT).def
 # TOP LEVEL
 # The last layout of the top, with each partition a cell of its Liberty view. The three clocks
 # are asynchronous, so the control rule is off and crossings are left to the sign-off check.
+# The chains drive the partitions' scan inputs, which the RTL ties low. They matter to no
+# functional output with scan_en and scan_mode low, so the netlist copy ties them low too.
 EQCHECK_TOP_LAYOUT := $(TOP_BUILD)/placed
 EQCHECK_TOP := $(EQCHECK_BUILD)/top
 
@@ -61,6 +63,6 @@ eqcheck-top: $(EQCHECK_TOP_LAYOUT).def $(PART_LIB)
 	tclsh tools/eqcheck_job.tcl -run $(EQCHECK_TOP)/run -top l1d_top -reference $(EQCHECK_TOP)/l1d_top.ref.v \
 	    -netlist $(EQCHECK_TOP)/l1d_top.v -hints $(TOP_BUILD)/synth/stages -budget $(EQCHECK_BUDGET) \
 	    $(addprefix -lib ,$(EQCHECK_TOP_LIBS)) -view $(PART_LIB) -clock clk -clock hclk -clock tck \
-	    -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out \
+	    -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out -tie-pin l1d_part:scan_in \
 	    $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
 	$(call eqcheck_run,$(EQCHECK_TOP)/run)

@@ -1,7 +1,7 @@
 # OPTIONS
 set settings [dict create -run "" -top "" -reference "" -netlist "" -hints "" -threads 4 -budget 1500 \
-    -control-rule on -lib {} -view {} -clock {} -constant {} -remove-port {} -ignore-cell {}]
-set lists {-lib -view -clock -constant -remove-port -ignore-cell}
+    -control-rule on -lib {} -view {} -clock {} -constant {} -remove-port {} -tie-pin {} -ignore-cell {}]
+set lists {-lib -view -clock -constant -remove-port -tie-pin -ignore-cell}
 foreach {key value} $argv {
     if {![dict exists $settings $key]} { error "eqcheck_job.tcl: unknown option $key" }
     if {$key in $lists} { dict lappend settings $key $value } else { dict set settings $key $value }
@@ -68,6 +68,29 @@ foreach port [dict get $settings -remove-port] {
         error "eqcheck_job.tcl: no output declaration of $port"
     }
 }
+
+# Box input pins that the layout drives and the RTL ties low, such as the partitions' scan inputs,
+# are tied low in this copy too. Each is given as CELL:PIN and must be found on every instance.
+foreach tie [dict get $settings -tie-pin] {
+    lassign [split $tie :] cell pin
+    set instances [regexp -all -inline -indices -line "^\\s*$cell\\s+\[^\\s(\]+\\s*\\(" $body]
+    if {![llength $instances]} { error "eqcheck_job.tcl: no instance of $cell in $top" }
+    foreach instance [lreverse $instances] {
+        set start [lindex $instance 1]
+        set close [string first ");" $body $start]
+        if {![regexp -indices -start $start "\\.$pin\\((\[^()\]*)\\)" $body -> connection]
+                || [lindex $connection 0] > $close} {
+            error "eqcheck_job.tcl: an instance of $cell has no pin $pin"
+        }
+        set nets [string trim [string range $body {*}$connection] " \n{}"]
+        if {$nets eq "" || [string match {*:*} $nets]} {
+            error "eqcheck_job.tcl: $cell pin $pin is open or takes a bus slice"
+        }
+        set zeros [lrepeat [llength [split $nets ,]] "1'b0"]
+        set body [string replace $body {*}$connection "{[join $zeros {, }]}"]
+    }
+}
+
 set netlist [file rootname [file tail [dict get $settings -netlist]]].v
 write_text $run/in/$netlist $head$port_list$body$tail
 
