@@ -75,28 +75,47 @@ if {$level eq "top"} {
 # CHAIN ELEMENTS
 # From a net, the next element of a chain is a scan input, a lockup latch, a partition's scan input
 # or a scan output port, reached directly or through buffers and inverters that repair may have put in.
-proc next_elements {net parity depth} {
+# Repair puts up to 33 buffers on a long hop at the top, so they are followed without a count
+# limit. A net reached twice is a loop, and a buffer or inverter whose output drives nothing is a
+# dead end.
+proc next_elements {start} {
   set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-      lappend found [list port $bterm $parity]
+  set visited [dict create [$start getName] 1]
+  set pending [list [list $start 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port $bterm $parity]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [[$iterm getMTerm] getName]
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      lappend found [list flop $iterm $parity]
-    } elseif {[string match DLL* $master] && $pin eq "D"} {
-      lappend found [list latch $iterm $parity]
-    } elseif {$master eq "l1d_part" && [string match scan_in* $pin]} {
-      lappend found [list segment $iterm $parity]
-    } elseif {[regexp {^(BUF|HB|INV)} $master kind] && $depth < 12} {
-      set output [[$iterm getInst] findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set inverted [expr {$kind eq "INV" ? 1 - $parity : $parity}]
-      lappend found {*}[next_elements [$output getNet] $inverted [expr {$depth + 1}]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $iterm $parity]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $iterm $parity]
+      } elseif {$master eq "l1d_part" && [string match scan_in* $pin]} {
+        lappend found [list segment $iterm $parity]
+      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          error "check_chains: [$inst getName] on net [$net getName] is a dead end, its output is open"
+        }
+        set next [$output getNet]
+        if {[llength [$next getITerms]] < 2 && [llength [$next getBTerms]] == 0} {
+          error "check_chains: [$inst getName] on net [$net getName] is a dead end, net [$next getName] has no load"
+        }
+        if {[dict exists $visited [$next getName]]} {
+          error "check_chains: buffers from net [$start getName] loop back to net [$next getName] at [$inst getName]"
+        }
+        dict set visited [$next getName] 1
+        lappend pending [list $next [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+      }
     }
   }
   return $found
@@ -132,7 +151,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first ""
   set last ""
   while 1 {
-    set elements [next_elements $net 0 0]
+    set elements [next_elements $net]
     if {[llength $elements] != 1} {
       set names [lmap element $elements {[[lindex $element 1] getName]}]
       error "check_chains: chain $chain forks or stops at net [$net getName] after $length flops: $names"
