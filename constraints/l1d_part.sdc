@@ -57,12 +57,18 @@ foreach port [get_ports -filter "direction == output"] {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 650 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+
+# A register of the top launches every data input, so the pin cannot change before that register's
+# clock-to-output. The fastest flop in the top, DFFHQNx1 in SLVT at FF, takes 22.3 ps at its least
+# slew and load, 21.1 ps under the early derate; no wire is counted, so the top must keep at least
+# 20 ps from its clock edge to these pins. At 0 the inputs took about 40 ps of hold buffers at FF,
+# which cost twice that against the setup budget at SS.
+set_input_delay {*}$outside -min 20 $data_inputs
 set_output_delay {*}$outside -max 650 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # Scan segments shift at 100 MHz with the specification's 5 ns outside each scan port; in the
-# functional modes they meet the data budget.
+# functional modes they take the data budget.
 if {$part_mode eq "shift"} {
     set_input_delay {*}$outside -max 5000 $scan_inputs
     set_output_delay {*}$outside -max 5000 $scan_outputs
@@ -72,6 +78,13 @@ if {$part_mode eq "shift"} {
 }
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# In func and mbist scan_en is low, so no flop takes what a scan input carries, and the top leaves
+# these paths untimed too. Their setup is dropped; hold stays, since the flow repairs it here with
+# scan_en free for the slower shift, where the tester may change the pin at the edge.
+if {$part_mode ne "shift"} {
+    set_false_path -setup -from $scan_inputs
+}
 
 # RESET
 # With scan_mode low, rst_n reaches only its boundary register, but synthesis merges the scan

@@ -41,9 +41,10 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# A register of the top drives every input, no earlier than 20 ps after its clock edge at FF.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.65]
+input_ns = [0.02, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
