@@ -1,0 +1,11 @@
+# Picture of the placed or routed top, from its DEF, for the README.
+set kit $::env(FLOW_HOME)/platforms/asap7
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit/lef/fakeram7_256x34.lef
+read_lef $::env(PART_LEF)
+read_def $::env(TOP_DEF)
+
+save_image -resolution 1.3 $::env(PICTURE)
