@@ -60,3 +60,12 @@ reason = "scan flops, lockup latches and the ten chain segments are put in after
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment starts with a lockup latch, open while clk is low, for hold across the partition boundary"
+
+# In func and mbist the scan inputs' setup is not timed, which makes them asynchronous here. Each
+# reaches only its lockup latch, whose output goes to a scan input that scan_en leaves unselected.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["scan_lockup_*"]
+modes = ["func", "mbist"]
+reason = "scan data outside shift, taken by no register while scan_en is low"
