@@ -71,3 +71,13 @@ stands beside this table.
      - 0
      - 6,351
      - 9f7db85
+   * - ``part-route-2``
+     - l1d_part
+     - routed, sign-off
+     - +0.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,389
+     - 6ffd1ab
