@@ -71,6 +71,46 @@ stands beside this table.
      - 0
      - 6,351
      - 9f7db85
+   * - ``part-route-1b``
+     - l1d_part
+     - routed, sign-off
+     - -5.9
+     - -0.08
+     - +8.0
+     - 0
+     - 0
+     - 6,406
+     - b8012e8
+   * - ``top-route-trial``
+     - l1d_top
+     - routed
+     - -55
+     - -5.9
+     - +1.5
+     - 0
+     - 0
+     -
+     - 32441ad flow, uncommitted RTL
+   * - ``top-place-3``
+     - l1d_top
+     - placed
+     - -91
+     - -1.57
+     - +8.6
+     - n/a
+     - n/a
+     - 132,984 with macros
+     - 3b1e102
+   * - ``top-cts-1``
+     - l1d_top
+     - clock tree
+     - -178
+     -
+     - +4.0
+     - n/a
+     - n/a
+     -
+     - 3b1e102
    * - ``part-route-2``
      - l1d_part
      - routed, sign-off
