@@ -1,6 +1,6 @@
-============================
+=============================
 part-place-1: first placement
-============================
+=============================
 
 The first placement of ``l1d_part`` at full size (commit ed9fcaa, RTL as of the partition datapath's first
 commit) missed the 900 ps cycle by 118 ps at SS.

@@ -1,6 +1,6 @@
-=================================================
+===========================================
 part-route-2: input port hold against setup
-=================================================
+===========================================
 
 The routed ``l1d_part`` of part-route-1 was clean in every sign-off check but slack, where 29 of 13,127
 endpoints missed setup at SS by up to 5.9 ps. Every one of them was a data input port running straight into

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 top-cts-1: the top after its clock tree
-=====================================
+=======================================
 
 The CI run of commit 3b1e102 placed the top at WNS -91 ps and TNS -1.57 ns at SS (top-place-3), against
 the routed partition's views. After the clock tree the flow check read setup -178.1 ps and hold +4.0 ps,

@@ -1,6 +1,6 @@
-===================================
+================================
 top-place-1 to -2: top placement
-===================================
+================================
 
 The first placement of ``l1d_top`` against an abstract of the placed partition (commit 8422d59) missed by
 253 ps with 521 ns of TNS. The top's logic had spread over the whole spine, far from the west-edge ports and
