@@ -14,9 +14,13 @@ EQCHECK_PART_LIBS := $(EQCHECK_CELL_LIBS) $(EQCHECK_KIT)/fakeram_256x64.lib $(EQ
 EQCHECK_TOP_LIBS := $(EQCHECK_PART_LIBS) $(EQCHECK_KIT)/fakeram7_256x34.lib
 EQCHECK_PHYSICAL := 'TAPCELL*' 'FILLER*' 'DECAP*'
 
-.PHONY: eqcheck eqcheck-part eqcheck-top
+.PHONY: eqcheck eqcheck-part eqcheck-top equiv-part equiv-top
 
 eqcheck: eqcheck-part eqcheck-top
+
+# The tool-neutral names that the Makefile's test uses
+equiv-part: eqcheck-part
+equiv-top: eqcheck-top
 
 # Only exit 0 passes, so no answer (2) fails as a difference does. The checker refuses a path
 # through a symbolic link, and build/ is one, so it runs in the resolved folder.
@@ -51,7 +55,8 @@ eqcheck-part: $(EQCHECK_PART_LAYOUT).def
 # are asynchronous, so the control rule is off and crossings are left to the sign-off check.
 # The chains drive the partitions' scan inputs, which the RTL ties low. They matter to no
 # functional output with scan_en and scan_mode low, so the netlist copy ties them low too.
-EQCHECK_TOP_LAYOUT := $(TOP_BUILD)/placed
+EQUIV_TOP_LAYOUT ?= $(TOP_BUILD)/placed
+EQCHECK_TOP_LAYOUT := $(EQUIV_TOP_LAYOUT)
 EQCHECK_TOP := $(EQCHECK_BUILD)/top
 
 eqcheck-top: $(EQCHECK_TOP_LAYOUT).def $(PART_LIB)
