@@ -179,14 +179,14 @@ bench-part:
 # equivalence is proved on the last layout that its flow reaches.
 TEST_STEPS := bench-part bench-top place-part early-part check-part route-part flow-check-part \
     place-top early-top check-top $(TOP_LAST_STEP) flow-check-top check-cases check-own check-cases-own \
-    eqcheck-part eqcheck-top
+    equiv-part equiv-top
 
 
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step EQCHECK_TOP_LAYOUT=$(TOP_BUILD)/$(TOP_LAST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	    if $(MAKE) --no-print-directory $$step EQUIV_TOP_LAYOUT=$(TOP_BUILD)/$(TOP_LAST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

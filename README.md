@@ -51,7 +51,7 @@ Closed:
   mode at both levels in the early sign-off run.
 - The top's 40 scan chains, each through one partition segment, with lockup latches at every change of
   clock and behind every segment.
-- Equivalence of each level's last layout with its RTL (eqcheck, in CI).
+- Equivalence of each level's last layout with its RTL, proved in CI.
 
 Open:
 
