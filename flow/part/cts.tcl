@@ -27,60 +27,8 @@ clock_tree_synthesis -max_skew 25
 # Each macro gets a buffer like the leaf buffer nearest to its clock pin, driven from that
 # leaf's own input, so that its clock arrives with the registers around it. Leaves behind a
 # clock gate are passed over, since the macros take the free-running clock.
-proc ungated {net} {
-    while {[$net getBTerms] eq ""} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return 0 }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 1
-}
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {!$sinks || $driver eq "" || [$driver findITerm A] eq "NULL"} continue
-    set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL" || ![ungated $input]} continue
-    lassign [$driver getLocation] x y
-    lappend leaves [list $x $y $driver $input]
-}
-set count 0
-foreach pin $macro_pins {
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $leaf
-        }
-    }
-    lassign $best x y driver input
-    set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$count"]
-    [$buffer findITerm A] connect $input
-    set net [odb::dbNet_create $block "sram_clock_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    incr count
-}
+source flow/macro_clocks.tcl
+set count [hang_macro_clocks $block $macro_pins sram]
 puts "SRAM CLOCKS $count macro clock pins on buffers beside their nearest leaves"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
