@@ -37,7 +37,7 @@ $(PART_BUILD)/5_placed.def: $(PART_BUILD)/2_power.odb flow/part/place.tcl flow/p
 	$(PART_LIMIT) laypnr -exit flow/part/place.tcl > $(PART_BUILD)/place.log 2>&1
 
 # The router runs on up to eight threads, every other step on four.
-$(PART_BUILD)/6_1_cts.def: $(PART_BUILD)/5_placed.def $(PART_SDC) flow/part/cts.tcl flow/part/report.tcl
+$(PART_BUILD)/6_1_cts.def: $(PART_BUILD)/5_placed.def $(PART_SDC) flow/part/cts.tcl flow/macro_clocks.tcl flow/part/report.tcl
 	$(PART_LIMIT) laypnr -exit flow/part/cts.tcl > $(PART_BUILD)/cts.log 2>&1
 
 $(PART_BUILD)/6_final.def: $(PART_BUILD)/6_1_cts.def flow/part/route.tcl flow/part/report.tcl
