@@ -1,0 +1,110 @@
+# HAND-OFF VIEWS
+# Netlists, parasitics, constraints and the west-edge pin order of both routed levels, written by
+# laypnr from each level's routed database, one corner or mode a session. GDS, LEF and Liberty come
+# from the levels' own steps.
+PART_HANDOFF := $(PART_BUILD)/handoff
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LAYOUT = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) $(LIMIT) laypnr -exit
+SRAM_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram7_256x34.lib
+
+# Each level's modes and their SDC files, as its sign-off configuration lists them: NAME=FILE,FILE.
+toml_modes = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) \
+    for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+mode_names = $(foreach entry,$(1),$(firstword $(subst =, ,$(entry))))
+mode_sdcs = $(subst $(handoff_comma), ,$(patsubst $(2)=%,%,$(filter $(2)=%,$(1))))
+handoff_comma := ,
+PART_MODES := $(call toml_modes,signoff/l1d_part.toml)
+TOP_MODES := $(call toml_modes,signoff/l1d_top.toml)
+
+.PHONY: handoff handoff-part handoff-top flat-timing flat-timing-part flat-timing-cases
+
+handoff: handoff-part handoff-top
+
+handoff-part: gds-part views-part $(PART_HANDOFF)/l1d_part.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef) \
+    $(foreach mode,$(call mode_names,$(PART_MODES)),$(PART_HANDOFF)/l1d_part_$(mode).sdc)
+
+handoff-top: gds-top $(TOP_HANDOFF)/l1d_top.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).spef) \
+    $(foreach mode,$(call mode_names,$(TOP_MODES)),$(TOP_HANDOFF)/l1d_top_$(mode).sdc)
+
+# PARTITION
+$(PART_HANDOFF)/l1d_part.v: $(PART_BUILD)/6_final.def flow/handoff.tcl
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=netlist HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/netlist.log 2>&1
+
+$(PART_HANDOFF)/l1d_part_%.spef: $(PART_BUILD)/6_final.def flow/handoff.tcl
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=spef HANDOFF_CORNER=$* HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/spef_$*.log 2>&1
+
+$(PART_HANDOFF)/l1d_part_%.sdc: $(PART_BUILD)/6_final.def flow/handoff.tcl constraints/l1d_part.sdc
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC="$(call mode_sdcs,$(PART_MODES),$*)" \
+	    HANDOFF_LIBS="$(call corner_libs,SS) $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib" \
+	    HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
+
+# TOP LEVEL
+$(TOP_HANDOFF)/l1d_top.v: $(TOP_BUILD)/final.def flow/handoff.tcl
+	mkdir -p $(@D)
+	HANDOFF_VIEWS="netlist pins" HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/netlist.log 2>&1
+
+$(TOP_HANDOFF)/west_pins.txt: $(TOP_HANDOFF)/l1d_top.v
+
+$(TOP_HANDOFF)/l1d_top_%.spef: $(TOP_BUILD)/final.def flow/handoff.tcl
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=spef HANDOFF_CORNER=$* HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/spef_$*.log 2>&1
+
+$(TOP_HANDOFF)/l1d_top_%.sdc: $(TOP_BUILD)/final.def flow/handoff.tcl $(TOP_SDC) $(TOP_MODE_SDCS) $(PART_LIB)
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),$*)" \
+	    HANDOFF_LIBS="$(call corner_libs,SS) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB)" \
+	    HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
+
+# FLAT TIMING
+# Both levels' netlists and parasitics in one design, every mode at the slow and the fast corner, one
+# corner and mode a session. Each run prints its verdicts; the table follows, and any failed run fails
+# the target.
+FLAT_CORNERS := SS FF
+FLAT_PARTS := u_part0 u_part1 u_part2 u_part3
+FLAT_HEADER := corner mode     setup_wns   setup_tns  failing   hold_wns    hold_tns  failing  unconstrained
+flat_step = { $(1); } > $(2).log 2>&1 || { status=1; echo "FAILED $(notdir $(2))"; tail -n 3 $(2).log; }; \
+    grep -E "^(parasitics|ok|open|FAIL)" $(2).log || true;
+flat_part = FLAT_DESIGN=l1d_part FLAT_NETLISTS=$(PART_HANDOFF)/l1d_part.v FLAT_SPEF=$(PART_HANDOFF)/l1d_part_$(1).spef \
+    FLAT_LIBS="$(call corner_libs,$(1)) $(SRAM_LIBS)" FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+    FLAT_SDC="$(call mode_sdcs,$(PART_MODES),$(2))" FLAT_REPORTS=$(PART_BUILD)/flat_timing \
+    $(3) $(HANDOFF_LAYOUT) scripts/flat_timing.tcl
+flat_top = FLAT_DESIGN=l1d_top FLAT_NETLISTS="$(TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v" \
+    FLAT_SPEF=$(TOP_HANDOFF)/l1d_top_$(1).spef FLAT_PART_CELL=l1d_part FLAT_PARTS="$(FLAT_PARTS)" \
+    FLAT_PART_SPEF=$(PART_HANDOFF)/l1d_part_$(1).spef FLAT_LIBS="$(call corner_libs,$(1)) $(SRAM_LIBS)" \
+    FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC="$(call mode_sdcs,$(TOP_MODES),$(2))" \
+    FLAT_REPORTS=$(TOP_BUILD)/flat_timing $(3) $(HANDOFF_LAYOUT) scripts/flat_timing.tcl
+flat_table = echo "$(FLAT_HEADER)"; for corner in $(FLAT_CORNERS); do for mode in $(call mode_names,$(2)); do \
+    cat $(1)/$${corner}_$${mode}.txt 2>/dev/null || echo "$$corner $$mode no figures"; done; done
+
+flat-timing-part: $(PART_HANDOFF)/l1d_part.v $(foreach corner,$(FLAT_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef)
+	@rm -rf $(PART_BUILD)/flat_timing; mkdir -p $(PART_BUILD)/flat_timing; status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(PART_MODES)),\
+	    $(call flat_step,$(call flat_part,$(corner),$(mode)),$(PART_BUILD)/flat_timing/$(corner)_$(mode)))) \
+	$(call flat_table,$(PART_BUILD)/flat_timing,$(PART_MODES)); exit $$status
+
+flat-timing: $(TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
+    $(foreach corner,$(FLAT_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).spef $(PART_HANDOFF)/l1d_part_$(corner).spef)
+	@rm -rf $(TOP_BUILD)/flat_timing; mkdir -p $(TOP_BUILD)/flat_timing; status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(TOP_MODES)),\
+	    $(call flat_step,$(call flat_top,$(corner),$(mode)),$(TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
+	$(call flat_table,$(TOP_BUILD)/flat_timing,$(TOP_MODES)); exit $$status
+
+# The flat timing must fail on a top whose netlist leaves out a partition, and on a missing SPEF.
+FLAT_CASE := tests/cases/flat_timing_part_left_out
+flat-timing-cases: $(PART_HANDOFF)/l1d_part.v $(PART_HANDOFF)/l1d_part_SS.spef
+	mkdir -p $(CHECK_BUILD)/cases
+	@$(call expect_failure,$(call flat_top,SS,func,FLAT_NETLISTS="$(FLAT_CASE)/l1d_top.v $(PART_HANDOFF)/l1d_part.v" \
+	    FLAT_SPEF=$(FLAT_CASE)/l1d_top.spef FLAT_REPORTS=$(CHECK_BUILD)/cases/flat_timing),flat_timing_part_left_out,\
+	    the netlist holds the l1d_part instances {u_part0 u_part1 u_part2})
+	@$(call expect_failure,$(call flat_part,SS,func,FLAT_SPEF=$(PART_HANDOFF)/l1d_part_missing.spef \
+	    FLAT_REPORTS=$(CHECK_BUILD)/cases/flat_timing),flat_timing_missing_spef,cannot read '$(PART_HANDOFF)/l1d_part_missing.spef')
