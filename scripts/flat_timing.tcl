@@ -111,6 +111,17 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
+# The SDC counts port delays from the register nearest the mean clock arrival. Flat, that mean takes
+# in the partitions' registers too, which the top's sign-off reads as one block each.
+foreach clock [all_clocks] {
+  set reference [dict create {*}[at_mean_arrival [get_name $clock]]]
+  if {[dict exists $reference -reference_pin]} {
+    set pin [dict get $reference -reference_pin]
+    puts [format "note: ports of %s count from %s, clock arrival %.1f ps" [get_name $clock] [get_full_name $pin] \
+      [get_property $pin arrival_max_rise]]
+  }
+}
+
 # SLACK
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints
