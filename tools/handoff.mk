@@ -73,7 +73,7 @@ FLAT_CORNERS := SS FF
 FLAT_PARTS := u_part0 u_part1 u_part2 u_part3
 FLAT_HEADER := corner mode     setup_wns   setup_tns  failing   hold_wns    hold_tns  failing  unconstrained
 flat_step = { $(1); } > $(2).log 2>&1 || { status=1; echo "FAILED $(notdir $(2))"; tail -n 3 $(2).log; }; \
-    grep -E "^(parasitics|ok|open|FAIL)" $(2).log || true;
+    grep -E "^(note|parasitics|ok|open|FAIL)" $(2).log || true;
 flat_part = FLAT_DESIGN=l1d_part FLAT_NETLISTS=$(PART_HANDOFF)/l1d_part.v FLAT_SPEF=$(PART_HANDOFF)/l1d_part_$(1).spef \
     FLAT_LIBS="$(call corner_libs,$(1)) $(SRAM_LIBS)" FLAT_CORNER=$(1) FLAT_MODE=$(2) \
     FLAT_SDC="$(call mode_sdcs,$(PART_MODES),$(2))" FLAT_REPORTS=$(PART_BUILD)/flat_timing \
