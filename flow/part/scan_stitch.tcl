@@ -3,6 +3,7 @@
 # scan ports. Each runs north along the west half of its strip and back south along the east half.
 # A lockup latch, open while clk is low, takes scan_in first, so that the segment before it,
 # wherever it lies and however late its clock, does not break hold at the first flop.
+source flow/scan_chains.tcl
 set block [ord::get_db_block]
 set segments 10
 set flops {}
@@ -15,8 +16,6 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 set clock [$block findNet clk]
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set first 0
 set lengths {}
 set tied_nets {}
@@ -29,74 +28,16 @@ for {set segment 0} {$segment < $segments} {incr segment} {
                       [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
     lappend lengths $size
 
-    set scan_in [$block findBTerm "scan_in\[$segment\]"]
-    set scan_out [$block findBTerm "scan_out\[$segment\]"]
-    set in_net [$scan_in getNet]
-    if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "scan_in\[$segment\]"]
-        $scan_in connect $in_net
-    }
-    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$segment"]
-    [$buffer findITerm A] connect $in_net
-    set buffered [odb::dbNet_create $block "scan_in_$segment"]
-    [$buffer findITerm Y] connect $buffered
-    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$segment"]
-    [$lockup findITerm D] connect $buffered
-    [$lockup findITerm CLK] connect $clock
-    set link [odb::dbNet_create $block "scan_link_$segment"]
-    [$lockup findITerm Q] connect $link
     lassign [lindex $order 0] x y
-    foreach inst [list $buffer $lockup] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
+    set buffered [buffer_scan_in $segment $x $y]
+    set link [add_lockup "scan_lockup_$segment" $buffered $clock $x $y "scan_link_$segment"]
+    set link [stitch_flops [lmap entry $order { lindex $entry 2 }] $link]
 
-    foreach entry $order {
-        set flop [lindex $entry 2]
-        [$flop findITerm SI] connect $link
-        set link [[$flop findITerm QN] getNet]
-        if {$link eq "NULL"} {
-            set link [odb::dbNet_create $block "scan_link_[$flop getName]"]
-            [$flop findITerm QN] connect $link
-        }
-    }
-
-    # The RTL ties scan_out low; the segment's last QN takes the port over from the tie, through a
-    # port buffer of its own, since the functional logic still reads that QN.
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$segment"]
-    [$buffer findITerm A] connect $link
-    set out_net [odb::dbNet_create $block "scan_out_$segment"]
-    [$buffer findITerm Y] connect $out_net
-    $scan_out connect $out_net
     lassign [lindex $order end] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set tied [buffer_scan_out $segment $link $x $y]
     if {$tied ne "NULL"} { lappend tied_nets [$tied getName] }
 }
 puts "SCAN $segments segments of [lsort -integer -unique $lengths] flops, $count in all"
 
-# Cells that drove only the tied scan outputs now drive nothing; take them out.
-set removed 0
-set pending [lsort -unique $tied_nets]
-while {[llength $pending]} {
-    set net [$block findNet [lindex $pending 0]]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
-    }
-    if {$loads} continue
-    foreach driver $drivers {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [[$iterm getNet] getName] }
-        }
-        odb::dbInst_destroy $driver
-        incr removed
-    }
-    odb::dbNet_destroy $net
-}
-puts "SCAN removed $removed tie and buffer cells of the scan outputs"
+# DEAD DRIVERS
+puts "SCAN removed [remove_dead_drivers $tied_nets] tie and buffer cells of the scan outputs"

@@ -6,11 +6,10 @@
 # towards the edge of its partition: south to north for the north partitions, north to south for
 # the south ones. Strip k feeds segment k / 4, whose ports lie at about the same distance from the
 # west edge in the west partitions.
+source $::env(FLOW_DIR)/../scan_chains.tcl
 set block [ord::get_db_block]
 set chains 40
 set segments 10
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -39,30 +38,6 @@ proc clock_root {net} {
     if {$net eq "NULL"} { return "" }
   }
   return ""
-}
-
-proc output_net {inst pin name} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc place_beside {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# A lockup latch, open while its clock is low, from the net of the last element before it.
-proc add_lockup {name from_net clock_net x y} {
-  set latch [odb::dbInst_create [ord::get_db_block] $::lockup_master $name]
-  [$latch findITerm D] connect $from_net
-  [$latch findITerm CLK] connect $clock_net
-  place_beside $latch $x $y
-  return [output_net $latch Q $name]
 }
 
 # A synchronizer's first stage must not end a run of top flops, so that it drives no other clock's
@@ -126,18 +101,8 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   }
 
   # Port and its buffer.
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set in_net [$scan_in getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $in_net
-  }
-  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
-  [$buffer findITerm A] connect $in_net
-  set link [odb::dbNet_create $block "scan_in_$chain"]
-  [$buffer findITerm Y] connect $link
   lassign [lindex $ordered 0 0] x y
-  place_beside $buffer $x $y
+  set link [buffer_scan_in $chain $x $y]
 
   # Top flops, with a lockup latch behind each run that a different clock follows. The partition's
   # own latch behind its scan_in covers the step into the partition from a core clock run.
@@ -145,11 +110,8 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   set run_count [llength $ordered]
   for {set r 0} {$r < $run_count} {incr r} {
     set run [lindex $ordered $r]
-    foreach entry $run {
-      lassign $entry x y flop root
-      [$flop findITerm SI] connect $link
-      set link [output_net $flop QN "scan_link_[$flop getName]"]
-    }
+    set link [stitch_flops [lmap entry $run { lindex $entry 2 }] $link]
+    lassign [lindex $run end] x y flop root
     if {$root ne "clk"} {
       set link [add_lockup "scan_lockup_${chain}_$latches" $link [[$flop findITerm CLK] getNet] $x $y]
       incr latches
@@ -177,18 +139,9 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   lassign [$segment_out getAvgXY] found pin_x pin_y
   set link [add_lockup "scan_lockup_${chain}_$latches" $link [[$part findITerm clk] getNet] $pin_x $pin_y]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  if {$tied ne "NULL"} {
-    $scan_out disconnect
-    lappend removable [$tied getName]
-  }
-  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $link
-  set out_net [odb::dbNet_create $block "scan_out_$chain"]
-  [$buffer findITerm Y] connect $out_net
-  $scan_out connect $out_net
   set box [[lindex [$scan_out getBPins] 0] getBBox]
-  place_beside $buffer [$box xMin] [expr {[$box yMax] + 1000}]
+  set tied [buffer_scan_out $chain $link [$box xMin] [expr {[$box yMax] + 1000}]]
+  if {$tied ne "NULL"} { lappend removable [$tied getName] }
 }
 set by_clock {}
 foreach entry $flops { dict incr by_clock [lindex $entry 4] }
@@ -196,25 +149,4 @@ puts "SCAN $chains chains over $count top flops ($by_clock), [llength [lindex $s
 
 # DEAD DRIVERS
 # Ties and port buffers that served only the tied ports and partition inputs now drive nothing.
-set removed 0
-set pending [lsort -unique $removable]
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
-  }
-  if {$loads} continue
-  foreach driver $drivers {
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [[$iterm getNet] getName] }
-    }
-    odb::dbInst_destroy $driver
-    incr removed
-  }
-  odb::dbNet_destroy $net
-}
-puts "SCAN removed $removed cells that drove only tied scan pins"
+puts "SCAN removed [remove_dead_drivers $removable] cells that drove only tied scan pins"
