@@ -99,7 +99,8 @@ flat-timing: $(TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
 	    $(call flat_step,$(call flat_top,$(corner),$(mode)),$(TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
 	$(call flat_table,$(TOP_BUILD)/flat_timing,$(TOP_MODES)); exit $$status
 
-# The flat timing must fail on a top whose netlist leaves out a partition, and on a missing SPEF.
+# The flat timing must fail on a top whose netlist leaves out a partition, on a missing SPEF and on
+# a SPEF that holds only the clock net.
 FLAT_CASE := tests/cases/flat_timing_part_left_out
 flat-timing-cases: $(PART_HANDOFF)/l1d_part.v $(PART_HANDOFF)/l1d_part_SS.spef
 	mkdir -p $(CHECK_BUILD)/cases
@@ -108,3 +109,5 @@ flat-timing-cases: $(PART_HANDOFF)/l1d_part.v $(PART_HANDOFF)/l1d_part_SS.spef
 	    the netlist holds the l1d_part instances {u_part0 u_part1 u_part2})
 	@$(call expect_failure,$(call flat_part,SS,func,FLAT_SPEF=$(PART_HANDOFF)/l1d_part_missing.spef \
 	    FLAT_REPORTS=$(CHECK_BUILD)/cases/flat_timing),flat_timing_missing_spef,cannot read '$(PART_HANDOFF)/l1d_part_missing.spef')
+	@$(call expect_failure,$(call flat_part,SS,func,FLAT_SPEF=tests/cases/flat_timing_unannotated/l1d_part.spef \
+	    FLAT_REPORTS=$(CHECK_BUILD)/cases/flat_timing),flat_timing_unannotated,FAIL [0-9]* loaded drivers have no parasitics)
