@@ -156,6 +156,9 @@ check-ir-share:
 
 # CASES
 # Each own check must fail on its case, and for the stated reason.
+# The four-state case is the top's RTL with a patch that leaves load port 0's ready register out of
+# the arbiter's reset, applied to a copy.
+XCHECK_CASE = $(CHECK_BUILD)/cases/xcheck_unreset_ready
 expect_failure = { $(1); } > $(CHECK_BUILD)/cases/$(2).log 2>&1 && { echo "$(2): the check passed"; exit 1; }; \
     grep -q "$(strip $(3))" $(CHECK_BUILD)/cases/$(2).log || { tail -n 20 $(CHECK_BUILD)/cases/$(2).log; exit 1; }; \
     echo "$(2): fails as it must"
@@ -174,8 +177,10 @@ check-cases-own: cell-models
 	    chain 9$(comma) 1 flops$(comma) 1 inversions: [1-9])
 	@$(call expect_failure,$(SIMULATE) -f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) $(MACRO_MODELS) tb/mbist_tap_tb.sv \
 	    --top mbist_tap_tb -f tests/cases/mbist_stuck_unexpected.f,mbist,fail bit 29 set)
-	@$(call expect_failure,$(SIMULATE) tests/cases/xcheck_unreset_ready/l1d_top.v tb/xcheck_tb.sv --top xcheck_tb,xcheck,\
-	    ld0_req_ready is x)
+	rm -rf $(XCHECK_CASE) && mkdir -p $(XCHECK_CASE) && cp --parents $(TOP_FILES) $(XCHECK_CASE)
+	patch -s -d $(XCHECK_CASE) -p1 < tests/cases/xcheck_unreset_ready.patch
+	@$(call expect_failure,$(SIMULATE) -f $(CHECK_BUILD)/cells/cells.f $(addprefix $(XCHECK_CASE)/,$(TOP_FILES)) \
+	    $(MACRO_MODELS) tb/xcheck_tb.sv --top xcheck_tb,xcheck,ld0_req_ready is x)
 	@$(call expect_failure,tclsh scripts/check_ir_share.tcl tests/cases/ir_share/part.json \
 	    tests/cases/ir_share/top_over_share.json,ir_share,FAIL top drop 1.950%)
 	@$(call expect_failure,tclsh scripts/check_ir_share.tcl tests/cases/ir_share/part.json \
