@@ -1,10 +1,13 @@
 include = "signoff/l1d_part.limits.toml"
 design = "designs/l1d_part.json"
 
+[vars]
+part_build = "build/l1d_part"
+
 [files]
-synth = "build/l1d_part/synth/l1d_part.v"
-def = "build/l1d_part/6_final.def"
-gds = "build/l1d_part/6_final.gds"
+synth = "$part_build/synth/l1d_part.v"
+def = "$part_build/6_final.def"
+gds = "$part_build/6_final.gds"
 
 # MACROS
 [[macro]]
