@@ -19,8 +19,10 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREES
 # The partitions stay on the tree, which counts the latency of their views' own trees, so that their
-# registers and the top's take the same edge.
-clock_tree_synthesis -max_skew 25
+# registers and the top's take the same edge. SLVT buffers take the registers' latency from about 670
+# to 570 ps at SS, and with it the derates' share of every path between branches.
+clock_tree_synthesis -max_skew 25 -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL
 
 # TAG MACROS ON THE TREE
 # Each macro gets a buffer like the leaf buffer nearest to its clock pin, driven from that leaf's own

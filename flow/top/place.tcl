@@ -16,6 +16,17 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -keep_res
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# FENCES OFF
+# The port units' fences have done their work once the registers stand by their ports. Repair buffers
+# join no fence and would be legalized outside it, far from the ports, so the fences go before repair.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
