@@ -124,7 +124,7 @@ foreach clock [all_clocks] {
 
 # SLACK
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set unconstrained_text [sta::redirect_string_end]
 set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained
@@ -148,7 +148,7 @@ foreach {kind path_delay} {setup max hold min} {
 }
 
 # REPORTS
-# A one-line figure for the table, then the ten worst paths of each check.
+# A one-line figure for the table, then the ten worst paths of each check and the unconstrained endpoints.
 set report_dir $::env(FLAT_REPORTS)
 file mkdir $report_dir
 set summary [open $report_dir/${corner}_$mode.txt w]
@@ -165,6 +165,9 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -d
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 >> $paths
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 >> $paths
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 >> $paths
+set file [open $paths a]
+puts $file $unconstrained_text
+close $file
 
 if {$failures} {
   error "flat_timing: $failures failures"
