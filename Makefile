@@ -34,7 +34,7 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
 .PHONY: all test signoff model clean-top FORCE
 .PHONY: synth floorplan place early
-.PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top gds-top early-top check-top check-part check-cases
+.PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top early-top check-top check-part check-cases
 .PHONY: bench-top bench-part
 
 all: place
@@ -88,8 +88,7 @@ $(TOP_BUILD)/abstract/l1d_part.lef: $(TOP_BUILD)/abstract/l1d_part_SS.lib
 
 # TOP LAYOUT
 # The last step of the top's flow that CI runs, checks and proves equal to the RTL: placed, cts or final.
-# Routing stops at its global-route gate on hold while the top's own clock tree spreads by 200 ps.
-TOP_LAST := cts
+TOP_LAST := final
 TOP_LAST_STEP := $(if $(filter final,$(TOP_LAST)),route-top,$(if $(filter cts,$(TOP_LAST)),cts-top,place-top))
 layout_settings = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
     PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=$(TOP_FLOW_SDC) FLOW_DIR=flow/top RESULTS=$(TOP_BUILD) \
@@ -125,14 +124,24 @@ $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/placed.def $(PART_VIEWS)/l1d_part_FF.l
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts.sha
 	$(layout_settings) $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
-route_INPUTS = $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/report.tcl
+route_INPUTS = $(TOP_BUILD)/cts.odb flow/top/route.tcl
 route_SETTINGS = $(layout_settings)
 route-top: $(TOP_BUILD)/final.def
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/cts.def
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/route.sha
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route.sha
 	$(layout_settings) $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
+
+# The last repair rounds on the routed top, then fill, the router's check and the reports.
+eco_INPUTS = $(TOP_BUILD)/routed.odb flow/top/eco.tcl flow/top/report.tcl
+eco_SETTINGS = $(layout_settings)
+eco-top: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.def
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/eco.sha
+	$(layout_settings) $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
 gds_INPUTS = $(TOP_BUILD)/final.odb $(PART_BUILD)/6_final.gds flow/top/gds.tcl
 gds_SETTINGS = $(layout_settings)

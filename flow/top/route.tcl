@@ -46,20 +46,5 @@ repair_routed_timing -setup_margin 0 -hold_margin 5 \
   -route_args [list -output_drc $::env(RESULTS)/route_drc.rpt -droute_time_limit 1500]
 set_thread_count $::env(THREADS)
 
-# FILL
-# Fillers only: they hold nothing but the rails, so they cannot break spacing to the routes.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-write_db $::env(RESULTS)/final.odb
-write_def $::env(RESULTS)/final.def
-write_verilog $::env(RESULTS)/final.v
-
-# ROUTER CHECK
-detailed_route -check_only -output_drc $::env(RESULTS)/final_drc.rpt
-
-# REPORTS
-extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-source $::env(FLOW_DIR)/report.tcl
+write_db $::env(RESULTS)/routed.odb
+write_def $::env(RESULTS)/routed.def
