@@ -643,6 +643,68 @@ partitions' ``clk`` pins. Each partition builds its own tree, and the top balanc
 against its own flops by the partition's insertion delay, so that the registers on both sides of a
 partition port see the same clock arrival.
 
+Clock trees
+-----------
+
+Both levels build each tree with a skew target of 25 ps over its registers, and then hang the SRAM clock
+pins on it beside the nearest ungated leaf. Skew is the spread of the clock arrivals at the edge-triggered
+registers of one clock, on the routed layout with extracted parasitics and without the derates, at SS and
+at FF. Two allowances come on top of the tree builder's target. Routing adds up to 10 ps, because the
+builder times its wires by an estimate, and a clock gate in place of a buffer adds up to 15 ps more to a
+gated branch. The ungated registers are therefore held to 35 ps and all registers to 50 ps, on every
+clock of both levels.
+
+.. list-table:: Clock skew bounds
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Clock
+     - Registers
+     - Bound
+   * - ``l1d_part``
+     - ``clk``
+     - all
+     - 50 ps
+   * - ``l1d_part``
+     - ``clk``
+     - ungated
+     - 35 ps
+   * - ``l1d_top``
+     - ``clk``
+     - all
+     - 50 ps
+   * - ``l1d_top``
+     - ``clk``
+     - ungated
+     - 35 ps
+   * - ``l1d_top``
+     - ``hclk``
+     - all
+     - 50 ps
+   * - ``l1d_top``
+     - ``hclk``
+     - ungated
+     - 35 ps
+   * - ``l1d_top``
+     - ``tck``
+     - all
+     - 50 ps
+   * - ``l1d_top``
+     - ``tck``
+     - ungated
+     - 35 ps
+
+The SRAM clock pins, the partitions' clock pins and, at the top, the partitions' registers are reported
+with their insertion delays but carry no bound. A partition's registers are read at the top as its
+clock pin's arrival plus the least and greatest tree delays of its timing view, which include the
+partition's derates. The constraints set no slew limit on clock paths, so clock slew is judged only by the
+libraries' limits, as on every other net.
+
+On the routed layouts of this revision every bound is met except that of the ungated ``clk`` registers.
+The partition misses it at both corners, because one leaf of 30 syndrome flops in sub-bank 1 arrives
+about 35 ps after the rest, and the top misses it at SS.
+
 
 Resets
 ======
