@@ -20,7 +20,7 @@ TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 .PHONY: check-shares-part check-shares-top check-chains-part check-chains-top scan-shift-part scan-shift-top
 .PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-part-layout mbist-layout
 .PHONY: xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-part-layout xcheck-layout
-.PHONY: check-ir-share
+.PHONY: check-ir-share clock-tree-part clock-tree-top clock-tree-cases
 
 # What can be checked before routing.
 check-own: check-shares-part check-shares-top check-chains-part scan-shift-part mbist-rtl mbist-part-synth \
@@ -30,7 +30,7 @@ check-own: check-shares-part check-shares-top check-chains-part scan-shift-part 
 check-own-routed:
 	$(MAKE) -k --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
 	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-part-layout mbist-layout \
-	    xcheck-part-layout xcheck-layout check-ir-share
+	    xcheck-part-layout xcheck-layout clock-tree-part clock-tree-top check-ir-share
 
 # CELL MODELS
 # The kit models its cells in RVT only. Copies renamed to the LVT and SLVT names stand in for those,
@@ -149,6 +149,36 @@ xcheck-layout: check-chains-top cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_layout
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_layout,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f \
 	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/xcheck_tb.sv)
+
+# CLOCK TREES
+# The routed databases at SS and at FF, one corner a session, against the specification's skew bounds.
+CLOCK_CORNERS := SS FF
+PART_CLOCK_LIBS = $(SLOW_LIBS) $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib
+TOP_CLOCK_LIBS = $(SLOW_LIBS) $(KIT_LIBS)/fakeram7_256x34.lib
+clock_tree = CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_LIBS="$(5)" PART_LIB=$(PART_LIB) \
+    $(CHECK_LAYOUT) scripts/check_clock_tree.tcl
+run_clock_tree = mkdir -p $(CHECK_BUILD)/clock_tree; status=0; \
+    for corner in $(CLOCK_CORNERS); do \
+        log=$(CHECK_BUILD)/clock_tree/$(1)_$$corner.log; \
+        $(call clock_tree,$(1),$(2),$$corner,$(3),$(4)) > $$log 2>&1 || status=1; \
+        grep -E "^(clk|hclk|tck|ok|FAIL|Error|check_clock_tree)|^      " $$log; \
+    done; exit $$status
+
+clock-tree-part:
+	@$(call run_clock_tree,part,$(PART_BUILD)/6_final.odb,constraints/l1d_part.sdc,$(PART_CLOCK_LIBS))
+
+clock-tree-top:
+	@$(call run_clock_tree,top,$(TOP_BUILD)/final.odb,$(TOP_FLOW_SDC),$(TOP_CLOCK_LIBS))
+
+# The clock tree check must fail on the routed partition against a bound of 1 ps, and on a layout
+# that is not there.
+clock-tree-cases:
+	mkdir -p $(CHECK_BUILD)/cases
+	@$(call expect_failure,CLOCK_SKEW_BOUNDS="l1d_part clk all 1 l1d_part clk ungated 1" \
+	    $(call clock_tree,part,$(PART_BUILD)/6_final.odb,SS,constraints/l1d_part.sdc,$(PART_CLOCK_LIBS)),clock_tree_bound,\
+	    FAIL clk skew of all registers [0-9.]* ps$(comma) over 1 ps)
+	@$(call expect_failure,$(call clock_tree,part,$(PART_BUILD)/6_final_missing.odb,SS,constraints/l1d_part.sdc,\
+	    $(PART_CLOCK_LIBS)),clock_tree_missing,cannot read '$(PART_BUILD)/6_final_missing.odb')
 
 # IR DROP SHARES
 check-ir-share:
