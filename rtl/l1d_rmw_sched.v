@@ -65,6 +65,9 @@ module l1d_rmw_sched #(
   wire [ENTRIES-1:0]   written;
   wire [ENTRIES-1:0]   busy_next;
   wire [3:0]           has_free;
+  wire [3:0]           take;
+  wire [3:0]           full_now;
+  wire [3:0]           full_taken;
   wire [4*SLOT_BITS-1:0] free_index;
   wire [SLOT_BITS-1:0] alloc_index;
   wire [8*SLOT_BITS-1:0] pick;
@@ -119,8 +122,15 @@ module l1d_rmw_sched #(
   genvar k;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_part
-      assign has_free[p] = ~&busy_next[p*PSQ_DEPTH +: PSQ_DEPTH];
       assign free_index[p*SLOT_BITS +: SLOT_BITS] = lowest(~busy[p*PSQ_DEPTH +: PSQ_DEPTH]);
+
+      // Whether the queue fills is worked out both ways ahead, so that the late store_drop and
+      // address only select the answer at the end of the path to store_ready.
+      assign take[p] = accept & ~store_drop & (part == p);
+      assign full_now[p] = &(busy[p*PSQ_DEPTH +: PSQ_DEPTH] & ~psq_free[p*PSQ_DEPTH +: PSQ_DEPTH]);
+      assign full_taken[p] = &((busy[p*PSQ_DEPTH +: PSQ_DEPTH] & ~psq_free[p*PSQ_DEPTH +: PSQ_DEPTH])
+                               | ({{(PSQ_DEPTH-1){1'b0}}, 1'b1} << free_index[p*SLOT_BITS +: SLOT_BITS]));
+      assign has_free[p] = take[p] ? ~full_taken[p] : ~full_now[p];
       for (e = 0; e < PSQ_DEPTH; e = e + 1) begin : g_entry
         assign alloc[p*PSQ_DEPTH+e] = accept & ~store_drop & (part == p) & (alloc_index == e);
         assign written[p*PSQ_DEPTH+e] = pending[p*PSQ_DEPTH+e]
