@@ -105,7 +105,7 @@ $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/l1d_top.v $(PART_LEF) $(PA
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 	$(layout_settings) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1
 
-place_INPUTS = $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.tcl
+place_INPUTS = $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/scan_chains.tcl
 place_SETTINGS = $(layout_settings)
 place-top: $(TOP_BUILD)/placed.def
 
