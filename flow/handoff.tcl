@@ -15,15 +15,18 @@ set block [ord::get_db_block]
 set design [$block getName]
 
 # NETLISTS
-# The logical netlist leaves out the fillers and tap cells, which carry only the rails. The
-# physical one keeps every cell and its supply pins, for LVS and power-aware simulation.
+# The logical netlist leaves out the fillers and tap cells, which carry only the rails. The one with
+# supply pins keeps the tap cells for power-aware simulation and LVS. Both leave out the fillers,
+# which hold no device, since the top's fill alone counts millions of them.
 if {"netlist" in $views} {
-  set physical_only {}
+  set fillers {}
+  set taps {}
   foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} { lappend physical_only $master }
+    if {[string match FILLER* $master]} { lappend fillers $master }
+    if {[regexp {^(TAPCELL|DECAP)} $master]} { lappend taps $master }
   }
-  write_verilog -remove_cells $physical_only $out/$design.v
-  write_verilog -include_pwr_gnd $out/${design}_pg.v
+  write_verilog -remove_cells [concat $fillers $taps] $out/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $fillers $out/${design}_pg.v
 }
 
 # WEST EDGE PIN ORDER

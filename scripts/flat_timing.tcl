@@ -104,21 +104,50 @@ if {[llength $unannotated] > $unannotated_limit} {
 # derates of a typical-only view here, since only the partition's own SDC gives them otherwise.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+
+# The SDC counts the top's port delays from the register nearest the mean clock arrival. The top's
+# sign-off reads each partition as a block, so its mean takes in the top's registers alone. The
+# partitions' clock roots are cut while the SDC is read, so that flat timing counts from the same one.
+set part_clock_roots {}
+foreach part $parts {
+  lappend part_clock_roots {*}[get_pins -of_objects [get_nets $part/clk]]
+}
+if {[llength $part_clock_roots]} {
+  set_disable_timing $part_clock_roots
+}
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
-set_propagated_clock [all_clocks]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
-
-# The SDC counts port delays from the register nearest the mean clock arrival. Flat, that mean takes
-# in the partitions' registers too, which the top's sign-off reads as one block each.
 foreach clock [all_clocks] {
   set reference [dict create {*}[at_mean_arrival [get_name $clock]]]
   if {[dict exists $reference -reference_pin]} {
     set pin [dict get $reference -reference_pin]
     puts [format "note: ports of %s count from %s, clock arrival %.1f ps" [get_name $clock] [get_full_name $pin] \
       [get_property $pin arrival_max_rise]]
+  }
+}
+if {[llength $part_clock_roots]} {
+  unset_disable_timing $part_clock_roots
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# PARTITION EXCEPTIONS
+# The top's SDC names no pin inside a partition, so each copy takes the exceptions of the partition's
+# own SDC here. Outside shift, the scan inputs' setup is dropped, since scan_en is low, and the reset
+# bypass into every register but the boundary reset register may take a second cycle.
+if {$mode ne "shift"} {
+  set data_pins [all_registers -data_pins]
+  foreach part $parts {
+    set_false_path -setup -through [get_pins $part/scan_in*]
+    set bypass_ends {}
+    foreach pin $data_pins {
+      set name [get_full_name $pin]
+      if {[string match $part/* $name] && ![string match $part/rst_q* $name]} { lappend bypass_ends $pin }
+    }
+    set_multicycle_path -setup 2 -through [get_pins $part/rst_n] -to $bypass_ends
+    set_multicycle_path -hold 1 -through [get_pins $part/rst_n] -to $bypass_ends
   }
 }
 
