@@ -25,41 +25,52 @@ handoff-part: gds-part views-part $(PART_HANDOFF)/l1d_part.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef) \
     $(foreach mode,$(call mode_names,$(PART_MODES)),$(PART_HANDOFF)/l1d_part_$(mode).sdc)
 
-handoff-top: gds-top $(TOP_HANDOFF)/l1d_top.v \
+handoff-top: gds-top $(TOP_HANDOFF)/l1d_top.v $(TOP_HANDOFF)/west_pins.txt \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).spef) \
     $(foreach mode,$(call mode_names,$(TOP_MODES)),$(TOP_HANDOFF)/l1d_top_$(mode).sdc)
 
 # PARTITION
-$(PART_HANDOFF)/l1d_part.v: $(PART_BUILD)/6_final.def flow/handoff.tcl
+# One content stamp serves every corner and mode, as for the partition's views.
+part_handoff_INPUTS = $(PART_BUILD)/6_final.odb $(PART_SDC) signoff/l1d_part.toml flow/handoff.tcl
+part_handoff_SETTINGS = $(HANDOFF_LAYOUT) $(FLOW_HOME)
+
+$(PART_BUILD)/stamps/handoff.sha: $(PART_BUILD)/6_final.def
+
+$(PART_HANDOFF)/l1d_part.v: $(PART_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
 	HANDOFF_VIEWS=netlist HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) \
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/netlist.log 2>&1
 
-$(PART_HANDOFF)/l1d_part_%.spef: $(PART_BUILD)/6_final.def flow/handoff.tcl
+$(PART_HANDOFF)/l1d_part_%.spef: $(PART_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
 	HANDOFF_VIEWS=spef HANDOFF_CORNER=$* HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) \
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/spef_$*.log 2>&1
 
-$(PART_HANDOFF)/l1d_part_%.sdc: $(PART_BUILD)/6_final.def flow/handoff.tcl constraints/l1d_part.sdc
+$(PART_HANDOFF)/l1d_part_%.sdc: $(PART_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
 	HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC="$(call mode_sdcs,$(PART_MODES),$*)" \
 	    HANDOFF_LIBS="$(call corner_libs,SS) $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib" \
 	    HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
 
 # TOP LEVEL
-$(TOP_HANDOFF)/l1d_top.v: $(TOP_BUILD)/final.def flow/handoff.tcl
+handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(PART_LIB) signoff/l1d_top.toml flow/handoff.tcl
+handoff_SETTINGS = $(HANDOFF_LAYOUT) $(FLOW_HOME)
+
+$(TOP_BUILD)/stamps/handoff.sha: $(TOP_BUILD)/final.def $(PART_LIB)
+
+$(TOP_HANDOFF)/l1d_top.v: $(TOP_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
 	HANDOFF_VIEWS="netlist pins" HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/netlist.log 2>&1
 
 $(TOP_HANDOFF)/west_pins.txt: $(TOP_HANDOFF)/l1d_top.v
 
-$(TOP_HANDOFF)/l1d_top_%.spef: $(TOP_BUILD)/final.def flow/handoff.tcl
+$(TOP_HANDOFF)/l1d_top_%.spef: $(TOP_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
 	HANDOFF_VIEWS=spef HANDOFF_CORNER=$* HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/spef_$*.log 2>&1
 
-$(TOP_HANDOFF)/l1d_top_%.sdc: $(TOP_BUILD)/final.def flow/handoff.tcl $(TOP_SDC) $(TOP_MODE_SDCS) $(PART_LIB)
+$(TOP_HANDOFF)/l1d_top_%.sdc: $(TOP_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
 	HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),$*)" \
 	    HANDOFF_LIBS="$(call corner_libs,SS) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB)" \
