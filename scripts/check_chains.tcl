@@ -74,7 +74,8 @@ if {$level eq "top"} {
 
 # CHAIN ELEMENTS
 # From a net, the next element of a chain is a scan input, a lockup latch, a partition's scan input
-# or a scan output port, reached directly or through buffers and inverters that repair may have put in.
+# or a scan output port, reached directly or through buffers and inverters that repair may have put in,
+# the kit's clock inverters (CKINVDC) among them.
 # Repair puts up to 33 buffers on a long hop at the top, so they are followed without a count
 # limit. A net reached twice is a loop, and a buffer or inverter whose output drives nothing is a
 # dead end.
@@ -101,7 +102,7 @@ proc next_elements {start} {
         lappend found [list latch $iterm $parity]
       } elseif {$master eq "l1d_part" && [string match scan_in* $pin]} {
         lappend found [list segment $iterm $parity]
-      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
         set output [$inst findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} {
           error "check_chains: [$inst getName] on net [$net getName] is a dead end, its output is open"
@@ -114,7 +115,7 @@ proc next_elements {start} {
           error "check_chains: buffers from net [$start getName] loop back to net [$next getName] at [$inst getName]"
         }
         dict set visited [$next getName] 1
-        lappend pending [list $next [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+        lappend pending [list $next [expr {$kind in {INV CKINV} ? 1 - $parity : $parity}]]
       }
     }
   }
