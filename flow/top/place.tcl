@@ -30,7 +30,9 @@ foreach region [$block getRegions] {
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# The repair aims 15 ps past the target, so that it keeps rebuilding the slow repeater chains of the
+# partitions' far outputs instead of stopping at the first ends that meet.
+repair_timing -setup -setup_margin 15
 
 # LEGALIZATION
 detailed_placement
