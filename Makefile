@@ -34,7 +34,7 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
 .PHONY: all test signoff model clean-top FORCE
 .PHONY: synth floorplan place early
-.PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top early-top check-top check-part check-cases
+.PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: bench-top bench-part
 
 all: place
@@ -151,6 +151,18 @@ $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.def $(PART_BUILD)/6_final.gds
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
 	$(layout_settings) PART_GDS=$(PART_BUILD)/6_final.gds $(LAYOUT) flow/top/gds.tcl > $(TOP_BUILD)/gds.log 2>&1
+
+# TOP PICTURE
+# The routed top as drawn from its DEF, for the README.
+picture_INPUTS = $(TOP_BUILD)/final.def $(PART_LEF) scripts/picture_top.tcl
+picture_SETTINGS = $(FLOW_HOME)
+picture-top: doc/images/l1d_top.png
+
+$(TOP_BUILD)/stamps/picture.sha: $(TOP_BUILD)/final.def
+
+doc/images/l1d_top.png: $(TOP_BUILD)/stamps/picture.sha
+	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) TOP_DEF=$(TOP_BUILD)/final.def PICTURE=$@ \
+	    $(LIMIT) openroad -no_splash -exit scripts/picture_top.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # TOP CHECKS
 early-top: $(TOP_BUILD)/placed.def abstract-part
