@@ -15,14 +15,15 @@ module scan_shift_tb;
 
   // DESIGN
   // Shift mode holds every synchronized reset at its port and the TAP in reset; the other inputs
-  // are left open, since scan_en selects every flop's scan input.
+  // are left open, since scan_en selects every flop's scan input. All three clocks shift together,
+  // because the test controller's tck flops are on a chain although the TAP's own are not.
 `ifdef SCAN_TOP
   l1d_top dut (
     .clk       (clk),
     .rst_n     (1'b1),
     .hclk      (clk),
     .hresetn   (1'b1),
-    .tck       (1'b0),
+    .tck       (clk),
     .trst_n    (1'b0),
     .scan_en   (1'b1),
     .scan_mode (1'b1),
