@@ -13,6 +13,8 @@ PART_LAYOUT ?= $(PART_BUILD)/5_placed.odb
 TOP_LAYOUT ?= $(TOP_BUILD)/placed.odb
 PART_ROUTED := $(PART_BUILD)/6_final.def
 TOP_ROUTED := $(TOP_BUILD)/final.def
+PART_ROUTED_DB := $(PART_BUILD)/6_final.odb
+TOP_ROUTED_DB := $(TOP_BUILD)/final.odb
 PART_SYNTH := $(PART_BUILD)/synth/l1d_part.v
 TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 
@@ -30,7 +32,7 @@ check-own: check-shares-part check-shares-top check-chains-part scan-shift-part 
 check-own-routed:
 	$(MAKE) -k --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
 	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-part-layout mbist-layout \
-	    xcheck-part-layout xcheck-layout clock-tree-part clock-tree-top check-ir-share
+	    xcheck-part-layout xcheck-layout clock-tree-part clock-tree-top clock-tree-cases check-ir-share
 
 # CELL MODELS
 # The kit models its cells in RVT only. Copies renamed to the LVT and SLVT names stand in for those,
@@ -165,20 +167,20 @@ run_clock_tree = mkdir -p $(CHECK_BUILD)/clock_tree; status=0; \
     done; exit $$status
 
 clock-tree-part:
-	@$(call run_clock_tree,part,$(PART_BUILD)/6_final.odb,constraints/l1d_part.sdc,$(PART_CLOCK_LIBS))
+	@$(call run_clock_tree,part,$(PART_ROUTED_DB),constraints/l1d_part.sdc,$(PART_CLOCK_LIBS))
 
 clock-tree-top:
-	@$(call run_clock_tree,top,$(TOP_BUILD)/final.odb,$(TOP_FLOW_SDC),$(TOP_CLOCK_LIBS))
+	@$(call run_clock_tree,top,$(TOP_ROUTED_DB),$(TOP_FLOW_SDC),$(TOP_CLOCK_LIBS))
 
 # The clock tree check must fail on the routed partition against a bound of 1 ps, and on a layout
 # that is not there.
 clock-tree-cases:
 	mkdir -p $(CHECK_BUILD)/cases
 	@$(call expect_failure,CLOCK_SKEW_BOUNDS="l1d_part clk all 1 l1d_part clk ungated 1" \
-	    $(call clock_tree,part,$(PART_BUILD)/6_final.odb,SS,constraints/l1d_part.sdc,$(PART_CLOCK_LIBS)),clock_tree_bound,\
+	    $(call clock_tree,part,$(PART_ROUTED_DB),SS,constraints/l1d_part.sdc,$(PART_CLOCK_LIBS)),clock_tree_bound,\
 	    FAIL clk skew of all registers [0-9.]* ps$(comma) over 1 ps)
-	@$(call expect_failure,$(call clock_tree,part,$(PART_BUILD)/6_final_missing.odb,SS,constraints/l1d_part.sdc,\
-	    $(PART_CLOCK_LIBS)),clock_tree_missing,cannot read '$(PART_BUILD)/6_final_missing.odb')
+	@$(call expect_failure,$(call clock_tree,part,$(PART_BUILD)/missing.odb,SS,constraints/l1d_part.sdc,\
+	    $(PART_CLOCK_LIBS)),clock_tree_missing,cannot read '$(PART_BUILD)/missing.odb')
 
 # IR DROP SHARES
 check-ir-share:
