@@ -32,13 +32,14 @@ proc buffer_scan_in {index x y} {
 }
 
 # A lockup latch, open while its clock is low, from the net of the last element before it. Returns
-# its output net, named after the latch unless a name is given.
+# its output net, named after the latch with _out unless a name is given. A net may not share the
+# latch's own name, since Verilog keeps nets and instances in one name space.
 proc add_lockup {name from_net clock_net x y {net_name ""}} {
   set latch [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
   [$latch findITerm D] connect $from_net
   [$latch findITerm CLK] connect $clock_net
   place_beside $latch $x $y
-  if {$net_name eq ""} { set net_name $name }
+  if {$net_name eq ""} { set net_name "${name}_out" }
   return [output_net $latch Q $net_name]
 }
 
