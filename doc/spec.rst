@@ -701,9 +701,10 @@ clock pin's arrival plus the least and greatest tree delays of its timing view, 
 partition's derates. The constraints set no slew limit on clock paths, so clock slew is judged only by the
 libraries' limits, as on every other net.
 
-On the routed layouts of this revision every bound is met except that of the ungated ``clk`` registers.
-The partition misses it at both corners, because one leaf of 30 syndrome flops in sub-bank 1 arrives
-about 35 ps after the rest, and the top misses it at SS.
+On the routed layouts every bound is met except that of the ungated ``clk`` registers. The partition
+misses it at both corners, where about twenty flops of sub-bank 1's syndrome events arrive 10 to 20 ps
+after the rest. The top misses it at SS only, where the flops of the error log and of the register crossing's
+core side are clocked about 20 ps ahead of the other registers.
 
 
 Resets
