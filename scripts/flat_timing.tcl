@@ -161,6 +161,7 @@ regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained_text -> un
 set figures [dict create]
 foreach {kind path_delay} {setup max hold min} {
   set slack [sta::worst_slack -$path_delay]
+  if {$slack == 0} { set slack 0.0 }
   set tns [sta::total_negative_slack -$path_delay]
   set failing [sta::endpoint_violation_count $path_delay]
   dict set figures $kind [list $slack $tns $failing]
