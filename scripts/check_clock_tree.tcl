@@ -17,7 +17,11 @@ if {![file readable $design_file]} {
 # SKEW BOUNDS
 # The bounds stand in the specification's table of clock skew bounds, one row for each level, clock and
 # set of registers. CLOCK_SKEW_BOUNDS replaces them with rows of its own, four words a row.
-proc spec_bounds {spec} {
+set bounds {}
+if {[info exists ::env(CLOCK_SKEW_BOUNDS)] && $::env(CLOCK_SKEW_BOUNDS) ne ""} {
+  set bounds $::env(CLOCK_SKEW_BOUNDS)
+} else {
+  set spec doc/spec.rst
   set file [open $spec]
   set text [read $file]
   close $file
@@ -37,7 +41,6 @@ proc spec_bounds {spec} {
     }
   }
   if {[llength $row]} { lappend rows $row }
-  set bounds {}
   foreach row [lrange $rows 1 end] {
     lassign [string map {`` ""} $row] row_level clock registers bound
     if {![regexp {^([0-9.]+) ps$} $bound -> value]} {
@@ -45,12 +48,6 @@ proc spec_bounds {spec} {
     }
     lappend bounds $row_level $clock $registers $value
   }
-  return $bounds
-}
-if {[info exists ::env(CLOCK_SKEW_BOUNDS)] && $::env(CLOCK_SKEW_BOUNDS) ne ""} {
-  set bounds $::env(CLOCK_SKEW_BOUNDS)
-} else {
-  set bounds [spec_bounds doc/spec.rst]
 }
 set level_name [dict get {part l1d_part top l1d_top} $level]
 set skew_bound {}
@@ -115,27 +112,7 @@ proc gated_net {net} {
   return $gated
 }
 
-# PARTITION VIEW
-# The view gives the partition's own tree as the least and greatest insertion delay from its clock pin,
-# each a table over the slew at that pin. The tables were written with the partition's derates.
-proc view_tree_paths {lib_file} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  if {![regexp {template_2\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index]} {
-    error "check_clock_tree: $lib_file has no slew index for its clock tree paths"
-  }
-  set paths {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(template_2\) \{\s*values\("([^"]*)"\)}]
-    if {![regexp $pattern $text -> values]} {
-      error "check_clock_tree: $lib_file has no $type"
-    }
-    dict set paths $type [list [split $index ,] [split $values ,]]
-  }
-  return $paths
-}
-
+# A view's table at one slew, by straight lines between its points
 proc table_value {table slew} {
   lassign $table index values
   set last [expr {[llength $index] - 2}]
@@ -180,12 +157,29 @@ proc report_row {clock set values {count ""}} {
     $clock $set $count $low $mean $high [expr {$high - $low}]]
 }
 
-set failures 0
-set unclocked 0
+# PARTITION VIEW
+# The view gives the partition's own tree as the least and greatest insertion delay from its clock pin,
+# each a table over the slew at that pin. The tables were written with the partition's derates.
 set views {}
 if {$level eq "top"} {
-  set views [view_tree_paths $part_lib]
+  set file [open $part_lib]
+  set text [read $file]
+  close $file
+  if {![regexp {template_2\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index]} {
+    error "check_clock_tree: $part_lib has no slew index for its clock tree paths"
+  }
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(template_2\) \{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> values]} {
+      error "check_clock_tree: $part_lib has no $type"
+    }
+    dict set views $type [list [split $index ,] [split $values ,]]
+  }
 }
+
+# SINKS
+set failures 0
+set unclocked 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set sinks {registers {} ungated {} macros {} partition_pins {} partition_registers {}}
