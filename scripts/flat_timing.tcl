@@ -55,6 +55,15 @@ if {[llength $parts]} {
     error "flat_timing: the netlist holds the $::env(FLAT_PART_CELL) instances {$found}, not {$parts}"
   }
 }
+set boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+    lappend boxes [get_property $cell ref_name]
+  }
+}
+if {[llength $boxes]} {
+  error "flat_timing: [llength $boxes] cells have no timing view ([lsort -unique $boxes])"
+}
 
 # PARASITICS
 # The top's own nets end at the partitions' pins, and each copy of the partition gets the
