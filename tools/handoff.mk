@@ -78,8 +78,8 @@ $(TOP_HANDOFF)/l1d_top_%.sdc: $(TOP_BUILD)/stamps/handoff.sha
 
 # FLAT TIMING
 # Both levels' netlists and parasitics in one design, every mode at the slow and the fast corner, one
-# corner and mode a session. Each run prints its verdicts; the table follows, and any failed run fails
-# the target.
+# corner and mode a session. Each run prints its verdicts; the table follows, also into table.txt beside
+# the runs' logs and paths, and any failed run fails the target.
 FLAT_CORNERS := SS FF
 FLAT_PARTS := u_part0 u_part1 u_part2 u_part3
 FLAT_HEADER := corner mode     setup_wns   setup_tns  failing   hold_wns    hold_tns  failing  unconstrained
@@ -94,8 +94,8 @@ flat_top = FLAT_DESIGN=l1d_top FLAT_NETLISTS="$(TOP_HANDOFF)/l1d_top.v $(PART_HA
     FLAT_PART_SPEF=$(PART_HANDOFF)/l1d_part_$(1).spef FLAT_LIBS="$(call corner_libs,$(1)) $(SRAM_LIBS)" \
     FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC="$(call mode_sdcs,$(TOP_MODES),$(2))" \
     FLAT_REPORTS=$(TOP_BUILD)/flat_timing $(3) $(HANDOFF_LAYOUT) scripts/flat_timing.tcl
-flat_table = echo "$(FLAT_HEADER)"; for corner in $(FLAT_CORNERS); do for mode in $(call mode_names,$(2)); do \
-    cat $(1)/$${corner}_$${mode}.txt 2>/dev/null || echo "$$corner $$mode no figures"; done; done
+flat_table = { echo "$(FLAT_HEADER)"; for corner in $(FLAT_CORNERS); do for mode in $(call mode_names,$(2)); do \
+    cat $(1)/$${corner}_$${mode}.txt 2>/dev/null || echo "$$corner $$mode no figures"; done; done; } | tee $(1)/table.txt
 
 flat-timing-part: $(PART_HANDOFF)/l1d_part.v $(foreach corner,$(FLAT_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef)
 	@rm -rf $(PART_BUILD)/flat_timing; mkdir -p $(PART_BUILD)/flat_timing; status=0; \
