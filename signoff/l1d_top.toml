@@ -74,10 +74,10 @@ sdc = ["constraints/l1d_top_mbist.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and lockup latches are put in after the floorplan and the chains stitched after global placement"
+reason = "scan flops and lockup latches are put in after the floorplan and the chains stitched after global placement, through the partitions' segments, whose scan_in the RTL ties low and which no register takes while scan_en is low"
 
 # PORT BUDGETS
 # While the chains shift, the tester drives and strobes the functional ports like the scan ports.
@@ -86,3 +86,27 @@ name = ["ld0_*", "ld1_*", "st_*", "fill_*", "inv_*", "ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, open while its clock is low, stands wherever a chain changes clock and behind each partition segment"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the registers answer every transfer OKAY, as the interface states; unmapped words read 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize*", "ahb_htrans[0]", "ld0_req_addr[0]", "ld0_req_addr[1]",
+    "ld0_req_addr[2]", "ld1_req_addr[0]", "ld1_req_addr[1]", "ld1_req_addr[2]", "st_req_addr[0]", "st_req_addr[1]",
+    "st_req_addr[2]", "st_req_addr[14]", "st_req_addr[15]", "st_req_addr[16]", "st_req_addr[17]",
+    "st_req_addr[18]", "st_req_addr[19]", "st_req_addr[20]", "st_req_addr[21]", "st_req_addr[22]",
+    "st_req_addr[23]", "st_req_addr[24]", "st_req_addr[25]", "st_req_addr[26]", "st_req_addr[27]",
+    "st_req_addr[28]", "st_req_addr[29]", "st_req_addr[30]", "st_req_addr[31]", "st_req_addr[32]",
+    "st_req_addr[33]", "st_req_addr[34]", "st_req_addr[35]", "st_req_addr[36]", "st_req_addr[37]",
+    "st_req_addr[38]", "st_req_addr[39]", "st_req_addr[40]", "st_req_addr[41]", "st_req_addr[42]",
+    "st_req_addr[43]", "st_req_addr[44]", "st_req_addr[45]"]
+reason = "registers are words of 32-bit transfers, sequential and first transfers are alike, loads return whole doublewords, and a store's way comes with it, so its tag bits above the set are not needed"
