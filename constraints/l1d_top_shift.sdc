@@ -51,6 +51,17 @@ set_input_delay {*}$tester_arrival -min 0 $functional_inputs
 set_output_delay {*}$tester_arrival -max 5000 $functional_outputs
 set_output_delay {*}$tester_arrival -min 0 $functional_outputs
 
+# FUNCTIONAL DATA
+# While scan_en is high every scan flop takes its scan input, so nothing that reaches its D pin is taken,
+# on any clock. The kit's scan flops state their D checks regardless of SE, so those pins are false here.
+# The chains, their lockup latches, the partitions' scan inputs and the flops off the chains stay timed.
+set functional_data {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+    if {![string match */D [get_full_name $pin]]} continue
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend functional_data $pin }
+}
+set_false_path -to $functional_data
+
 # RESETS
 # In scan mode each reset reaches its flops straight from the port, which the tester holds during a shift.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]

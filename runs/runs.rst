@@ -121,3 +121,43 @@ stands beside this table.
      - 0
      - 6,389
      - 6ffd1ab
+   * - ``part-route-3``
+     - l1d_part
+     - routed, sign-off
+     - +25.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 6,270
+     - 87b07d5
+   * - ``top-cts-2``
+     - l1d_top
+     - clock tree
+     - -61.9
+     - -1.96
+     - +2.6
+     - n/a
+     - n/a
+     - 133,341 with macros
+     - 01cd893 flow, netlist before 236e620
+   * - ``top-route-1``
+     - l1d_top
+     - routed
+     - -9.0
+     - -0.02
+     - +11.6
+     -
+     - 0
+     -
+     - cba8dca
+   * - ``top-route-2``
+     - l1d_top
+     - routed, sign-off
+     - 0.0
+     - 0
+     - +10.4
+     - 2 gcells
+     - 0
+     - 133,662 with macros
+     - 1c1e4ec
