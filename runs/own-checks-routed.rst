@@ -14,8 +14,8 @@ first, and every check read those copies:
        PART_ROUTED_DB=COPY/part/6_final.odb TOP_ROUTED_DB=COPY/top/final.odb \
        PART_LEF=COPY/part/views/l1d_part.lef PART_LIB=COPY/part/views/l1d_part_SS.lib
 
-The partition's DEF has the MD5 sum 3aac3d25c028... and was synthesized from the sources at a1bb7cb. The
-top's DEF has 61eccb489736... and was built against that partition's views. The whole run took six
+The partition's DEF has the MD5 sum 3aac3d25c028... and was synthesized while a1bb7cb was the latest
+commit. The top's DEF has 61eccb489736... and was built against that partition's views. The whole run took six
 minutes.
 
 Results
