@@ -1,0 +1,108 @@
+set proof_name prove_reset_bypass
+source [file join [file dirname [info script]] proof_netlist.tcl]
+set run $::env(PROOF_RUN)
+
+# FAN-OUT
+# The cone holds the gates and nets that rst_n still reaches through gates once the ties are
+# propagated. Its ends are the box pins on its nets and the output ports among them.
+yosys select -assert-count 1 $top/i:rst_n
+yosys select -set cone $top/w:rst_n %coe*
+yosys select -set cone_nets @cone w:* %i
+yosys select -set ends @cone_nets %co1 @cone %d
+yosys select -set end_nets @ends %ci1 @cone_nets %i
+yosys select -set end_ports @cone_nets o:* %i
+yosys select -set kept_net @ends c:rst_q* %i %ci1:+\[D\] @end_nets %i
+yosys select -set check_nets @end_nets @kept_net %d
+yosys tee -q -o $run/cone_nets.txt select -list @cone_nets
+yosys tee -q -o $run/ends.il dump @ends
+yosys tee -q -o $run/end_ports.txt select -list @end_ports
+yosys tee -q -o $run/kept_net.txt select -list @kept_net
+
+proc read_names {file} {
+    global top
+    set names {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match $top/* $line]} { lappend names [string range $line [string length $top/] end] }
+    }
+    close $channel
+    return $names
+}
+set cone_nets [dict create]
+foreach net [read_names $run/cone_nets.txt] { dict set cone_nets $net 1 }
+set kept_net [read_names $run/kept_net.txt]
+set end_ports [read_names $run/end_ports.txt]
+
+# ENDS
+# A box pin is reached when its net is in the cone. The D pin of rst_q, the boundary register of
+# the reset, is the one end that may take rst_n.
+set kept {}
+set reached [dict create]
+set direct {}
+set cell ""
+set channel [open $run/ends.il]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*cell\s+\\?(\S+)\s+\\?(\S+)} $line -> type cell]} continue
+    if {![regexp {^\s*connect\s+\\(\S+)\s+\\(\S+)$} $line -> pin net] || ![dict exists $cone_nets $net]} continue
+    if {[string match rst_q* $cell] && $pin eq "D"} {
+        lappend kept $cell/$pin
+    } elseif {$net eq "rst_n" || $net in $kept_net} {
+        lappend direct "$cell/$pin ($type)"
+    } else {
+        dict lappend reached $net "$cell/$pin ($type)"
+    }
+}
+close $channel
+foreach port $end_ports { dict lappend reached $port "port $port" }
+puts "$proof_name: rst_n reaches [dict size $cone_nets] nets through gates, [llength $kept] D pin of rst_q and\
+    [llength [concat {*}[dict values $reached]]] other pins on [dict size $reached] nets"
+
+# FUNCTION
+# A gate net may reach a pin and still not depend on rst_n, as where synthesis folded the
+# bypass multiplexer into a register's reset term. Every other reached net is compared between a
+# copy with rst_n at 0 and a copy with rst_n at 1, with the boxes' outputs and the other inputs
+# shared, and must come out equal.
+yosys delete -port $top/o:* @end_ports %d
+yosys expose @check_nets
+yosys delete $top/t:* $top/t:\$* %d
+yosys setundef -undriven -expose
+yosys opt_clean -purge
+foreach {copy value} {low 0 high 1} {
+    yosys copy $top $copy
+    yosys cd $copy
+    yosys delete -port w:rst_n
+    yosys connect -nounset -set rst_n 1'$value
+    yosys cd ..
+    yosys rename -hide $copy/w:*
+}
+yosys equiv_make low high equiv
+yosys hierarchy -top equiv
+yosys select -assert-count [dict size $reached] equiv/t:\$equiv
+yosys opt_merge
+yosys equiv_simple
+yosys tee -q -o $run/equiv_status.txt equiv_status
+set dependent {}
+set channel [open $run/equiv_status.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Unproven \$equiv \S+: \\(\S+)_gold \\} $line -> net]} {
+        lappend dependent {*}[dict get $reached $net]
+    }
+}
+close $channel
+
+# VERDICT
+foreach end $direct {
+    puts "FAIL $end takes rst_n as rst_q does"
+}
+foreach end $dependent {
+    puts "FAIL $end depends on rst_n"
+}
+if {[llength $kept] != 1} {
+    puts "FAIL rst_n reaches [llength $kept] D pins of rst_q, not one"
+}
+if {[llength $direct] || [llength $dependent] || [llength $kept] != 1} {
+    puts "FAIL rst_n reaches [expr {[llength $direct] + [llength $dependent]}] register, macro or port pins besides rst_q/D"
+    exit 1
+}
+puts "ok rst_n reaches only [join $kept]; the other [llength [concat {*}[dict values $reached]]] pins in its cone do not\
+    depend on it"
