@@ -43,7 +43,7 @@
     "inc": ["tb"],
     "data": [],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=throughput", "+test=workload", "+test=random +seed=1", "+test=review", "+test=ecc",
+    "plusargs": ["+test=throughput", "+test=workload", "+test=random +seed=1", "+test=review", "+test=ecc +banks=low", "+test=ecc +banks=high",
                  "+test=tagerr", "+test=resets", "+test=mbist", "+test=ahb"]
   },
   "spec": "doc/spec.rst",

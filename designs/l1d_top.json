@@ -82,7 +82,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=review",
-      "+test=ecc",
+      "+test=ecc +banks=low",
+      "+test=ecc +banks=high",
       "+test=tagerr",
       "+test=resets",
       "+test=mbist",

@@ -111,6 +111,7 @@
   int unsigned load_last [SETS];
   bit          set_unsure [SETS];
   int          quiet_fill_set = -1;
+  bit          fills_all_quiet;
 
   // Pseudo-LRU: every state the set may be in, empty when the bench has lost track.
   bit [7:0] plru [SETS][$];
@@ -357,7 +358,7 @@
     set = line_set(line);
     if (fills.size() > 1 || (fills.size() == 1 && fill_done_valid !== 1'b1))
       fail($sformatf("beat 0 of line %h accepted while the fill of line %h is in progress", line, fills[0].line));
-    quiet = (load_last[set] + 9 <= cyc || load_last[set] == 0) && quiet_fill_set == set;
+    quiet = (load_last[set] + 9 <= cyc || load_last[set] == 0) && (quiet_fill_set == set || fills_all_quiet);
     if (!duplicate_fill_allowed && (line_in_fills(line) || line_resident(line)))
       rule_broken($sformatf("L2 fills line %h, which is valid in the cache or being filled", line));
     victim = predict_victim(set, quiet, by_plru);

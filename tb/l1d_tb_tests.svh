@@ -462,14 +462,244 @@
     clear_errors();
   endtask
 
+  // Every data and check column of every way in the given sub-banks takes a single-bit error from a full
+  // store. The next store to the same row corrects it on its read, so each error counts once, as corrected.
+  // A store is followed by the next arm only three cycles after its acceptance: the arm crosses to clk
+  // several cycles later still, after the store's write has taken the previous one.
+  task automatic ecc_every_column(input int first_bank, input int last_bank);
+    bit [39:0] lines [8];
+    bit [7:0] set;
+    int way;
+    bit [31:0] mask_lo;
+    bit [31:0] mask_hi;
+    bit [7:0] check_mask;
+    int injected;
+    set = fresh_set();
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = fresh_line(set);
+      install(lines[w], way);
+      if (way != w)
+        fail($sformatf("column sweep: line %0d filled into way %0d", w, way));
+    end
+    clear_errors();
+    ahb_write(REG_INJ_MASK_LO, 32'h0);
+    ahb_write(REG_INJ_MASK_HI, 32'h0);
+    mask_lo = 32'h0;
+    mask_hi = 32'h0;
+    injected = 0;
+    for (int column = 0; column < 72; column++) begin
+      if (column < 32) begin
+        mask_lo = 32'h1 << column;
+        ahb_write(REG_INJ_MASK_LO, mask_lo);
+      end else if (column < 64) begin
+        if (mask_lo != 32'h0) begin
+          mask_lo = 32'h0;
+          ahb_write(REG_INJ_MASK_LO, mask_lo);
+        end
+        mask_hi = 32'h1 << (column - 32);
+        ahb_write(REG_INJ_MASK_HI, mask_hi);
+      end else if (mask_hi != 32'h0) begin
+        mask_hi = 32'h0;
+        ahb_write(REG_INJ_MASK_HI, mask_hi);
+      end
+      check_mask = column >= 64 ? 8'(1 << (column - 64)) : 8'h00;
+      for (int sb = first_bank; sb <= last_bank; sb++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          ahb_write(REG_INJ_CTRL, {8'h00, check_mask, 9'h000, 3'(w), 4'b0001});
+          store(line_addr(lines[w], sb), w, 8'hFF, {rnd(), rnd()});
+          while (st_pending || st_queue.size() > 0)
+            cycles(1);
+          cycles(3);
+          injected++;
+        end
+      end
+    end
+
+    // A last store to each row corrects the last error, and every doubleword then reads clean.
+    for (int sb = first_bank; sb <= last_bank; sb++)
+      store(line_addr(lines[sb % WAYS], sb), sb % WAYS, 8'h01, {rnd(), rnd()});
+    drain();
+    expect_counts(injected, 0, 0, $sformatf("column sweep of sub-banks %0d to %0d", first_bank, last_bank));
+    rsp_log.delete();
+    for (int w = 0; w < WAYS; w++)
+      for (int sb = first_bank; sb <= last_bank; sb++)
+        load((w + sb) % 2, line_addr(lines[w], sb));
+    drain();
+    foreach (rsp_log[i])
+      if (!rsp_log[i].hit || rsp_log[i].corrected || rsp_log[i].uncorrectable)
+        fail($sformatf("column sweep: load %h after the sweep hit %0d corrected %0d uncorrectable %0d", rsp_log[i].addr,
+                       rsp_log[i].hit, rsp_log[i].corrected, rsp_log[i].uncorrectable));
+    clear_errors();
+  endtask
+
+  // PSQ FLAGS AGAINST UNCORRECTABLE WAYS
+  // The double-bit mask of these cases stays in INJ_MASK_LO and INJ_MASK_HI, and each injection arms
+  // INJ_CTRL alone.
+  localparam bit [63:0] PSQ_UE_MASK = (64'h1 << 5) | (64'h1 << 44);
+
+  task automatic inject_uncorrectable(input bit [45:0] addr, input int way, input bit [63:0] data);
+    ahb_write(REG_INJ_CTRL, {25'h0, 3'(way), 4'b0001});
+    store(addr, way, 8'hFF, data);
+    drain();
+  endtask
+
+  function automatic bit [7:0] partial_be();
+    bit [7:0] be;
+    be = psq_be();
+    return be == 8'hFF ? 8'h7F : be;
+  endfunction
+
+  // Loads of one doubleword on both ports hold its sub-bank while the queued stores are taken, and for
+  // some cycles after.
+  task automatic hold_bank(input bit [45:0] addr, input int extra);
+    int after;
+    after = 0;
+    while (st_queue.size() > 0 || st_pending || after < extra) begin
+      if (st_queue.size() == 0 && !st_pending)
+        after++;
+      if (ld_queue[0].size() == 0)
+        load(0, addr);
+      if (ld_queue[1].size() == 0)
+        load(1, addr);
+      cycles(1);
+    end
+  endtask
+
+  // Partial stores from all eight entries of a partition's queue leave an uncorrectable way's stored bits
+  // as they are, in every way of every given sub-bank.
+  task automatic psq_keep_uncorrectable(input int first_bank, input int last_bank);
+    bit [39:0] lines [8];
+    bit [7:0] set;
+    int way;
+    bit [45:0] addr;
+    bit [63:0] data;
+    set = fresh_set();
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = fresh_line(set);
+      install(lines[w], way);
+    end
+    ahb_write(REG_INJ_MASK_LO, PSQ_UE_MASK[31:0]);
+    ahb_write(REG_INJ_MASK_HI, PSQ_UE_MASK[63:32]);
+    for (int sb = first_bank; sb <= last_bank; sb++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        addr = line_addr(lines[w], sb);
+        data = {rnd(), rnd()};
+        inject_uncorrectable(addr, w, data);
+        for (int e = 0; e < 8; e++)
+          store(addr, w, partial_be(), {rnd(), rnd()});
+        drain();
+        expect_load(addr, (sb + w) % 2, 1'b1, 1'b0, 1'b1, data ^ PSQ_UE_MASK, 1'b1,
+                    $sformatf("uncorrectable way %0d of sub-bank %0d after partial stores from every entry", w, sb));
+        store(addr, w, 8'hFF, {rnd(), rnd()});
+      end
+    end
+    drain();
+    clear_errors();
+  endtask
+
+  // For every entry of every partition's queue: a partial store there keeps an uncorrectable way although
+  // a full store arrives behind it, a full store there encodes the way afresh although a partial store
+  // arrives behind it, and a full store there that an invalidate kills leaves the way uncorrectable. Loads
+  // of another set hold the way's sub-bank, and stores to the partition's other sub-bank fill the entries
+  // below.
+  task automatic psq_entry_flags();
+    bit [39:0] lines [8];
+    bit [39:0] other;
+    bit [7:0] set;
+    int way;
+    int bank;
+    int v;
+    int u;
+    bit [45:0] addr;
+    bit [45:0] held;
+    bit [63:0] data;
+    bit [31:0] ue_before;
+    set = fresh_set();
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = fresh_line(set);
+      install(lines[w], way);
+    end
+    other = fresh_line(fresh_set());
+    install(other, way);
+    ahb_write(REG_INJ_MASK_LO, PSQ_UE_MASK[31:0]);
+    ahb_write(REG_INJ_MASK_HI, PSQ_UE_MASK[63:32]);
+    for (int part = 0; part < 4; part++) begin
+      for (int e = 0; e < 8; e++) begin
+        bank = part + 4 * (e % 2);
+        v = (e + part) % WAYS;
+        u = (v + 1) % WAYS;
+        addr = line_addr(lines[v], bank);
+        held = line_addr(other, bank);
+        data = {rnd(), rnd()};
+        inject_uncorrectable(addr, v, data);
+
+        // Partial store in entry e, full store behind it
+        for (int i = 0; i < e; i++)
+          store(line_addr(lines[u], bank ^ 4), u, partial_be(), {rnd(), rnd()});
+        store(addr, v, partial_be(), {rnd(), rnd()});
+        store(line_addr(lines[u], bank ^ 4), u, 8'hFF, {rnd(), rnd()});
+        hold_bank(held, 4);
+        drain();
+        expect_load(addr, e % 2, 1'b1, 1'b0, 1'b1, data ^ PSQ_UE_MASK, 1'b1,
+                    $sformatf("partial store in entry %0d of partition %0d onto an uncorrectable way", e, part));
+
+        // Full store in entry e, partial store behind it
+        for (int i = 0; i < e; i++)
+          store(line_addr(lines[u], bank ^ 4), u, partial_be(), {rnd(), rnd()});
+        store(addr, v, 8'hFF, {rnd(), rnd()});
+        store(line_addr(lines[u], bank ^ 4), u, partial_be(), {rnd(), rnd()});
+        hold_bank(held, 4);
+        drain();
+        expect_load(addr, 1 - e % 2, 1'b1, 1'b0, 1'b0, mem_read(addr[45:3]), 1'b1,
+                    $sformatf("full store in entry %0d of partition %0d onto an uncorrectable way", e, part));
+
+        // Full store in entry e, killed by an invalidate while its row is held: its read goes first, and
+        // the loads then hold the write off until the kill has landed.
+        data = {rnd(), rnd()};
+        inject_uncorrectable(addr, v, data);
+        for (int i = 0; i < e; i++)
+          store(line_addr(lines[u], bank ^ 4), u, partial_be(), {rnd(), rnd()});
+        store(addr, v, 8'hFF, {rnd(), rnd()});
+        while (st_queue.size() > 0 || st_pending)
+          cycles(1);
+        cycles(3);
+        invalidate(lines[v]);
+        hold_bank(held, 12);
+        drain();
+        ahb_read(REG_UE_COUNT, ue_before);
+        store(line_addr(lines[u], bank), u, partial_be(), {rnd(), rnd()});
+        drain();
+        ahb_expect(REG_UE_COUNT, ue_before + 1,
+                   $sformatf("row read after a killed full store in entry %0d of partition %0d", e, part));
+        fill_wait(lines[v]);
+        touch(lines[v]);
+        if (lsu_way(lines[v]) != v)
+          fail($sformatf("refill of line %h took way %0d, expected the freed way %0d", lines[v], lsu_way(lines[v]), v));
+      end
+    end
+    clear_errors();
+  endtask
+
+  // The column sweep and the PSQ cases are shared out between two runs, the low and the high sub-banks.
   task automatic run_ecc();
+    string banks;
+    if (!$value$plusargs("banks=%s", banks))
+      banks = "low";
     ecc_flags_allowed = 1'b1;
+    if (banks == "high") begin
+      ecc_every_column(4, 7);
+      psq_keep_uncorrectable(4, 7);
+      psq_entry_flags();
+      return;
+    end
     ecc_every_way();
     ecc_store_single();
     ecc_store_double();
     ecc_check_bits();
     ecc_fill(1'b0);
     ecc_fill(1'b1);
+    ecc_every_column(0, 3);
+    psq_keep_uncorrectable(0, 3);
   endtask
 
   // TAG ERROR CASES
@@ -948,26 +1178,71 @@
     ahb_expect(REG_ID, ID_VALUE, "ID after hresetn during a read");
   endtask
 
-  // A line in every set hits, and after rst_n every set misses.
-  task automatic every_set_through_reset();
-    bit [31:0] tag;
-    tag = rnd();
+  // Every way of every set. The eight lines of each set fill its ways in order and hit. The loads leave way
+  // 3 * set % 8 as the PLRU way, so that neighbouring sets differ, and a ninth fill of each set takes it.
+  // After rst_n every line misses.
+  task automatic every_way_through_reset();
+    bit [31:0] tags [9];
+    int target;
+    int unsigned hits_before;
+    int unsigned hits_expected;
+    int unsigned plru_before;
+    for (int t = 0; t < 9; t++) begin
+      tags[t] = rnd();
+      for (int u = 0; u < t; u++)
+        if (tags[u] == tags[t])
+          tags[t] = tags[t] + 32'd1 + 32'(t);
+    end
+    for (int t = 0; t < WAYS; t++)
+      for (int s = 0; s < SETS; s++)
+        fill(make_line(tags[t], 8'(s)));
+    drain(60000);
     for (int s = 0; s < SETS; s++)
-      fill(make_line(tag, 8'(s)));
-    drain(8000);
-    for (int s = 0; s < SETS; s++)
-      load(s % 2, line_addr(make_line(tag, 8'(s)), s % 8));
+      for (int t = 0; t < WAYS; t++)
+        if (model_way(make_line(tags[t], 8'(s))) != t)
+          fail($sformatf("set %0d: fill %0d took way %0d", s, t, model_way(make_line(tags[t], 8'(s)))));
+
+    // Way target first, then the others in order, then the ways below target again
+    hits_before = count_hits;
+    hits_expected = 0;
+    for (int s = 0; s < SETS; s++) begin
+      target = (3 * s) % WAYS;
+      hits_expected += WAYS + target;
+      load(s % 2, line_addr(make_line(tags[target], 8'(s)), s % 8));
+      for (int w = 0; w < WAYS; w++)
+        if (w != target)
+          load(s % 2, line_addr(make_line(tags[w], 8'(s)), (s + w) % 8));
+      for (int w = 0; w < target; w++)
+        load(s % 2, line_addr(make_line(tags[w], 8'(s)), (s + w + 3) % 8));
+    end
     drain();
-    if (count_hits < SETS)
-      fail($sformatf("only %0d of %0d filled sets hit", count_hits, SETS));
+    if (count_hits - hits_before != hits_expected)
+      fail($sformatf("%0d hits from %0d loads of every way of every set", count_hits - hits_before, hits_expected));
+
+    // Ninth fills with no load in flight, so that the bench predicts every victim
+    plru_before = victims_checked_plru;
+    fills_all_quiet = 1'b1;
+    for (int s = 0; s < SETS; s++)
+      fill(make_line(tags[8], 8'(s)));
+    drain(8000);
+    fills_all_quiet = 1'b0;
+    if (victims_checked_plru - plru_before != SETS)
+      fail($sformatf("%0d of %0d ninth fills checked against the PLRU way", victims_checked_plru - plru_before, SETS));
+    for (int s = 0; s < SETS; s++)
+      if (model_way(make_line(tags[8], 8'(s))) != (3 * s) % WAYS)
+        fail($sformatf("set %0d: ninth fill took way %0d, expected way %0d", s, model_way(make_line(tags[8], 8'(s))),
+                       (3 * s) % WAYS));
+
     @(negedge clk);
     #(reset_offset());
     pulse_resets(1'b1, 1'b0, 1'b0);
     wait_ready();
     for (int s = 0; s < SETS; s++)
-      load(s % 2, line_addr(make_line(tag, 8'(s)), s % 8));
+      for (int t = 0; t < 9; t++)
+        if (t != (3 * s) % WAYS)
+          load(t % 2, line_addr(make_line(tags[t], 8'(s)), (s + t) % 8));
     drain();
-    ahb_expect(REG_TAG_COUNT, 32'h0, "tag errors after every set was loaded following rst_n");
+    ahb_expect(REG_TAG_COUNT, 32'h0, "tag errors after every way was loaded following rst_n");
   endtask
 
   task automatic run_resets();
@@ -975,7 +1250,7 @@
     bit [31:0] data;
     realtime start;
 
-    every_set_through_reset();
+    every_way_through_reset();
 
     // rst_n alone, mid-traffic, with every port offered through the reset
     make_one_corrected_error();
@@ -1308,6 +1583,36 @@
     touch(incoming);
   endtask
 
+  // R7: a read that loads hold off for eight cycles at a time, round after round, never gets a forced
+  // slot, since its wait count starts again with every read. Both ports load one doubleword, so neither
+  // is carried and both ready low can only be a forced slot.
+  task automatic review_r7_count_restart();
+    bit [39:0] line;
+    int way;
+    int forced;
+    review("R7", "no forced slot for reads held off for less than the limit, in every sub-bank");
+    line = fresh_line(fresh_set());
+    install(line, way);
+    forced = 0;
+    for (int sb = 0; sb < 8; sb++) begin
+      for (int round = 0; round < 8; round++) begin
+        for (int c = 0; c < 10; c++) begin
+          load(0, line_addr(line, sb));
+          load(1, line_addr(line, sb));
+          if (c == 1)
+            store(line_addr(line, sb), way, 8'(rnd()), {rnd(), rnd()});
+          cycles(1);
+          if (!last_ld_ready[0] && !last_ld_ready[1])
+            forced++;
+        end
+        cycles(12);
+      end
+    end
+    drain();
+    if (forced != 0)
+      fail($sformatf("R7: %0d cycles with both load ports low while no read had waited its limit", forced));
+  endtask
+
   // R8: stores to one row from consecutive cycles, different ways and bytes
   task automatic review_r8();
     bit [39:0] lines [4];
@@ -1327,6 +1632,73 @@
       drain();
       for (int i = 0; i < 4; i++)
         load(i % 2, line_addr(lines[i], 6));
+      drain();
+    end
+  endtask
+
+  // Byte enables of the PSQ cases: single bytes, halves, random and full doublewords.
+  function automatic bit [7:0] psq_be();
+    case (rnd_below(6))
+      0: return 8'(1 << rnd_below(8));
+      1: return rnd_below(2) == 0 ? 8'h0F : 8'hF0;
+      2: return 8'hFF;
+      3: return 8'(rnd()) | 8'h01;
+      4: return 8'(rnd()) | 8'h80;
+      default: return 8'(rnd());
+    endcase
+  endfunction
+
+  // R8 under load: both ports load one doubleword in two ways of a set, which holds its sub-bank, while
+  // stores of mixed byte enables to that doubleword pile up in the pending-store queue and forward to the
+  // loads. Stores to the partition's other sub-bank leave the queue early, so that entries are reused out
+  // of age order. Every other round an invalidate kills the second line's queued stores, and a refill
+  // brings the line back.
+  task automatic psq_stress(input int part, input int rounds);
+    bit [39:0] lines [2];
+    bit [7:0] set;
+    int ways [2];
+    int busy;
+    int other;
+    int live;
+    int pick;
+    set = fresh_set();
+    for (int i = 0; i < 2; i++) begin
+      lines[i] = fresh_line(set);
+      install(lines[i], ways[i]);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      busy = part + 4 * (round % 2);
+      other = busy ^ 4;
+      live = 2;
+      for (int c = 0; c < 64; c++) begin
+        if (ld_queue[0].size() == 0)
+          load(0, line_addr(lines[rnd_below(live)], busy));
+        if (ld_queue[1].size() == 0)
+          load(1, line_addr(lines[rnd_below(live)], busy));
+        if (st_queue.size() == 0) begin
+          pick = rnd_below(live);
+          store(line_addr(lines[pick], chance(75) ? busy : other), ways[pick], psq_be(), {rnd(), rnd()});
+        end
+        // The LSU sends no store of an invalidated line after its notice, so a queued one is taken back.
+        if (round % 2 == 1 && c == 32) begin
+          live = 1;
+          invalidate(lines[1]);
+          foreach (st_queue[i])
+            if (st_queue[i].addr[45:6] == lines[1])
+              st_queue.delete(i);
+        end
+        cycles(1);
+      end
+      drain();
+      if (live == 1) begin
+        fill_wait(lines[1]);
+        touch(lines[1]);
+        ways[1] = lsu_way(lines[1]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        load(i, line_addr(lines[i], busy));
+        load(1 - i, line_addr(lines[i], other));
+      end
       drain();
     end
   endtask
@@ -1740,10 +2112,16 @@
       review_r5();
     if (review_selected("R6"))
       review_r6();
-    if (review_selected("R7"))
+    if (review_selected("R7")) begin
       review_r7();
-    if (review_selected("R8"))
+      review_r7_count_restart();
+    end
+    if (review_selected("R8")) begin
       review_r8();
+      review("R8", "stores of mixed byte enables pile up in the pending-store queue of every partition");
+      for (int part = 0; part < 4; part++)
+        psq_stress(part, 6);
+    end
     if (review_selected("R9"))
       review_r9();
     if (review_selected("R10")) begin
