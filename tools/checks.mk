@@ -23,16 +23,18 @@ TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 .PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-part-layout mbist-layout
 .PHONY: xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-part-layout xcheck-layout
 .PHONY: check-ir-share clock-tree-part clock-tree-top clock-tree-cases
+.PHONY: prove-reset-bypass prove-scan-select prove-cases
 
 # What can be checked before routing.
 check-own: check-shares-part check-shares-top check-chains-part scan-shift-part mbist-rtl mbist-part-synth \
-    mbist-synth mbist-part-layout xcheck-rtl xcheck-synth xcheck-part-layout check-cases-own
+    mbist-synth mbist-part-layout xcheck-rtl xcheck-synth xcheck-part-layout check-cases-own prove-cases
 
 # Both routed levels, once they exist.
 check-own-routed:
 	$(MAKE) -k --no-print-directory PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(TOP_ROUTED) check-shares-part check-shares-top \
 	    check-chains-part check-chains-top scan-shift-part scan-shift-top mbist-part-layout mbist-layout \
-	    xcheck-part-layout xcheck-layout clock-tree-part clock-tree-top clock-tree-cases check-ir-share
+	    xcheck-part-layout xcheck-layout clock-tree-part clock-tree-top clock-tree-cases check-ir-share \
+	    prove-reset-bypass prove-scan-select
 
 # CELL MODELS
 # The kit models its cells in RVT only. Copies renamed to the LVT and SLVT names stand in for those,
@@ -181,6 +183,65 @@ clock-tree-cases:
 	    FAIL clk skew of all registers [0-9.]* ps$(comma) over 1 ps)
 	@$(call expect_failure,$(call clock_tree,part,$(PART_BUILD)/missing.odb,SS,constraints/l1d_part.sdc,\
 	    $(PART_CLOCK_LIBS)),clock_tree_missing,cannot read '$(PART_BUILD)/missing.odb')
+
+# EXCEPTION PROOFS
+# Yosys proves two timing exceptions on the routed netlists, with the gates read from their Liberty
+# function and flops, latches, clock gates, macros and partitions kept as boxes. In func and mbist
+# rst_n reaches no register data pin but rst_q's, on which the partition's reset multicycle path rests.
+# In shift every scan flop takes SI, on which the top's false paths to the scan flops' D pins rest.
+PROOF_BUILD := build/proofs
+PROVE = YOSYS_MAX_THREADS=4 $(CHECK_LIMIT) yosys -q
+PROOF_LOGIC_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),,$(lib)))
+PROOF_SEQ_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+PROOF_PART_BOXES = $(PROOF_SEQ_LIBS) $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib
+PROOF_TOP_BOXES = $(PROOF_SEQ_LIBS) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB)
+PROOF_PART_NETLIST := $(PROOF_BUILD)/part/l1d_part.v
+PROOF_TOP_NETLIST := $(PROOF_BUILD)/top/l1d_top.v
+
+# The netlist of a routed database, written afresh on every run since the flow rewrites the database.
+proof_netlist = mkdir -p $(dir $(2)) && printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(dir $(2))write_netlist.tcl && \
+    $(CHECK_LAYOUT) $(dir $(2))write_netlist.tcl > $(dir $(2))write_netlist.log 2>&1 || \
+    { tail -n 5 $(dir $(2))write_netlist.log; exit 1; }
+
+# prove: script, run folder, netlist, top, ties, boxes, then further settings. The console keeps
+# the proof's own lines and Yosys's warnings, and the whole log goes beside them.
+prove = mkdir -p $(strip $(2)) && PROOF_NETLIST=$(strip $(3)) PROOF_TOP=$(strip $(4)) PROOF_TIES="$(strip $(5))" \
+    PROOF_LOGIC_LIBS="$(PROOF_LOGIC_LIBS)" PROOF_BOX_LIBS="$(strip $(6))" PROOF_RUN=$(strip $(2)) $(7) \
+    $(PROVE) -l $(strip $(2))/$(strip $(1)).yosys.log -c scripts/$(strip $(1)).tcl
+run_proof = $(call prove,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) > $(2)/$(1).log 2>&1 || \
+    { grep -E "^(ok|FAIL|$(1))" $(2)/$(1).log | tail -n 20; tail -n 5 $(2)/$(1).log; exit 1; }; \
+    grep -E "^(ok|FAIL|$(1))" $(2)/$(1).log; grep -q "^ok " $(2)/$(1).log
+
+prove-reset-bypass:
+	@$(call proof_netlist,$(PART_ROUTED_DB),$(PROOF_PART_NETLIST))
+	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/part,$(PROOF_PART_NETLIST),l1d_part,scan_mode=0 scan_en=0,\
+	    $(PROOF_PART_BOXES))
+
+prove-scan-select:
+	@$(call proof_netlist,$(PART_ROUTED_DB),$(PROOF_PART_NETLIST))
+	@$(call run_proof,prove_scan_select,$(PROOF_BUILD)/part,$(PROOF_PART_NETLIST),l1d_part,scan_mode=1 scan_en=1,\
+	    $(PROOF_PART_BOXES))
+	@$(call proof_netlist,$(TOP_ROUTED_DB),$(PROOF_TOP_NETLIST))
+	@$(call run_proof,prove_scan_select,$(PROOF_BUILD)/top,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=1 scan_en=1,\
+	    $(PROOF_TOP_BOXES),PROOF_ONE_PINS="l1d_part:scan_en l1d_part:scan_mode")
+
+# The reset proof must fail on a register whose reset term takes rst_n without the scan_mode select,
+# the scan proof on a scan flop whose SE is gated by a functional enable, and on a scan flop whose
+# Liberty function takes D with SE at 1. The first netlist also folds the bypass into a register
+# that does not depend on rst_n, which the reset proof must clear.
+prove-cases:
+	mkdir -p $(CHECK_BUILD)/cases
+	@$(call expect_failure,$(call prove,prove_reset_bypass,$(PROOF_BUILD)/cases/reset,tests/cases/reset_bypass_folded/l1d_part.v,\
+	    l1d_part,scan_mode=0 scan_en=0,$(PROOF_PART_BOXES)),reset_bypass_folded,\
+	    FAIL hold_q.*/D (SDFHx1_ASAP7_75t_R) depends on rst_n)
+	grep -q " 2 other pins on 2 nets" $(CHECK_BUILD)/cases/reset_bypass_folded.log
+	! grep "FAIL valid_q" $(CHECK_BUILD)/cases/reset_bypass_folded.log
+	@$(call expect_failure,$(call prove,prove_scan_select,$(PROOF_BUILD)/cases/scan,tests/cases/scan_enable_gated/l1d_part.v,\
+	    l1d_part,scan_mode=1 scan_en=1,$(PROOF_PART_BOXES)),scan_enable_gated,\
+	    FAIL count_q.*/SE (SDFHx1_ASAP7_75t_R) is count_enable)
+	@$(call expect_failure,$(call prove,prove_scan_select,$(PROOF_BUILD)/cases/function,tests/cases/reset_bypass_folded/l1d_part.v,\
+	    l1d_part,scan_mode=1 scan_en=1,tests/cases/scan_select_swapped.lib),scan_select_swapped,\
+	    FAIL SDFHx1_ASAP7_75t_R does not take SI with SE at 1)
 
 # IR DROP SHARES
 check-ir-share:
