@@ -90,7 +90,7 @@ if {$part_mode ne "shift"} {
 # With scan_mode low, rst_n reaches only its boundary register, but synthesis merges the scan
 # bypass into the reset logic of every register, where case analysis does not cut it. In func and
 # mbist such a path changes nothing, so its setup may take a second cycle; its hold stays on the
-# first edge, which shift also needs.
+# first edge, which shift also needs. make prove-reset-bypass proves this on the routed netlist.
 if {$part_mode ne "shift"} {
     set bypass_ends {}
     foreach pin [all_registers -data_pins] {

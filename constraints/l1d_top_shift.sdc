@@ -55,6 +55,7 @@ set_output_delay {*}$tester_arrival -min 0 $functional_outputs
 # While scan_en is high every scan flop takes its scan input, so nothing that reaches its D pin is taken,
 # on any clock. The kit's scan flops state their D checks regardless of SE, so those pins are false here.
 # The chains, their lockup latches, the partitions' scan inputs and the flops off the chains stay timed.
+# make prove-scan-select proves this on the routed netlists of the top and the partition.
 set functional_data {}
 foreach pin [all_registers -edge_triggered -data_pins] {
     if {![string match */D [get_full_name $pin]]} continue
