@@ -9,7 +9,8 @@ routed netlist, run by Yosys from ``tools/checks.mk``:
   check from port ``rst_n`` to every register data pin except ``rst_q``'s take a second cycle in func
   and mbist. ``make prove-reset-bypass`` proves that, with ``scan_mode`` and ``scan_en`` at 0, no pin
   of a register, latch, clock gate or macro other than ``rst_q``'s D, and no output port, depends on
-  ``rst_n``.
+  ``rst_n``. The flat timing gives each partition copy the same exception through its ``rst_n`` pin,
+  which the same proof covers.
 - The shift mode's false paths to the D pins of the scan flops (``constraints/l1d_top_shift.sdc``,
   section FUNCTIONAL DATA) rest on every ``SDFH*`` flop taking SI while ``scan_en`` is high. ``make
   prove-scan-select`` proves that, with ``scan_en`` and ``scan_mode`` at 1, every SE pin of a scan flop
