@@ -43,7 +43,11 @@ set cell ""
 set channel [open $run/ends.il]
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*cell\s+\\?(\S+)\s+\\?(\S+)} $line -> type cell]} continue
-    if {![regexp {^\s*connect\s+\\(\S+)\s+\\(\S+)$} $line -> pin net] || ![dict exists $cone_nets $net]} continue
+    if {![regexp {^\s*connect\s+\\(\S+)\s+(.+)$} $line -> pin signal] || [regexp {^\d+'[01xz]+$} $signal]} continue
+    if {![regexp {^\\?(\S+)$} $signal -> net]} {
+        error "$proof_name: cannot read the net '$signal' on $cell/$pin"
+    }
+    if {![dict exists $cone_nets $net]} continue
     if {[string match rst_q* $cell] && $pin eq "D"} {
         lappend kept $cell/$pin
     } elseif {$net eq "rst_n" || $net in $kept_net} {
@@ -83,12 +87,16 @@ yosys equiv_simple
 yosys tee -q -o $run/equiv_status.txt equiv_status
 set dependent {}
 set channel [open $run/equiv_status.txt]
-foreach line [split [read $channel] "\n"] {
+set status [read $channel]
+close $channel
+foreach line [split $status "\n"] {
     if {[regexp {^\s*Unproven \$equiv \S+: \\(\S+)_gold \\} $line -> net]} {
         lappend dependent {*}[dict get $reached $net]
     }
 }
-close $channel
+if {[dict size $reached] && ![string match "*Equivalence successfully proven!*" $status] && ![llength $dependent]} {
+    lappend dependent "a net that the comparison left unproven"
+}
 
 # VERDICT
 foreach end $direct {

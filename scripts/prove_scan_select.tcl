@@ -61,12 +61,20 @@ foreach one_pin $one_pins {
 yosys tee -q -o $run/scan_cells.il dump {*}[lsort -unique $types]
 
 set checked [dict create]
+set cells_of [dict create]
+foreach one_pin $one_pins {
+    dict set checked $one_pin 0
+    dict set cells_of $one_pin 0
+}
 set not_one {}
 set unknown_cells {}
 set channel [open $run/scan_cells.il]
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*cell\s+\\?(\S+)\s+\\?(\S+)} $line -> type cell]} {
         if {[string match SDFH* $type] && ![dict exists $functions $type]} { lappend unknown_cells "$cell ($type)" }
+        foreach one_pin $one_pins {
+            if {[string match [lindex [split $one_pin :] 0] $type]} { dict incr cells_of $one_pin }
+        }
         continue
     }
     if {![regexp {^\s*connect\s+\\(\S+)\s+(.+)$} $line -> pin value]} continue
@@ -80,7 +88,8 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 foreach one_pin $one_pins {
-    if {![dict exists $checked $one_pin]} { dict set checked $one_pin 0 }
+    set open_pins [expr {[dict get $cells_of $one_pin] - [dict get $checked $one_pin]}]
+    if {$open_pins} { lappend not_one "$open_pins pins $one_pin unconnected" }
     puts "$proof_name: [dict get $checked $one_pin] pins $one_pin checked"
 }
 
