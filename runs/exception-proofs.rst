@@ -45,11 +45,11 @@ and SI. All 12 SDFH cells (x1 to x4 in three thresholds) pass.
 Runs
 ====
 
-We ran ``make prove-cases prove-reset-bypass prove-scan-select`` at commit b59a9d7, on the databases in
-the build folder. The partition's ``6_final.def`` has the MD5 sum 3aac3d25c028..., the same layout as
-in own-checks-routed. The top's ``final.def`` has 340fa04d7253... and was written at 04:49; we did not
-trace the commit of the run that wrote it. The whole run took 2 minutes 8 seconds, with Yosys held to
-four threads.
+We ran ``make prove-cases prove-reset-bypass prove-scan-select`` with the scripts at commit a679b06, on
+the databases in the build folder. The partition's ``6_final.def`` has the MD5 sum 3aac3d25c028..., the
+same layout as in own-checks-routed. The top's ``final.def`` has 340fa04d7253... and was written at
+04:49; we did not trace the commit of the run that wrote it. The three proofs took 2 minutes and the
+cases 7 seconds, with Yosys held to four threads.
 
 .. list-table::
    :header-rows: 1
