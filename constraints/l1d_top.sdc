@@ -62,13 +62,13 @@ set_output_delay {*}$tap_arrival -clock_fall -min 0 [get_ports tap_tdo]
 # The chains shift only while scan_en is 1, and the shift mode times them at 10 ns against the tester.
 # Here scan_en is 0, so scan_in reaches no register and scan_out carries nothing that is read. The ports
 # get the tester's budget, scan_in is bounded by the shift period, since it may enter a chain on any
-# clock, and scan_out is left untimed.
+# clock, and scan_out is left untimed. Hold from scan_in stays, so that the flow, which closes this
+# mode, also pads the first flop of each chain for the shift.
 set_input_delay {*}$core_arrival -max 5000 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # RESETS

@@ -30,8 +30,11 @@ set_load 10 [get_ports {tap_* scan_*} -filter "direction == output"]
 set tester_arrival [at_mean_arrival clk]
 set_input_delay {*}$tester_arrival -max 5000 [get_ports scan_in*]
 set_input_delay {*}$tester_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$tester_arrival -max 5000 [get_ports scan_out*]
-set_output_delay {*}$tester_arrival -min 0 [get_ports scan_out*]
+
+# Every chain ends in a lockup latch, open while clk is low, so scan_out changes after the falling edge,
+# and the tester strobes it against that edge, as it does tap_tdo.
+set_output_delay {*}$tester_arrival -clock_fall -max 5000 [get_ports scan_out*]
+set_output_delay {*}$tester_arrival -clock_fall -min 0 [get_ports scan_out*]
 
 # TAP PORTS
 set tap_arrival [at_mean_arrival tck]
@@ -44,12 +47,21 @@ set_output_delay {*}$tap_arrival -clock_fall -min 0 [get_ports tap_tdo]
 
 # FUNCTIONAL PORTS
 # The tester drives and strobes the other ports like the scan ports, and holds them while it shifts.
-set functional_inputs [get_ports {ld0_* ld1_* st_* fill_* inv_* ahb_*} -filter "direction == input"]
-set functional_outputs [get_ports {ld0_* ld1_* st_* fill_* inv_* ahb_*} -filter "direction == output"]
+# The bus ports keep to hclk, whose tree reaches its registers about 450 ps before clk's.
+set functional_inputs [get_ports {ld0_* ld1_* st_* fill_* inv_*} -filter "direction == input"]
+set functional_outputs [get_ports {ld0_* ld1_* st_* fill_* inv_*} -filter "direction == output"]
 set_input_delay {*}$tester_arrival -max 5000 $functional_inputs
 set_input_delay {*}$tester_arrival -min 0 $functional_inputs
 set_output_delay {*}$tester_arrival -max 5000 $functional_outputs
 set_output_delay {*}$tester_arrival -min 0 $functional_outputs
+
+set bus_arrival [at_mean_arrival hclk]
+set bus_inputs [get_ports ahb_* -filter "direction == input"]
+set bus_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$bus_arrival -max 5000 $bus_inputs
+set_input_delay {*}$bus_arrival -min 0 $bus_inputs
+set_output_delay {*}$bus_arrival -max 5000 $bus_outputs
+set_output_delay {*}$bus_arrival -min 0 $bus_outputs
 
 # FUNCTIONAL DATA
 # While scan_en is high every scan flop takes its scan input, so nothing that reaches its D pin is taken,
