@@ -143,7 +143,7 @@ $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.def
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/eco.sha
 	$(layout_settings) $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
-gds_INPUTS = $(TOP_BUILD)/final.odb $(PART_BUILD)/6_final.gds flow/top/gds.tcl
+gds_INPUTS = $(TOP_BUILD)/final.odb $(PART_BUILD)/6_final.gds flow/top/gds.tcl flow/top/gds_merge.py
 gds_SETTINGS = $(layout_settings)
 gds-top: $(TOP_BUILD)/final.gds
 
@@ -151,6 +151,7 @@ $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.def $(PART_BUILD)/6_final.gds
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
 	$(layout_settings) PART_GDS=$(PART_BUILD)/6_final.gds $(LAYOUT) flow/top/gds.tcl > $(TOP_BUILD)/gds.log 2>&1
+	$(LIMIT) $(PYTHON_EXE) flow/top/gds_merge.py $(TOP_BUILD)/final.gds $(PART_BUILD)/6_final.gds >> $(TOP_BUILD)/gds.log 2>&1
 
 # TOP PICTURE
 # The routed top as drawn from its DEF, for the README.
