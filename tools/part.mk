@@ -90,13 +90,14 @@ $(PART_BUILD)/6_final.def: $(PART_BUILD)/stamps/route.sha
 	$(PART_LIMIT) env $(part_layout) flow/part/route.tcl > $(PART_BUILD)/route.log 2>&1
 
 # GDS AND VIEWS
-part_gds_INPUTS = $(PART_BUILD)/6_final.odb flow/part/setup.tcl flow/part/gds.tcl
-part_gds_SETTINGS = $(part_layout) $(FLOW_HOME)
+part_gds_INPUTS = $(PART_BUILD)/6_final.odb flow/part/setup.tcl flow/part/gds.tcl flow/part/gds_names.py
+part_gds_SETTINGS = $(part_layout) $(FLOW_HOME) $(PYTHON_EXE)
 
 $(PART_BUILD)/stamps/gds.sha: $(PART_BUILD)/6_final.def
 
 $(PART_BUILD)/6_final.gds: $(PART_BUILD)/stamps/gds.sha
 	$(PART_LIMIT) env $(part_layout) flow/part/gds.tcl > $(PART_BUILD)/gds.log 2>&1
+	$(PART_LIMIT) $(PYTHON_EXE) flow/part/gds_names.py $@ >> $(PART_BUILD)/gds.log 2>&1
 
 # One stamp serves every corner, whose name is the only setting that differs between them.
 part_views_INPUTS = $(PART_BUILD)/6_final.odb $(PART_SDC) flow/part/setup.tcl flow/part/views.tcl
