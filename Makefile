@@ -188,12 +188,13 @@ flow-check-top: $(TOP_BUILD)/$(TOP_LAST).def
 check-part: $(PART_BUILD)/5_placed.def
 	CHECK_LEVEL=part CHECK_DEF=$(PART_BUILD)/5_placed.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
 
-# The mutants run the bench on the RTL as the mutant check reads it, once for each mutant.
+# The mutants run the bench on the RTL as the mutant check reads it, once for each mutant, and coverage
+# is held from the RTL freeze on.
 bench-top:
-	$(LIMIT) signoff run signoff/l1d_top.toml --only lock,design,bench,mutants -j $(THREADS) -D part_views=$(PART_VIEWS)
+	$(LIMIT) signoff run signoff/l1d_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) -D part_views=$(PART_VIEWS)
 
 bench-part:
-	$(LIMIT) signoff run signoff/l1d_part.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(LIMIT) signoff run signoff/l1d_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # TEST
 # What CI runs on every landing. Each step runs even where an earlier one failed, and the last line counts them.
