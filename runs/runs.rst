@@ -153,7 +153,7 @@ stands beside this table.
      - cba8dca
    * - ``top-route-2``
      - l1d_top
-     - routed, sign-off
+     - routed
      - 0.0
      - 0
      - +10.4
@@ -161,3 +161,13 @@ stands beside this table.
      - 0
      - 133,662 with macros
      - 1c1e4ec
+   * - ``top-route-3``
+     - l1d_top
+     - routed, sign-off
+     - 0.0
+     - 0
+     - +8.8
+     - 3 gcells
+     - 0
+     - 133,586 with macros
+     - df943eb
