@@ -202,7 +202,7 @@ bench-part:
 # equivalence is proved on the last layout that its flow reaches.
 TEST_STEPS := bench-part bench-top place-part early-part check-part route-part flow-check-part \
     place-top early-top check-top $(TOP_LAST_STEP) flow-check-top check-cases check-own check-cases-own \
-    equiv-part equiv-top
+    clock-tree-cases flat-timing-cases equiv-part equiv-top
 
 
 test:
@@ -225,11 +225,12 @@ check-cases: $(PART_LEF)
 	grep -q "FAIL macro .*u_tag.u_macro is R180" $(TOP_BUILD)/flow_check_case.log
 
 # SIGN-OFF
-# Both levels to GDS and views, the command on each level in turn, then the own checks of the routed levels.
-signoff: gds-part views-part gds-top
+# Both levels to GDS and hand-off views, the command on each level in turn, then the own checks and flat
+# timing of the routed levels.
+signoff: gds-part views-part gds-top handoff
 	$(LIMIT) signoff run signoff/l1d_part.toml -j 4
 	$(LIMIT) signoff run signoff/l1d_top.toml -D part_views=$(PART_VIEWS)
-	$(MAKE) --no-print-directory check-own-routed
+	$(MAKE) --no-print-directory check-own-routed flat-timing
 
 # MODELS
 model:
