@@ -143,11 +143,35 @@ top, the earliest ``clk`` registers at SS are 53 flops of the error log and of t
 core side (``u_regs.u_log``, ``u_regs.u_core``), between 502 and 515 ps, ahead of the bulk between 515 and
 546 ps.
 
+Final layouts
+=============
+
+The checks ran again with ``make -k check-own-routed`` at commit f38e07c on the final layouts: the top of
+top-route-3 (layout of commit df943eb, whose flow pads the scan inputs for hold) and the partition of
+part-route-3 with its via cells renamed. Everything above holds, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``check-shares-top``
+     - pass: SLVT 11,078 of 78,201 cells (14.17%), hold buffers 4,370 with 3.53% of the cell area
+   * - ``clock-tree-top``
+     - pass: ungated ``clk`` register skew 33.6 ps at SS and 22.1 ps at FF, all registers 43.5 and 25.8 ps
+   * - ``clock-tree-part``
+     - fail, unchanged: 36.3 ps at SS and 39.5 ps at FF against 35 ps
+   * - ``prove-reset-bypass``, ``prove-scan-select``
+     - pass on both final netlists
+   * - ``check-ir-share``
+     - not run: the top's IR-drop figure comes from its whole sign-off run
+
 Open
 ====
 
-- The ungated ``clk`` register skew misses its 35 ps bound in the partition at both corners and at the
-  top at SS. The check stays in and fails until the trees are rebalanced.
+- The ungated ``clk`` register skew misses its 35 ps bound in the partition at both corners. The check
+  stays in and fails until the partition's tree is rebalanced.
 - At FF the partitions' registers arrive about 37 ps ahead of the top's on average (326.4 against
   363.1 ps), while at SS they are within 2 ps. The skew bounds do not cover this offset, and hold across
   the partition ports is left to the timing sign-off.
