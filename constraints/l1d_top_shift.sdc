@@ -65,15 +65,17 @@ set_output_delay {*}$bus_arrival -min 0 $bus_outputs
 
 # FUNCTIONAL DATA
 # While scan_en is high every scan flop takes its scan input, so nothing that reaches its D pin is taken,
-# on any clock. The kit's scan flops state their D checks regardless of SE, so those pins are false here.
-# The chains, their lockup latches, the partitions' scan inputs and the flops off the chains stay timed.
+# on any clock. The kit's scan flops state their D checks regardless of SE, so the hold of those pins is
+# false here from other registers. Their setup stays, which the 10 ns shift period meets with room, so
+# that every crossing keeps a bound, and so does the hold from the ports, which the tester drives. The
+# chains, their lockup latches, the partitions' scan inputs and the flops off the chains stay timed.
 # make prove-scan-select proves this on the routed netlists of the top and the partition.
 set functional_data {}
 foreach pin [all_registers -edge_triggered -data_pins] {
     if {![string match */D [get_full_name $pin]]} continue
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend functional_data $pin }
 }
-set_false_path -to $functional_data
+set_false_path -hold -from [all_registers] -to $functional_data
 
 # RESETS
 # In scan mode each reset reaches its flops straight from the port, which the tester holds during a shift.
