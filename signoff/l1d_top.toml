@@ -110,3 +110,40 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize*", "ahb_htrans[0]", "ld0_req
     "st_req_addr[38]", "st_req_addr[39]", "st_req_addr[40]", "st_req_addr[41]", "st_req_addr[42]",
     "st_req_addr[43]", "st_req_addr[44]", "st_req_addr[45]"]
 reason = "registers are words of 32-bit transfers, sequential and first transfers are alike, loads return whole doublewords, and a store's way comes with it, so its tag bits above the set are not needed"
+
+# CROSSINGS
+# The register crossing is a four-phase handshake, and MBIST start and done are levels; each of these
+# enters a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.request", "u_regs.u_core.acknowledge", "u_test_ctrl.done_all", "u_test_ctrl.u_tap.start_pulse"]
+reason = "request and acknowledge of the register crossing's handshake, and the MBIST done and start levels"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_ahb.request_write", "u_regs.u_ahb.request_wdata", "u_regs.u_ahb.request_address"]
+to = ["u_regs.u_core.command_write", "u_regs.u_core.command_wdata", "u_regs.u_core.command_address"]
+reason = "held data: the bus side sets the command before it raises the request and holds it until the acknowledge returns, and the core side takes it in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_core.response_data"]
+to = ["u_regs.u_ahb.ahb_hrdata"]
+reason = "held data: the core side sets the read data before it raises the acknowledge and holds it until the request falls, and the bus side takes it once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.mbist_fail", "u_test_ctrl.u_march.fail"]
+to = ["u_test_ctrl.u_tap.data_shift"]
+reason = "the fail bits hold still from done until the next start, and the TAP captures them only after done has passed its synchronizer into tck; the bench's mbist run and the MBIST check read them through the TAP"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "scan_mode is held low in these modes, so each reset port reaches the registers only through its two-flop reset synchronizer (u_core_reset, u_ahb_reset); the scan bypass that synthesis folded into the registers' reset logic is off"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously with trst_n; the TAP's flops are off the scan chains and their release is bounded by one tck period"
