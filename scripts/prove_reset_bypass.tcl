@@ -2,16 +2,22 @@ set proof_name prove_reset_bypass
 source [file join [file dirname [info script]] proof_netlist.tcl]
 set run $::env(PROOF_RUN)
 
+# The reset port and the first register it may reach: rst_n and rst_q in the partition.
+set reset_port rst_n
+set first rst_q
+if {[info exists ::env(PROOF_RESET_PORT)]} { set reset_port $::env(PROOF_RESET_PORT) }
+if {[info exists ::env(PROOF_RESET_FIRST)]} { set first $::env(PROOF_RESET_FIRST) }
+
 # FAN-OUT
 # The cone holds the gates and nets that rst_n still reaches through gates once the ties are
 # propagated. Its ends are the box pins on its nets and the output ports among them.
-yosys select -assert-count 1 $top/i:rst_n
-yosys select -set cone $top/w:rst_n %coe*
+yosys select -assert-count 1 $top/i:$reset_port
+yosys select -set cone $top/w:$reset_port %coe*
 yosys select -set cone_nets @cone w:* %i
 yosys select -set ends @cone_nets %co1 @cone %d
 yosys select -set end_nets @ends %ci1 @cone_nets %i
 yosys select -set end_ports @cone_nets o:* %i
-yosys select -set kept_net @ends c:rst_q* %i %ci1:+\[D\] @end_nets %i
+yosys select -set kept_net @ends c:$first* %i %ci1:+\[D\] @end_nets %i
 yosys select -set check_nets @end_nets @kept_net %d
 yosys tee -q -o $run/cone_nets.txt select -list @cone_nets
 yosys tee -q -o $run/ends.il dump @ends
@@ -44,21 +50,34 @@ set channel [open $run/ends.il]
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*cell\s+\\?(\S+)\s+\\?(\S+)} $line -> type cell]} continue
     if {![regexp {^\s*connect\s+\\(\S+)\s+(.+)$} $line -> pin signal] || [regexp {^\d+'[01xz]+$} $signal]} continue
-    if {![regexp {^\\?(\S+)$} $signal -> net]} {
-        error "$proof_name: cannot read the net '$signal' on $cell/$pin"
-    }
-    if {![dict exists $cone_nets $net]} continue
-    if {[string match rst_q* $cell] && $pin eq "D"} {
-        lappend kept $cell/$pin
-    } elseif {$net eq "rst_n" || $net in $kept_net} {
-        lappend direct "$cell/$pin ($type)"
+
+    # A bus pin of a block connects a list of nets, the most significant bit first.
+    if {[regexp {^\{\s*(.*?)\s*\}$} $signal -> items]} {
+        set items [regexp -all -inline {\S+} $items]
+        set bits [llength $items]
+        set pins {}
+        for {set i 0} {$i < $bits} {incr i} { lappend pins "$pin\[[expr {$bits - 1 - $i}]\]" [lindex $items $i] }
     } else {
-        dict lappend reached $net "$cell/$pin ($type)"
+        set pins [list $pin $signal]
+    }
+    foreach {bit_pin bit} $pins {
+        if {[regexp {^\d+'[01xz]+$} $bit]} continue
+        if {![regexp {^\\?(\S+)$} $bit -> net]} {
+            error "$proof_name: cannot read the net '$bit' on $cell/$bit_pin"
+        }
+        if {![dict exists $cone_nets $net]} continue
+        if {[string match $first* $cell] && $bit_pin eq "D"} {
+            lappend kept $cell/$bit_pin
+        } elseif {$net eq $reset_port || $net in $kept_net} {
+            lappend direct "$cell/$bit_pin ($type)"
+        } else {
+            dict lappend reached $net "$cell/$bit_pin ($type)"
+        }
     }
 }
 close $channel
 foreach port $end_ports { dict lappend reached $port "port $port" }
-puts "$proof_name: rst_n reaches [dict size $cone_nets] nets through gates, [llength $kept] D pin of rst_q and\
+puts "$proof_name: $reset_port reaches [dict size $cone_nets] nets through gates, [llength $kept] D pin of $first and\
     [llength [concat {*}[dict values $reached]]] other pins on [dict size $reached] nets"
 
 # FUNCTION
@@ -74,8 +93,8 @@ yosys opt_clean -purge
 foreach {copy value} {low 0 high 1} {
     yosys copy $top $copy
     yosys cd $copy
-    yosys delete -port w:rst_n
-    yosys connect -nounset -set rst_n 1'$value
+    yosys delete -port w:$reset_port
+    yosys connect -nounset -set $reset_port 1'$value
     yosys cd ..
     yosys rename -hide $copy/w:*
 }
@@ -100,17 +119,17 @@ if {[dict size $reached] && ![string match "*Equivalence successfully proven!*" 
 
 # VERDICT
 foreach end $direct {
-    puts "FAIL $end takes rst_n as rst_q does"
+    puts "FAIL $end takes $reset_port as $first does"
 }
 foreach end $dependent {
-    puts "FAIL $end depends on rst_n"
+    puts "FAIL $end depends on $reset_port"
 }
 if {[llength $kept] != 1} {
-    puts "FAIL rst_n reaches [llength $kept] D pins of rst_q, not one"
+    puts "FAIL $reset_port reaches [llength $kept] D pins of $first, not one"
 }
 if {[llength $direct] || [llength $dependent] || [llength $kept] != 1} {
-    puts "FAIL rst_n reaches [expr {[llength $direct] + [llength $dependent]}] register, macro or port pins besides rst_q/D"
+    puts "FAIL $reset_port reaches [expr {[llength $direct] + [llength $dependent]}] register, macro or port pins besides $first/D"
     exit 1
 }
-puts "ok rst_n reaches only [join $kept]; the other [llength [concat {*}[dict values $reached]]] pins in its cone do not\
+puts "ok $reset_port reaches only [join $kept]; the other [llength [concat {*}[dict values $reached]]] pins in its cone do not\
     depend on it"
