@@ -216,6 +216,11 @@ prove-reset-bypass:
 	@$(call proof_netlist,$(PART_ROUTED_DB),$(PROOF_PART_NETLIST))
 	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/part,$(PROOF_PART_NETLIST),l1d_part,scan_mode=0 scan_en=0,\
 	    $(PROOF_PART_BOXES))
+	@$(call proof_netlist,$(TOP_ROUTED_DB),$(PROOF_TOP_NETLIST))
+	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/top_rst_n,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=0 scan_en=0,\
+	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=rst_n PROOF_RESET_FIRST=u_core_reset.stage1)
+	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/top_hresetn,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=0 scan_en=0,\
+	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=hresetn PROOF_RESET_FIRST=u_ahb_reset.stage1)
 
 prove-scan-select:
 	@$(call proof_netlist,$(PART_ROUTED_DB),$(PROOF_PART_NETLIST))
