@@ -117,3 +117,23 @@ What is not covered
   TT files were not read.
 - The top's proof takes the partition as a box and relies on the partition's own run for the
   partition's scan flops.
+
+The top's reset ports
+=====================
+
+The same proof, given the port and its first register as settings, ran at commit 1d1d9e6 on the routed
+top of top-route-3, with the partitions and macros as boxes and ``scan_mode`` and ``scan_en`` tied low. It
+backs the reason of the reset ports' crossing entry in ``signoff/l1d_top.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First register
+     - Result
+   * - ``rst_n``
+     - ``u_core_reset.stage1``
+     - pass: 19,435 nets in the cone, 1,615 other pins reached, none depends on ``rst_n``
+   * - ``hresetn``
+     - ``u_ahb_reset.stage1``
+     - pass: 365 nets in the cone, 39 other pins reached, none depends on ``hresetn``
