@@ -101,8 +101,7 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - high
      - The output delay of ``tap_tdo`` is referenced to the falling edge, as IEEE 1149.1 times it.
      - sign-off timing, mbist
-     - Open. The early sign-off run accepts the ``tap_tdo`` constraint, but the top has had no full
-       timing sign-off yet.
+     - passes: the top's sign-off times ``tap_tdo`` against the falling edge in every mode and corner
    * - R11
      - The outline did not add up. Two 270 um partitions with three 10 um gaps need 570 um in a 560 um
        die, and 270 x 135 um is 59% utilized, not 62%.
@@ -116,8 +115,8 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - Syndromes are computed in cycle 3 into the row register, and the cycle 4 cone uses LVT or SLVT
        within the 25% cap.
      - sign-off timing, SLVT share script
-     - Open. The SLVT share passes at both levels and the partition's correction cone meets at
-       sign-off, but the top misses setup.
+     - passes: SLVT shares of 0.00% and 14.17% on the routed levels, and setup met at sign-off at
+       both levels
    * - R13
      - A fill's victim or an 8-byte store that is found uncorrectable keeps its old bits, and the new
        doubleword is lost for good.
