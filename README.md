@@ -51,9 +51,11 @@ Closed:
 
 - The partition signs off: SIGNOFF PASS on its routed layout at commit 7f679f5, all 27 checks in every mode
   at SS, TT and FF, with DRC, LVS, IR drop, equivalence, crossings, coverage and mutants.
-- The top's whole sign-off run at commit b2bd4c5 passes 22 checks, among them slack and corners in every
-  mode at SS, TT and FF, DRC, LVS, equivalence, crossings, structure, power, coverage and mutants. Its
-  verdict is SIGNOFF FAIL on IR drop and on four pins over the slew limit, listed below.
+- The top's whole sign-off run at commit b2bd4c5 passes slack and corners in every mode at SS, TT and FF,
+  DRC, LVS, equivalence, crossings, structure, grid, placement, macros, power, coverage and mutants, and
+  fails IR drop and electrical (four pins over the slew limit), listed below. Its last checks (clocks,
+  sdc, constrained, exceptions, routing) had not reported when this README was written; the excerpt in
+  `runs/excerpts/l1d_top-signoff.txt` holds what had.
 - Both levels are routed to GDS with no router violations. The partition's LEF and its Liberty views for
   SS, TT and FF are each written in a session of their own, and `make handoff` writes the netlists, SPEF,
   SDC and the west-edge pin order of both levels.
