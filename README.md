@@ -51,11 +51,11 @@ Closed:
 
 - The partition signs off: SIGNOFF PASS on its routed layout at commit 7f679f5, all 27 checks in every mode
   at SS, TT and FF, with DRC, LVS, IR drop, equivalence, crossings, coverage and mutants.
-- The top's whole sign-off run at commit b2bd4c5 passes slack and corners in every mode at SS, TT and FF,
-  DRC, LVS, equivalence, crossings, structure, grid, placement, macros, power, coverage and mutants, and
-  fails IR drop and electrical (four pins over the slew limit), listed below. Its last checks (clocks,
-  sdc, constrained, exceptions, routing) had not reported when this README was written; the excerpt in
-  `runs/excerpts/l1d_top-signoff.txt` holds what had.
+- The top's whole sign-off run at commit b2bd4c5 passes 27 checks, among them slack and corners in every
+  mode at SS, TT and FF, DRC, LVS, equivalence, crossings, clocks, sdc, constraints, exceptions, routing,
+  power, coverage and mutants. Its verdict is SIGNOFF FAIL on IR drop, electrical (four pins over the slew
+  limit) and record (no recorded row for the top yet), all listed below; the excerpt is in
+  `runs/excerpts/l1d_top-signoff.txt`.
 - Both levels are routed to GDS with no router violations. The partition's LEF and its Liberty views for
   SS, TT and FF are each written in a session of their own, and `make handoff` writes the netlists, SPEF,
   SDC and the west-edge pin order of both levels.
@@ -80,6 +80,7 @@ Open (each in `signoff/pending`):
   north partitions, so the top's grid does not feed the partitions' supply pins well enough yet; the
   IR-drop share-out check fails with it.
 - Four pins of the routed top are over the 0.32 ns slew limit (0.77 ns at SS at worst).
+- The top has no row in `runs/signoff.csv`, since its first whole run was not made with `--record`.
 - The top's sign-off figures in this README come from the run before these rows were added to
   `signoff/pending`, so its verdict reads FAIL rather than OPEN.
 
