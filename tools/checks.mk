@@ -23,7 +23,7 @@ TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 .PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-part-layout mbist-layout
 .PHONY: xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-part-layout xcheck-layout
 .PHONY: check-ir-share clock-tree-part clock-tree-top clock-tree-cases
-.PHONY: prove-reset-bypass prove-scan-select prove-cases
+.PHONY: proof-netlists prove-reset-bypass prove-scan-select prove-cases
 
 # What can be checked before routing.
 check-own: check-shares-part check-shares-top check-chains-part scan-shift-part mbist-rtl mbist-part-synth \
@@ -212,21 +212,22 @@ run_proof = $(call prove,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) > $(2)/$(1).log 2>&
     { grep -E "^(ok|FAIL|$(1))" $(2)/$(1).log | tail -n 20; tail -n 5 $(2)/$(1).log; exit 1; }; \
     grep -E "^(ok|FAIL|$(1))" $(2)/$(1).log; grep -q "^ok " $(2)/$(1).log
 
-prove-reset-bypass:
+# Both proofs read the same two netlists, written once for a make run that asks for both.
+proof-netlists:
 	@$(call proof_netlist,$(PART_ROUTED_DB),$(PROOF_PART_NETLIST))
+	@$(call proof_netlist,$(TOP_ROUTED_DB),$(PROOF_TOP_NETLIST))
+
+prove-reset-bypass: proof-netlists
 	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/part,$(PROOF_PART_NETLIST),l1d_part,scan_mode=0 scan_en=0,\
 	    $(PROOF_PART_BOXES))
-	@$(call proof_netlist,$(TOP_ROUTED_DB),$(PROOF_TOP_NETLIST))
 	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/top_rst_n,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=0 scan_en=0,\
 	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=rst_n PROOF_RESET_FIRST=u_core_reset.stage1)
 	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/top_hresetn,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=0 scan_en=0,\
 	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=hresetn PROOF_RESET_FIRST=u_ahb_reset.stage1)
 
-prove-scan-select:
-	@$(call proof_netlist,$(PART_ROUTED_DB),$(PROOF_PART_NETLIST))
+prove-scan-select: proof-netlists
 	@$(call run_proof,prove_scan_select,$(PROOF_BUILD)/part,$(PROOF_PART_NETLIST),l1d_part,scan_mode=1 scan_en=1,\
 	    $(PROOF_PART_BOXES))
-	@$(call proof_netlist,$(TOP_ROUTED_DB),$(PROOF_TOP_NETLIST))
 	@$(call run_proof,prove_scan_select,$(PROOF_BUILD)/top,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=1 scan_en=1,\
 	    $(PROOF_TOP_BOXES),PROOF_ONE_PINS="l1d_part:scan_en l1d_part:scan_mode")
 
