@@ -30,6 +30,47 @@ clock_tree_synthesis -max_skew 25
 source flow/macro_clocks.tcl
 set count [hang_macro_clocks $block $macro_pins sram]
 puts "SRAM CLOCKS $count macro clock pins on buffers beside their nearest leaves"
+
+# SRAM BRANCHES
+# The macro buffers land on the input nets of register leaves. Nine of them along the north edge
+# stretch one such net across the partition, which made every register leaf on it up to 36 ps late.
+# Each net that takes macro buffers and register leaves therefore gets a copy of its driver, placed
+# beside it, which takes the macro buffers over and leaves the leaves as the tree builder balanced them.
+set shared_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set macro_buffers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+            lappend macro_buffers $iterm
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || !$others || ![llength $macro_buffers]} continue
+    lappend shared_nets [list $driver $macro_buffers]
+}
+set branch 0
+foreach shared $shared_nets {
+    lassign $shared driver macro_buffers
+    set copy [odb::dbInst_create $block [$driver getMaster] "sram_clock_driver_$branch"]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "sram_clock_branch_$branch"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach iterm $macro_buffers {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    incr branch
+}
+puts "SRAM BRANCHES $branch leaf input nets give their macro buffers a driver of their own"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
