@@ -126,7 +126,7 @@ $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/placed.def $(PART_VIEWS)/l1d_part_FF.l
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts.sha
 	$(layout_settings) $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
-route_INPUTS = $(TOP_BUILD)/cts.odb flow/top/route.tcl
+route_INPUTS = $(TOP_BUILD)/cts.odb flow/top/route.tcl tools/routed_repair.tcl
 route_SETTINGS = $(layout_settings)
 route-top: $(TOP_BUILD)/final.def
 
@@ -136,7 +136,7 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route.sha
 	$(layout_settings) $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 
 # The last repair rounds on the routed top, then fill, the router's check and the reports.
-eco_INPUTS = $(TOP_BUILD)/routed.odb flow/top/eco.tcl flow/top/report.tcl
+eco_INPUTS = $(TOP_BUILD)/routed.odb flow/top/eco.tcl flow/top/report.tcl tools/routed_repair.tcl
 eco_SETTINGS = $(layout_settings)
 eco-top: $(TOP_BUILD)/final.def
 

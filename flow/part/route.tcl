@@ -50,9 +50,8 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_ro
 # REPAIR ON EXTRACTED ROUTES
 # Sign-off takes its own register for the mean clock arrival that the ports count from, up to
 # 10 ps later than ours, so setup keeps 15 ps in hand.
-repair_routed_timing -setup_margin 15 -hold_margin 3 -all_gains -more_rounds \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -output_drc $build/route_drc.rpt -droute_time_limit 1500]
+source $::env(ROUTED_REPAIR)
+routed_repair 15 3 $platform/rcx_patterns.rules [list -output_drc $build/route_drc.rpt -droute_time_limit 1500] 1
 set_thread_count 4
 save_stage 6_3_route
 

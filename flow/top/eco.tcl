@@ -14,10 +14,9 @@ unset_case_analysis [get_ports scan_mode]
 # get rounds of their own here, each routed, extracted and kept only where it gains. They aim 12 ps past
 # the clock, so that the top closes with margin rather than at the edge of the repair.
 set_thread_count 8
-repair_routed_timing -setup_margin 12 -hold_margin 5 -all_gains -more_rounds \
-  -extract_args [list -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules] \
-  -route_args [list -output_drc $::env(RESULTS)/eco_drc.rpt -droute_time_limit 1500 -bottom_routing_layer M2 \
-    -top_routing_layer M7]
+source $::env(ROUTED_REPAIR)
+routed_repair 12 5 $::env(KIT_DIR)/rcx_patterns.rules [list -output_drc $::env(RESULTS)/eco_drc.rpt \
+  -droute_time_limit 1500 -bottom_routing_layer M2 -top_routing_layer M7] 1
 set_thread_count $::env(THREADS)
 
 # FILL

@@ -47,9 +47,9 @@ detailed_route -output_drc $::env(RESULTS)/route_drc.rpt -bottom_routing_layer M
   -droute_time_limit 3000 -verbose 1
 
 # REPAIR ON EXTRACTED ROUTES
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
-  -extract_args [list -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules] \
-  -route_args [list -output_drc $::env(RESULTS)/route_drc.rpt -droute_time_limit 1500]
+source $::env(ROUTED_REPAIR)
+routed_repair 0 5 $::env(KIT_DIR)/rcx_patterns.rules [list -output_drc $::env(RESULTS)/route_drc.rpt \
+  -droute_time_limit 1500]
 set_thread_count $::env(THREADS)
 
 write_db $::env(RESULTS)/routed.odb
