@@ -81,13 +81,13 @@ $(PART_BUILD)/stamps/cts.sha: $(PART_BUILD)/5_placed.def
 $(PART_BUILD)/6_1_cts.def: $(PART_BUILD)/stamps/cts.sha
 	$(PART_LIMIT) env $(part_layout) flow/part/cts.tcl > $(PART_BUILD)/cts.log 2>&1
 
-part_route_INPUTS = $(PART_BUILD)/6_1_cts.odb $(PART_SDC) flow/part/setup.tcl flow/part/route.tcl flow/part/report.tcl
+part_route_INPUTS = $(PART_BUILD)/6_1_cts.odb $(PART_SDC) flow/part/setup.tcl flow/part/route.tcl flow/part/report.tcl tools/routed_repair.tcl
 part_route_SETTINGS = $(part_layout) $(FLOW_HOME)
 
 $(PART_BUILD)/stamps/route.sha: $(PART_BUILD)/6_1_cts.def
 
 $(PART_BUILD)/6_final.def: $(PART_BUILD)/stamps/route.sha
-	$(PART_LIMIT) env $(part_layout) flow/part/route.tcl > $(PART_BUILD)/route.log 2>&1
+	$(PART_LIMIT) env ROUTED_REPAIR=tools/routed_repair.tcl $(part_layout) flow/part/route.tcl > $(PART_BUILD)/route.log 2>&1
 
 # GDS AND VIEWS
 part_gds_INPUTS = $(PART_BUILD)/6_final.odb flow/part/setup.tcl flow/part/gds.tcl flow/part/gds_names.py
