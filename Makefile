@@ -34,7 +34,7 @@ PART_VIEWS := $(if $(wildcard $(PART_BUILD)/6_final.def),$(PART_BUILD)/views,$(T
 PART_LEF := $(PART_VIEWS)/l1d_part.lef
 PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
-.PHONY: all test signoff model clean-top FORCE
+.PHONY: all test signoff signoff-levels model clean-top FORCE
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: bench-top bench-part
@@ -240,10 +240,21 @@ flow-check-slew-case: $(TOP_BUILD)/$(TOP_LAST).def
 # The top's run takes about two hours on eight threads, so it gets a longer time-out than other steps.
 SIGNOFF_LIMIT := timeout 14400
 
-signoff: gds-part views-part gds-top handoff
-	$(SIGNOFF_LIMIT) signoff run signoff/l1d_part.toml -j 4
-	$(SIGNOFF_LIMIT) signoff run signoff/l1d_top.toml -j $(THREADS) -D part_views=$(PART_VIEWS)
+# Each level is made by a make of its own, since the top picks the routed partition's views only once
+# the partition's routing exists when make reads this file. SIGNOFF_RECORD=--record writes the rows of
+# runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
+signoff:
+	$(MAKE) --no-print-directory gds-part views-part
+	$(MAKE) --no-print-directory gds-top handoff
+	$(MAKE) --no-print-directory signoff-levels
 	$(MAKE) --no-print-directory check-own-routed flat-timing
+
+signoff-levels:
+	test -f $(PART_BUILD)/6_final.def
+	$(SIGNOFF_LIMIT) signoff run signoff/l1d_part.toml -j 4 $(SIGNOFF_RECORD)
+	$(SIGNOFF_LIMIT) signoff run signoff/l1d_top.toml -j $(THREADS) -D part_views=$(PART_VIEWS) $(SIGNOFF_RECORD)
 
 # MODELS
 model:
