@@ -38,6 +38,7 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: bench-top bench-part
+.PHONY: pin-order
 
 all: place
 
@@ -268,3 +269,10 @@ clean-top:
 # the M9 straps change.
 bump-sources: $(TOP_BUILD)/final.def
 	$(PYTHON) scripts/bump_sources.py $< > signoff/l1d_top.bumps.toml
+
+# PIN ORDER
+# The routed top's pins by edge, for the chip's integration. The table is read from the top's DEF as it
+# stands and make routes nothing for it, so rewrite it whenever the top is routed again.
+pin-order:
+	tclsh scripts/pin_order.tcl $(TOP_BUILD)/final.def > doc/pin_order.rst.new || { rm -f doc/pin_order.rst.new; exit 1; }
+	mv doc/pin_order.rst.new doc/pin_order.rst
