@@ -38,7 +38,7 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: bench-top bench-part
-.PHONY: pin-order
+.PHONY: pin-order check-pin-order pin-order-cases
 
 all: place
 
@@ -205,7 +205,7 @@ bench-part:
 # equivalence is proved on the last layout that its flow reaches.
 TEST_STEPS := bench-part bench-top place-part early-part check-part route-part flow-check-part \
     place-top early-top check-top $(TOP_LAST_STEP) flow-check-top check-cases check-own check-cases-own \
-    clock-tree-cases flat-timing-cases flow-check-slew-case equiv-part equiv-top
+    clock-tree-cases flat-timing-cases flow-check-slew-case check-pin-order pin-order-cases equiv-part equiv-top
 
 
 test:
@@ -276,3 +276,19 @@ bump-sources: $(TOP_BUILD)/final.def
 pin-order:
 	tclsh scripts/pin_order.tcl $(TOP_BUILD)/final.def > doc/pin_order.rst.new || { rm -f doc/pin_order.rst.new; exit 1; }
 	mv doc/pin_order.rst.new doc/pin_order.rst
+
+check-pin-order:
+	tclsh scripts/check_pin_order.tcl doc/pin_order.rst
+
+# The check must fail on a table with the store handshake swapped, two bits of a way bus swapped and
+# rst_n missing, each for its own reason, and on a table that is not there.
+PIN_ORDER_CASE = $(CHECK_BUILD)/cases/pin_order_faults.rst
+pin-order-cases:
+	mkdir -p $(CHECK_BUILD)/cases
+	sed -f tests/cases/pin_order_faults.sed doc/pin_order.rst > $(PIN_ORDER_CASE)
+	@$(call expect_failure,tclsh scripts/check_pin_order.tcl $(PIN_ORDER_CASE),pin_order_faults,\
+	    FAIL west edge: port 15 is st_req_ready$(comma) the floorplan order has st_req_valid)
+	grep -q "FAIL west edge: the bits of ld1_rsp_way are out of order" $(CHECK_BUILD)/cases/pin_order_faults.log
+	grep -q "FAIL west edge: pins missing (1): rst_n" $(CHECK_BUILD)/cases/pin_order_faults.log
+	@$(call expect_failure,tclsh scripts/check_pin_order.tcl $(CHECK_BUILD)/cases/missing.rst,pin_order_missing,\
+	    cannot read '$(CHECK_BUILD)/cases/missing.rst')
