@@ -20,7 +20,7 @@ TOP_SYNTH := $(TOP_BUILD)/synth/l1d_top.v
 
 .PHONY: check-own check-own-routed check-cases-own cell-models
 .PHONY: check-shares-part check-shares-top check-chains-part check-chains-top scan-shift-part scan-shift-top
-.PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-part-layout mbist-layout
+.PHONY: mbist-rtl mbist-part-synth mbist-synth mbist-part-layout mbist-layout mbist-cycles-layout mbist-cycles-case
 .PHONY: xcheck-rtl xcheck-rtl-idle-x xcheck-synth xcheck-part-layout xcheck-layout
 .PHONY: check-ir-share clock-tree-part clock-tree-top clock-tree-cases
 .PHONY: proof-netlists prove-reset-bypass prove-scan-select prove-cases
@@ -126,6 +126,21 @@ mbist-part-layout: check-chains-part cell-models
 mbist-layout: check-chains-top cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_layout,-f $(CHECK_BUILD)/cells/cells.f $(CHECK_BUILD)/top/l1d_top.v \
 	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+
+# MBIST RUN TIME
+# A monitor beside the bench counts the clk cycles in which every ready output is low, from the start to
+# the last engine's done. It fails on fewer cycles than March C- takes, and over +max_cycles if given.
+mbist-cycles-layout: check-chains-top cell-models
+	mkdir -p $(CHECK_BUILD)/mbist_cycles
+	@$(call run_bench,$(CHECK_BUILD)/mbist_cycles,mbist_tap_tb,mbist_cycles:,-f $(CHECK_BUILD)/cells/cells.f \
+	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv tb/mbist_cycles.sv \
+	    --top mbist_cycles)
+
+# A bound of 2560 cycles leaves none for the start and done registers, so the RTL must fail it.
+mbist-cycles-case: cell-models
+	mkdir -p $(CHECK_BUILD)/cases
+	@$(call expect_failure,$(SIMULATE) -f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) $(MACRO_MODELS) tb/mbist_tap_tb.sv \
+	    tb/mbist_cycles.sv --top mbist_cycles --top mbist_tap_tb +max_cycles=2560,mbist_cycles,FAIL$(comma) [0-9]* cycles$(comma) over 2560)
 
 # X CHECK
 xcheck-rtl: cell-models
