@@ -211,3 +211,13 @@ stands beside this table.
      - 0
      - 133,937 with macros
      - 7ebb890
+   * - ``routed-scan-mbist``
+     - l1d_part, l1d_top
+     - routed, simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f569666
