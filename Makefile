@@ -236,8 +236,8 @@ flow-check-slew-case: $(TOP_BUILD)/$(TOP_LAST).def
 	grep -q "FAIL .* pins over their slew limit at the slow corner" $(TOP_BUILD)/flow_check_slew_case.log
 
 # SIGN-OFF
-# Both levels to GDS and hand-off views, the command on each level in turn, then the own checks and flat
-# timing of the routed levels.
+# Both levels to GDS and hand-off views, the command on each level in turn, then the floorplan
+# checks, the own checks and flat timing of the routed levels.
 # The top's run takes about two hours on eight threads, so it gets a longer time-out than other steps.
 SIGNOFF_LIMIT := timeout 14400
 
@@ -250,7 +250,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-part views-part
 	$(MAKE) --no-print-directory gds-top handoff
 	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory check-own-routed flat-timing
+	$(MAKE) --no-print-directory check-part check-top check-own-routed flat-timing
 
 signoff-levels:
 	test -f $(PART_BUILD)/6_final.def
