@@ -78,3 +78,29 @@ if {"sdc" in $views} {
   set_propagated_clock [all_clocks]
   write_sdc -digits 3 $out/${design}_$::env(HANDOFF_MODE).sdc
 }
+
+# TIMING MODEL
+# One corner a session, since with several loaded the fast model takes the slow delays. The chip
+# drives the ports with its own cells, so the model is written without the driving cell that the
+# constraints set on every input, and no driver's delay can reach its arcs. set_driving_cell does
+# nothing while the constraints are read.
+if {"model" in $views} {
+  set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
+  set ::clock_tree_built 1
+  extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  rename set_driving_cell handoff_set_driving_cell
+  proc set_driving_cell {args} {}
+  foreach sdc $::env(HANDOFF_SDC) {
+    read_sdc $sdc
+  }
+  rename set_driving_cell {}
+  rename handoff_set_driving_cell set_driving_cell
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name $design -cell_name $design $out/${design}_$::env(HANDOFF_CORNER).lib
+}
+
+# ABSTRACT
+# Pins, supply pins and every routing layer in use blocked over the die, as for the partition.
+if {"lef" in $views} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
