@@ -1,11 +1,13 @@
 # HAND-OFF VIEWS
-# Netlists, parasitics, constraints and the west-edge pin order of both routed levels, written by
-# laypnr from each level's routed database, one corner or mode a session. GDS, LEF and Liberty come
-# from the levels' own steps.
+# Netlists, parasitics, constraints and the west-edge pin order of both routed levels, and the top's
+# LEF and Liberty, written by laypnr from each level's routed database, one corner or mode a session.
+# The GDS of both levels and the partition's LEF and Liberty come from the levels' own steps.
 PART_HANDOFF := $(PART_BUILD)/handoff
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_LAYOUT = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) $(LIMIT) laypnr -exit
+# The views do not depend on the thread count, so they take four and leave room for other runs.
+HANDOFF_THREADS := 4
+HANDOFF_LAYOUT = THREADS=$(HANDOFF_THREADS) KIT_DIR=$(KIT_DIR) $(LIMIT) laypnr -exit
 SRAM_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram7_256x34.lib
 
 # Each level's modes and their SDC files, as its sign-off configuration lists them: NAME=FILE,FILE.
@@ -17,16 +19,16 @@ handoff_comma := ,
 PART_MODES := $(call toml_modes,signoff/l1d_part.toml)
 TOP_MODES := $(call toml_modes,signoff/l1d_top.toml)
 
-.PHONY: handoff handoff-part handoff-top flat-timing flat-timing-part flat-timing-cases
+.PHONY: handoff handoff-part handoff-top view-check-top view-check-cases flat-timing flat-timing-part flat-timing-cases
 
-handoff: handoff-part handoff-top
+handoff: handoff-part handoff-top view-check-top
 
 handoff-part: gds-part views-part $(PART_HANDOFF)/l1d_part.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef) \
     $(foreach mode,$(call mode_names,$(PART_MODES)),$(PART_HANDOFF)/l1d_part_$(mode).sdc)
 
-handoff-top: gds-top $(TOP_HANDOFF)/l1d_top.v $(TOP_HANDOFF)/west_pins.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).spef) \
+handoff-top: gds-top $(TOP_HANDOFF)/l1d_top.v $(TOP_HANDOFF)/west_pins.txt $(TOP_HANDOFF)/l1d_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).spef $(TOP_HANDOFF)/l1d_top_$(corner).lib) \
     $(foreach mode,$(call mode_names,$(TOP_MODES)),$(TOP_HANDOFF)/l1d_top_$(mode).sdc)
 
 # PARTITION
@@ -53,10 +55,13 @@ $(PART_HANDOFF)/l1d_part_%.sdc: $(PART_BUILD)/stamps/handoff.sha
 	    HANDOFF_DB=$(PART_BUILD)/6_final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
 
 # TOP LEVEL
-handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(PART_LIB) signoff/l1d_top.toml flow/handoff.tcl
+# One content stamp serves every view of the top. The timing models read the partition's view of
+# their own corner.
+TOP_PART_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/l1d_part_$(corner).lib)
+handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(TOP_PART_LIBS) signoff/l1d_top.toml flow/handoff.tcl
 handoff_SETTINGS = $(HANDOFF_LAYOUT) $(FLOW_HOME)
 
-$(TOP_BUILD)/stamps/handoff.sha: $(TOP_BUILD)/final.def $(PART_LIB)
+$(TOP_BUILD)/stamps/handoff.sha: $(TOP_BUILD)/final.def $(TOP_PART_LIBS)
 
 $(TOP_HANDOFF)/l1d_top.v: $(TOP_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
@@ -75,6 +80,48 @@ $(TOP_HANDOFF)/l1d_top_%.sdc: $(TOP_BUILD)/stamps/handoff.sha
 	HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),$*)" \
 	    HANDOFF_LIBS="$(call corner_libs,SS) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB)" \
 	    HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
+
+# The chip places the top as a macro. Its Liberty holds the functional mode, one corner a session.
+TOP_VIEW_MODE := func
+top_view_libs = $(call corner_libs,$(1)) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_VIEWS)/l1d_part_$(1).lib
+
+$(TOP_HANDOFF)/l1d_top_%.lib: $(TOP_BUILD)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=model HANDOFF_CORNER=$* HANDOFF_MODE=$(TOP_VIEW_MODE) HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),$(TOP_VIEW_MODE))" \
+	    HANDOFF_LIBS="$(call top_view_libs,$*)" HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/model_$*.log 2>&1
+
+$(TOP_HANDOFF)/l1d_top.lef: $(TOP_BUILD)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=lef HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/lef.log 2>&1
+
+# VIEW CHECK
+# The top's Liberty of each corner against the routed top's own timing at its ports, in the
+# functional mode: setup and hold at every input, clock-to-output and the combinational arcs at
+# every output. Each run prints its verdicts, and the figures of every compared arc go to
+# view_check_CORNER.txt beside the views.
+VIEW_CHECK_CORNERS := $(HANDOFF_CORNERS)
+view_check = VIEW_LIB=$(strip $(1)) VIEW_CORNER=$(strip $(2)) VIEW_REPORT=$(strip $(3)) VIEW_DB=$(TOP_BUILD)/final.odb \
+    VIEW_LIBS="$(call top_view_libs,$(strip $(2)))" VIEW_MODE=$(TOP_VIEW_MODE) \
+    VIEW_SDC="$(call mode_sdcs,$(TOP_MODES),$(TOP_VIEW_MODE))" $(HANDOFF_LAYOUT) scripts/check_view_timing.tcl
+
+view_check_step = { $(call view_check,$(TOP_HANDOFF)/l1d_top_$(1).lib,$(1),$(TOP_HANDOFF)/view_check_$(1).txt); } \
+    > $(TOP_HANDOFF)/view_check_$(1).log 2>&1 || status=1; \
+    grep -E "^(FAIL|VIEW|check_view_timing)" $(TOP_HANDOFF)/view_check_$(1).log || tail -n 3 $(TOP_HANDOFF)/view_check_$(1).log;
+
+view-check-top: $(foreach corner,$(VIEW_CHECK_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).lib)
+	@status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_check_step,$(corner))) exit $$status
+
+# The view check must fail on a view whose setup at one input is 5 ps short, and on the typical view
+# taken for the slow one.
+view-check-cases: $(TOP_HANDOFF)/l1d_top_SS.lib $(TOP_HANDOFF)/l1d_top_TT.lib
+	mkdir -p $(CHECK_BUILD)/cases
+	awk -f tests/cases/top_view_setup_short.awk $< > $(CHECK_BUILD)/cases/l1d_top_setup_short.lib
+	@$(call expect_failure,$(call view_check,$(CHECK_BUILD)/cases/l1d_top_setup_short.lib,SS,\
+	    $(CHECK_BUILD)/cases/view_setup_short.txt),view_setup_short,FAIL setup ld0_req_valid clk rising)
+	@$(call expect_failure,$(call view_check,$(TOP_HANDOFF)/l1d_top_TT.lib,SS,\
+	    $(CHECK_BUILD)/cases/view_typical.txt),view_typical,FAIL setup)
 
 # FLAT TIMING
 # Both levels' netlists and parasitics in one design, every mode at the slow and the fast corner, one
