@@ -14,8 +14,8 @@ set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
 # The view's tables give the layout's own figures at their index points and interpolate between them.
-# On the routed top the setup and hold checks agree within 0.2 ps and the clock-to-output times
-# within 1.6 ps, the latter at the scan outputs, whose long nets lie past the tables' last load.
+# On the routed levels the setup and hold checks agree within 0.2 ps and the clock-to-output times
+# within 1.6 ps, the largest at the top's scan outputs.
 set tolerance 2.0
 set failures 0
 proc fail {message} {
@@ -282,6 +282,13 @@ foreach arc $arcs {
     fail "$kind arc at $pin, which the layout does not have"
     continue
   }
+  # The view's setup counts to the first capturing edge after the launch at 0, so a path given more
+  # cycles by a multicycle exception is counted back to that edge. A path under set_max_delay is left
+  # as it is, since its target time is the bound and not a clock edge.
+  set first_capture [clock_edge $clock $edge]
+  if {$first_capture == 0} {
+    set first_capture [get_property [lindex [get_clocks $clock] 0] period]
+  }
   foreach data {rise fall} {
     if {![dict exists $arc ${data}_constraint]} continue
     set top ""
@@ -293,8 +300,12 @@ foreach arc $arcs {
       set margin [sta::time_sta_ui [$end margin]]
       set latency [expr {[sta::time_sta_ui [$end target_clk_arrival]] - [sta::time_sta_ui [$end target_clk_time]]
                          - [port_latency $clock $edge $side]}]
+      set extra 0.0
+      if {![$end is_path_delay]} {
+        set extra [expr {[sta::time_sta_ui [$end target_clk_time]] - $first_capture}]
+      }
       if {$kind eq "setup"} {
-        set value [expr {$delay + $margin - $latency}]
+        set value [expr {$delay + $margin - $latency - $extra}]
       } else {
         set value [expr {$latency - $delay + $margin}]
       }
