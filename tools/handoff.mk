@@ -19,9 +19,9 @@ handoff_comma := ,
 PART_MODES := $(call toml_modes,signoff/l1d_part.toml)
 TOP_MODES := $(call toml_modes,signoff/l1d_top.toml)
 
-.PHONY: handoff handoff-part handoff-top view-check-top view-check-cases flat-timing flat-timing-part flat-timing-cases
+.PHONY: handoff handoff-part handoff-top view-check-part view-check-top view-check-cases flat-timing flat-timing-part flat-timing-cases
 
-handoff: handoff-part handoff-top view-check-top
+handoff: handoff-part handoff-top view-check-part view-check-top
 
 handoff-part: gds-part views-part $(PART_HANDOFF)/l1d_part.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef) \
@@ -82,12 +82,11 @@ $(TOP_HANDOFF)/l1d_top_%.sdc: $(TOP_BUILD)/stamps/handoff.sha
 	    HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
 
 # The chip places the top as a macro. Its Liberty holds the functional mode, one corner a session.
-TOP_VIEW_MODE := func
 top_view_libs = $(call corner_libs,$(1)) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_VIEWS)/l1d_part_$(1).lib
 
 $(TOP_HANDOFF)/l1d_top_%.lib: $(TOP_BUILD)/stamps/handoff.sha
 	mkdir -p $(@D)
-	HANDOFF_VIEWS=model HANDOFF_CORNER=$* HANDOFF_MODE=$(TOP_VIEW_MODE) HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),$(TOP_VIEW_MODE))" \
+	HANDOFF_VIEWS=model HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),func)" \
 	    HANDOFF_LIBS="$(call top_view_libs,$*)" HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_DIR=$(@D) \
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/model_$*.log 2>&1
 
@@ -97,30 +96,36 @@ $(TOP_HANDOFF)/l1d_top.lef: $(TOP_BUILD)/stamps/handoff.sha
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/lef.log 2>&1
 
 # VIEW CHECK
-# The top's Liberty of each corner against the routed top's own timing at its ports, in the
-# functional mode: setup and hold at every input, clock-to-output and the combinational arcs at
-# every output. Each run prints its verdicts, and the figures of every compared arc go to
-# view_check_CORNER.txt beside the views.
+# Each level's Liberty of each corner against its routed layout's own timing at its ports, in the
+# functional mode: setup and hold at every input, clock-to-output and the combinational arcs at every
+# output. Each run prints its verdicts, and the figures of every compared arc go to
+# view_check_CORNER.txt beside the level's hand-off views.
 VIEW_CHECK_CORNERS := $(HANDOFF_CORNERS)
-view_check = VIEW_LIB=$(strip $(1)) VIEW_CORNER=$(strip $(2)) VIEW_REPORT=$(strip $(3)) VIEW_DB=$(TOP_BUILD)/final.odb \
-    VIEW_LIBS="$(call top_view_libs,$(strip $(2)))" VIEW_MODE=$(TOP_VIEW_MODE) \
-    VIEW_SDC="$(call mode_sdcs,$(TOP_MODES),$(TOP_VIEW_MODE))" $(HANDOFF_LAYOUT) scripts/check_view_timing.tcl
-
-view_check_step = { $(call view_check,$(TOP_HANDOFF)/l1d_top_$(1).lib,$(1),$(TOP_HANDOFF)/view_check_$(1).txt); } \
-    > $(TOP_HANDOFF)/view_check_$(1).log 2>&1 || status=1; \
-    grep -E "^(FAIL|VIEW|check_view_timing)" $(TOP_HANDOFF)/view_check_$(1).log || tail -n 3 $(TOP_HANDOFF)/view_check_$(1).log;
+view_check = VIEW_LIB=$(strip $(1)) VIEW_CORNER=$(strip $(2)) VIEW_REPORT=$(strip $(3)) VIEW_DB=$(4) VIEW_LIBS="$(5)" \
+    VIEW_SDC="$(6)" VIEW_MODE=func $(HANDOFF_LAYOUT) scripts/check_view_timing.tcl
+top_view_check = $(call view_check,$(1),$(2),$(3),$(TOP_BUILD)/final.odb,$(call top_view_libs,$(strip $(2))),\
+    $(call mode_sdcs,$(TOP_MODES),func))
+part_view_check = $(call view_check,$(1),$(2),$(3),$(PART_BUILD)/6_final.odb,$(call corner_libs,$(strip $(2))) \
+    $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib,$(call mode_sdcs,$(PART_MODES),func))
+view_check_step = { $(call $(1),$(2),$(4),$(3)/view_check_$(4).txt); } > $(3)/view_check_$(4).log 2>&1 || status=1; \
+    grep -E "^(FAIL|VIEW|check_view_timing)" $(3)/view_check_$(4).log || tail -n 3 $(3)/view_check_$(4).log;
 
 view-check-top: $(foreach corner,$(VIEW_CHECK_CORNERS),$(TOP_HANDOFF)/l1d_top_$(corner).lib)
-	@status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_check_step,$(corner))) exit $$status
+	@status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
+	    $(call view_check_step,top_view_check,$(TOP_HANDOFF)/l1d_top_$(corner).lib,$(TOP_HANDOFF),$(corner))) exit $$status
+
+view-check-part: views-part
+	@mkdir -p $(PART_HANDOFF); status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
+	    $(call view_check_step,part_view_check,$(PART_BUILD)/views/l1d_part_$(corner).lib,$(PART_HANDOFF),$(corner))) exit $$status
 
 # The view check must fail on a view whose setup at one input is 5 ps short, and on the typical view
 # taken for the slow one.
 view-check-cases: $(TOP_HANDOFF)/l1d_top_SS.lib $(TOP_HANDOFF)/l1d_top_TT.lib
 	mkdir -p $(CHECK_BUILD)/cases
 	awk -f tests/cases/top_view_setup_short.awk $< > $(CHECK_BUILD)/cases/l1d_top_setup_short.lib
-	@$(call expect_failure,$(call view_check,$(CHECK_BUILD)/cases/l1d_top_setup_short.lib,SS,\
+	@$(call expect_failure,$(call top_view_check,$(CHECK_BUILD)/cases/l1d_top_setup_short.lib,SS,\
 	    $(CHECK_BUILD)/cases/view_setup_short.txt),view_setup_short,FAIL setup ld0_req_valid clk rising)
-	@$(call expect_failure,$(call view_check,$(TOP_HANDOFF)/l1d_top_TT.lib,SS,\
+	@$(call expect_failure,$(call top_view_check,$(TOP_HANDOFF)/l1d_top_TT.lib,SS,\
 	    $(CHECK_BUILD)/cases/view_typical.txt),view_typical,FAIL setup)
 
 # FLAT TIMING
