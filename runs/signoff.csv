@@ -6,16 +6,16 @@ l1d_part,bench_workload_fills_per_kcycle,62
 l1d_part,bench_workload_hit_percent,93
 l1d_part,bench_workload_loads_per_kcycle,1840
 l1d_part,bench_workload_stores_per_kcycle,940
-l1d_part,cell_area_um2,6270.17
+l1d_part,cell_area_um2,6284.42
 l1d_part,core_area_um2,28426.1
 l1d_part,die_area_um2,29203
 l1d_part,excepted_endpoints,180
 l1d_part,exceptions,7
-l1d_part,hold_slack_ns,0.008946
+l1d_part,hold_slack_ns,0.006302
 l1d_part,multicycles,3
 l1d_part,period_ns,0.9
-l1d_part,power_mw,121.681
+l1d_part,power_mw,121.852
 l1d_part,setup_slack_ns,0
 l1d_part,synth_cells,32232
 l1d_part,timed_endpoints,40006
-l1d_part,wire_length_um,708914
+l1d_part,wire_length_um,720579
