@@ -137,8 +137,18 @@ Not checked
 Status
 ======
 
-The change is held back (reverted after it was tried), because the rebuilt partition must pass the
-whole sign-off before the top is built and signed against it, and that did not fit beside the top's
-own sign-off. The partition of part-route-3 stays the signed-off one, and its skew stays open in
-signoff/pending. Applying commit 3aa40e5 again, then the partition's whole sign-off and the top's
-rebuild, closes it.
+The change was held back at first, because the rebuilt partition had to pass the whole sign-off before
+the top was built and signed against it. It was applied again at commit 1a33648 and signed off from a
+clean checkout of f569666 (``make signoff SIGNOFF_RECORD=--record``): SIGNOFF PASS with 28 checks,
+setup +47.2 ps at SS and hold +6.3 ps at FF in every mode, IR drop 0.61%, no DRC violation, and the
+sign-off's own clock skew figure 24.7 ps (runs/excerpts/l1d_part-signoff.txt). The clock tree check on
+that layout (``make clock-tree-part``) read the figures of the table above:
+
+.. code-block:: text
+
+   clk   ungated registers      2852  min  305.1  mean  310.8  max  319.9  spread  14.8 ps
+   ok   clk skew of ungated registers 14.8 ps (at most 35 ps)
+   ok   clk skew of ungated registers 17.3 ps (at most 35 ps)
+
+The layout is the same as the eight-thread trial above, so the figures of the partial sign-off stand.
+The pending row is removed.
