@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases
 through it. Every finding below is fixed in the specification. Rows R1 to R15 come from that review,
 rows S1 to S6 from a second review of the plan's port rules, rows M1 to M5 from the counterexamples
-and decisions of the protocol models, and rows C1 to C3 from the closure of the layouts, where a finding
+and decisions of the protocol models, and rows C1 to C4 from the closure of the layouts, where a finding
 changed the design. The last columns name the testbench run (``+test=NAME``) or the
 script that covers the case. In the ``review`` run each row has its own case, selected with
 ``+case=`` and the row's ID, or for rows M1 to M5 the case name given in the row. The status is that
@@ -262,3 +262,12 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
        the router).
      - CI (route-top, flow-check-top)
      - passes
+   * - C4
+     - The partition's ungated registers spread over 36.3 ps at SS and 39.5 ps at FF against 35 ps. The
+       step that hangs the SRAM clock pins on the tree put the macros' buffers on the branch nets of the
+       register leaves, and one such net went from 5 loads to 14.
+     - medium
+     - Every clock net that drives both register leaves and macro buffers gets a copy of its driver for the
+       macros, so that the leaves keep the loads that the tree builder balanced.
+     - clock-tree-part; part-cts-skew
+     - passes (14.8 ps at SS, 17.3 ps at FF; partition SIGNOFF PASS at f569666)
