@@ -131,10 +131,14 @@ Open
   repair aiming at +12 ps (a trial outside the flow) gave +12.3 ps in func and mbist, the worst end
   ``u_part1/scan_out[5]`` to ``scan_lockup_15_0/D``, with shift at +259.4 ps, hold at +10.1 ps and no
   violation in the router's check. The flow's last repair must aim at 10 ps or more to hold that.
-- The placed WNS is -117.0 ps with the new views, against the plan's 45 ps. The worst placed path runs
+- The placed WNS was -117.0 ps with the new views, against the plan's 45 ps. The worst placed path ran
   from tag macro ``g_pipe[1].u_tag_pipe.g_way[0].u_tag.u_macro`` through a full adder of 140 ps
   (``_059779_``) into ``u_valid_bits.held1_valid``. The same placement came from the views alone, so it
-  does not come from the latch limit. The clock tree's repair closes it.
+  does not come from the latch limit. The clock tree's repair closes it. The top built from f569666,
+  against the partition with the clock tree fix of part-cts-skew, reads -12.4 ps at placement (TNS
+  -12.4 ps, one end, ``u_regs.u_core.command_address[5]`` to ``response_data[0]``), and +12.4 ps setup and
+  +9.6 ps hold after the last repair. We did not trace why the tag path no longer leads; the placement
+  changed as a whole with the new views.
 - A first build of commit 2bae72b, before the current power grid, gave +8.9 ps on the flops and the
   same 0.0 ps on the latches. The grid change moved the flops' figures by several picoseconds.
 - No whole sign-off was run on the new layout, and the exception proofs were not run again on it.
