@@ -277,11 +277,17 @@ pin-order:
 	tclsh scripts/pin_order.tcl $(TOP_BUILD)/final.def > doc/pin_order.rst.new || { rm -f doc/pin_order.rst.new; exit 1; }
 	mv doc/pin_order.rst.new doc/pin_order.rst
 
-check-pin-order:
+# The committed table must also be the one that the routed top of this build gives.
+check-pin-order: $(TOP_BUILD)/final.def
+	tclsh scripts/pin_order.tcl $(TOP_BUILD)/final.def > $(TOP_BUILD)/pin_order.rst
+	$(call same_pin_order,$(TOP_BUILD)/pin_order.rst)
 	tclsh scripts/check_pin_order.tcl doc/pin_order.rst
 
+same_pin_order = ( cmp -s doc/pin_order.rst $(1) || { echo "FAIL doc/pin_order.rst is not the table of $(1): make pin-order"; exit 1; } )
+
 # The check must fail on a table with the store handshake swapped, two bits of a way bus swapped and
-# rst_n missing, each for its own reason, and on a table that is not there.
+# rst_n missing, each for its own reason, on a table that is not there, and on a committed table that
+# differs from the routed top's.
 PIN_ORDER_CASE = $(CHECK_BUILD)/cases/pin_order_faults.rst
 pin-order-cases:
 	mkdir -p $(CHECK_BUILD)/cases
@@ -292,3 +298,4 @@ pin-order-cases:
 	grep -q "FAIL west edge: pins missing (1): rst_n" $(CHECK_BUILD)/cases/pin_order_faults.log
 	@$(call expect_failure,tclsh scripts/check_pin_order.tcl $(CHECK_BUILD)/cases/missing.rst,pin_order_missing,\
 	    cannot read '$(CHECK_BUILD)/cases/missing.rst')
+	@$(call expect_failure,$(call same_pin_order,$(PIN_ORDER_CASE)),pin_order_stale,FAIL doc/pin_order.rst is not the table)
