@@ -157,6 +157,13 @@ if {$mode ne "shift"} {
     }
     set_multicycle_path -setup 2 -through [get_pins $part/rst_n] -to $bypass_ends
     set_multicycle_path -hold 1 -through [get_pins $part/rst_n] -to $bypass_ends
+
+    # The top bounds its rst_n port by one core cycle with set_max_delay, which outranks a multicycle
+    # path, so the bypass from that port gets its second cycle as a narrower bound of its own.
+    if {[llength [get_ports -quiet rst_n]]} {
+      set_max_delay [expr {2 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
+        -from [get_ports rst_n] -through [get_pins $part/rst_n] -to $bypass_ends
+    }
   }
 }
 
