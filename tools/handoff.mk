@@ -21,7 +21,11 @@ TOP_MODES := $(call toml_modes,signoff/l1d_top.toml)
 
 .PHONY: handoff handoff-part handoff-top view-check-part view-check-top view-check-cases flat-timing flat-timing-part flat-timing-cases
 
-handoff: handoff-part handoff-top view-check-part view-check-top
+# The partition is routed in a make of its own first, so that a clean checkout builds the top against
+# the routed partition's views and not the placed abstract.
+handoff:
+	$(MAKE) --no-print-directory gds-part views-part
+	$(MAKE) --no-print-directory handoff-part handoff-top view-check-part view-check-top
 
 handoff-part: gds-part views-part $(PART_HANDOFF)/l1d_part.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDOFF)/l1d_part_$(corner).spef) \
