@@ -114,3 +114,49 @@ bench, coverage, rtl, gatesim, mutants, crossings, placement, lvs, drc, grid, po
 (60 items) and corners. Electrical found no pin over a limit and failed only on the stale pending row for
 slew (runs/excerpts/l1d_top-signoff-grid.txt). The sign-off's IR figure for this grid, the share-out
 check and the recorded row are still open.
+
+The top built from f569666 on this grid went through the whole sign-off from a clean checkout
+(runs/release-signoff.rst). Every check passed but ir:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 7358 s
+           fail drop/VDD: 4.5336 % (at most 1.6), 31.7 mV at u_part0 (130.209, 437.885)
+           fail drop/VSS: 3.9647 % (at most 1.6), 27.8 mV at u_part2 (380.577, 440.201)
+
+Reading the sign-off's map
+==========================
+
+The four worst nodes of ``VDD.voltage.csv`` are the four partitions, 28.5 to 31.7 mV down, each at its
+centre. The next is ``clkbuf_10_3_0_clk`` in the spine at (146.0, 267.0) um, 10.5 mV (1.50%) down, so
+the grid outside the partitions holds its 1.6%.
+
+``VDD.current.csv`` shows where each partition's current enters. The sign-off draws a partition's
+174 mA at one node on each of its 22 M6 supply straps, at the partition's centre line (x = 130.209 um
+in ``u_part0``). On the strap at y = 429.785 um, 4.9 mA arrive from the west over 3.6 um of M6 from
+the M7 joint at x = 126.616 um, and 6.9 mA from the east over 1.8 um from the joint at x = 132.016 um.
+At 0.38 ohm a square, the 0.288 um strap gives 2.4 ohm on the east run, about 16 mV at 6.9 mA, before
+the joint's own drop. The top's M7 straps over the partitions, 5.4 um apart, never sit on the centre
+line, so each strap's whole share must cross such a run.
+
+The estimate of 1.36% above missed this. Its grid analysis, run in the layout tool on the same
+layout with the sign-off's instance power, spreads a block's current over its pin shapes; on the
+layout of f569666 it reads 1.70% on VDD, the worst at ``clkbuf_14_4__f_clk`` (146.6, 243.8) um in the
+spine and the partitions 6.1 to 8.1 mV down. The two analyses agree on the spine, within 1.4 mV, and
+differ only in where a partition draws its current. The estimates above are therefore valid for the
+spine and optimistic for the partitions.
+
+Next grid
+=========
+
+Two grids have now missed 1.6% (18.1% and 4.53%), and the item stays in ``signoff/pending``. Two
+changes follow from the map:
+
+- M7 joints on each partition's centre line, so that the node at which the sign-off draws a partition's
+  current sits under a joint and no M6 run carries it.
+- Wider partition supply straps (or pins on M7), which lower both the run and the joint for any point
+  at which the current enters. This changes the partition, so its own sign-off must run again.
+
+The spine, at 1.50% in the sign-off and 1.70% in the estimate, has little margin left, and the
+hot spot near (146, 244 to 267) um, where the clock tree's upper buffers sit, needs its own look in the
+same round.
