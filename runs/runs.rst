@@ -221,3 +221,13 @@ stands beside this table.
      - n/a
      - n/a
      - f569666
+   * - ``release-signoff``
+     - l1d_part, l1d_top
+     - routed, sign-off
+     - +47.2, +2.9
+     - 0
+     - +6.3, +9.0
+     - n/a
+     - 0
+     - 6,284 and 10,569
+     - f569666
