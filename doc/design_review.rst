@@ -241,8 +241,8 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - The grid is derived from the current budget (specification, Power and IR drop): M8 and M9 filled
        with 2.0 um straps of both rails every 6 um, M7 twice as dense over the partitions, M6 over the tag
        macros, and each bump fed over its 16 um pad.
-     - sign-off ir and check_ir_share on top-grid
-     - see runs/top-grid.rst
+     - sign-off ir and check_ir_share on top-grid and release-signoff
+     - fails: 4.53% on VDD at sign-off (f569666), drawn at the partitions' centre lines; open
    * - C2
      - The partition's timing view charged the top for the reset bypass cone, which the partition's
        constraints give a second cycle, as a one-cycle setup of 142 to 198 ps at ``rst_n``, so the core
@@ -252,7 +252,8 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
        bypass is proved inert outside scan. The view script stops at any corner where the bypass ends
        keep less slack than ``rst_q``. A register stage per partition was not needed.
      - prove-reset-bypass; top-setup
-     - passes in the flow (+201.7 ps on the reset); the top's whole sign-off on it is open
+     - passes: the top's sign-off of f569666 meets setup at SS (+2.9 ps), and flat timing does once it
+       carries the partition's reset exception (+3.6 ps, release-signoff)
    * - C3
      - The top met setup at SS with eight threads (0.0 ps) and missed it with four (-0.0 ps), because the
        placer and the repairs give a different layout for another count, and CI ran four.
