@@ -933,6 +933,14 @@ tag macros and at ``u_part2``. Without the M6 straps over the tag macros the tag
 M7 straps at 10.8 um over the partitions as well 1.50%. The routed top with its bump points from
 ``scripts/bump_sources.py`` gave 1.36% on VDD (clock leaf buffers on the south edge) and 1.35% on VSS.
 
+The sign-off of the top built from f569666 read 4.53% on VDD and 3.96% on VSS, worst at the partitions'
+centres. Our estimate spreads a partition's current over its pin shapes, as the sharing among 968
+joints above assumes, while the sign-off draws it at one node on each M6 supply strap, on the
+partition's centre line. Each strap's share, up to 11.8 mA, then reaches that node through 1.8 to 3.6 um
+of 0.288 um M6 and the two nearest M6-M7 joints, which lose most of the 31.7 mV. The spine reads 1.50%
+in the sign-off. The grid must therefore also place M7 joints on each partition's centre line, and the
+partition's supply straps must be wider (runs/top-grid.rst). Until then the top's IR drop is open.
+
 Sizing
 ======
 
