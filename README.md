@@ -11,84 +11,101 @@ correction, merge and the pending-store queue, and is hardened once and placed f
 
 ![Routed top: the four partitions in the corners, the tag macros and the top's logic in the spine](doc/images/l1d_top.png)
 
-The picture is the routed top of run top-grid (layout built from commit 97bba12), drawn by
-`scripts/picture_top.tcl` (`make picture-top`) with the M8 and M9 supply mesh hidden.
+The picture is the routed top of release 1.0 (commit f569666), drawn by `scripts/picture_top.tcl`
+(`make picture-top`) with the M8 and M9 supply mesh hidden.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/model.rst](doc/model.rst)
-and the layout runs in [runs/runs.rst](runs/runs.rst).
+[doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/model.rst](doc/model.rst),
+the notes for the chip's integration in [doc/integration.rst](doc/integration.rst) with the pin order in
+[doc/pin_order.rst](doc/pin_order.rst), and the layout runs in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Figures that rest on the SRAM macros' typical-only timing views are
-estimates. Open items, each with its figure, are listed in `signoff/pending`.
+The figures come from `make signoff` on a clean checkout of commit f569666 (run release-signoff, with
+`--record`), unless a row names another run. **The design is not signed off**: the partition passes, and
+the top passes every check but its static IR drop. Figures through the SRAM macros rest on their
+typical-only timing views and are estimates. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition, every mode, SS and FF | 900 ps | sign-off setup +25.3 ps at SS, hold +8.9 ps at FF; SIGNOFF PASS | part-route-3 | 7f679f5 |
-| Core clock, top, every mode, SS and FF | 900 ps | sign-off on the new grid: slack (60 items) and corners pass in every mode at SS, TT and FF; top-route-3 read setup 0.0 ps at SS, hold +8.5 ps at FF | top-grid, top-route-3 | 97bba12, b2bd4c5 |
-| Core clock, top, routed at SS (flow) | positive | setup +12.6 ps, hold +9.8 ps in CI's build from a clean clone | CI | 4cc7e11 |
-| Core clock, top, placed at SS | within about 5% (-45 ps) | WNS -117 ps in CI's build, since the partition view no longer carries the reset bypass as a one-cycle setup (open); -35.6 ps before | CI, top-route-3 | 4cc7e11, df943eb |
-| Flat timing across the hierarchy, every mode | 900 ps (shift 10 ns) | setup 0.0 ps at SS and +203.9 ps at FF, hold +25.9 ps at SS and +8.5 ps at FF; shift meets | flat timing on top-route-3 | df943eb |
-| Fabric and TAP clocks | 2.5 ns, 10 ns | met at both levels in every mode | part-route-3, top-route-3 | 7f679f5, b2bd4c5 |
-| Loads and stores per 1000 cycles | at least 1980 and 990 | 2000 and 1000 (`+test=throughput`) | bench in sign-off | 7f679f5 |
-| Load latency | at most 7 cycles | 6, or 7 after one lost arbitration (bench assertion) | bench in sign-off | 7f679f5 |
-| Mutants caught | at least 85% | top passes (all drawn mutants caught), partition 96.7% (29 of 30) | sign-off | 7f679f5 |
-| Coverage of lines and branches | at least 90% | partition 100% and 98.9%, top passes | sign-off | 7f679f5 |
-| Clock skew, ungated registers | at most 35 ps | top 33.6 ps at SS, 22.1 ps at FF; partition 36.3 and 39.5 ps (open) | own-checks-routed | f38e07c |
-| Top die | square | 510.7 x 510.7 um | top-route-3 | df943eb |
-| Partition outline | 2:1 at 62% | 240.35 x 121.50 um | part-route-3 | 87b07d5 |
-| SLVT share of cells | at most 25% | partition 0.00%, top 14.17% (routed) | own-checks-routed | f38e07c |
-| Hold buffers | under 7% of cell area | partition 3.94%, top 3.53% (routed) | own-checks-routed | f38e07c |
-| Scan chains | 40, lengths within 2% | 40 chains of 783 to 785 flops, 0.26% apart | own-checks-routed | f38e07c |
-| Static IR drop, 1.25 times workload | at most 3% (0.8% partition, 1.6% top at 1.0 times) | partition 0.61%; top 18.1% on VDD and 17.3% on VSS on the first grid; estimate 1.36% and 1.35% on the new grid, its sign-off figure open | part-route-3, top-route-3, top-grid | 7f679f5, b2bd4c5, 97bba12 |
-| Routing layers | top M1 to M7, partition M1 to M6 | top M2 to M7, partition M2 to M6, no router violations, DRC and LVS pass | part-route-3, top-grid | 7f679f5, 97bba12 |
-| Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF in the top's sign-off on the new grid (four over, 0.77 ns at worst, on top-route-3) | top-grid | 97bba12 |
-| Cells | 62,000 per partition, 35,000 top (planned) | 32,221 and 45,037 synthesized; the plan is corrected in the specification | sign-off | 7f679f5 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks), and with `--release` (29 checks, record within 2%) | release-signoff | f569666 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 of 29 checks pass, IR drop fails | release-signoff | f569666 |
+| Core clock, partition, every mode, SS to FF | 900 ps | setup +47.2 ps at SS, hold +6.3 ps at FF | release-signoff | f569666 |
+| Core clock, top, every mode, SS to FF | 900 ps | setup +2.9 ps at SS, hold +9.0 ps at FF (sign-off); flow +12.4 ps and +9.6 ps | release-signoff | f569666 |
+| Core clock, top, placed at SS | within about 5% (-45 ps) | WNS -12.4 ps (one end) | top-setup | f569666 |
+| Flat timing across the hierarchy, every mode | 900 ps (shift 10 ns) | setup +3.6 ps at SS and +198.9 ps at FF, hold +21.3 ps at SS and +9.4 ps at FF, with the flat script of 9b7f208 (-40.7 ps before its mend) | release-signoff | f569666 |
+| Fabric and TAP clocks | 2.5 ns, 10 ns | met at both levels in every mode | release-signoff | f569666 |
+| Loads and stores per 1000 cycles | at least 1980 and 990 | 2000 and 1000 (`+test=throughput`) | bench in sign-off | f569666 |
+| Load latency | at most 7 cycles | 6, or 7 after one lost arbitration (bench assertion) | bench in sign-off | f569666 |
+| Mutants caught | at least 85% | partition 96.7%, top 100% | sign-off | f569666 |
+| Coverage of lines and branches | at least 90% | partition 100% and 98.9%, top 99.2% and 96.4% | sign-off | f569666 |
+| Clock skew, ungated registers | at most 35 ps | partition 14.8 ps at SS and 17.3 ps at FF, top 33.7 and 30.8 ps | release-signoff (own checks) | f569666 |
+| Top die | square | 510.708 x 510.708 um (260,823 um2, goal at most 261,000) | release-signoff | f569666 |
+| Partition outline | 2:1 at 62% | 240.35 x 121.50 um (29,203 um2, goal at most 29,500) | release-signoff | f569666 |
+| SLVT share of cells | at most 25% | partition 0.00%, top 15.70% | release-signoff (own checks) | f569666 |
+| Hold buffers | under 7% of cell area | partition 3.29%, top 4.44% | release-signoff (own checks) | f569666 |
+| Scan chains | 40, lengths within 2% | 40 chains of 783 to 785 flops (0.26% apart), all shift with 0 wrong bits | release-signoff, routed-scan-mbist | f569666 |
+| MBIST | all 96 macros through the TAP | all pass in 2,566 clk cycles; stuck cells set exactly fail bits 53 and 93 | release-signoff, routed-scan-mbist | f569666 |
+| Static IR drop at the workload | 0.8% partition, 1.6% top, 2.4% together (3% at 1.25 times) | partition 0.61%; top 4.53% on VDD and 3.96% on VSS (open); together 5.14% (open) | release-signoff | f569666 |
+| Routing layers | top M1 to M7, partition M1 to M6 | top M2 to M7, partition M2 to M6, no router violations, DRC and LVS pass | release-signoff | f569666 |
+| Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | release-signoff | f569666 |
+| Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | sign-off | f569666 |
+
+## Release 1.0
+
+Release 1.0 is commit f569666, the commit on which `make signoff` ran from a clean checkout (run
+release-signoff). **Release 1.0 is not signed off.** The partition passes, with its release run, and the
+top fails only on its static IR drop, so the top's release run was not made. Open, with their best
+figures:
+
+- The top's static IR drop: 4.53% on VDD and 3.96% on VSS against 1.6%, on the second grid (the first
+  read 18.1%). The sign-off draws each partition's current at its centre line on every M6 supply strap,
+  and the 0.288 um strap runs from there to the nearest M7 joints lose most of the 31.7 mV. The spine
+  reads 1.50%. The next grid places joints on the partitions' centre lines and widens the partition's
+  supply straps (runs/top-grid.rst, specification Power and IR drop).
+- The share-out check of both levels: 5.14% against 2.4%, which closes with the top's drop.
+- Flat timing at SS failed at f569666 on the partition's reset bypass (-40.7 ps), which is proved inert
+  outside scan. The flat script of 9b7f208 carries the partition's exception past the top's bound on
+  `rst_n`, and then reads +3.6 ps; `make signoff` at f569666 itself still reports the failure.
+
+Later commits add the top's LEF and Liberty views and their check, the pin order table and its check,
+the MBIST run-time measurement, the floorplan checks in `make signoff`, the flat timing mend, and the
+documents. None of them changes the RTL, the constraints or the layout scripts, so the layouts of
+f569666 stand.
+
+`make handoff` builds, for both levels, the GDS (`build/l1d_part/6_final.gds`, `build/l1d_top/final.gds`),
+the LEF, the Liberty views at SS, TT and FF, the netlists with and without supply pins, the SPEF at each
+corner, the SDC of each mode (`func`, `shift`, `mbist`) and the west-edge pin list, and checks each
+level's Liberty against its routed layout. doc/integration.rst names every file.
 
 ## Status
 
 Closed:
 
-- The partition signs off: SIGNOFF PASS on its routed layout at commit 7f679f5, all 27 checks in every mode
-  at SS, TT and FF, with DRC, LVS, IR drop, equivalence, crossings, coverage and mutants.
-- The top's power grid is sized for its current (doc/spec.rst, Power and IR drop; runs/top-grid.rst):
-  M8 and M9 filled with 2.0 um straps of both rails every 6 um, M7 twice as dense over the partitions and
-  M6 over the tag macros. The first grid dropped 18.1% on VDD and 17.3% on VSS.
-- The top's whole sign-off on the new grid (layout built from 97bba12, configuration of d8b36ab, stopped
-  at the session's end) had passed lock, size, structure, design, equivalence, bench, coverage, rtl,
-  gatesim, mutants, crossings, placement, LVS, DRC, grid, power, parasitics, slack (60 items, every mode
-  at SS, TT and FF) and corners. Electrical found no pin over the slew, capacitance or fanout limits and
-  failed only on the now stale pending row for slew, which is removed. The excerpt is in
-  `runs/excerpts/l1d_top-signoff-grid.txt`.
-- The slew misses of top-route-3 were one unbuffered 383 um net, the inverse of `scan_mode`, which the
-  repairs never saw under the case analysis. `scan_mode` now stays free through routing and the last
-  repair, and the flow check fails on any slew or capacitance violation at SS, TT or FF (runs/top-slew.rst).
-- The top closes setup with margin in CI's build from a clean clone (+12.6 ps at SS, hold +9.8 ps). The 0.0 ps
-  of top-route-3 was latch borrowing at the scan lockup latches, which may no longer borrow, and the
-  partition view now takes `rst_n`'s checks from `rst_q` alone, since the reset bypass is proved inert
-  outside scan (runs/top-setup.rst). The last repair aims 12 ps past the clock.
-- Every layout step of the top runs on eight threads, in CI and in make signoff alike; the partition keeps
-  its pinned four threads, with eight for the router.
-- CI passes from a clean clone with an empty HOME at commit 4cc7e11 (20 steps in 23 minutes).
-- Both levels are routed to GDS with no router violations; hand-off views, flat timing, the own checks,
-  the exception proofs and equivalence as listed in the runs and in CI.
+- The partition signs off from a clean checkout (SIGNOFF PASS, also with `--release`), with its clock
+  skew now 14.8 ps at SS and 17.3 ps at FF after the macro clock buffers moved off the register leaves'
+  branch nets (runs/part-cts-skew.rst).
+- The top passes every sign-off check but IR drop: timing in every mode at SS, TT and FF, DRC, LVS,
+  equivalence, electrical, clocks, crossings, bench, coverage and mutants (runs/excerpts/l1d_top-signoff.txt).
+- Slew: the scan_mode net that broke the limit is repaired, and the flow check fails on any slew or
+  capacitance violation at SS, TT or FF (runs/top-slew.rst).
+- Setup with margin and repeatable runs: every layout step of the top runs on eight threads, the
+  partition on four (eight for the router); the flow gives the same layout in the working tree and in a
+  clean checkout (runs/top-setup.rst, runs/release-signoff.rst).
+- Hand-off views of both levels, the integration notes, the pin order table with its check, and scan,
+  MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst).
+- CI passes from a clean clone with an empty HOME at commit 91f2466 (22 steps in 27 minutes).
 
 Open (each in `signoff/pending` where it is a check):
 
-- The top's sign-off figure for IR drop on the new grid is not in: the whole run was stopped at the
-  session's end before its ir, routing, clocks, sdc, constrained and exceptions checks reported. An
-  estimate with OpenROAD's grid analysis on the routed top reads 1.36% on VDD and 1.35% on VSS against 1.6%.
-  The IR share-out check is not run on it.
-- The top has no recorded row in `runs/signoff.csv`; the run with `--record` did not finish.
-- The partition's ungated register skew is 36.3 ps at SS and 39.5 ps at FF against 35 ps. The cause is
-  found and a fix gives 14.8 and 17.3 ps (runs/part-cts-skew.rst), held back until the partition can be
-  signed off again.
-- The top's placed WNS is -117 ps in CI's build against the plan's -45 ps; the clock tree stage closes it.
-- The top's sign-off in progress was on the layout of 97bba12, which predates the slew, reset-view, latch
-  and repair-margin changes; a layout from the current commit has not been signed off.
-- `make signoff` from a clean checkout has not been run; the time-out of the top's run is now four hours.
+- The top's static IR drop and the share-out check, as above.
+- The layout tool's grid analysis, which gave the estimates in runs/top-grid.rst, spreads a partition's
+  current over its pins and so missed the sign-off's figure; its script is not in the repository.
+- scan_mode is freed for the repairs in three layout scripts rather than once where the constraints are
+  read, and the grid script's strap offset expression is not honoured by the grid generator.
+- The flow check reads `set_case_analysis` only from the SDC file itself, and applies no OCV derate to
+  slew.
 
 The RTL is frozen at commit a1bb7cb, the last commit that changed `rtl/`. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -110,10 +127,12 @@ Build products go to `build/`, which should be a link to a folder outside the ch
     make place      # both levels to placement
     make gds-top    # both levels through routing to GDS, the partition's GDS merged into the top's
     make handoff    # GDS, LEF, Liberty, netlists, SPEF, SDC and the west-edge pin order of both levels
-    make signoff    # the sign-off command on each level, then the own checks and flat timing
+    make signoff    # both levels to GDS and hand-off views, the sign-off command on each level, then
+                    # the floorplan checks, the own checks and flat timing (SIGNOFF_RECORD=--record)
     make model      # the protocol models, outside CI
 
 CI fails on an unconstrained endpoint or a constraint that matches nothing (the early sign-off of each
-level), on an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack
-that `signoff/pending` does not list, or a pin over its slew or capacitance limit (`scripts/check_flow.tcl`), on a difference found by equivalence,
-and on the floorplan and scan chain targets.
+level), on an illegal macro, an unconnected supply, an unrouted net, a router violation, negative slack
+that `signoff/pending` does not list, or a pin over its slew or capacitance limit
+(`scripts/check_flow.tcl`), on a difference found by equivalence, on the floorplan and scan chain
+targets, and on a pin order table that differs from the routed top's or from the specified pins.
