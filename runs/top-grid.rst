@@ -154,8 +154,15 @@ changes follow from the map:
 
 - M7 joints on each partition's centre line, so that the node at which the sign-off draws a partition's
   current sits under a joint and no M6 run carries it.
-- Wider partition supply straps (or pins on M7), which lower both the run and the joint for any point
-  at which the current enters. This changes the partition, so its own sign-off must run again.
+- Wider partition supply straps, or better the partition's supply pins on M7, which its signals do not
+  use. Wide M7 pins would take each point's current straight up to the top's M8 over one short run and
+  one large via array, for any point at which the current enters. This changes the partition, so its
+  own sign-off must run again.
+
+A joint on the centre line alone still leaves each point's current, up to 11.8 mA, to one M6-M7 via
+array of a 0.288 um strap, so we expect it to help but not to reach 1.6% by itself. Both changes should
+be judged with the sign-off's ir check (``--only power,ir`` with its own ``--out``) on the routed top
+before a whole run, since the layout tool's estimate does not model the partition's current this way.
 
 The spine, at 1.50% in the sign-off and 1.70% in the estimate, has little margin left, and the
 hot spot near (146, 244 to 267) um, where the clock tree's upper buffers sit, needs its own look in the
