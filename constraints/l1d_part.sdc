@@ -1,4 +1,4 @@
-# The mode comes from the sign-off run (func, shift or mbist); the flow closes func.
+# The sign-off run sets the mode (func, shift or mbist), and the flow closes func.
 set part_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set part_mode $::env(SIGNOFF_MODE) }
 

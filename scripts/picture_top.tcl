@@ -1,4 +1,3 @@
-# Picture of the placed or routed top, from its DEF, for the README.
 set kit $::env(FLOW_HOME)/platforms/asap7
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

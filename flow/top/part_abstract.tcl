@@ -1,4 +1,4 @@
-# An interim view of the partition from its placed database, until its own flow writes views from the routed one.
+# PLACED PARTITION ABSTRACT
 # One corner a session, since with several loaded every view would take the slow clock-to-output.
 foreach lib $::env(PART_LIBS) {
   read_liberty $lib

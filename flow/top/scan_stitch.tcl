@@ -100,7 +100,7 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     lappend ordered [settle_end $run]
   }
 
-  # Port and its buffer.
+  # Port and its buffer
   lassign [lindex $ordered 0 0] x y
   set link [buffer_scan_in $chain $x $y]
 
@@ -118,7 +118,7 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     }
   }
 
-  # Partition segment.
+  # Partition segment
   set segment_in [$part findITerm "scan_in\[$segment\]"]
   set tie [$segment_in getNet]
   if {$tie ne "NULL"} {
