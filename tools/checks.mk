@@ -1,5 +1,4 @@
 # OWN CHECKS
-# Layout checks by laypnr, simulations by poppy; every run has a time-out and a pinned thread count.
 CHECK_BUILD := build/checks
 CHECK_LIMIT := timeout 1800
 CHECK_LEFS = KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)"

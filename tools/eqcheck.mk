@@ -1,6 +1,5 @@
 # EQUIVALENCE
-# eqcheck proves the last netlist of each level equal to the RTL, with macros and partitions
-# compared at their pins. gatesyn writes the reference and laypnr the netlist of a layout.
+# Macros and partitions are compared at their pins.
 EQCHECK_BUILD := build/eqcheck
 EQCHECK_LIMIT := timeout 1800
 EQCHECK_BUDGET := 1500

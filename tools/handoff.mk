@@ -1,6 +1,4 @@
 # HAND-OFF VIEWS
-# Netlists, parasitics, constraints and the west-edge pin order of both routed levels, and the top's
-# LEF and Liberty, written by laypnr from each level's routed database, one corner or mode a session.
 # The GDS of both levels and the partition's LEF and Liberty come from the levels' own steps.
 PART_HANDOFF := $(PART_BUILD)/handoff
 TOP_HANDOFF := $(TOP_BUILD)/handoff

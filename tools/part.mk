@@ -1,6 +1,4 @@
 # PARTITION STEPS
-# Synthesis by gatesyn, then floorplan, power grid, placement, clock tree, routing, GDS and the
-# hand-off views by laypnr, from the repository root.
 PART_BUILD := build/l1d_part
 PART_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/l1d_part.json"))["files"]))')
 PART_SDC := constraints/l1d_part.sdc

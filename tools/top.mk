@@ -1,5 +1,4 @@
 # TOP LEVEL TOOLS
-# Synthesis by gatesyn with the partition as a black box, layout steps and checks by laypnr.
 SYNTHESIZE_TOP = SYNTH_THREADS=$(THREADS) $(LIMIT) gatesyn tools/synth.tcl -top l1d_top -out $(TOP_BUILD)/synth \
     -sdc $(TOP_SDC) -files "$(TOP_FILES)" -box "l1d_part $(PART_LIB)"
 LAYOUT = KIT_DIR=$(KIT_DIR) ROUTED_REPAIR=tools/routed_repair.tcl $(LIMIT) laypnr -exit
