@@ -155,8 +155,8 @@ and it was settled by a rule that the committed models now hold.
 
 The first version of the sub-bank model counted a kill as sitting in the
 partition's input register in ``K+1`` and failed with a killed store
-written in ``K+2``. The specification's wording was reread and the model fixed;
-this found no fault in the specification's timing, but it shows that the rule
+written in ``K+2``. The specification's wording was reread and the model fixed.
+This found no fault in the specification's timing, but it shows that the rule
 needs the explicit cycle numbers below.
 
 Decisions for the specification

@@ -48,7 +48,7 @@ Runs
 We ran ``make prove-cases prove-reset-bypass prove-scan-select`` with the scripts at commit a679b06, on
 the databases in the build folder. The partition's ``6_final.def`` has the MD5 sum 3aac3d25c028..., the
 same layout as in own-checks-routed. The top's ``final.def`` has 340fa04d7253... and was written at
-04:49; we did not trace the commit of the run that wrote it. The three proofs took 2 minutes and the
+04:49. We did not trace the commit of the run that wrote it. The three proofs took 2 minutes and the
 cases 7 seconds, with Yosys held to four threads.
 
 .. list-table::

@@ -4,7 +4,7 @@ part-cts-skew: macro buffers off the register leaves
 
 The routed partition of part-route-3 met timing but not the specification's bound of 35 ps on the skew
 of its ungated registers. We rebuilt it from synthesis on eight threads, first with the clock tree
-script of part-route-3, which gave exactly the figures of part-route-3, and then with the change of
+script of part-route-3, which gave the same figures as part-route-3, and then with the change of
 commit 3aa40e5 below. The flow and the clock tree check ran from the repository root:
 
 .. code-block:: text

@@ -32,9 +32,9 @@ outside shift, as the top does. Their hold stays timed and repaired, since shift
 in setup, these inputs count as asynchronous, so the sign-off configuration lists them as crossings of
 scheme other into their lockup latches in func and mbist (commit 113b442).
 
-The layout was rebuilt from the clock tree step, where the port budgets are read against the tree: the
-placement is that of part-route-1, as placement only repairs setup. Synthesis reads the SDC as well, so
-the stamps call for synthesis again; the minimum input delay does not reach it, and the steps were run
+We rebuilt the layout from the clock tree step, where the port budgets are read against the tree. The
+placement is that of part-route-1, because placement only repairs setup. Synthesis reads the SDC as well, so
+the stamps call for synthesis again. The minimum input delay does not reach it, and the steps were run
 with the placed database held as current.
 
 Figures
@@ -86,7 +86,7 @@ Sign-off
 ========
 
 The whole sign-off of this layout passed 25 checks and failed two. Crossings failed because the run
-started before the scan inputs were listed; with the entry, crossings alone passed 5 of 5 on the same
+started before the scan inputs were listed. With the entry, crossings alone passed 5 of 5 on the same
 layout. Mutants failed at 73.3% caught (22 of 30, at least 85), unchanged by layout. Figures are in
 runs/signoff.csv and the check lines in runs/excerpts/l1d_part-signoff.txt.
 

@@ -157,7 +157,7 @@ Not run or open
 - The top is not signed off: its IR drop fails, and so does the share-out check that sums both levels.
 - The top's release run was not made.
 - The floorplan checks and the run-time measurement of MBIST were not part of ``make signoff`` at
-  f569666; both were added later. The floorplan checks were run by hand above, and the MBIST run time
+  f569666. Both were added later. The floorplan checks were run by hand above, and the MBIST run time
   is in runs/routed-scan-mbist.rst.
 - ``make signoff`` at f569666 had the hand-off views of that commit, without the top's LEF and Liberty,
   which later commits add (``make handoff``).

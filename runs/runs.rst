@@ -3,8 +3,8 @@ Runs
 ====
 
 One row for each layout run that decided something. Timing is at the SS corner with 5% OCV and the
-specification's uncertainty; placed figures use the placer's wire estimates and ideal clocks, routed ones
-the extracted routes. Area is the standard-cell area unless the row says otherwise. A record of each run
+specification's uncertainty. Placed figures use the placer's wire estimates and ideal clocks, and routed
+ones the extracted routes. Area is the standard-cell area unless the row says otherwise. A record of each run
 stands beside this table.
 
 .. list-table::

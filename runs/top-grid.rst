@@ -29,7 +29,7 @@ Grids tried
 Each grid below was laid on the placed top of the last run and analysed with OpenROAD's grid analysis
 (analyze_power_grid), the sign-off run's instance power (580 mW in all, 122 mW per partition) and the
 bump points under a 16 um pad. The script for these estimates is a working script and is not kept in the
-repository; the figures that count are the sign-off's.
+repository. The figures that count are the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ the joint's own drop. The top's M7 straps over the partitions, 5.4 um apart, nev
 line, so each strap's whole share must cross such a run.
 
 The estimate of 1.36% above missed this. Its grid analysis, run in the layout tool on the same
-layout with the sign-off's instance power, spreads a block's current over its pin shapes; on the
+layout with the sign-off's instance power, spreads a block's current over its pin shapes. On the
 layout of f569666 it reads 1.70% on VDD, the worst at ``clkbuf_14_4__f_clk`` (146.6, 243.8) um in the
 spine and the partitions 6.1 to 8.1 mV down. The two analyses agree on the spine, within 1.4 mV, and
 differ only in where a partition draws its current. The estimates above are therefore valid for the

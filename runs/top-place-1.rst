@@ -42,5 +42,5 @@ the 360 ps and 450 ps port budgets about 470 ps are left, and the logic alone ta
 The fill buffer to ``u_part2`` (544 um) and the ``ld1`` response registers to their pins follow. These are
 RTL causes, and the next round registers the fill and invalidate inputs and shortens the arbitration.
 
-Not checked in these runs: clock tree, routing and views; the partition was an abstract of its placed
-database, so the figures are estimates.
+The clock tree, routing and views were not checked in these runs. The partition was an abstract of its
+placed database, and the figures are therefore estimates.

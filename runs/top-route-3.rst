@@ -40,7 +40,7 @@ Flow
      - +8.8 ps
      - 478 ps
 
-Global routing left three gcells one track over; detailed routing ended with no violation, and the
+Global routing left three gcells one track over. Detailed routing ended with no violation, and the
 router's check of the final layout finds none. Cell area with macros is 133,586 um2, 52% of the core.
 
 The placed figure is within the 45 ps that the plan allows. The worst placed ends are the core reset's
@@ -81,7 +81,7 @@ checks fail:
   strap joins of the top's grid to the partitions' M6 supply pins, so the next grid must join them more
   densely.
 - Electrical: four pins over the 0.32 ns slew limit, worst ``_046111_/A1`` at 0.77 ns at SS, in every
-  mode; the flow's repairs did not reach them.
+  mode. The flow's repairs did not reach them.
 
 Two earlier attempts of this run stopped on the configuration: the crossings had no entries, and the
 partition's via cells had merged with the top's in the GDS, which the layout check found. Both are mended

@@ -2,11 +2,11 @@
 top-setup: the reset in the partition view, no latch borrowing
 ==============================================================
 
-The routed top met setup at SS with exactly 0.0 ps in func and mbist. We rebuilt the top's flow of
+The routed top met setup at SS with 0.0 ps in func and mbist. We rebuilt the top's flow of
 commit 7ebb890 from synthesis to the last repair on eight threads against the views of the routed
 partition (``build/h_setup_base2``), read the worst setup paths at SS in every mode, and then built
 it again with the two changes below (``build/h_setup_latch``, partition views in
-``build/h_setup_part``). The partition's layout is that of ``build/l1d_part``; only its views were
+``build/h_setup_part``). The partition's layout is that of ``build/l1d_part``, and only its views were
 written anew.
 
 What the 0.0 ps was
@@ -137,7 +137,7 @@ Open
   does not come from the latch limit. The clock tree's repair closes it. The top built from f569666,
   against the partition with the clock tree fix of part-cts-skew, reads -12.4 ps at placement (TNS
   -12.4 ps, one end, ``u_regs.u_core.command_address[5]`` to ``response_data[0]``), and +12.4 ps setup and
-  +9.6 ps hold after the last repair. We did not trace why the tag path no longer leads; the placement
+  +9.6 ps hold after the last repair. We did not trace why the tag path no longer leads. The placement
   changed as a whole with the new views.
 - A first build of commit 2bae72b, before the current power grid, gave +8.9 ps on the flops and the
   same 0.0 ps on the latches. The grid change moved the flops' figures by several picoseconds.

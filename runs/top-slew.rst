@@ -109,6 +109,6 @@ Not checked
   ``make route-top flow-check-top`` from synthesis also passes, but it took in uncommitted constraint
   changes of the working tree and is not counted here.
 - The 5% OCV derate is not applied in the flow check, since the timing engine scales delays and not
-  slews with it. Shift and mbist modes are not timed by the flow check; with the constants lifted their
+  slews with it. Shift and mbist modes are not timed by the flow check. With the constants lifted, their
   slews equal func's, as in the sign-off.
 - The hold of scan_mode's new buffers in shift is left to the sign-off's timing.

@@ -67,7 +67,7 @@ figures:
 - The share-out check of both levels: 5.14% against 2.4%, which closes with the top's drop.
 - Flat timing at SS failed at f569666 on the partition's reset bypass (-40.7 ps), which is proved inert
   outside scan. The flat script of 9b7f208 carries the partition's exception past the top's bound on
-  `rst_n`, and then reads +3.6 ps; `make signoff` at f569666 itself still reports the failure.
+  `rst_n`, and then reads +3.6 ps. `make signoff` at f569666 itself still reports the failure.
 
 Later commits add the top's LEF and Liberty views and their check, the pin order table and its check,
 the MBIST run-time measurement, the floorplan checks in `make signoff`, the flat timing mend, and the
@@ -91,7 +91,7 @@ Closed:
 - Slew: the scan_mode net that broke the limit is repaired, and the flow check fails on any slew or
   capacitance violation at SS, TT or FF (runs/top-slew.rst).
 - Setup with margin and repeatable runs: every layout step of the top runs on eight threads, the
-  partition on four (eight for the router); the flow gives the same layout in the working tree and in a
+  partition on four (eight for the router). The flow gives the same layout in the working tree and in a
   clean checkout (runs/top-setup.rst, runs/release-signoff.rst).
 - Hand-off views of both levels, the integration notes, the pin order table with its check, and scan,
   MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst).
@@ -101,7 +101,7 @@ Open (each in `signoff/pending` where it is a check):
 
 - The top's static IR drop and the share-out check, as above.
 - The layout tool's grid analysis, which gave the estimates in runs/top-grid.rst, spreads a partition's
-  current over its pins and so missed the sign-off's figure; its script is not in the repository.
+  current over its pins and so missed the sign-off's figure. Its script is not in the repository.
 - scan_mode is freed for the repairs in three layout scripts rather than once where the constraints are
   read, and the grid script's strap offset expression is not honoured by the grid generator.
 - The flow check reads `set_case_analysis` only from the SDC file itself, and applies no OCV derate to
