@@ -77,8 +77,8 @@ has all-zero check bits.
 
 Each load pipe has its own tag copy of one ``fakeram7_256x34`` per way. A tag word is tag[31:0], valid in
 bit 32 and parity in bit 33, set so that the XOR of all 34 bits is 0. The master valid bits are 256 x
-``WAYS`` flops at the top, read by both load pipes and by victim choice, so an invalidate, a fill's first
-step and reset touch only flops.
+``WAYS`` flops at the top, read by both load pipes and by victim choice. An invalidate, a fill's first
+step and reset therefore touch only flops.
 
 .. list-table:: Macros at WAYS = 8
    :header-rows: 1
@@ -111,11 +111,11 @@ step and reset touch only flops.
      - 96
 
 Every macro is single-port without write mask and is reached only through its wrapper (``l1d_sram_data``,
-``l1d_sram_check``, ``l1d_sram_tag``), which also carries the MBIST path. The kit's Verilog models OR
-each write into the stored word, so every simulation uses our own model of each macro type. In it a write
+``l1d_sram_check``, ``l1d_sram_tag``), which also carries the MBIST path. Every simulation uses our
+own model of each macro type, because the kit's Verilog models OR each write into the stored word. In it a write
 replaces the word, read data goes unknown after a cycle with ``ce_in`` low, and a test-only setting
-sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off, so every
-timing figure that rests on them is an estimate.
+sticks one cell. The macros' timing views are typical-only and are derated by 10% at sign-off. Every
+timing figure that rests on them is therefore an estimate.
 
 
 Load pipeline
@@ -197,7 +197,7 @@ The port registers see what the external delays leave of the cycle.
      - 4.7 ns
 
 Arbitration of cycle 0 works on the load inputs within the 513 ps. ``tap_tdo`` is launched on the falling
-edge of ``tck``, so its output delay is referenced to that edge as IEEE 1149.1 times it. Against the
+edge of ``tck``, and its output delay is referenced to that edge as IEEE 1149.1 times it. Against the
 rising edge it would leave 10 - 5 - 5 - 0.3 = -0.3 ns.
 
 
@@ -209,7 +209,7 @@ used in cycle ``c`` + 2: a load read, an RMW read, a write of the held row, an i
 nothing. Loads win every slot except a forced one.
 
 * Two loads to the same sub-bank and set share the read.
-* Two loads to different sets of one sub-bank cannot share, so one is carried to the next slot. A carried
+* Two loads to different sets of one sub-bank cannot share, and one is carried to the next slot. A carried
   load beats a new one, and of two new loads ``ld1`` loses.
 * A carried load redoes the whole pipeline one cycle later, its tag lookup included.
 * The port whose load was carried has ready low in the next cycle. At most one load is carried into any
@@ -341,7 +341,7 @@ victim, and the victim is chosen from the state before them. Initialization clea
 A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two
 ways, and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
 
-The cache cannot see the order of stores and line requests between the LSU and L2, so fills also rest on
+Because the cache cannot see the order of stores and line requests between the LSU and L2, fills also rest on
 rules of the LSU and L2, which the protocol models showed to be needed. They are listed as obligations
 in the interface document. Without them a fill can miss a store that the LSU sent to L2 after the
 request, or a stale miss can ask for a line that is already valid.
@@ -360,7 +360,7 @@ next cycle on, the fill holds both load ports' ready low and keeps invalidates o
 a slot passes without a lookup, and it writes the tag in the cycle after that slot. So both ports' ready
 is low in ``X`` - 1 and no load is carried into it. Normally this is the first slot with ready low, but a
 carried load can still take it, and then the write waits a cycle. A fill therefore costs about two load
-slots, so the workload run accepts about 1875 loads per 1000 cycles.
+slots, and the workload run accepts about 1875 loads per 1000 cycles.
 
 
 Invalidates
@@ -426,8 +426,8 @@ loses a kill.
 Tag and data errors
 ===================
 
-Parity is checked only in ways whose valid flop is set, so tag macros that were never written after reset
-give no errors. For a lookup of one tag copy:
+Tag macros that were never written after reset give no errors, because parity is checked only in ways
+whose valid flop is set. For a lookup of one tag copy:
 
 * ``perr[w]`` = valid flop and bad parity
 * ``match[w]`` = valid flop, macro valid, tag equal and good parity
@@ -496,7 +496,7 @@ counted on every read that sees it until a write removes it.
      - end of ``c`` + 3
      - end of ``c`` + 5
 
-The partition registers a data event one cycle after its load response, so the priority choice has a
+The partition registers a data event one cycle after its load response, which gives the priority choice a
 cycle of its own. A load's event is therefore visible in ``CE_COUNT`` or ``UE_COUNT`` from ``c`` + 9,
 three cycles after its ``ldN_rsp_valid``. The events that the log registers in one cycle are the data
 events of slot ``c`` and the tag events of slot ``c`` + 3.
@@ -541,8 +541,8 @@ to 0. The ``clk`` side passes it through a two-flop synchronizer and a previous-
 to 1, and starts on a rising edge only. Neither ``trst_n`` nor ``rst_n`` can therefore fire MBIST. The
 pulse lasts one ``tck`` period (10 ns), which spans many ``clk`` cycles. One ``clk`` pulse then starts
 all five engines, a start during a run restarts them, and every ready output is low from the start until
-every engine is done. MBIST destroys the array contents and leaves every word zero, so an ``rst_n`` reset
-must follow before functional use.
+every engine is done. MBIST destroys the array contents and leaves every word zero. An ``rst_n`` reset
+must therefore follow before functional use.
 
 MBIST must pass in simulation on the routed netlist, and with one stuck cell set in one macro's model it
 must fail exactly that macro's bit.
@@ -698,8 +698,8 @@ clock of both levels.
 The SRAM clock pins, the partitions' clock pins and, at the top, the partitions' registers are reported
 with their insertion delays but carry no bound. A partition's registers are read at the top as its
 clock pin's arrival plus the least and greatest tree delays of its timing view, which include the
-partition's derates. The constraints set no slew limit on clock paths, so clock slew is judged only by the
-libraries' limits, as on every other net.
+partition's derates. Clock slew is judged only by the libraries' limits, as on every other net, because the
+constraints set no slew limit on clock paths.
 
 On the routed layouts every bound is met except that of the ungated ``clk`` registers. The partition
 misses it at both corners, where about twenty flops of sub-bank 1's syndrome events arrive 10 to 20 ps
@@ -804,7 +804,7 @@ the core would have needed 21,640 / 0.62 = 34,900 um2, with H = sqrt(34,900 / 2)
 The first synthesis gives 4,980 um2 of standard cells (see Sizing). The core then needs
 (12,640 + 4,980) / 0.62 = 28,420 um2. On the row and site grid that is 238.19 x 119.34 um, and with a
 1.08 um margin on each side the partition outline is W x H = 240.35 x 121.50 um. The floorplan script
-derives the outline in this way from the synthesized netlist, so it follows the cell area.
+derives the outline in this way from the synthesized netlist, and the outline therefore follows the cell area.
 
 The ports lie on the south edge, which faces the spine. There are 592 of them at ``WAYS`` = 8, or
 0.41 um of edge each. Each sub-bank's ten macros form one row of 8 x 16.72 + 2 x 8.36 = 150.48 um plus
@@ -974,8 +974,8 @@ gates, with about 4,980 um2 of standard cells. That is about half of the planned
 9,000 um2. ``WAYS`` is already at its top value, so the planned partition size is corrected to the
 measured one, and nothing is added to reach the plan's figure. The outline, die side and spine above
 follow from it. Associativity moves the size most. At ``WAYS`` = 4 the capacity halves, the throughput
-holds and about a third of the cells go. The macro timing views are typical-only, so the timing figures
-that rest on them are estimates.
+holds and about a third of the cells go. The timing figures that rest on the macro timing views
+are estimates, because the views are typical-only.
 
 The top's own logic first synthesized to 40,667 cells with 7,370 flip-flops, above the planned 35,000,
 mostly in the two 2,048-flop arrays of valid and PLRU bits and their 256-to-1 read multiplexers. Timing
