@@ -2,8 +2,8 @@
 Interface
 =========
 
-This document specifies what is seen at the ports and registers of ``l1d_top``. The specification gives
-the internals behind it. Every ``*_valid`` and ``*_ready`` pair transfers at a rising edge of its clock
+The chip sees ``l1d_top`` through the ports and registers below, and the specification gives the
+internals behind them. Every ``*_valid`` and ``*_ready`` pair transfers at a rising edge of its clock
 at which both are high, and that cycle is the acceptance cycle. Every output comes from a register. Cycle
 numbers count ``clk`` cycles from acceptance. ``WAYS`` is 8 unless stated.
 

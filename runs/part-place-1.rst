@@ -37,4 +37,4 @@ holds only a byte select and the encoder. The error outputs were shortened in co
 then met timing (part-place-2, commit 0de0402), with the reset bypass towards the BIST address as the
 worst remaining path at +7.8 ps.
 
-Not checked in these runs: the clock tree, routing and the fast corner.
+The clock tree, routing and the fast corner were not checked in these runs.

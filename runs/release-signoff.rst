@@ -56,7 +56,7 @@ Sign-off
      - not run, since the top fails
 
 The excerpts are in ``runs/excerpts/l1d_part-signoff.txt``, ``l1d_part-signoff-release.txt`` and
-``l1d_top-signoff.txt``. The top's IR drop is read in runs/top-grid.rst: each partition's current is
+``l1d_top-signoff.txt``. The top's IR drop is read in runs/top-grid.rst. Each partition's current is
 drawn at its centre line on every M6 supply strap, and the thin strap runs to the nearest M7 joints
 lose most of the 31.7 mV.
 

@@ -22,7 +22,7 @@ west-edge pins to the port registers that already limit the placed top (top-plac
 uncommitted RTL of the same evening (top-route-trial) reached WNS -55 ps with no router violations, so the
 layout itself routes.
 
-Next: bound the skew between the partitions' clock pins and the top's registers (a separate tree for the
-partition pins with a target latency, or -max_skew on a common tree), and move the fill buffer words and the
-port registers nearer their pins. Not checked in this run: routing, the FF corner after the tree, and the
-top's sign-off.
+The next steps are to bound the skew between the partitions' clock pins and the top's registers (a separate tree for the
+partition pins with a target latency, or -max_skew on a common tree), and to move the fill buffer words and the
+port registers nearer their pins. Routing, the FF corner after the tree and the top's sign-off were not
+checked in this run.

@@ -42,7 +42,7 @@ mbist, 1 in shift), and the flow's constraints keep the func constant through ev
 ``scan_en`` set free for its buffer tree. A constant net carries no slew in the timing engine, so the
 placement repair, the routed repair and the last repair never saw it, and ``report_check_types`` in the
 flow's reports listed no violation. The sign-off reads slew without the constants, which is why the
-same pins fail in every mode. No late repair made the net: the driver and its loads are synthesis's,
+same pins fail in every mode. No late repair made the net. The driver and its loads are synthesis's,
 placed near the three register groups they serve.
 
 The eight-thread build of commit 042e7b6 in ``build/h_slew`` has the same net, but there the routed
