@@ -2,7 +2,7 @@
 exception-proofs: proofs of two timing exceptions
 ==================================================
 
-Two timing exceptions inside one clock rest on a claim about the netlist, so each has a proof on the
+Two timing exceptions inside one clock rest on a claim about the netlist, and each has a proof on the
 routed netlist, run by Yosys from ``tools/checks.mk``:
 
 - The partition's reset multicycle path (``constraints/l1d_part.sdc``, section RESET) lets the setup

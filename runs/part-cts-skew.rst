@@ -126,8 +126,8 @@ Not checked
 ===========
 
 - Sign-off was run only for power, IR drop, slack and clocks on this layout. DRC, LVS, equivalence,
-  electrical, the benches and the record were not run on it, so part-route-3 stays the signed-off
-  layout until a whole run is made.
+  electrical, the benches and the record were not run on it. Part-route-3 therefore stays the
+  signed-off layout until a whole run is made.
 - The SRAM clock pins spread a little more. The latest, 394 ps at SS, is a macro whose copied leaf is a
   BUFx2 cell, which this change does not alter.
 - The top was not rebuilt against this partition's views, so the top's clock tree check and flat timing

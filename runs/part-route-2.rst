@@ -10,8 +10,8 @@ Cause
 =====
 
 The SDC gave every data input a minimum input delay of 0 against the mean clock arrival. That claims the
-top's launching register could change the pin at the clock edge itself, so each boundary register needed
-about 40 ps of hold buffers at FF. The same buffers take about twice as long at SS, inside the 250 ps that
+top's launching register could change the pin at the clock edge itself, and each boundary register therefore
+needed about 40 ps of hold buffers at FF. The same buffers take about twice as long at SS, inside the 250 ps that
 the 650 ps input budget leaves the partition. Sign-off also counts the budget from a register about 6 ps
 later at SS than the flow's (see below), which took the last of the setup margin.
 
@@ -78,7 +78,7 @@ The port budgets count from one register's clock pin, the one nearest the mean a
 the slow and fast corners in one session and takes the register nearest both means at once
 (``cmd_ld_q[0]``, 322.1 ps late at SS), while sign-off loads one corner a session and takes the nearest at
 that corner (``u_psq.g_entry[6].select[3]`` at SS, 328.2 ps; ``u_psq.merge_data[371]`` at FF). One SDC in a
-two-corner session cannot name a different register for each corner, so the flow keeps 15 ps of setup in
+two-corner session cannot name a different register for each corner, and the flow therefore keeps 15 ps of setup in
 hand on the extracted routes instead. With the hold buffers gone from the data ports, that margin now
 covers the difference.
 

@@ -13,7 +13,7 @@ It rebuilt both levels from the RTL to GDS and their hand-off views in about fiv
 sign-off command on the partition (27 minutes, four jobs) and on the top (132 minutes, eight jobs). The
 routed DEFs have the sha256 prefixes 62a8d943fd54 (``l1d_part``) and 558a1c1bd53b (``l1d_top``), the
 same as the layouts built in the working tree from the same inputs. Both runs wrote their rows into
-``runs/signoff.csv``. The top failed, so make stopped before the floorplan, own and flat timing checks.
+``runs/signoff.csv``. Make stopped before the floorplan, own and flat timing checks because the top failed.
 We ran them on the same build with the Makefile of f569666:
 
 .. code-block:: text

@@ -19,7 +19,7 @@ ports. Placed WNS went from -198 ps to +20.3 ps, TNS to 0.
 Clock tree
 ==========
 
-The partitions' registers sit about 310 ps behind their clock pins at SS, so the builder clocks the
+Because the partitions' registers sit about 310 ps behind their clock pins at SS, the builder clocks the
 top's registers late to meet them. Their mean latency was 707 ps, and the 5% derates cost about 100 ps
 on every path between branches. Built without the partitions, the top's own tree reached its registers
 at 468 to 571 ps with RVT buffers and at 331 to 432 ps with SLVT buffers. With SLVT buffers and the
