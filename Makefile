@@ -28,7 +28,9 @@ TOP_FLOW_SDC := constraints/l1d_top_func.sdc
 
 # PARTITION VIEWS
 # The top is built against the views of the routed partition once its routing exists, and against
-# an abstract of the placed partition before that.
+# an abstract of the placed partition before that. The choice is made when make reads this file, so
+# the targets that route the top from a clean checkout (gds-top, handoff, signoff) route the
+# partition in a make of their own first.
 PART_BUILD := build/l1d_part
 PART_VIEWS := $(if $(wildcard $(PART_BUILD)/6_final.def),$(PART_BUILD)/views,$(TOP_BUILD)/abstract)
 PART_LEF := $(PART_VIEWS)/l1d_part.lef
@@ -148,7 +150,11 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/eco.sha
 
 gds_INPUTS = $(TOP_BUILD)/final.odb $(PART_BUILD)/6_final.gds flow/top/gds.tcl flow/top/gds_merge.py
 gds_SETTINGS = $(layout_settings)
-gds-top: $(TOP_BUILD)/final.gds
+# Like make signoff and make handoff, the routed top routes the partition in a make of its own first,
+# since a make that starts without the partition's routing builds the top against its placed abstract.
+gds-top:
+	$(MAKE) --no-print-directory gds-part views-part
+	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.def $(PART_BUILD)/6_final.gds
 
