@@ -95,7 +95,7 @@ Closed:
   clean checkout (runs/top-setup.rst, runs/release-signoff.rst).
 - Hand-off views of both levels, the integration notes, the pin order table with its check, and scan,
   MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst).
-- CI passes from a clean clone with an empty HOME at commit 071ea6d (22 steps in 26 minutes).
+- CI passes from a clean clone with an empty HOME at commit c23fd3c (22 steps in 23 minutes).
 
 Open (each in `signoff/pending` where it is a check):
 
