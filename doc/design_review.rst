@@ -239,10 +239,12 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
        bump over a partition carries spread along them at 0.25 ohm per um.
      - high
      - The grid is derived from the current budget (specification, Power and IR drop): M8 and M9 filled
-       with 2.0 um straps of both rails every 6 um, M7 twice as dense over the partitions, M6 over the tag
-       macros, and each bump fed over its 16 um pad.
-     - sign-off ir and check_ir_share on top-grid and release-signoff
-     - fails: 4.53% on VDD at sign-off (f569666), drawn at the partitions' centre lines; open
+       with 2.0 um straps of both rails every 6 um, M6 over the tag macros, and each bump fed over its
+       16 um pad. The third grid puts an M7 pair on each partition's centre line, where the sign-off
+       draws the partition's current, denser M7 pairs beside it and V6 and V8 arrays at the densest legal
+       cut pitch.
+     - sign-off ir and check_ir_share on top-grid and run3-signoff
+     - fails: 4.53% on VDD at sign-off (f569666) on the second grid; third grid in run3-signoff
    * - C2
      - The partition's timing view charged the top for the reset bypass cone, which the partition's
        constraints give a second cycle, as a one-cycle setup of 142 to 198 ps at ``rst_n``, so the core

@@ -913,33 +913,31 @@ the top's 11.2 mV, so each rail needs a sheet of at most 1.2 ohm per square on e
      - Joins
    * - M9 (vertical), M8 (horizontal)
      - 2.0 um (the widest allowed), VDD and VSS alternating 1.0 um apart, one pair every 6 um
-     - M8 to M9 at every crossing, cuts at 0.3 um
+     - M8 to M9 at every crossing, cuts at 0.114 um (272 a crossing)
    * - M7 (vertical)
-     - 0.544 um pairs every 10.8 um over the spine, every 5.4 um over the partitions
-     - M7 to M8 at every crossing, M6 to M7 with cuts at 0.34 by 0.08 um
+     - 0.544 um pairs every 10.8 um over the spine; over each partition a pair 0.096 um apart
+       flanking its centre line, pairs every 1.35 um within 5.4 um of that line, every 2.7 um beyond
+     - M7 to M8 at every crossing, M6 to M7 with cuts at 0.078 um (28 a joint)
    * - M6, M5, M2, M1
      - as in the partition (M6 0.288 um and M5 0.12 um pairs every 5.4 um, rails on M1 and M2)
      - M6 straps at 2.7 um over the tag macros, M5 at 2.16 um onto their M4 pins
 
-Each partition's 22 VDD and 22 VSS pins on M6 cross 44 M7 straps of their rail, so 968 joints share its
-174 mA, 0.18 mA each. Each M7 run between two M8 straps of its rail is 6 um long and carries about one
-joint's current, so M7 adds well under a millivolt. The bump's pad is taken as a 16 um square over the
-M9 straps. It feeds every strap of its rail that lies wholly under it, two or three of them, at points
-2 um apart (``scripts/bump_sources.py`` writes them for the sign-off).
+A partition's 22 VDD and 22 VSS pins are M6 straps across its whole width. The sign-off draws the
+partition's current (174 mA) at the middle of each pin shape, so all of it enters on the partition's
+vertical centre line, and the grid is designed for that. The pair of M7 straps on that line puts a via
+array of each net 0.32 um from every point where current is drawn, and the denser pairs beside it give
+each point further paths over short M6 runs. Most of the M7 over a partition is left to the top's
+signals, which use about 20 mm of it. The bump's pad is taken as a 16 um square over the M9 straps. It
+feeds every strap of its rail that lies wholly under it, two or three of them, at points 2 um apart
+(``scripts/bump_sources.py`` writes them for the sign-off).
 
-We estimated the drop with OpenROAD's grid analysis, the resistances that sign-off uses and the
-instance power of the last sign-off run. The placed top gave 1.23% on VDD and 1.35% on VSS, worst at the
-tag macros and at ``u_part2``. Without the M6 straps over the tag macros the tags read 1.51%, and with the
-M7 straps at 10.8 um over the partitions as well 1.50%. The routed top with its bump points from
-``scripts/bump_sources.py`` gave 1.36% on VDD (clock leaf buffers on the south edge) and 1.35% on VSS.
-
-The sign-off of the top built from f569666 read 4.53% on VDD and 3.96% on VSS, worst at the partitions'
-centres. Our estimate spreads a partition's current over its pin shapes, as the sharing among 968
-joints above assumes, while the sign-off draws it at one node on each M6 supply strap, on the
-partition's centre line. Each strap's share, up to 11.8 mA, then reaches that node through 1.8 to 3.6 um
-of 0.288 um M6 and the two nearest M6-M7 joints, which lose most of the 31.7 mV. The spine reads 1.50%
-in the sign-off. The grid must therefore also place M7 joints on each partition's centre line, and the
-partition's supply straps must be wider (runs/top-grid.rst). Until then the top's IR drop is open.
+The first grid dropped 18.1% and the second 4.53%, the second almost all in the M6 runs and the few V6
+cuts between the centre line and M7 straps 1.8 to 3.6 um away (runs/top-grid.rst). The third grid,
+estimated on the release layout with the sign-off's method, reads 1.57% on VDD and 1.95% on VSS. The
+rest is the spreading from the nearest bumps through M9, M8 and M7 to the centre line. M8 and M9 are
+filled with the widest straps that the rules allow, so more copper there is not available, and M8
+aligned to the partition's pins traded the M7 runs for lateral M8 at no net gain. The spine holds 1.40%.
+The top's IR drop stays open until the sign-off reads the third grid (runs/top-grid.rst).
 
 Sizing
 ======

@@ -167,3 +167,98 @@ before a whole run, since the layout tool's estimate does not model the partitio
 The spine, at 1.50% in the sign-off and 1.70% in the estimate, has little margin left, and the
 hot spot near (146, 244 to 267) um, where the clock tree's upper buffers sit, needs its own look in the
 same round.
+
+Third grid
+==========
+
+The sign-off's analysis treats a partition as one instance node tied to the middle of each of its pin
+shapes. For ``l1d_part`` those are the 22 VDD and 22 VSS straps on M6, which span the block, so every
+node of both nets lies on the partition's vertical centre line (x = 130.209 um for ``u_part0`` and
+``u_part1``, 380.577 um for ``u_part2`` and ``u_part3``). The partition's own limits keep its supply on
+M6, so its pins cannot move to M7. Wider partition straps (M6 allows 0.64 um) would change the
+signed-off partition and were not tried. The third grid changes the top only:
+
+- A VDD and a VSS strap of M7 (0.544 um, 0.096 um apart) flank each centre line, so that the via
+  arrays onto both nets' pins sit 0.32 um from every node and their nearest cuts 0.06 um.
+- More pairs follow every 1.35 um within 5.4 um of the line and every 2.7 um beyond it, in place of one
+  pair every 5.4 um. Pairs every 1.35 um over the whole partition overflowed global routing (6,432 tracks,
+  -360.6 ps at global route), because the top routes about 20 mm of M7 over the partitions.
+- V6 arrays at a cut pitch of 0.078 um both ways (45 nm spacing, 11 nm enclosure) put 28 cuts in each
+  joint of a 0.288 um M6 strap and a 0.544 um M7 strap, where the pitch of 0.34 by 0.08 um gave 6. V8
+  arrays at 0.114 um put 272 cuts under each crossing of 2 um M8 and M9 straps, where 0.3 um gave 49.
+- The grid script stops the layout when no strap of either net lies within 0.1 um of a partition's
+  centre line. It did so with the pairs moved by 0.5 um.
+
+The kit's deck ran on three windows of the routed top with these arrays (over ``u_part0``'s centre
+line, in the spine and under a bump) and found only the stock markers that the sign-off does not judge.
+
+Candidates
+----------
+
+Each candidate was judged with OpenROAD's grid analysis on the release's routed top, whose supply
+wiring the layout tool rebuilt from the candidate's grid script, with the instance power and bump points
+of the release's sign-off run and each partition drawn as one instance, as the sign-off does. On the
+second grid this gave the sign-off's 4.53% and 31.7 mV exactly. The scripts for these runs are working
+scripts and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Worst point
+   * - second grid (release)
+     - 4.53%
+     - not run
+     - ``u_part0`` 31.7 mV
+   * - dense V6 arrays (three rows) alone
+     - 4.10%
+     - not run
+     - ``u_part0``
+   * - pair on each centre line, pairs every 2.7 um, V6 three rows
+     - 2.10%
+     - not run
+     - ``u_part0`` 14.7 mV
+   * - as above, pairs every 5.4 um
+     - 2.29%
+     - not run
+     - ``u_part0``
+   * - pairs of 0.624 um straps, whose arrays sit 0.36 um from the line
+     - 2.24%
+     - not run
+     - ``u_part0``
+   * - pairs every 2.7 um, V6 four rows, V8 at 0.114 um
+     - 1.77%
+     - not run
+     - ``u_part0`` 12.4 mV
+   * - as above, M8 of 1.0 um straps every 4 um
+     - 2.02%
+     - not run
+     - ``u_part0``
+   * - as above, pairs every 1.35 um over the whole partition
+     - 1.52%
+     - 1.88%
+     - ``u_part2`` 13.2 mV (VSS), routing overflows
+   * - pairs every 1.35 um within 5.4 um of the line (chosen)
+     - 1.57%
+     - 1.95%
+     - ``u_part2`` 13.6 mV (VSS), ``u_part0`` 11.0 mV (VDD)
+   * - chosen, with M8 over each partition in 1.7 um straps every 5.4 um, each pin's middle 0.31 um
+       beyond the edge of an M8 strap of its net
+     - 1.64%
+     - 1.85%
+     - ``u_part2`` 13.0 mV (VSS)
+
+Setting the resistance of some layers to nearly zero showed what limits the rest. On the pairs every
+1.35 um, VSS fell from 1.88% to 0.58% with M7 and V7 near zero and to 0.54% with M8, V8 and M9 near zero.
+Each node's current runs up to 3 um along M7 to the nearest M8 strap of its net, and the M8 and M9
+mesh, already filled with the widest straps that the rules allow, must carry the partition's 174 mA
+from the nearest bumps of the checkerboard to the centre line. The M8 straps aligned to the partition's
+pins shortened the M7 runs but took away lateral M8, and they gained 0.1% on VSS and lost 0.07% on VDD,
+so they were not kept. The spine stays at 9.8 mV (1.40%) on VDD at ``clkbuf_10_3_0_clk`` and 9.1 mV on
+VSS at ``clkbuf_8_0_0_clk`` (127.4, 7.6) um.
+
+The top was rebuilt with the chosen grid and the release's partition (layout identical to the
+release's), and it met setup at +13.0 ps and hold at +10.3 ps after its last repair, with no router
+violation.
