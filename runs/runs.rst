@@ -231,3 +231,23 @@ stands beside this table.
      - 0
      - 6,284 and 10,569
      - f569666
+   * - ``top-grid-3``
+     - l1d_top
+     - routed, last repair
+     - +13.0
+     - 0
+     - +10.3
+     - 11 tracks
+     - 0
+     - 133,880 with macros
+     - 83f969c
+   * - ``run3-signoff``
+     - l1d_part, l1d_top
+     - routed, sign-off
+     - +47.2, +10.8
+     - 0
+     - +6.3, +9.8
+     - n/a
+     - 0
+     - 6,284 and 10,645
+     - 8ff54a8
