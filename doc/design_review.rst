@@ -244,7 +244,8 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
        draws the partition's current, denser M7 pairs beside it and V6 and V8 arrays at the densest legal
        cut pitch.
      - sign-off ir and check_ir_share on top-grid and run3-signoff
-     - fails: 4.53% on VDD at sign-off (f569666) on the second grid; third grid in run3-signoff
+     - fails: 4.53% on VDD on the second grid (f569666); 1.57% on VDD and 1.95% on VSS on the third
+       (run3-signoff, 8ff54a8); open after three grids
    * - C2
      - The partition's timing view charged the top for the reset bypass cone, which the partition's
        constraints give a second cycle, as a one-cycle setup of 142 to 198 ps at ``rst_n``, so the core

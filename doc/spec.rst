@@ -937,7 +937,8 @@ estimated on the release layout with the sign-off's method, reads 1.57% on VDD a
 rest is the spreading from the nearest bumps through M9, M8 and M7 to the centre line. M8 and M9 are
 filled with the widest straps that the rules allow, so more copper there is not available, and M8
 aligned to the partition's pins traded the M7 runs for lateral M8 at no net gain. The spine holds 1.40%.
-The top's IR drop stays open until the sign-off reads the third grid (runs/top-grid.rst).
+The sign-off of the third grid read 1.57% on VDD and 1.95% on VSS (run3-signoff), so the top's IR drop
+and the sum of both levels (2.56%) stay open after three grids (runs/top-grid.rst).
 
 Sizing
 ======

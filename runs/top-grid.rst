@@ -262,3 +262,44 @@ VSS at ``clkbuf_8_0_0_clk`` (127.4, 7.6) um.
 The top was rebuilt with the chosen grid and the release's partition (layout identical to the
 release's), and it met setup at +13.0 ps and hold at +10.3 ps after its last repair, with no router
 violation.
+
+Sign-off of the third grid
+--------------------------
+
+The whole sign-off from a clean checkout of commit 8ff54a8 (run ``run3-signoff``) read the estimate
+within 0.01%:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 5706 s
+           pass drop/VDD: 1.5746 % (at most 1.6), 11 mV at u_part0 (130.209, 437.885)
+           fail drop/VSS: 1.9454 % (at most 1.6), 13.6 mV at u_part2 (380.577, 440.201)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst point
+   * - first (b2bd4c5)
+     - 18.10%
+     - 17.28%
+     - ``u_part0``, 127 mV
+   * - second (f569666, release-signoff)
+     - 4.53%
+     - 3.96%
+     - ``u_part0``, 31.7 mV
+   * - third (8ff54a8, run3-signoff)
+     - 1.57%
+     - 1.95%
+     - ``u_part2`` on VSS, 13.6 mV
+
+VDD now passes and VSS misses by 2.4 mV. Three grids have missed 1.6%, so the item stays in
+``signoff/pending`` with this figure and its limit, the spreading from the nearest bumps to the
+partition's centre line described above. The share-out check reads 2.56% against 2.4%.
+
+The same run found the top's clock skew at SS over the specification's bounds in the own clock tree
+check (51.9 ps over all registers and 38.6 ps over ungated ones, against 41.4 and 33.7 ps on the release's
+layout). The new grid gave the top a different placement and tree, and the release had kept only 1.3 ps
+of the ungated bound. The cause has not been traced, and the item is listed in ``signoff/pending``.
