@@ -11,8 +11,8 @@ correction, merge and the pending-store queue, and is hardened once and placed f
 
 ![Routed top: the four partitions in the corners, the tag macros and the top's logic in the spine](doc/images/l1d_top.png)
 
-The picture is the routed top of release 1.0 (commit f569666), drawn by `scripts/picture_top.tcl`
-(`make picture-top`) with the M8 and M9 supply mesh hidden.
+The picture is the routed top of commit 8ff54a8 (run run3-signoff, third power grid), drawn by
+`scripts/picture_top.tcl` (`make picture-top`) with the M8 and M9 supply mesh hidden.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -22,35 +22,37 @@ the notes for the chip's integration in [doc/integration.rst](doc/integration.rs
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit f569666 (run release-signoff, with
-`--record`), unless a row names another run. **The design is not signed off**: the partition passes, and
-the top passes every check but its static IR drop. Figures through the SRAM macros rest on their
+The figures come from `make signoff` on a clean checkout of commit 8ff54a8 (run run3-signoff, with
+`--record`), unless a row names another run. **The design is not signed off**: the partition passes, the
+top passes every check but its static IR drop on VSS (SIGNOFF OPEN), and the own clock tree check of the
+top fails at SS. Figures through the SRAM macros rest on their
 typical-only timing views and are estimates. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks), and with `--release` (29 checks, record within 2%) | release-signoff | f569666 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 of 29 checks pass, IR drop fails | release-signoff | f569666 |
-| Core clock, partition, every mode, SS to FF | 900 ps | setup +47.2 ps at SS, hold +6.3 ps at FF | release-signoff | f569666 |
-| Core clock, top, every mode, SS to FF | 900 ps | setup +2.9 ps at SS, hold +9.0 ps at FF (sign-off); flow +12.4 ps and +9.6 ps | release-signoff | f569666 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks); with `--release` at f569666 (29 checks, record within 2%) | run3-signoff, release-signoff | 8ff54a8, f569666 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open (VSS) | run3-signoff | 8ff54a8 |
+| Core clock, partition, every mode, SS to FF | 900 ps | setup +47.2 ps at SS, hold +6.3 ps at FF | run3-signoff | 8ff54a8 |
+| Core clock, top, every mode, SS to FF | 900 ps | setup +10.8 ps at SS, hold +9.8 ps at FF (sign-off); flow +13.0 ps and +10.3 ps | run3-signoff | 8ff54a8 |
 | Core clock, top, placed at SS | within about 5% (-45 ps) | WNS -12.4 ps (one end) | top-setup | f569666 |
-| Flat timing across the hierarchy, every mode | 900 ps (shift 10 ns) | setup +3.6 ps at SS and +198.9 ps at FF, hold +21.3 ps at SS and +9.4 ps at FF, with the flat script of 9b7f208 (-40.7 ps before its mend) | release-signoff | f569666 |
-| Fabric and TAP clocks | 2.5 ns, 10 ns | met at both levels in every mode | release-signoff | f569666 |
-| Loads and stores per 1000 cycles | at least 1980 and 990 | 2000 and 1000 (`+test=throughput`) | bench in sign-off | f569666 |
-| Load latency | at most 7 cycles | 6, or 7 after one lost arbitration (bench assertion) | bench in sign-off | f569666 |
-| Mutants caught | at least 85% | partition 96.7%, top 100% | sign-off | f569666 |
-| Coverage of lines and branches | at least 90% | partition 100% and 98.9%, top 99.2% and 96.4% | sign-off | f569666 |
-| Clock skew, ungated registers | at most 35 ps | partition 14.8 ps at SS and 17.3 ps at FF, top 33.7 and 30.8 ps | release-signoff (own checks) | f569666 |
-| Top die | square | 510.708 x 510.708 um (260,823 um2, goal at most 261,000) | release-signoff | f569666 |
-| Partition outline | 2:1 at 62% | 240.35 x 121.50 um (29,203 um2, goal at most 29,500) | release-signoff | f569666 |
-| SLVT share of cells | at most 25% | partition 0.00%, top 15.70% | release-signoff (own checks) | f569666 |
-| Hold buffers | under 7% of cell area | partition 3.29%, top 4.44% | release-signoff (own checks) | f569666 |
-| Scan chains | 40, lengths within 2% | 40 chains of 783 to 785 flops (0.26% apart), all shift with 0 wrong bits | release-signoff, routed-scan-mbist | f569666 |
-| MBIST | all 96 macros through the TAP | all pass in 2,566 clk cycles; stuck cells set exactly fail bits 53 and 93 | release-signoff, routed-scan-mbist | f569666 |
-| Static IR drop at the workload | 0.8% partition, 1.6% top, 2.4% together (3% at 1.25 times) | partition 0.61%; top 4.53% on VDD and 3.96% on VSS (open); together 5.14% (open) | release-signoff | f569666 |
-| Routing layers | top M1 to M7, partition M1 to M6 | top M2 to M7, partition M2 to M6, no router violations, DRC and LVS pass | release-signoff | f569666 |
-| Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | release-signoff | f569666 |
-| Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | sign-off | f569666 |
+| Flat timing across the hierarchy, every mode | 900 ps (shift 10 ns) | setup +9.9 ps at SS and +204.7 ps at FF, hold +21.3 ps at SS and +9.7 ps at FF | run3-signoff | 8ff54a8 |
+| Fabric and TAP clocks | 2.5 ns, 10 ns | met at both levels in every mode | run3-signoff | 8ff54a8 |
+| Loads and stores per 1000 cycles | at least 1980 and 990 | 2000 and 1000 (`+test=throughput`) | bench in sign-off | 8ff54a8 |
+| Load latency | at most 7 cycles | 6, or 7 after one lost arbitration (bench assertion) | bench in sign-off | 8ff54a8 |
+| Mutants caught | at least 85% | partition 96.7%, top 100% | run3-signoff | 8ff54a8 |
+| Coverage of lines and branches | at least 90% | partition 100% and 98.9%, top 99.2% and 96.4% | run3-signoff | 8ff54a8 |
+| Clock skew, ungated registers | at most 35 ps | partition 14.8 ps at SS and 17.3 ps at FF; top 38.6 ps at SS (open) and 26.1 ps at FF | run3-signoff (own checks) | 8ff54a8 |
+| Clock skew, all registers | at most 50 ps | partition 20.6 ps at SS; top 51.9 ps at SS (open) and 27.9 ps at FF | run3-signoff (own checks) | 8ff54a8 |
+| Top die | square | 510.708 x 510.708 um (260,823 um2, goal at most 261,000) | run3-signoff | 8ff54a8 |
+| Partition outline | 2:1 at 62% | 240.35 x 121.50 um (29,203 um2, goal at most 29,500) | run3-signoff | 8ff54a8 |
+| SLVT share of cells | at most 25% | partition 0.00%, top 19.58% | run3-signoff (own checks) | 8ff54a8 |
+| Hold buffers | under 7% of cell area | partition 3.29%, top 4.16% | run3-signoff (own checks) | 8ff54a8 |
+| Scan chains | 40, lengths within 2% | 40 chains of 783 to 785 flops (0.26% apart), all shift with 0 wrong bits | run3-signoff | 8ff54a8 |
+| MBIST | all 96 macros through the TAP | all pass in 2,566 clk cycles; stuck cells set exactly fail bits 53 and 93 | run3-signoff | 8ff54a8 |
+| Static IR drop at the workload | 0.8% partition, 1.6% top, 2.4% together (3% at 1.25 times) | partition 0.61%; top 1.57% on VDD and 1.95% on VSS (open, third grid); together 2.56% (open) | run3-signoff | 8ff54a8 |
+| Routing layers | top M1 to M7, partition M1 to M6 | top M2 to M7, partition M2 to M6, no router violations, DRC and LVS pass | run3-signoff | 8ff54a8 |
+| Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | run3-signoff | 8ff54a8 |
+| Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | sign-off | 8ff54a8 |
 
 ## Release 1.0
 
@@ -71,8 +73,8 @@ figures:
 
 Later commits add the top's LEF and Liberty views and their check, the pin order table and its check,
 the MBIST run-time measurement, the floorplan checks in `make signoff`, the flat timing mend, and the
-documents. None of them changes the RTL, the constraints or the layout scripts, so the layouts of
-f569666 stand.
+documents. From 83f969c on, the top has its third power grid, so its layout differs from the release's
+(run run3-signoff above); the partition's layout is unchanged.
 
 `make handoff` builds, for both levels, the GDS (`build/l1d_part/6_final.gds`, `build/l1d_top/final.gds`),
 the LEF, the Liberty views at SS, TT and FF, the netlists with and without supply pins, the SPEF at each
@@ -83,27 +85,35 @@ level's Liberty against its routed layout. doc/integration.rst names every file.
 
 Closed:
 
-- The partition signs off from a clean checkout (SIGNOFF PASS, also with `--release`), with its clock
-  skew now 14.8 ps at SS and 17.3 ps at FF after the macro clock buffers moved off the register leaves'
-  branch nets (runs/part-cts-skew.rst).
+- The partition signs off from a clean checkout (SIGNOFF PASS, also with `--release` at f569666), with
+  its clock skew 14.8 ps at SS and 17.3 ps at FF (runs/part-cts-skew.rst).
 - The top passes every sign-off check but IR drop: timing in every mode at SS, TT and FF, DRC, LVS,
-  equivalence, electrical, clocks, crossings, bench, coverage and mutants (runs/excerpts/l1d_top-signoff.txt).
-- Slew: the scan_mode net that broke the limit is repaired, and the flow check fails on any slew or
-  capacitance violation at SS, TT or FF (runs/top-slew.rst).
+  equivalence, electrical, clocks, crossings, bench, coverage and mutants
+  (runs/excerpts/l1d_top-signoff-run3.txt). Flat timing across both levels passes.
+- Static IR drop on VDD: 1.57% on the third grid, which puts an M7 pair on each partition's centre line,
+  where the sign-off draws the partition's current (runs/top-grid.rst).
+- Slew: the flow check fails on any slew or capacitance violation at SS, TT or FF (runs/top-slew.rst).
 - Setup with margin and repeatable runs: every layout step of the top runs on eight threads, the
   partition on four (eight for the router). The flow gives the same layout in the working tree and in a
-  clean checkout (runs/top-setup.rst, runs/release-signoff.rst).
+  clean checkout (runs/top-setup.rst, runs/run3-signoff.rst).
 - Hand-off views of both levels, the integration notes, the pin order table with its check, and scan,
-  MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst).
-- CI passes from a clean clone with an empty HOME at commit c23fd3c (22 steps in 23 minutes).
+  MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst, runs/run3-signoff.rst).
+- CI passes from a clean clone with an empty HOME at commit 3fbd79f (22 steps).
 
-Open (each in `signoff/pending` where it is a check):
+Open (each in `signoff/pending`):
 
-- The top's static IR drop and the share-out check, as above.
-- The layout tool's grid analysis, which gave the estimates in runs/top-grid.rst, spreads a partition's
-  current over its pins and so missed the sign-off's figure. Its script is not in the repository.
+- The top's static IR drop on VSS, 1.95% against 1.6% at `u_part2`, and the share-out check of both
+  levels, 2.56% against 2.4%. Three grids have missed (18.1%, 4.53%, 1.95%). What limits the rest is the
+  M7 run from each point where the partition's current is drawn to the nearest M8 strap, and the
+  spreading from the nearest bumps of the 50 um checkerboard through M9 and M8, which are filled with
+  the widest straps that the rules allow (runs/top-grid.rst, specification Power and IR drop).
+- The top's `clk` skew at SS in the own clock tree check, 51.9 ps over all registers and 38.6 ps over
+  ungated ones against 50 and 35 ps. The release's layout read 41.4 and 33.7 ps. The third grid changed
+  the top's placement, tree and routing, and the cause has not been traced.
+- The grid estimates in runs/top-grid.rst were made with working scripts that are not in the repository.
 - scan_mode is freed for the repairs in three layout scripts rather than once where the constraints are
-  read, and the grid script's strap offset expression is not honoured by the grid generator.
+  read, and the grid script's offset for the M8 and M9 mesh is not honoured the same way by the layout
+  tool as by OpenROAD.
 - The flow check reads `set_case_analysis` only from the SDC file itself, and applies no OCV derate to
   slew.
 
