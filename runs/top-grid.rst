@@ -267,13 +267,15 @@ Sign-off of the third grid
 --------------------------
 
 The whole sign-off from a clean checkout of commit 8ff54a8 (run ``run3-signoff``) read the estimate
-within 0.01%:
+within 0.01%. Its report prints the failing item:
 
 .. code-block:: text
 
    OPEN  ir           1 of 2 items passed, 5706 s
-           pass drop/VDD: 1.5746 % (at most 1.6), 11 mV at u_part0 (130.209, 437.885)
            fail drop/VSS: 1.9454 % (at most 1.6), 13.6 mV at u_part2 (380.577, 440.201)
+
+The passing item, in the run's report.json, reads 1.5746% (11 mV) on VDD at ``u_part0``
+(130.209, 437.885) um.
 
 .. list-table::
    :header-rows: 1

@@ -98,7 +98,9 @@ Closed:
   clean checkout (runs/top-setup.rst, runs/run3-signoff.rst).
 - Hand-off views of both levels, the integration notes, the pin order table with its check, and scan,
   MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst, runs/run3-signoff.rst).
-- CI passes from a clean clone with an empty HOME at commit 3fbd79f (22 steps).
+- CI passes from a clean clone with an empty HOME at commit 3fbd79f (22 steps). The later commits change
+  only documents, run records and `signoff/pending`; a run at 8aeed9a failed one step on a full disk of
+  this machine, and its rerun was stopped before it finished.
 
 Open (each in `signoff/pending`):
 
