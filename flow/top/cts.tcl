@@ -17,6 +17,19 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# CLOCK GATES
+# The row clock gates come from the RTL as RVT cells; the tree is built of SLVT buffers. At SS the RVT
+# gate is slower against the buffers than at FF, so branches behind gates balanced at one corner are
+# late at the other. The SLVT gate of the same footprint and pins keeps the whole clock path on one
+# threshold.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  replace_cell [$inst getName] ICGx1_ASAP7_75t_SL
+  incr gates
+}
+puts "CLOCK GATES $gates row clock gates on SLVT"
+
 # CLOCK TREES
 # The partitions stay on the tree, which counts the latency of their views' own trees, so that their
 # registers and the top's take the same edge. SLVT buffers take the registers' latency from about 670
