@@ -177,6 +177,53 @@ if {$level eq "top"} {
   }
 }
 
+# LEAVES
+# With CLOCK_LEAVES set to a folder, each net that drives register clock pins gets a row in the file
+# LEVEL_CORNER.txt there: its driver and place, whether a clock gate lies above it, the cells between it
+# and the clock port, and its registers' count, earliest and latest arrival and the name of the latest.
+# The rows report and judge nothing.
+set leaf_file ""
+if {[info exists ::env(CLOCK_LEAVES)] && $::env(CLOCK_LEAVES) ne ""} {
+  file mkdir $::env(CLOCK_LEAVES)
+  set leaf_file [open [file join $::env(CLOCK_LEAVES) ${level}_$corner.txt] w]
+  puts $leaf_file "# clock net driver cell x_um y_um gated depth registers earliest_ps latest_ps latest_register"
+}
+
+# The driving instance of a net, or an empty string at a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc write_leaves {file clock_name leaves} {
+  set block [ord::get_db_block]
+  foreach net_name [lsort [dict keys $leaves]] {
+    set net [$block findNet $net_name]
+    set registers [lsort -real -index 0 [dict get $leaves $net_name]]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "check_clock_tree: clock net $net_name has no driver"
+    }
+    set depth 0
+    set cell $driver
+    while {$cell ne ""} {
+      incr depth
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set cell [net_driver [$input getNet]]
+    }
+    lassign [$driver getLocation] x y
+    set units [[$block getTech] getDbUnitsPerMicron]
+    puts $file [format "%s %s %s %s %.1f %.1f %d %d %d %.1f %.1f %s" $clock_name $net_name [$driver getName] \
+      [[$driver getMaster] getName] [expr {double($x) / $units}] [expr {double($y) / $units}] [gated_net $net] \
+      $depth [llength $registers] [lindex $registers 0 0] [lindex $registers end 0] \
+      [[lindex $registers end 1] getName]]
+  }
+}
+
 # SINKS
 set failures 0
 set unclocked 0
@@ -184,6 +231,7 @@ foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set sinks {registers {} ungated {} macros {} partition_pins {} partition_registers {}}
   set named {}
+  set leaves {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -204,6 +252,7 @@ foreach clock [all_clocks] {
       if {![gated_net [$iterm getNet]]} {
         dict lappend sinks ungated $arrival
       }
+      dict lappend leaves [[$iterm getNet] getName] [list $arrival [$iterm getInst]]
     }
   }
 
@@ -265,6 +314,12 @@ foreach clock [all_clocks] {
       puts [format "FAIL %s skew of %s registers %.1f ps, over %s ps" $clock_name $registers $skew $bound]
     }
   }
+  if {$leaf_file ne ""} {
+    write_leaves $leaf_file $clock_name $leaves
+  }
+}
+if {$leaf_file ne ""} {
+  close $leaf_file
 }
 if {$unclocked} {
   incr failures
