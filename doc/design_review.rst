@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases
 through it. Every finding below is fixed in the specification. Rows R1 to R15 come from that review,
 rows S1 to S6 from a second review of the plan's port rules, rows M1 to M5 from the counterexamples
-and decisions of the protocol models, and rows C1 to C4 from the closure of the layouts, where a finding
+and decisions of the protocol models, and rows C1 to C5 from the closure of the layouts, where a finding
 changed the design. The last columns name the testbench run (``+test=NAME``) or the
 script that covers the case. In the ``review`` run each row has its own case, selected with
 ``+case=`` and the row's ID, or for rows M1 to M5 the case name given in the row. The status is that
@@ -275,3 +275,13 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
        macros, so that the leaves keep the loads that the tree builder balanced.
      - clock-tree-part; part-cts-skew
      - passes (14.8 ps at SS, 17.3 ps at FF; partition SIGNOFF PASS at f569666)
+   * - C5
+     - On the third grid's layout the top's ``clk`` registers spread over 51.9 ps at SS (38.6 ps ungated)
+       against 50 and 35 ps, while FF passed. The row clock gates were RVT cells in a tree of SLVT
+       buffers, so the gated branches, balanced against the ungated ones, came 8 ps late at SS and 3 ps
+       early at FF.
+     - medium
+     - The top's clock tree script puts each row clock gate on the SLVT gate of the same footprint before
+       the tree is built.
+     - clock-tree-top; top-clock-skew
+     - passes on top-clock-skew (a198e54): 33.7 and 28.0 ps at SS, 32.2 and 32.2 ps at FF

@@ -654,6 +654,13 @@ builder times its wires by an estimate, and a clock gate in place of a buffer ad
 gated branch. The ungated registers are therefore held to 35 ps and all registers to 50 ps, on every
 clock of both levels.
 
+The clock gates of the RTL are RVT cells, and the trees are built of SLVT buffers. An RVT cell slows
+from FF to SS by more than the SLVT buffers, so a gated branch balanced against ungated ones at one
+corner is off at the other; at the top, with 521 row and word gates, that put the gated registers 8 ps
+late at SS and 3 ps early at FF (run record top-clock-skew). The top's flow therefore puts each of its
+clock gates on the SLVT gate of the same footprint and pins before its tree is built. The partition
+keeps its RVT gates, whose branches meet its bounds with room (14.8 ps ungated at SS).
+
 .. list-table:: Clock skew bounds
    :header-rows: 1
    :widths: 20 20 30 30

@@ -251,3 +251,13 @@ stands beside this table.
      - 0
      - 6,284 and 10,645
      - 8ff54a8
+   * - ``top-clock-skew``
+     - l1d_top
+     - routed, last repair
+     - +13.2
+     - 0
+     - +9.5
+     - 6 tracks
+     - 0
+     - 133,828 with macros
+     - a198e54
