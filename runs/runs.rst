@@ -261,3 +261,13 @@ stands beside this table.
      - 0
      - 133,828 with macros
      - a198e54
+   * - ``run4-signoff``
+     - l1d_part, l1d_top
+     - routed, sign-off
+     - +47.2, +18.4
+     - 0
+     - +6.3, +9.1
+     - n/a
+     - 0
+     - 6,284 and 10,593
+     - f37663f

@@ -26,16 +26,16 @@ l1d_top,bench_workload_fills_per_kcycle,62
 l1d_top,bench_workload_hit_percent,93
 l1d_top,bench_workload_loads_per_kcycle,1840
 l1d_top,bench_workload_stores_per_kcycle,940
-l1d_top,cell_area_um2,10645
+l1d_top,cell_area_um2,10592.9
 l1d_top,core_area_um2,192357
 l1d_top,die_area_um2,260823
 l1d_top,excepted_endpoints,18569
 l1d_top,exceptions,24
-l1d_top,hold_slack_ns,0.009769
+l1d_top,hold_slack_ns,0.009053
 l1d_top,max_delays_ns,13.4
 l1d_top,period_ns,0.9
-l1d_top,power_mw,581.708
-l1d_top,setup_slack_ns,0.010804
+l1d_top,power_mw,582.185
+l1d_top,setup_slack_ns,0.018422
 l1d_top,synth_cells,44376
 l1d_top,timed_endpoints,56304
-l1d_top,wire_length_um,1.13632e+06
+l1d_top,wire_length_um,1.13725e+06
