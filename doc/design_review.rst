@@ -245,7 +245,7 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
        cut pitch.
      - sign-off ir and check_ir_share on top-grid and run3-signoff
      - fails: 4.53% on VDD on the second grid (f569666); 1.57% on VDD and 1.95% on VSS on the third
-       (run3-signoff, 8ff54a8); open after three grids
+       (run3-signoff, 8ff54a8; the same in run4-signoff, f37663f); open after three grids
    * - C2
      - The partition's timing view charged the top for the reset bypass cone, which the partition's
        constraints give a second cycle, as a one-cycle setup of 142 to 198 ps at ``rst_n``, so the core
@@ -284,4 +284,5 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - The top's clock tree script puts each row clock gate on the SLVT gate of the same footprint before
        the tree is built.
      - clock-tree-top; top-clock-skew
-     - passes on top-clock-skew (a198e54): 33.7 and 28.0 ps at SS, 32.2 and 32.2 ps at FF
+     - passes: 33.7 and 28.0 ps at SS, 32.2 and 32.2 ps at FF (top-clock-skew at a198e54, and the whole
+       sign-off run4-signoff at f37663f)

@@ -11,7 +11,7 @@ correction, merge and the pending-store queue, and is hardened once and placed f
 
 ![Routed top: the four partitions in the corners, the tag macros and the top's logic in the spine](doc/images/l1d_top.png)
 
-The picture is the routed top of commit 8ff54a8 (run run3-signoff, third power grid), drawn by
+The picture is the routed top of commit f37663f (run run4-signoff, third power grid), drawn by
 `scripts/picture_top.tcl` (`make picture-top`) with the M8 and M9 supply mesh hidden.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
@@ -22,37 +22,37 @@ the notes for the chip's integration in [doc/integration.rst](doc/integration.rs
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit 8ff54a8 (run run3-signoff, with
-`--record`), unless a row names another run. **The design is not signed off**: the partition passes, the
-top passes every check but its static IR drop on VSS (SIGNOFF OPEN), and the own clock tree check of the
-top fails at SS. Figures through the SRAM macros rest on their
+The figures come from `make signoff` on a clean checkout of commit f37663f (run run4-signoff, with
+`--record`), unless a row names another run. **The design is not signed off**: the partition passes, and
+the top passes every check but its static IR drop on VSS (SIGNOFF OPEN), with the share-out check of
+both levels' drop that follows from it. Every other own check passes. Figures through the SRAM macros rest on their
 typical-only timing views and are estimates. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks); with `--release` at f569666 (29 checks, record within 2%) | run3-signoff, release-signoff | 8ff54a8, f569666 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open (VSS) | run3-signoff | 8ff54a8 |
-| Core clock, partition, every mode, SS to FF | 900 ps | setup +47.2 ps at SS, hold +6.3 ps at FF | run3-signoff | 8ff54a8 |
-| Core clock, top, every mode, SS to FF | 900 ps | setup +10.8 ps at SS, hold +9.8 ps at FF (sign-off); flow +13.0 ps and +10.3 ps | run3-signoff | 8ff54a8 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks); with `--release` at f569666 (29 checks, record within 2%) | run4-signoff, release-signoff | f37663f, f569666 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open (VSS) | run4-signoff | f37663f |
+| Core clock, partition, every mode, SS to FF | 900 ps | setup +47.2 ps at SS, hold +6.3 ps at FF | run4-signoff | f37663f |
+| Core clock, top, every mode, SS to FF | 900 ps | setup +18.4 ps at SS, hold +9.1 ps at FF (sign-off); flow +13.2 ps and +9.5 ps | run4-signoff | f37663f |
 | Core clock, top, placed at SS | within about 5% (-45 ps) | WNS -12.4 ps (one end) | top-setup | f569666 |
-| Flat timing across the hierarchy, every mode | 900 ps (shift 10 ns) | setup +9.9 ps at SS and +204.7 ps at FF, hold +21.3 ps at SS and +9.7 ps at FF | run3-signoff | 8ff54a8 |
-| Fabric and TAP clocks | 2.5 ns, 10 ns | met at both levels in every mode | run3-signoff | 8ff54a8 |
-| Loads and stores per 1000 cycles | at least 1980 and 990 | 2000 and 1000 (`+test=throughput`) | bench in sign-off | 8ff54a8 |
-| Load latency | at most 7 cycles | 6, or 7 after one lost arbitration (bench assertion) | bench in sign-off | 8ff54a8 |
-| Mutants caught | at least 85% | partition 96.7%, top 100% | run3-signoff | 8ff54a8 |
-| Coverage of lines and branches | at least 90% | partition 100% and 98.9%, top 99.2% and 96.4% | run3-signoff | 8ff54a8 |
-| Clock skew, ungated registers | at most 35 ps | partition 14.8 ps at SS and 17.3 ps at FF; top 38.6 ps at SS (open) and 26.1 ps at FF | run3-signoff (own checks) | 8ff54a8 |
-| Clock skew, all registers | at most 50 ps | partition 20.6 ps at SS; top 51.9 ps at SS (open) and 27.9 ps at FF | run3-signoff (own checks) | 8ff54a8 |
-| Top die | square | 510.708 x 510.708 um (260,823 um2, goal at most 261,000) | run3-signoff | 8ff54a8 |
-| Partition outline | 2:1 at 62% | 240.35 x 121.50 um (29,203 um2, goal at most 29,500) | run3-signoff | 8ff54a8 |
-| SLVT share of cells | at most 25% | partition 0.00%, top 19.58% | run3-signoff (own checks) | 8ff54a8 |
-| Hold buffers | under 7% of cell area | partition 3.29%, top 4.16% | run3-signoff (own checks) | 8ff54a8 |
-| Scan chains | 40, lengths within 2% | 40 chains of 783 to 785 flops (0.26% apart), all shift with 0 wrong bits | run3-signoff | 8ff54a8 |
-| MBIST | all 96 macros through the TAP | all pass in 2,566 clk cycles; stuck cells set exactly fail bits 53 and 93 | run3-signoff | 8ff54a8 |
-| Static IR drop at the workload | 0.8% partition, 1.6% top, 2.4% together (3% at 1.25 times) | partition 0.61%; top 1.57% on VDD and 1.95% on VSS (open, third grid); together 2.56% (open) | run3-signoff | 8ff54a8 |
-| Routing layers | top M1 to M7, partition M1 to M6 | top M2 to M7, partition M2 to M6, no router violations, DRC and LVS pass | run3-signoff | 8ff54a8 |
-| Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | run3-signoff | 8ff54a8 |
-| Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | sign-off | 8ff54a8 |
+| Flat timing across the hierarchy, every mode | 900 ps (shift 10 ns) | setup +14.7 ps at SS and +202.6 ps at FF, hold +21.3 ps at SS and +9.2 ps at FF | run4-signoff | f37663f |
+| Fabric and TAP clocks | 2.5 ns, 10 ns | met at both levels in every mode | run4-signoff | f37663f |
+| Loads and stores per 1000 cycles | at least 1980 and 990 | 2000 and 1000 (`+test=throughput`) | bench in sign-off | f37663f |
+| Load latency | at most 7 cycles | 6, or 7 after one lost arbitration (bench assertion) | bench in sign-off | f37663f |
+| Mutants caught | at least 85% | partition 96.7%, top 100% | run4-signoff | f37663f |
+| Coverage of lines and branches | at least 90% | partition 100% and 98.9%, top 99.2% and 96.4% | run4-signoff | f37663f |
+| Clock skew, ungated registers | at most 35 ps | partition 14.8 ps at SS and 17.3 ps at FF; top 28.0 ps at SS and 32.2 ps at FF | run4-signoff (own checks) | f37663f |
+| Clock skew, all registers | at most 50 ps | partition 20.6 ps at SS and 22.6 ps at FF; top 33.7 ps at SS and 32.2 ps at FF | run4-signoff (own checks) | f37663f |
+| Top die | square | 510.708 x 510.708 um (260,823 um2, goal at most 261,000) | run4-signoff | f37663f |
+| Partition outline | 2:1 at 62% | 240.35 x 121.50 um (29,203 um2, goal at most 29,500) | run4-signoff | f37663f |
+| SLVT share of cells | at most 25% | partition 0.00%, top 15.62% | run4-signoff (own checks) | f37663f |
+| Hold buffers | under 7% of cell area | partition 3.29%, top 3.91% | run4-signoff (own checks) | f37663f |
+| Scan chains | 40, lengths within 2% | 40 chains of 783 to 785 flops (0.26% apart), all shift with 0 wrong bits | run4-signoff | f37663f |
+| MBIST | all 96 macros through the TAP | all pass in 2,566 clk cycles; stuck cells set exactly fail bits 53 and 93 | run4-signoff | f37663f |
+| Static IR drop at the workload | 0.8% partition, 1.6% top, 2.4% together (3% at 1.25 times) | partition 0.61%; top 1.57% on VDD and 1.95% on VSS (open, third grid); together 2.56% (open) | run4-signoff | f37663f |
+| Routing layers | top M1 to M7, partition M1 to M6 | top M2 to M7, partition M2 to M6, no router violations, DRC and LVS pass | run4-signoff | f37663f |
+| Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | run4-signoff | f37663f |
+| Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | sign-off | f37663f |
 
 ## Release 1.0
 
@@ -73,8 +73,8 @@ figures:
 
 Later commits add the top's LEF and Liberty views and their check, the pin order table and its check,
 the MBIST run-time measurement, the floorplan checks in `make signoff`, the flat timing mend, and the
-documents. From 83f969c on, the top has its third power grid, so its layout differs from the release's
-(run run3-signoff above); the partition's layout is unchanged.
+documents. From 83f969c on, the top has its third power grid, and from a198e54 its row clock gates are SLVT cells,
+so its layout differs from the release's (run run4-signoff above); the partition's layout is unchanged.
 
 `make handoff` builds, for both levels, the GDS (`build/l1d_part/6_final.gds`, `build/l1d_top/final.gds`),
 the LEF, the Liberty views at SS, TT and FF, the netlists with and without supply pins, the SPEF at each
@@ -89,29 +89,35 @@ Closed:
   its clock skew 14.8 ps at SS and 17.3 ps at FF (runs/part-cts-skew.rst).
 - The top passes every sign-off check but IR drop: timing in every mode at SS, TT and FF, DRC, LVS,
   equivalence, electrical, clocks, crossings, bench, coverage and mutants
-  (runs/excerpts/l1d_top-signoff-run3.txt). Flat timing across both levels passes.
+  (runs/excerpts/l1d_top-signoff-run4.txt). Flat timing across both levels passes.
 - Static IR drop on VDD: 1.57% on the third grid, which puts an M7 pair on each partition's centre line,
   where the sign-off draws the partition's current (runs/top-grid.rst).
 - Slew: the flow check fails on any slew or capacitance violation at SS, TT or FF (runs/top-slew.rst).
 - Setup with margin and repeatable runs: every layout step of the top runs on eight threads, the
   partition on four (eight for the router). The flow gives the same layout in the working tree and in a
-  clean checkout (runs/top-setup.rst, runs/run3-signoff.rst).
+  clean checkout (runs/top-setup.rst, runs/run3-signoff.rst, runs/run4-signoff.rst).
 - Hand-off views of both levels, the integration notes, the pin order table with its check, and scan,
-  MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst, runs/run3-signoff.rst).
-- CI passes from a clean clone with an empty HOME at commit 3fbd79f (22 steps). The later commits change
-  only documents, run records and `signoff/pending`; a run at 8aeed9a failed one step on a full disk of
-  this machine, and its rerun was stopped before it finished.
+  MBIST and X checks on both routed netlists (runs/routed-scan-mbist.rst, runs/run4-signoff.rst).
+- Clock skew of the top: with its row clock gates on SLVT, the top's `clk` registers spread over 33.7 ps
+  (28.0 ps ungated) at SS and 32.2 ps at FF, against 50 and 35 ps; the RVT gates in the SLVT tree had
+  made the gated branches late at SS (51.9 and 38.6 ps on run3-signoff; runs/top-clock-skew.rst).
+- CI passes from a clean clone with an empty HOME at commit 53a91b0 (22 steps). The commits after it
+  change only documents, run records, `runs/signoff.csv`, the excerpts, the picture and
+  `signoff/pending`.
 
-Open (each in `signoff/pending`):
+Open (the first item in `signoff/pending`, the rest listed as known weaknesses):
 
 - The top's static IR drop on VSS, 1.95% against 1.6% at `u_part2`, and the share-out check of both
   levels, 2.56% against 2.4%. Three grids have missed (18.1%, 4.53%, 1.95%). What limits the rest is the
   M7 run from each point where the partition's current is drawn to the nearest M8 strap, and the
   spreading from the nearest bumps of the 50 um checkerboard through M9 and M8, which are filled with
   the widest straps that the rules allow (runs/top-grid.rst, specification Power and IR drop).
-- The top's `clk` skew at SS in the own clock tree check, 51.9 ps over all registers and 38.6 ps over
-  ungated ones against 50 and 35 ps. The release's layout read 41.4 and 33.7 ps. The third grid changed
-  the top's placement, tree and routing, and the cause has not been traced.
+- The sign-off's clock skew figure of the top, which has no bound, rose from 51.7 ps (run3-signoff) to
+  86.5 ps (run4-signoff); which clock pins it spans was not read, so the rise is not explained. The
+  partitions' clock pins now spread over 29.4 ps at SS (2.2 ps before); setup, hold and flat timing,
+  which time the partitions through their views, pass.
+- The top's ungated registers keep 2.8 ps of their 35 ps bound at FF; the error log's short clock
+  leaves are the early end at both corners.
 - The grid estimates in runs/top-grid.rst were made with working scripts that are not in the repository.
 - scan_mode is freed for the repairs in three layout scripts rather than once where the constraints are
   read, and the grid script's offset for the M8 and M9 mesh is not honoured the same way by the layout
