@@ -122,3 +122,6 @@ What failed
 - The top's ``clk`` skew at SS in the own clock tree check, 51.9 ps over all registers and 38.6 ps over
   ungated ones. The release's layout read 41.4 and 33.7 ps, so the new grid, which changed the top's
   placement, tree and routing, took it over the bounds. The cause has not been traced.
+
+The skew's cause, RVT row clock gates in a tree of SLVT buffers, was traced afterwards and fixed in
+a198e54 (runs/top-clock-skew.rst, run4-signoff).
