@@ -25,8 +25,13 @@ foreach inst [$block getInsts] {
 set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
-  replace_cell [$inst getName] ICGx1_ASAP7_75t_SL
+  if {![replace_cell [$inst getName] ICGx1_ASAP7_75t_SL]} {
+    error "cts: clock gate [$inst getName] was not put on ICGx1_ASAP7_75t_SL"
+  }
   incr gates
+}
+if {$gates == 0} {
+  error "cts: no ICGx1_ASAP7_75t_R clock gate to put on SLVT"
 }
 puts "CLOCK GATES $gates row clock gates on SLVT"
 
