@@ -82,6 +82,14 @@ unset_timing_derate
 source $::env(KIT_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 
+# The driving instance of a net, or an empty string at a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # GATED REGISTERS
 # A register is gated when a clock gate lies between it and the clock port. Each net is judged once.
 proc gated_net {net} {
@@ -91,10 +99,7 @@ proc gated_net {net} {
   }
   set gated 0
   if {[$net getBTerms] eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       error "check_clock_tree: clock net [$net getName] has no driver"
     }
@@ -189,16 +194,9 @@ if {[info exists ::env(CLOCK_LEAVES)] && $::env(CLOCK_LEAVES) ne ""} {
   puts $leaf_file "# clock net driver cell x_um y_um gated depth registers earliest_ps latest_ps latest_register"
 }
 
-# The driving instance of a net, or an empty string at a port
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
 proc write_leaves {file clock_name leaves} {
   set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
   foreach net_name [lsort [dict keys $leaves]] {
     set net [$block findNet $net_name]
     set registers [lsort -real -index 0 [dict get $leaves $net_name]]
@@ -216,7 +214,6 @@ proc write_leaves {file clock_name leaves} {
       set cell [net_driver [$input getNet]]
     }
     lassign [$driver getLocation] x y
-    set units [[$block getTech] getDbUnitsPerMicron]
     puts $file [format "%s %s %s %s %.1f %.1f %d %d %d %.1f %.1f %s" $clock_name $net_name [$driver getName] \
       [[$driver getMaster] getName] [expr {double($x) / $units}] [expr {double($y) / $units}] [gated_net $net] \
       $depth [llength $registers] [lindex $registers 0 0] [lindex $registers end 0] \
@@ -252,7 +249,9 @@ foreach clock [all_clocks] {
       if {![gated_net [$iterm getNet]]} {
         dict lappend sinks ungated $arrival
       }
-      dict lappend leaves [[$iterm getNet] getName] [list $arrival [$iterm getInst]]
+      if {$leaf_file ne ""} {
+        dict lappend leaves [[$iterm getNet] getName] [list $arrival [$iterm getInst]]
+      }
     }
   }
 
