@@ -101,9 +101,10 @@ Closed:
 - Clock skew of the top: with its row clock gates on SLVT, the top's `clk` registers spread over 33.7 ps
   (28.0 ps ungated) at SS and 32.2 ps at FF, against 50 and 35 ps; the RVT gates in the SLVT tree had
   made the gated branches late at SS (51.9 and 38.6 ps on run3-signoff; runs/top-clock-skew.rst).
-- CI passes from a clean clone with an empty HOME at commit cca0a39 (22 steps), whose clock tree script
-  adds only a guard to that of run4-signoff's commit f37663f; CI's routed top has the same DEF as
-  run4-signoff's (check-pin-order). The commit after it changes only this README.
+- CI passes from a clean clone with an empty HOME at commit 15c2d8f (22 steps). Against run4-signoff's
+  commit f37663f it adds a guard to the top's clock tree script and the optional leaf listing of the
+  clock tree check; CI's routed top has the same DEF as run4-signoff's (check-pin-order). The commit
+  after it changes only this README.
 
 Open (the first item in `signoff/pending`, the rest listed as known weaknesses):
 
