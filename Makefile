@@ -36,13 +36,13 @@ PART_VIEWS := $(if $(wildcard $(PART_BUILD)/6_final.def),$(PART_BUILD)/views,$(T
 PART_LEF := $(PART_VIEWS)/l1d_part.lef
 PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
-.PHONY: all test signoff signoff-levels signoff-part-level signoff-part-runs signoff-top-level signoff-top-layout model clean-top FORCE
+.PHONY: all test signoff signoff-levels signoff-part-level signoff-top-level signoff-top-layout model clean-top FORCE
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: flow-check-top flow-check-part flow-check-slew-case flow-check-sourced-case
 .PHONY: bench-top bench-part
 .PHONY: pin-order check-pin-order pin-order-cases
-.PHONY: macro-power-part macro-power-top macro-power-cases standin-power-part standin-power-top
+.PHONY: macro-power-part macro-power-top macro-power-cases
 .PHONY: ir-estimate ir-estimate-cases
 
 all: place
@@ -260,14 +260,14 @@ flow-check-sourced-case: $(TOP_BUILD)/$(TOP_LAST).def
 # Both levels to GDS and hand-off views, each level's sign-off, and the own checks of the routed levels.
 # The partition's sign-off starts once the partition is routed and runs beside the top's layout, its
 # hand-off views and the own checks. The top's starts when the partition's has ended, because the top
-# counts each partition with the power of the partition's own run. The power stand-in of each level
-# follows its sign-off (POWER STAND-IN below), and the IR share and the macro power checks, which read
-# the runs of both levels, come last. A failing step stops none of the later ones, and make signoff
-# fails if any step failed.
+# counts each partition with the power of the partition's own run. The IR share and the macro power
+# checks, which read the runs of both levels, come last. A failing step stops none of the later ones,
+# and make signoff fails if any step failed.
 # Release 1.1's run on 15 cores and 48 GB (tools/README.rst, Sign-off time): builds 2 minutes; the
-# partition's sign-off 35 and its stand-in 11, beside the top's layout and own checks (14); the top's
-# sign-off 51 and its stand-in 25; about two hours in all. Each time-out allows a machine
-# 2.5 times slower with a third to spare. SIGNOFF_RECORD=--record writes the rows of runs/signoff.csv.
+# partition's sign-off 35, beside the top's layout and own checks (14); the top's sign-off 51; about
+# two hours in all with the power stand-ins that release 1.1 still needed. Each time-out allows a
+# machine 2.5 times slower with a third to spare. SIGNOFF_RECORD=--record writes the rows of
+# runs/signoff.csv.
 SIGNOFF_PART_LIMIT := timeout 7200
 SIGNOFF_TOP_LIMIT := timeout 10800
 SIGNOFF_PART_JOBS := 4
@@ -279,14 +279,10 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) --no-print-directory gds-part views-part
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-part-runs signoff-top-layout || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-part-level signoff-top-layout || status=1; \
 	$(MAKE) --no-print-directory signoff-top-level || status=1; \
-	$(MAKE) --no-print-directory standin-power-top || status=1; \
 	$(MAKE) --no-print-directory -k check-ir-share macro-power-part macro-power-top macro-power-cases || status=1; \
 	exit $$status
-
-signoff-part-runs: signoff-part-level
-	$(MAKE) --no-print-directory standin-power-part
 
 signoff-top-layout:
 	$(MAKE) --no-print-directory gds-top handoff
@@ -301,40 +297,6 @@ signoff-top-level:
 
 signoff-levels: signoff-part-level
 	$(MAKE) --no-print-directory signoff-top-level
-
-# POWER STAND-IN
-# The specification's limits set macro_mw to 0 for every macro type, and the sign-off command refuses a
-# macro_mw that is not above zero, so its power and IR drop checks stop on the locked limits
-# (signoff/pending). Until it takes them, the same two checks run here on a configuration that differs
-# only in leaving the macro_mw lines out, which adds the same nothing to the views' power. The
-# configuration is written into the build folder under a name of its own, so that the level's pending
-# rows do not apply to it, and is never committed; its runs are no sign-off. At the top it names the
-# partition's stand-in run, so that each partition counts with that run's power. The partition's run
-# also checks LVS, which reads the partition's GDS, because the top takes a partition's run only where
-# that run has read the GDS that the top places.
-STANDIN := build/standin
-standin_limits = sed '/^macro_mw\./d' signoff/$(1).limits.toml > $(STANDIN)/$(1)_standin.limits.toml
-standin_config = sed 's|"signoff/$(1).limits.toml"|"$(STANDIN)/$(1)_standin.limits.toml"|' signoff/$(1).toml
-
-standin-power-part:
-	mkdir -p $(STANDIN)
-	$(call standin_limits,l1d_part)
-	$(call standin_config,l1d_part) > $(STANDIN)/l1d_part_standin.toml
-	grep -q '"$(STANDIN)/l1d_part_standin.limits.toml"' $(STANDIN)/l1d_part_standin.toml
-	! grep -q '^macro_mw' $(STANDIN)/l1d_part_standin.limits.toml
-	$(SIGNOFF_PART_LIMIT) signoff run $(STANDIN)/l1d_part_standin.toml -j $(SIGNOFF_PART_JOBS) --only power,ir,lvs \
-	    --out $(STANDIN)/l1d_part
-
-standin-power-top:
-	mkdir -p $(STANDIN)
-	$(call standin_limits,l1d_top)
-	$(call standin_config,l1d_top) | awk '{ print } /^name = "l1d_part"$$/ { print "report = \"$(STANDIN)/l1d_part/report.json\"" }' \
-	    > $(STANDIN)/l1d_top_standin.toml
-	grep -q '"$(STANDIN)/l1d_top_standin.limits.toml"' $(STANDIN)/l1d_top_standin.toml
-	grep -q '^report = ' $(STANDIN)/l1d_top_standin.toml
-	! grep -q '^macro_mw' $(STANDIN)/l1d_top_standin.limits.toml
-	$(SIGNOFF_TOP_LIMIT) signoff run $(STANDIN)/l1d_top_standin.toml -j $(SIGNOFF_TOP_JOBS) -D part_views=$(PART_VIEWS) \
-	    --only power,ir --out $(STANDIN)/l1d_top
 
 # MACRO POWER
 # Each macro of a routed level must count at least the specification's power in that level's sign-off

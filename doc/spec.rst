@@ -925,11 +925,12 @@ one store are offered every cycle and a fill every 16. The workload run prints t
 ``FIGURE full_load_start_ns`` and ``FIGURE full_load_end_ns``. The line preload before it and the drain
 after it run far below full load, and until release 1.0 they were averaged in.
 
-The sign-off command of this machine (1.6d) refuses a ``macro_mw`` of 0, so its power and IR drop checks
-stop on the specification's limits. Until it takes them, ``make signoff`` runs the same two checks on a
-configuration without the ``macro_mw`` lines (``make standin-power-part``, ``make standin-power-top``),
-and the figures of the new basis below come from those runs. Every IR drop figure here is an estimate:
-the macro views are typical only and charge a fixed clock energy.
+The specification's limits set no ``macro_mw``, so the sign-off adds nothing to a macro's view power and
+counts each partition at the top with the power of the partition's own run. From release 1.2 the power
+and IR drop figures come from the sign-off itself. Release 1.1's came from stand-in runs of the same two
+checks, because the limits of that time set ``macro_mw`` to 0, which the sign-off command takes only
+above zero. Every IR drop figure here is an estimate, because the macro views are typical only and charge
+a fixed clock energy.
 
 .. list-table:: Power and IR drop on both bases
    :header-rows: 1

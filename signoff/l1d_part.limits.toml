@@ -12,13 +12,11 @@ top_supply_layer = "M6"
 # POWER FOR IR DROP
 # Activity comes from the workload run's full-load window, which the bench prints as FIGURE lines.
 # The macro views give 3.18 mW per macro at the workload (their fixed clock energy, typical corner
-# only), above the 2.5 mW (256x64) and 1.5 mW (256x32) that the IR drop must count, so nothing is
-# added to it. The project's own check holds every macro at or above its figure.
+# only), above the 2.5 mW (256x64) and 1.5 mW (256x32) that the IR drop must count, so no macro_mw
+# is added to them. The project's own check holds every macro at or above its figure.
 [power]
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
-macro_mw.fakeram_256x64 = 0.0
-macro_mw.fakeram7_256x32 = 0.0
 
 [[timing.clock]]
 name = ["clk"]

@@ -12,12 +12,12 @@ top_supply_layer = "M9"
 # POWER FOR IR DROP
 # Activity comes from the workload run's full-load window, which the bench prints as FIGURE lines.
 # The tag macro view gives about 3.2 mW per macro at the workload (its fixed clock energy, typical
-# corner only), above the 1.5 mW that the IR drop must count, so nothing is added to it. The
-# project's own check holds every macro at or above its figure.
+# corner only), above the 1.5 mW that the IR drop must count, so no macro_mw is added to it. Each
+# partition counts with its own run's power. The project's own check holds every macro at or above
+# its figure.
 [power]
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
-macro_mw.fakeram7_256x34 = 0.0
 
 # CLOCKS
 [[timing.clock]]

@@ -269,9 +269,9 @@ prove-cases:
 	    FAIL SDFHx1_ASAP7_75t_R does not take SI with SE at 1)
 
 # IR DROP SHARES
-# The sign-off's IR drop stops on the locked macro power, so the share reads the stand-in runs.
+# The share reads both levels' own sign-off runs.
 check-ir-share:
-	tclsh scripts/check_ir_share.tcl build/standin/l1d_part/report.json build/standin/l1d_top/report.json
+	tclsh scripts/check_ir_share.tcl build/signoff/l1d_part/report.json build/signoff/l1d_top/report.json
 
 # CASES
 # Each own check must fail on its case, and for the stated reason.
