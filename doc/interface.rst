@@ -493,7 +493,8 @@ withheld response.
 * in a forced slot, which an RMW operation takes after 16 cycles of waiting
 * while a fill waits for its tag write slot
 * ``ld1`` only, in the cycle after each cycle an invalidate has waited for a slot
-* while the kill queue lacks room for the kills that new requests could make
+* from ``P`` + 1 to ``Q`` + 1 of every run ``P`` to ``Q`` of kill queue backpressure (see Kill queue)
+* in ``Q`` + 2 of such a run as well, if an invalidate waits in ``Q`` + 1
 
 
 Stores and kill notices
@@ -516,14 +517,73 @@ is withdrawn. ``st_req_valid`` then falls in the next cycle without a transfer, 
 up again. This is the only case in which a presented request is withdrawn.
 
 
+Kill queue
+==========
+
+Every kill passes through a queue of 16 requests on its way to the partitions and to the notices. A
+request holds one set and the ways that one event clears, and it is made by:
+
+* a load's or an invalidate's lookup that clears at least one way, in the lookup's compare cycle ``D``
+* a fill's victim choice, in ``B`` + 1
+
+A load looks up in its own port's pipe. An invalidate looks up in port 1's pipe when port 1 has no load
+in that slot, and otherwise in port 0's. Requests made in one cycle enter the queue in the order port
+0's pipe, port 1's pipe, victim. A request is issued in the first cycle ``K`` from ``D`` + 2 on in which
+every older request has been issued and fewer than eight issued requests still have notices to send.
+Its notices, one per way and the lowest way first, take consecutive cycles from ``K`` + 8, or from the
+cycle after the previous request's last notice if that is later. An issued request counts as having
+notices to send up to the cycle before its last notice, so another can be issued in the cycle of that
+notice.
+
+The queue holds requests back in every cycle in which the following number ten or more:
+
+* the requests made before the cycle and not issued by its end
+* the lookups that compare in the cycle, whether or not they clear a way
+* a victim chosen in the cycle
+
+Let ``P`` be the first and ``Q`` the last cycle of a run of such cycles. The ready outputs are then:
+
+.. list-table:: Ready outputs around kill queue backpressure
+   :header-rows: 1
+   :widths: 16 36 16 32
+
+   * - Cycle
+     - ``ld0_req_ready``, ``ld1_req_ready``
+     - ``fill_ready``
+     - ``inv_ready``
+   * - ``P``
+     - as the other rules give
+     - as the other rules give
+     - as the other rules give
+   * - ``P`` + 1 to ``Q`` + 1
+     - low
+     - low
+     - low
+   * - ``Q`` + 2
+     - low if an invalidate waits in ``Q`` + 1, else as the other rules give
+     - as the other rules give
+     - as the other rules give
+
+``st_req_ready`` does not depend on the queue.
+
+No invalidate takes a tag slot from ``P`` + 1 to ``Q`` + 1, and the only lookup in those slots is a
+load accepted in ``P`` and carried into ``P`` + 1. An invalidate that waits in ``Q`` + 1 takes port 1's
+slot in ``Q`` + 2, ahead of new loads, so its request comes after the carried load's. A fill whose
+``fill_done_valid`` comes in ``Q`` + 3 has had its tag write in the slot of ``Q`` + 2. The invalidate
+then takes port 1's slot in ``Q`` + 3, where ``ld1_req_ready`` is low and ``ld0_req_ready`` can be high,
+and a load of the invalidated line accepted on ``ld0`` in ``Q`` + 3 compares in the same cycle as the
+invalidate and sees the line.
+
+
 Fills
 =====
 
 L2 sends a line as beat 0 then beat 1 of the same line, with no other line's beat between them. Let ``B``
 be the cycle beat 0 is accepted. ``fill_ready`` for the next line's beat 0 stays low until the current
 fill has ended, and beat 1 may come in any cycle after ``B``. ``fill_ready`` is also low from reset until
-initialization has finished, while MBIST runs, and while the kill queue lacks room for the victim's
-kill. The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` + 14.
+initialization has finished, while MBIST runs, and from ``P`` + 1 to ``Q`` + 1 of every run of kill queue
+backpressure. The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` +
+14.
 
 ``fill_done_valid`` pulses exactly once for every fill that ends, in the order of the fills, including a
 fill that an invalidate cancelled. A load accepted in the cycle of the pulse or later hits the line,
@@ -537,10 +597,13 @@ Invalidates
 ===========
 
 An invalidate removes the line from the cache if it is there, or cancels the fill of that line in
-progress. ``inv_ready`` is low from reset until initialization has finished, while MBIST runs, while the
-kill queue lacks room for the invalidate's kill, and while the one-deep invalidate buffer holds an
-invalidate that has no slot yet. An invalidate of a line that is not present has no visible
-effect.
+progress. It waits in a one-deep buffer and takes the first tag slot from the cycle after its acceptance
+in which port 1 or port 0 has no load, accepted or carried, and it compares its line in the slot + 2. It
+takes no slot while a fill waits for its tag write slot, nor from ``P`` + 1 to ``Q`` + 1 of a run of kill
+queue backpressure. ``inv_ready`` is low from reset until initialization has finished, while MBIST runs,
+from ``P`` + 1 to ``Q`` + 1 of every run of kill queue backpressure, and from the cycle after an
+invalidate is accepted up to and including the cycle of its slot. An invalidate of a line that is not
+present has no visible effect.
 
 
 Where requests meet
@@ -548,7 +611,7 @@ Where requests meet
 
 Let ``A`` be the cycle an invalidate is accepted, ``B`` the cycle a fill's beat 0 is accepted, and ``X``
 the cycle of its ``fill_done_valid``. A load's compare cycle is its acceptance cycle + 2, or + 3 if it
-was carried.
+was carried, and an invalidate's is its slot + 2.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +652,14 @@ was carried.
      - The victim's kill notice comes before ``X``. No fill makes a killed way valid before that way's
        notice.
    * - Invalidate against a load of the line
-     - A load accepted in ``A`` or earlier sees the line as before the invalidate. A load accepted from
-       ``A`` + 6 on misses. In between either outcome is allowed.
+     - A load that compares in the invalidate's compare cycle or earlier sees the line as before the
+       invalidate, and a load that compares later misses. A load accepted in ``A`` or earlier therefore
+       sees the line, and a load accepted from ``A`` + 6 on misses, except a load accepted on ``ld0`` in
+       ``Q`` + 3 of kill queue backpressure that held the invalidate, where a fill's tag write took
+       ``Q`` + 2 (see Kill queue).
+   * - Invalidate waiting through kill queue backpressure
+     - It takes its slot in ``Q`` + 2, or in ``Q`` + 3 after a fill's tag write in ``Q`` + 2. A load
+       carried into ``P`` + 1 compares first, so its kill notices come before the invalidate's.
    * - Invalidate against a store to the line
      - The store is dropped, or written into the way being removed, and no line filled later into that
        way contains it. Loads that hit before the invalidate still see it.
@@ -598,7 +667,8 @@ was carried.
      - Every hit response naming the killed (set, way) from a lookup before the kill arrives before the
        notice. After the notice, a hit naming that (set, way) is for a line filled later.
    * - Several kills in one cycle
-     - One notice per (set, way), one per cycle, each way dropped until its own notice.
+     - One notice per (set, way), one per cycle, each way dropped until its own notice. The notices
+       follow the order of the requests in the kill queue, and each request's ways go lowest first.
    * - Load finds a tag error
      - Parity counts only in ways whose valid flop is set. Bad-parity ways are cleared, killed and
        counted, and exactly one good match still hits. Two or more matches miss and are all cleared,

@@ -415,12 +415,16 @@ the notice of its kill.
 
 The kill request queue has sixteen entries and the notice queue eight, each entry one set with a way
 mask, so a fill needs one entry and so does an invalidate, whatever the number of ways it clears. A kill
-is issued only while the notice queue has room, and a notice entry is freed after its last notice. The
-top holds both load ports' ready, ``fill_ready`` and ``inv_ready`` low, and keeps invalidates out of the
-tag slots, while ten or more request entries are taken, counting the requests staged and arriving in
-that cycle. After that cycle at most six more requests can come (the compares of two, two and one
-carried lookup, and the victim of a fill accepted in that cycle), so the queue never overflows and never
-loses a kill.
+is issued only while the notice queue has room, and a notice entry is freed in the cycle before its last
+notice. A cycle holds requests back when the requests made before it and still waiting at its end, every
+lookup that compares in it and a victim chosen in it number ten or more. The top then holds both load
+ports' ready, ``fill_ready`` and ``inv_ready`` low in the next cycle, and keeps invalidates out of the
+tag slots from the next cycle until the cycle after the last one that holds requests back. At most nine
+requests wait after the first such cycle, since the cycle before it counted fewer than ten. At most
+seven more can follow: the compares of that cycle and the next (two each), the lookups of its own slot
+together with a load carried from it (two), and one victim. The queue therefore never holds more than
+sixteen requests and never loses a kill. The interface document's Kill queue section gives the cycles at
+the ports.
 
 
 Tag and data errors
