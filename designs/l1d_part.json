@@ -44,7 +44,7 @@
     "data": [],
     "instance": "dut.u_part0",
     "plusargs": ["+test=throughput", "+test=workload", "+test=random +seed=1", "+test=review", "+test=ecc +banks=low", "+test=ecc +banks=high",
-                 "+test=tagerr", "+test=resets", "+test=mbist", "+test=ahb"]
+                 "+test=tagerr", "+test=resets", "+test=mbist", "+test=ahb", "+test=kill_queue"]
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -199,6 +199,7 @@ module l1d_tb;
       "resets":     run_resets();
       "mbist":      run_mbist();
       "ahb":        run_ahb();
+      "kill_queue": run_kill_queue();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -826,6 +826,260 @@
     tag_parity_invalidate();
   endtask
 
+  // KILL QUEUE
+  // Requests are issued in order from D + 2, one a cycle, while fewer than eight issued requests still owe
+  // notices, and each sends its notices from K + 8 or after the previous request's last, one way a cycle.
+  // A cycle holds requests back when the requests waiting after it, the lookups comparing in it and a
+  // victim chosen in it number ten or more.
+  typedef struct packed {
+    int unsigned found;
+    bit [7:0]    set;
+    bit [7:0]    ways;
+  } kill_request_t;
+
+  kill_request_t queue_requests [$];
+  int unsigned queue_lookups [$];
+  bit queue_held [int unsigned];
+  notice_t queue_notices [$];
+
+  function automatic void queue_model(input int unsigned from, input int unsigned to);
+    int unsigned last [$];
+    int unsigned previous_last;
+    int next;
+    queue_held.delete();
+    queue_notices.delete();
+    previous_last = 0;
+    next = 0;
+    for (int unsigned c = from; c <= to; c++) begin
+      int owing;
+      int count;
+      owing = 0;
+      foreach (last[i])
+        if (last[i] > c)
+          owing++;
+      if (next < queue_requests.size() && queue_requests[next].found + 2 <= c && owing < 8) begin
+        notice_t entry;
+        entry.at = c + 8 > previous_last + 1 ? c + 8 : previous_last + 1;
+        for (int w = 0; w < WAYS; w++)
+          if (queue_requests[next].ways[w]) begin
+            entry.set = queue_requests[next].set;
+            entry.way = 3'(w);
+            queue_notices.push_back(entry);
+            entry.at++;
+          end
+        previous_last = entry.at - 1;
+        last.push_back(previous_last);
+        next++;
+      end
+      count = 0;
+      for (int i = next; i < queue_requests.size(); i++)
+        if (queue_requests[i].found < c)
+          count++;
+      foreach (queue_lookups[i])
+        if (queue_lookups[i] == c)
+          count++;
+      queue_held[c] = count >= 10;
+    end
+  endfunction
+
+  function automatic bit [7:0] ways_of(input bit [39:0] line);
+    bit [7:0] ways;
+    ways = '0;
+    for (int w = 0; w < WAYS; w++)
+      if (slot_state[line_set(line)][w] == SLOT_VALID && slot_line[line_set(line)][w] == line)
+        ways[w] = 1'b1;
+    return ways;
+  endfunction
+
+  // A lookup or victim choice, counted in its cycle, and its request if it clears any way.
+  function automatic void queue_event(input int unsigned found, input bit [7:0] set, input bit [7:0] ways);
+    kill_request_t request;
+    queue_lookups.push_back(found);
+    if (ways != 0) begin
+      request.found = found;
+      request.set = set;
+      request.ways = ways;
+      queue_requests.push_back(request);
+    end
+  endfunction
+
+  // Ready levels of ld0, ld1, fill, invalidate and store, cycle by cycle from queue_record_from.
+  localparam int QUEUE_WINDOW = 48;
+  bit queue_recording;
+  int unsigned queue_record_from;
+  bit [4:0] queue_ready [QUEUE_WINDOW];
+
+  always @(sampled)
+    if (queue_recording && cyc - 1 >= queue_record_from && cyc - 1 < queue_record_from + QUEUE_WINDOW)
+      queue_ready[cyc - 1 - queue_record_from] = {last_st_ready, last_inv_ready, last_fill_ready, last_ld_ready[1],
+                                                  last_ld_ready[0]};
+
+  // Both ports load lines held in two ways, so that nearly every lookup kills, until the queue holds
+  // requests back from cycle 9 of the burst. The pair of that cycle meets on one sub-bank, so ld1's load
+  // is carried into the next, and an invalidate accepted in cycle 8 waits through the backpressure.
+  // With tag_write, a fill accepted in cycle 0 puts its tag write into the slot after the backpressure
+  // and the invalidate takes the one after that.
+  task automatic kill_queue_case(input bit tag_write);
+    string name;
+    bit [39:0] doubled [10];
+    bit [39:0] target;
+    bit [39:0] incoming;
+    bit [39:0] later;
+    bit [7:0] target_ways;
+    int unsigned start;
+    int unsigned first_held;
+    int unsigned last_held;
+    int unsigned slot;
+    int mismatches;
+    response_t r;
+    name = tag_write ? "kill queue with a tag write" : "kill queue";
+
+    // Lines in empty sets
+    for (int i = 0; i < 10; i++) begin
+      doubled[i] = fresh_line(fresh_set());
+      fill(doubled[i]);
+    end
+    target = fresh_line(fresh_set());
+    fill(target);
+    drain();
+    duplicate_fill_allowed = 1'b1;
+    for (int i = 0; i < 10; i++)
+      fill(doubled[i]);
+    drain();
+    duplicate_fill_allowed = 1'b0;
+    for (int i = 0; i < 10; i++)
+      if ($countones(ways_of(doubled[i])) != 2)
+        fail($sformatf("%s: line %h is in ways %b, expected two", name, doubled[i], ways_of(doubled[i])));
+    target_ways = ways_of(target);
+    incoming = fresh_line(fresh_set());
+    later = tag_write ? fresh_line(fresh_set()) : target;
+
+    // Burst
+    notice_log.delete();
+    rsp_log.delete();
+    queue_requests.delete();
+    queue_lookups.delete();
+    start = cyc;
+    queue_record_from = start;
+    queue_recording = 1'b1;
+    if (tag_write) begin
+      fill(incoming);
+      queue_event(start + 1, line_set(incoming), 8'h01);
+    end
+    for (int c = 0; c < 9; c++) begin
+      load(0, line_addr(doubled[c], 0));
+      queue_event(start + c + 2, line_set(doubled[c]), ways_of(doubled[c]));
+      if (tag_write && c == 8) begin
+        load(1, line_addr(fresh_line(fresh_set()), 1));
+        queue_event(start + c + 2, 8'h00, 8'h00);
+      end else begin
+        load(1, line_addr(doubled[c], 1));
+        queue_event(start + c + 2, line_set(doubled[c]), ways_of(doubled[c]));
+      end
+    end
+    load(0, line_addr(target, 2));
+    load(1, line_addr(doubled[9], 2));
+    queue_event(start + 11, 8'h00, 8'h00);
+    queue_event(start + 12, line_set(doubled[9]), ways_of(doubled[9]));
+    load(0, line_addr(later, 3));
+
+    // Backpressure before the invalidate's slot
+    queue_model(start, start + QUEUE_WINDOW);
+    first_held = 0;
+    last_held = 0;
+    for (int unsigned c = start; c < start + QUEUE_WINDOW && last_held == 0; c++)
+      if (queue_held[c] && first_held == 0)
+        first_held = c;
+      else if (!queue_held[c] && first_held != 0)
+        last_held = c - 1;
+    if (first_held != start + 9 || last_held == 0)
+      fail($sformatf("%s: the model holds requests back from cycle %0d to %0d, expected from %0d", name, first_held,
+                     last_held, start + 9));
+
+    cycles(8);
+    invalidate(target);
+    cycles(QUEUE_WINDOW - 8);
+    drain();
+    queue_recording = 1'b0;
+    if (inv_last[line_set(target)] != start + 8)
+      fail($sformatf("%s: invalidate accepted in %0d, expected %0d", name, inv_last[line_set(target)], start + 8));
+
+    // The invalidate takes the slot after the backpressure, or the next one where a fill's tag write took
+    // that slot. Then every request and notice is known.
+    slot = last_held + 2;
+    if (tag_write) begin
+      if (last_fill_done != last_held + 3)
+        fail($sformatf("%s: fill_done_valid in %0d, expected %0d for a tag write in slot %0d", name, last_fill_done,
+                       last_held + 3, last_held + 2));
+      slot = last_held + 3;
+    end
+    queue_event(slot + 2, line_set(target), target_ways);
+    r = last_response(line_addr(later, 3));
+    queue_event(r.accepted + 2, 8'h00, 8'h00);
+    queue_model(start, start + 4 * QUEUE_WINDOW);
+    note($sformatf("%s: burst from %0d, requests held back %0d to %0d, invalidate slot %0d", name, start, first_held,
+                   last_held, slot));
+
+    // Ready levels. The invalidate waits in Q + 1 in both cases, and in the tag write case also in Q + 2,
+    // which holds ld1's ready low in Q + 3.
+    mismatches = 0;
+    for (int i = 1; i < QUEUE_WINDOW; i++) begin
+      int unsigned c;
+      bit held;
+      bit [4:0] expected;
+      c = start + i;
+      held = queue_held[c - 1];
+      expected[0] = !(held || c == last_held + 2);
+      expected[1] = !(held || c == last_held + 2 || c == slot);
+      expected[2] = !(held || (tag_write && c >= start + 2 && c <= last_fill_done));
+      expected[3] = !(held || (c > start + 8 && c <= slot));
+      expected[4] = 1'b1;
+      if (queue_ready[i] != expected) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s: cycle %0d (held %0d to %0d, invalidate slot %0d): ready st,inv,fill,ld1,ld0 %b, expected %b",
+                         name, c, first_held, last_held, slot, queue_ready[i], expected));
+      end
+    end
+
+    // Loads
+    for (int c = 0; c < 9; c++) begin
+      r = last_response(line_addr(doubled[c], 0));
+      if (r.accepted != start + c || r.hit)
+        fail($sformatf("%s: load of a line in two ways accepted %0d hit %0d, expected %0d and a miss", name, r.accepted,
+                       r.hit, start + c));
+    end
+    r = last_response(line_addr(doubled[9], 2));
+    if (r.accepted != start + 9 || r.answered != start + 16)
+      fail($sformatf("%s: carried load accepted %0d answered %0d, expected %0d and %0d", name, r.accepted, r.answered,
+                     start + 9, start + 16));
+    r = last_response(line_addr(target, 2));
+    if (r.accepted != start + 9 || !r.hit)
+      fail($sformatf("%s: load that compares before the invalidate accepted %0d hit %0d", name, r.accepted, r.hit));
+    r = last_response(line_addr(later, 3));
+    if (r.accepted != last_held + 3 || r.hit)
+      fail($sformatf("%s: first ld0 load after the backpressure accepted %0d hit %0d, expected %0d and a miss", name,
+                     r.accepted, r.hit, last_held + 3));
+
+    // Notices
+    if (notice_log.size() != queue_notices.size())
+      fail($sformatf("%s: %0d notices, expected %0d", name, notice_log.size(), queue_notices.size()));
+    mismatches = 0;
+    foreach (queue_notices[i])
+      if (i < notice_log.size() && notice_log[i] != queue_notices[i]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s: notice %0d is (%0d,%0d) in %0d, expected (%0d,%0d) in %0d", name, i, notice_log[i].set,
+                         notice_log[i].way, notice_log[i].at, queue_notices[i].set, queue_notices[i].way,
+                         queue_notices[i].at));
+      end
+  endtask
+
+  task automatic run_kill_queue();
+    kill_queue_case(1'b0);
+    kill_queue_case(1'b1);
+  endtask
+
   // AHB
   task automatic run_ahb();
     bit [31:0] data;
