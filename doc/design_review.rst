@@ -319,18 +319,25 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - caught
    * - B4
      - Mutant 99 of the top: the kill queue's blocked flag never rises. The flag is 0 in reset with and
-       without the mutant, so the reset tests cannot see it. An invalidate that waits while the queue is
-       at its threshold then takes a tag slot, and the cycle in which both load ports stay low for it
-       after the backpressure is lost. The extra kill fits in the queue (16 entries, held at 10), so no
-       kill is lost. Only the ready timing around the backpressure changes, and with it the order of
-       notices where a carried load kills in the same cycle. The interface document fixes neither. Its list for ``ldN_req_ready``
-       would even have ``ld0`` high in that cycle. The specification gave the queue as twelve
-       entries held at six, where the RTL has 16 held at 10; it now gives the RTL's sixteen and ten.
-     - low
-     - None yet. A test needs the ready rule for a waiting invalidate and the queue's size written into
-       the interface document first.
-     - argument (mutant-survivors)
-     - survives
+       without the mutant, so the reset tests cannot see it. An invalidate that waits through a run of
+       backpressure (``P`` to ``Q``) then takes a tag slot in ``P`` + 1, beside a load carried into that
+       cycle, instead of ``Q`` + 2. Both load ports are ready in ``Q`` + 2, the invalidate's notice comes
+       before the carried load's, and in the worst case the queue needs seventeen entries against its
+       sixteen. The interface document fixed none of these cycles, and its list for ``ldN_req_ready`` had
+       ``ld0`` high in ``Q`` + 2, where the RTL holds both ports low. The specification gave the queue as
+       twelve entries held at six, where the RTL has 16 held at 10.
+     - medium
+     - The interface document's Kill queue section now gives the requests, their issue and notice cycles,
+       the backpressure count, the ready outputs up to ``Q`` + 2 and the invalidate's slot, as the RTL
+       behaves. No kill is lost or sent twice (at most nine requests wait after ``P`` and seven more can
+       follow), no invalidate is lost and nothing waits for ever. One promise does not hold: where a
+       fill's tag write takes ``Q`` + 2, the invalidate takes ``Q`` + 3 with ``ld0_req_ready`` high, and a
+       load of its line accepted on ``ld0`` there still hits, seven cycles after ``A`` in an exploratory
+       run, where the document had every load from ``A`` + 6 on miss. The RTL is frozen, so the document
+       now states that exception, and it stays open.
+     - kill_queue (kill-queue-rule)
+     - caught: 11 errors under mutant 99 and none without it, and the sign-off's mutant check catches
+       it (5dec400); the load after ``A`` + 6 is open
    * - B5
      - Mutant 104 of the top: partition 2's March engine never enters the read step. Each element only
        writes, nothing is compared, and its macros are left all ones (each doubleword then has syndrome

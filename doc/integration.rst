@@ -491,10 +491,14 @@ These items are open:
   ``scripts/check_macro_power.py`` holds each macro at or above the specification's power.
 * The share-out check of both levels passes on the stand-in runs: 1.87% against 2.4%, and 2.33% against
   3% at 1.25 times (release-1.1). It failed on the first power basis (2.56%, run4-signoff).
-* The mutant check passes at both levels, but survivor 96 of the partition's control draw and survivor
-  99 of the top's have no test. The design review's rows B2 and B4 give the arguments. No port of the top
-  shows 96, and 99 changes only the ready timing around the kill queue's backpressure, which the
-  interface document does not fix.
+* The mutant check passes at both levels, but survivor 96 of the partition's control draw has no test,
+  because no port of the top shows it (design review row B2). Survivor 99 of the top's changes the ready
+  timing around the kill queue's backpressure, which the interface document's Kill queue section now
+  fixes, and the ``kill_queue`` run catches it (row B4, run record kill-queue-rule).
+* Where a fill's tag write takes the slot after a run of kill queue backpressure, a load accepted on
+  ``ld0`` in the invalidate's own slot still hits the invalidated line, later than the six cycles after
+  the invalidate's acceptance that the interface document used to promise (seven in the bench's case).
+  The document states the exception, and row B4 keeps it open in the frozen RTL.
 * The SRAM macros have typical-only timing views, which all corners read, with their own delays
   derated by 10% either way. All timing figures through a macro, at either level and in the Liberty
   views of both, are therefore estimates, and so are all IR drop figures, since the views also give

@@ -281,6 +281,16 @@ stands beside this table.
      - n/a
      - n/a
      - 60cac80
+   * - ``kill-queue-rule``
+     - l1d_top
+     - RTL bench, mutant 99
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5dec400
    * - ``top-partition-clocks``
      - l1d_top
      - routed, last repair
