@@ -263,11 +263,10 @@ flow-check-sourced-case: $(TOP_BUILD)/$(TOP_LAST).def
 # counts each partition with the power of the partition's own run. The IR share and the macro power
 # checks, which read the runs of both levels, come last. A failing step stops none of the later ones,
 # and make signoff fails if any step failed.
-# Release 1.1's run on 15 cores and 48 GB (tools/README.rst, Sign-off time): builds 2 minutes; the
-# partition's sign-off 35, beside the top's layout and own checks (14); the top's sign-off 51; about
-# two hours in all with the power stand-ins that release 1.1 still needed. Each time-out allows a
-# machine 2.5 times slower with a third to spare. SIGNOFF_RECORD=--record writes the rows of
-# runs/signoff.csv.
+# Release 1.2's run on 15 cores and 48 GB (tools/README.rst, Sign-off time): builds 2 minutes; the
+# partition's sign-off 30, beside the top's layout and own checks (12); the top's sign-off 43; 75
+# minutes in all. Each time-out allows a machine 2.5 times slower with a third to spare.
+# SIGNOFF_RECORD=--record writes the rows of runs/signoff.csv.
 SIGNOFF_PART_LIMIT := timeout 7200
 SIGNOFF_TOP_LIMIT := timeout 10800
 SIGNOFF_PART_JOBS := 4

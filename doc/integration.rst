@@ -8,10 +8,10 @@ fill bus reaches those pins through the LSU's channel. The bus, scan and TAP pin
 Power comes from the bumps above the block. The four partitions (``l1d_part``) are inside the top and
 need nothing from the chip.
 
-The figures below come from the routed top of release 1.1, whose DEF has the sha256 b466af65f345, with
-the partition of release 1.0 (``6_final.def`` 62a8d943fd54). Each section names the report, check or run
-behind its figures, and a figure that comes from an earlier layout or from a stand-in run says so. The
-design is not signed off, and the last section lists what is open or rests on estimates.
+The figures below come from release 1.2, whose routed top is that of release 1.1 (DEF sha256
+b466af65f345) with the partition of release 1.0 (``6_final.def`` 62a8d943fd54). Each section names the
+report, check or run behind its figures, and a figure that comes from an earlier layout says so. Both
+levels are signed off (run release-1.2), and the last section lists what is open or rests on estimates.
 
 
 Outline and pins
@@ -106,10 +106,9 @@ The specification's Power and IR drop section gives the whole grid and derives i
 empty rows with decap cells before fillers, 358,432 decap and 48,259 filler cells in this layout.
 
 Power is counted over the workload's full-load window (two loads and one store every cycle, a line fill
-every 16), with each macro at its timing view's own power and nothing added. The sign-off command
-cannot yet run its power and IR drop checks on that basis (see the last section). The figures below
-therefore come from the stand-in runs of release 1.1's whole sign-off (run release-1.1, commit
-fc02a36) on this layout.
+every 16), with each macro at its timing view's own power and nothing added, and each partition at the
+top with the power of its own run. The figures below come from the sign-off itself, in release 1.2's
+whole run (run release-1.2, commit cb11312) on this layout.
 
 .. list-table:: Power and IR drop at the workload
    :header-rows: 1
@@ -120,21 +119,23 @@ fc02a36) on this layout.
      - Run
    * - Power, each partition
      - 78.0 mW
-     - release-1.1, stand-in
+     - release-1.2
    * - Power, top with its partitions
      - 384.8 mW, 0.55 A on each rail at 0.7 V
-     - release-1.1, stand-in
+     - release-1.2
    * - Static IR drop, top (share 1.6%)
      - 1.01% on VDD (7.1 mV), 1.25% on VSS (8.7 mV)
-     - release-1.1, stand-in
+     - release-1.2
    * - Static IR drop, partition (share 0.8%)
      - 0.62% on VDD, 0.49% on VSS
-     - release-1.1, stand-in
+     - release-1.2
    * - Both levels (2.4%, or 3% at 1.25 times)
      - 1.87%, or 2.33% at 1.25 times
-     - release-1.1, stand-in
+     - release-1.2
 
-The stand-in runs on run4-signoff's layouts gave the same drops and 386.4 mW (run record power-basis).
+Release 1.1's stand-in runs, on a configuration without the limits' ``macro_mw`` lines, gave the same
+figures to the last digit, and on run4-signoff's layouts the same drops and 386.4 mW (run record
+power-basis).
 All IR drop figures are estimates, because the macro views are typical-only and charge a fixed clock
 energy every cycle.
 
@@ -186,7 +187,7 @@ except the 512 gated rows of the valid and PLRU bits, whose eight registers hang
 their row's clock gate (leaf listing of ``make clock-tree-top CLOCK_LEAVES=FOLDER``).
 
 The sign-off reads its own clock skew figure over every ``clk`` sink, lockup latches included, with its
-derates, and holds it to no bound. It reads 70.8 ps on this layout (release-1.1), from
+derates, and holds it to no bound. It reads 70.8 ps on this layout (release-1.1 and release-1.2), from
 ``u_regs.u_log.data_syndrome[22]`` at 0.497 ns to the lockup latch ``scan_lockup_3_0`` at 0.568 ns, and
 read 86.5 ps on the previous one (run4-signoff).
 
@@ -460,8 +461,8 @@ views are not committed.
 
 The top's LEF holds its pins, its VDD and VSS pins and a blockage of every layer that it uses. Its
 Liberty views hold the ``func`` mode at each corner, and ``make handoff`` checks them against the routed
-top's own timing at its ports (``make view-check-top``, within 2 ps). In release 1.1's whole run
-(release-1.1) the views of both levels at all three corners agreed within 0.1 ps on setup and hold and
+top's own timing at its ports (``make view-check-top``, within 2 ps). In release 1.2's whole run
+(release-1.2) the views of both levels at all three corners agreed within 0.1 ps on setup and hold and
 1.5 ps on clock-to-output.
 
 The netlists leave out the filler cells, and the one without supply pins also leaves out the tap and
@@ -474,23 +475,15 @@ west edge pin list is a plain text form of the west edge order, written with the
 Open items and estimates
 ========================
 
-The design is not signed off. Release 1.1's whole sign-off (run release-1.1, commit fc02a36, this
-layout) passed every check that the sign-off command can run on the specification's limits at both
-levels: 26 at each, with setup +47.2 ps at SS and hold +6.3 ps at FF in the partition, and setup +7.5 ps
-at SS and hold +9.2 ps at FF at the top. Flat timing across both levels read +3.4 ps of setup at SS and
-+9.5 ps of hold at FF. The top's setup margin is thinner than in run4-signoff (+18.4 ps), on input paths
-of the store and fill requests. Both levels stand open (SIGNOFF OPEN) only on the items below.
+Release 1.2's whole sign-off (run release-1.2, commit cb11312, this layout) gave SIGNOFF PASS at both
+levels on the specification's limits, with setup +47.2 ps at SS and hold +6.3 ps at FF in the partition,
+and setup +7.5 ps at SS and hold +9.2 ps at FF at the top. Flat timing across both levels read +3.4 ps of
+setup at SS and +9.5 ps of hold at FF. The top's setup margin is thinner than in run4-signoff (+18.4 ps),
+on input paths of the store and fill requests. The share-out check of both levels passes on the levels'
+own runs: 1.87% against 2.4%, and 2.33% against 3% at 1.25 times.
 
-These items are open:
+These items are open or rest on estimates:
 
-* The sign-off command (1.6d) refuses the specification's ``macro_mw`` of 0, so its power and IR drop
-  checks stop at both levels, and the top's level check, which cannot read the partition's run as PASS,
-  stays open with them. All three stand in ``signoff/pending``. ``make signoff`` runs the same two checks
-  on a configuration without the ``macro_mw`` lines (``make standin-power-part``, ``make
-  standin-power-top``), which gives the power and IR drop figures of the Supply and bumps section, and
-  ``scripts/check_macro_power.py`` holds each macro at or above the specification's power.
-* The share-out check of both levels passes on the stand-in runs: 1.87% against 2.4%, and 2.33% against
-  3% at 1.25 times (release-1.1). It failed on the first power basis (2.56%, run4-signoff).
 * The mutant check passes at both levels, but survivor 96 of the partition's control draw has no test,
   because no port of the top shows it (design review row B2). Survivor 99 of the top's changes the ready
   timing around the kill queue's backpressure, which the interface document's Kill queue section now

@@ -942,7 +942,7 @@ a fixed clock energy.
    * - Figure
      - First basis, run4-signoff
      - New basis, same layouts
-     - New basis, release 1.1
+     - New basis, releases 1.1 and 1.2
    * - Partition power
      - 121.9 mW (75.9 mW of views, 46 mW added)
      - 78.0 mW
@@ -974,7 +974,8 @@ basis on the same layouts (partition 62a8d943fd54, top da3dba0182f7) comes from 
 power, because its worst point is the clock buffer beside the SRAM clock pins, which the views' clock
 energy feeds on both bases. The top's drop falls with the partitions' current. Release 1.1 (run
 release-1.1, commit fc02a36) has the same partition and grid, and its top's new tree and fill moved
-its power by 1.6 mW.
+its power by 1.6 mW. Release 1.2 (run release-1.2, commit cb11312) has release 1.1's layouts, and the
+sign-off's own power and IR drop checks gave the same figures.
 
 Current budget
 --------------

@@ -331,3 +331,13 @@ stands beside this table.
      - 0
      - 6,284 and 10,336
      - fc02a36
+   * - ``release-1.2``
+     - l1d_part, l1d_top
+     - routed, sign-off
+     - +47.2, +7.5
+     - 0
+     - +6.3, +9.2
+     - n/a
+     - 0
+     - 6,284 and 10,336
+     - cb11312

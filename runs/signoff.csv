@@ -16,6 +16,7 @@ l1d_part,exceptions,7
 l1d_part,hold_slack_ns,0.006302
 l1d_part,multicycles,3
 l1d_part,period_ns,0.9
+l1d_part,power_mw,78.0218
 l1d_part,setup_slack_ns,0
 l1d_part,synth_cells,32232
 l1d_part,timed_endpoints,40006
@@ -37,6 +38,7 @@ l1d_top,exceptions,24
 l1d_top,hold_slack_ns,0.009194
 l1d_top,max_delays_ns,13.4
 l1d_top,period_ns,0.9
+l1d_top,power_mw,384.789
 l1d_top,setup_slack_ns,0.007534
 l1d_top,synth_cells,44376
 l1d_top,timed_endpoints,56304
