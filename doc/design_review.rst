@@ -397,3 +397,14 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - closed here: ``make signoff`` in 124 minutes, the top's sign-off in 51 with 13.6 jobs busy
        (release-1.1 at fc02a36); about five hours expected on a machine 2.5 times slower, which was not
        measured
+   * - C11
+     - The limits of release 1.1 set ``macro_mw`` to 0 for every macro type, and the sign-off command
+       takes that key only above zero, so power and IR drop stopped at both levels and the top's level
+       check could not read the partition's run. Release 1.1 could only be judged through stand-in runs
+       of its own configurations.
+     - high
+     - The specification's limits set no ``macro_mw``, so the sign-off adds nothing to a macro's view
+       power and counts each partition with its own run, as the specification's Power and IR drop
+       section states. The stand-in targets and their pending rows are removed.
+     - make signoff; release-1.2
+     - closed: SIGNOFF PASS at both levels and their release bars (release-1.2 at cb11312)
