@@ -532,6 +532,12 @@ load of the line accepted before the pulse misses, although its response can com
 after the pulse. The pulse carries no line address, so the LSU pairs the pulses with the fills in order
 of ``B``.
 
+The way that a fill takes is seen in later hit responses (``ldN_rsp_way``). In revision 0 it is the
+lowest-numbered way of the set whose valid flop is clear, else the PLRU way. In revision 1 no fill takes a
+way fenced in ``WAY_FENCE``, and the choice among the open ways, with the PLRU rule for fenced ways, is
+given in the specification's Way fence section. A fenced way's lines still hit, take stores and are
+invalidated as before.
+
 
 Invalidates
 ===========
@@ -621,6 +627,16 @@ was carried.
      - An event in the clear's own cycle is logged afresh, and an earlier one is cleared with the log.
    * - AHB write of ``INJ_CTRL`` against an injection
      - The write wins. An injection in the same cycle still used the old settings.
+   * - AHB write of ``WAY_FENCE`` against a fill (revision 1)
+     - A fill whose victim was chosen in the write's ``clk``-side access cycle or earlier keeps its way,
+       even one that the write fences. Every fill whose beat 0 is accepted after the write's data phase
+       has ended takes a way that the new value leaves open, so at most the one fill in progress can
+       still land in a newly fenced way.
+   * - ``WAY_FENCE`` write that fences every way (revision 1)
+     - The register reads back the value written, and fills choose their victims as with no way fenced.
+       A fill always finds a way.
+   * - Loads, stores and invalidates against a fenced way (revision 1)
+     - No change. The way's lines hit until they are invalidated or removed for a tag error.
    * - ``MBIST_START`` against a running MBIST
      - Every engine restarts from the first element, and the fail bits are cleared.
    * - ``MBIST_STATUS`` capture against a running MBIST
@@ -689,8 +705,8 @@ value shown, and ``hresetn`` changes none of them.
    * - 0x00
      - ``ID``
      - read only
-     - 0x11D0_0008
-     - [31:16] 0x11D0, [7:0] ``WAYS``
+     - 0x11D0_0008 (revision 0), 0x11D0_0108 (revision 1)
+     - [31:16] 0x11D0, [15:8] revision, [7:0] ``WAYS``
    * - 0x04
      - ``CE_COUNT``
      - read, any write clears
@@ -732,6 +748,12 @@ value shown, and ``hresetn`` changes none of them.
      - read, write
      - 0
      - data bits 63:32 to flip (tag injection: [0] valid, [1] parity)
+   * - 0x24
+     - ``WAY_FENCE``
+     - read, write (revision 1 only)
+     - 0
+     - [``WAYS`` - 1:0] one bit per way, set to keep fills out of the way. Bits above ``WAYS`` - 1 read
+       0 and ignore writes. All ways set acts as no fence and reads back as written.
 
 .. list-table:: LOG_WHERE
    :header-rows: 1
@@ -757,6 +779,9 @@ value shown, and ``hresetn`` changes none of them.
      - mask of the ways in error
 
 Writing 1 to ``LOG_STATUS`` [0] clears all four status bits and ``LOG_WHERE``.
+
+Revision 0 is the top of release 1.2, and revision 1 is the top of release 1.3 with the way fence. In
+revision 0 offset 0x24 is unmapped.
 
 What counts as an event, when it is counted, which event the log keeps and how injection is applied are
 given in the specification's sections Tag and data errors and ECC counters and error log.

@@ -330,7 +330,9 @@ at least three cycles after the notice, so ``X`` >= ``B`` + 14. ``fill_ready`` i
 
 The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. Only one fill is in
 progress at a time and the next one chooses its victim after it, so a victim is never a way being filled.
-The victim becomes most recently used when it is chosen.
+The victim becomes most recently used when it is chosen. This is the rule of revision 0, the top of
+release 1.2. Revision 1 applies it to the ways that ``WAY_FENCE`` leaves open, as the section Way fence
+gives, and with no way fenced it chooses the same victims.
 
 PLRU keeps one bit per way per set in flops, which works for every ``WAYS`` from 4 to 8. A use (a load
 hit, or a victim choice) sets the way's bit, and if every bit of the set is then set, all others are
@@ -1076,3 +1078,150 @@ partition, registered copies of the BIST pins) brought it to 45,037 cells with 7
 planned sizes are corrected to these figures: 32,290 for each partition, about 45,000 for the top and about
 174,000 for the whole cache, against the first estimate of 283,000. Both stay inside the cell counts of
 their sign-off limits (124,000 and 70,000).
+
+
+Way fence
+=========
+
+Release 1.3 adds a way fence to the top. Error logging can show that one way's macros are weak, for
+example corrected errors that keep coming from one way in ``LOG_WHERE``, or a way that MBIST found
+marginal. Software then fences that way, and the cache stops allocating lines into it, with the same
+masks and floorplan. The change is a functional ECO on the routed top of release 1.2, and the partition
+is not touched.
+
+The top of release 1.2 is revision 0 and the fenced top is revision 1. ``ID`` [15:8] reads the revision,
+so software can tell the two apart. Every rule of this document holds for both revisions, except the
+victim choice and the victim's PLRU update of the Fills section, which belong to revision 0 and which
+this section extends for revision 1. Revision 0 has no ``WAY_FENCE``, and its offset reads 0 there like
+every unmapped address. With ``WAY_FENCE`` at 0, revision 1 chooses exactly the victims of revision 0 and
+keeps exactly the same PLRU state.
+
+Register
+--------
+
+``WAY_FENCE`` holds one bit per way in [``WAYS`` - 1:0], and a set bit fences its way. Its offset,
+access and reset value are in the interface document's register map. It is written at the end of the
+``clk`` side's access cycle, like the injection registers, and ``rst_n`` clears it.
+
+A fenced way is never chosen as the victim of a fill. Nothing else reads the register. Loads, stores,
+invalidates, kills, error counting, initialization and MBIST work in a fenced way as before, so the lines
+already in it keep hitting until L2 invalidates them or a tag error removes them, and the way then stays
+empty.
+
+Let ``F`` be the set of fenced ways, taken from ``WAY_FENCE`` [``WAYS`` - 1:0], except that ``F`` is
+empty while every one of these bits is set. A fill must always find a way, because the LSU waits for the
+line that it asked L2 for, and L2 cannot take a fill back. A register that fences every way therefore
+acts as no fence, and it still reads back the value written. Software that must stop all allocation has
+to stop the fills at L2.
+
+Victim choice
+-------------
+
+In cycle ``D`` the victim is chosen among the open ways, those not in ``F`` in that cycle:
+
+1. the lowest-numbered open way whose valid flop is clear, else
+2. the lowest-numbered open way whose PLRU bit is clear, else
+3. the lowest-numbered open way.
+
+A fenced way whose valid flop is clear is passed over like a valid one. Case 3 cannot arise in
+revision 0, because a row whose bits are all set is reset at once. In revision 1 a fenced way's bit can
+be clear while every open way's bit is set, for example in the first fill of a set after the fence was
+written, or after a hit has reset the row.
+
+Load hits update PLRU exactly as before. The victim's update, applied in ``D`` + 1 as before, counts the
+victim and every way in ``F`` in cycle ``D`` as used. Their bits are set, and if every bit of the row is
+then set, the row keeps only the bits of these ways. In every set that has had a fill since the fence
+was written the fenced ways' bits are therefore set, and the open ways age among themselves as all ways
+did before. Without this, a fenced way that has emptied would keep its bit clear for good, the row would
+never reset, and every later fill of the set would take the same way by case 3. With ``F`` empty the
+update is that of revision 0.
+
+A write takes effect at the end of its ``clk``-side access cycle. A victim chosen in that cycle or
+earlier is kept, with its PLRU update, and its fill lands in that way even if the write fences it. Every
+victim chosen from the next cycle on follows the new value. The AHB transfer ends only after the
+acknowledge has crossed back, so every fill whose beat 0 is accepted after the write's data phase has
+ended follows the new value. At most one fill, the one in progress, can still land in a way that the
+write fenced, and its line is then like any other line already in a fenced way.
+
+The sub-bank model kills a freely chosen way and needs no change for the fence. The message model chose
+its victims by the rule of revision 0. It now takes any way of the set and keeps no PLRU state, which
+covers both revisions and every value of ``WAY_FENCE``, because none of its checks depend on which way is
+taken. The Protocol models document gives its run.
+
+Change to the RTL
+-----------------
+
+The frozen RTL, scripts and ``make`` targets of release 1.2 stay as they are, and the base top still builds
+to the same routed database. The change is a patch that ``make`` applies to a copy of the RTL, and it
+touches only these modules of the top:
+
+* ``l1d_regs_core`` holds ``WAY_FENCE``, reads it back, reads the revision in ``ID``, and gives ``F``.
+* ``l1d_regs`` passes ``F`` out of the register block.
+* ``l1d_fill`` masks the valid and PLRU rows with ``F`` and adds case 3 to the victim choice.
+* ``l1d_plru`` captures the victim for its update together with ``F``. The update logic itself does not
+  change, because it lies on the top's worst path (the PLRU rows of the hit registers).
+* ``l1d_top`` wires ``F`` from the register block to the fill and PLRU units.
+
+The port list is unchanged, and ``l1d_part`` and every module that it instantiates are untouched. The
+registers that are new or whose fan-in changes are the eight ``WAY_FENCE`` flops, the low bits of the
+register block's response register (``u_regs.u_core.response_data``), the victim registers fed by the
+victim choice (``u_fill.victim_way``, ``u_plru.victim_way``, ``u_valid_bits.held2_ways`` and the fill's
+entry of ``u_kill.staged_ways``).
+
+ECO layout plan
+---------------
+
+The ECO starts from release 1.2's routed top. These stay frozen, and every exception is listed with its
+reason in the ECO's own sign-off configuration:
+
+* the ports, their pins and the pin order, and the outline
+* the partition's views and the placement of the four instances
+* the placement of every cell of the start database
+* the clock tree, except the new flops' clock pins
+
+The cones of the changed registers are synthesized from the patched RTL and replace the old ones, cut at
+the nets that keep their function (the valid and PLRU rows of the chosen set, the register block's
+command registers). What becomes dead is swept. The new cells are placed on free sites beside the logic
+that they talk to. The victim choice, its masks and the ``WAY_FENCE`` flops lie among the victim
+registers, which the routed top has at about x = 160 to 178 um and y = 225 to 251 um, with the fill unit's
+victim register at x = 140 um, y = 233 um. The write decode and the read-back gates lie beside the
+register block's response registers, which sit in the strip south of ``u_part1`` at about
+x = 90 to 160 um. Each ``WAY_FENCE`` bit therefore crosses the spine once, from the write data and once
+back to the response register. Both are paths of one register stage on the core clock, and no
+multiplexer of the arrays lies on them.
+
+The new flops are scan flops. Each joins the top's chains behind its nearest core-clock scan flop in
+placement, inside a run of core-clock flops, so no lockup latch is needed. A latch would be needed only
+where a new flop ended a run that an ``hclk`` or ``tck`` run follows, and the ECO does not place one there.
+The routed top's chains hold 783 to 785 flops. Even with all eight new flops on one chain they hold 783 to
+793, 1.3% apart, inside the 2% target. Each new flop's clock pin joins the nearest leaf buffer of the core
+clock tree that drives ungated flops, and the tree is otherwise kept as built.
+
+Cost
+----
+
+The change adds 8 flops and, net of what is swept, about 80 gates before buffering: about 25 for the
+register's write enable, reset and read-back, about 45 for the masked victim choice with its third case
+and the all-fenced rule, and 8 OR gates for the PLRU capture. The ECO adds more cells than that, because
+each changed register's cone comes in whole from the patched synthesis down to the cut nets, and the old
+cone is swept. That is about 10 gates for each of the nine changed response bits and about 90 for the
+victim choice, so we expect about 200 cells added and 120 swept. The goals allow a factor of two for
+buffering and repair:
+
+.. list-table:: ECO goals
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Figure
+     - Goal
+     - Basis
+   * - cells added
+     - at most 400
+     - 8 flops, about 190 gates in the replaced cones, twice over
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - at most 400
+     - one net for each added cell, and about 60 start nets that gain or lose pins (write data, valid
+       and PLRU rows, response register inputs, clock leaves, scan links), with margin
