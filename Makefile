@@ -405,3 +405,36 @@ pin-order-cases:
 	@$(call expect_failure,tclsh scripts/check_pin_order.tcl $(PIN_ORDER_UNSPECIFIED) doc/pin_order.rst,pin_order_unspecified,\
 	    has no west edge order)
 	@$(call expect_failure,$(call same_pin_order,$(PIN_ORDER_CASE)),pin_order_stale,FAIL doc/pin_order.rst is not the table)
+
+# ECO SOURCES
+# Release 1.3's RTL and bench are copies of rtl/ and tb/ with the patches of eco/ applied in a fixed order,
+# the RTL's first. A patch must apply exactly: any hunk that needs fuzz is rejected, and a reject fails
+# the step. The frozen rtl/ and tb/ are never patched in place.
+ECO_BUILD := build/eco
+ECO_ORDER := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(wildcard $(ECO_ORDER))
+ECO_UNORDERED := $(filter-out $(ECO_ORDER),$(wildcard eco/*.patch))
+ECO_SOURCES := $(ECO_BUILD)/src/patches.txt
+sources_INPUTS = $(ECO_PATCHES) $(shell find rtl tb -type f | LC_ALL=C sort)
+sources_SETTINGS = $(ECO_PATCHES) $(ECO_UNORDERED)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_INPUTS) && echo '$($*_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(ECO_SOURCES): $(ECO_BUILD)/stamps/sources.sha
+	test -f eco/rtl.patch
+	test -z "$(ECO_UNORDERED)" || { echo "FAIL eco: $(ECO_UNORDERED) has no place in the order $(ECO_ORDER)"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for file in $(ECO_PATCHES); do \
+	    echo "$$file" >> $@.log; \
+	    patch -d $(@D) -p1 --fuzz=0 --batch --forward --reject-file=- --no-backup-if-mismatch < $$file >> $@.log 2>&1 || \
+	        { cat $@.log; echo "FAIL eco: $$file does not apply exactly"; exit 1; }; \
+	done
+	mv $@.log $@
