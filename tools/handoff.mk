@@ -8,9 +8,12 @@ HANDOFF_THREADS := 4
 HANDOFF_LAYOUT = THREADS=$(HANDOFF_THREADS) KIT_DIR=$(KIT_DIR) $(LIMIT) laypnr -exit
 SRAM_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram7_256x34.lib
 
-# Each level's modes and their SDC files, as its sign-off configuration lists them: NAME=FILE,FILE.
-toml_modes = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) \
-    for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+# Each level's modes and their SDC files, as its sign-off configuration and the files that it includes
+# list them: NAME=FILE,FILE.
+toml_modes = $(shell $(PYTHON) -c 'import sys, tomllib; read = lambda path: tomllib.load(open(path, "rb")); \
+    top = read(sys.argv[1]); included = top.get("include", []); \
+    parts = [top] + [read(path) for path in ([included] if isinstance(included, str) else included)]; \
+    print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for part in parts for mode in part.get("mode", [])))' $(1))
 mode_names = $(foreach entry,$(1),$(firstword $(subst =, ,$(entry))))
 mode_sdcs = $(subst $(handoff_comma), ,$(patsubst $(2)=%,%,$(filter $(2)=%,$(1))))
 handoff_comma := ,
@@ -60,7 +63,8 @@ $(PART_HANDOFF)/l1d_part_%.sdc: $(PART_BUILD)/stamps/handoff.sha
 # One content stamp serves every view of the top. The timing models read the partition's view of
 # their own corner.
 TOP_PART_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/l1d_part_$(corner).lib)
-handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(TOP_PART_LIBS) signoff/l1d_top.toml flow/handoff.tcl
+handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(TOP_PART_LIBS) signoff/l1d_top.toml \
+    signoff/l1d_top.common.toml flow/handoff.tcl
 handoff_SETTINGS = $(HANDOFF_LAYOUT) $(FLOW_HOME)
 
 $(TOP_BUILD)/stamps/handoff.sha: $(TOP_BUILD)/final.def $(TOP_PART_LIBS)
