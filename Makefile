@@ -40,7 +40,7 @@ PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: flow-check-top flow-check-part flow-check-slew-case flow-check-sourced-case
-.PHONY: bench-top bench-part
+.PHONY: bench-top bench-part bench-eco
 .PHONY: pin-order check-pin-order pin-order-cases
 .PHONY: macro-power-part macro-power-top macro-power-cases
 .PHONY: ir-estimate ir-estimate-cases
@@ -208,12 +208,16 @@ bench-top:
 bench-part:
 	$(LIMIT) signoff run signoff/l1d_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# The fenced top's RTL and bench are the patched copies, so its bench needs no layout.
+bench-eco: eco-sources
+	$(LIMIT) signoff run signoff/l1d_top_eco.toml --only lock,design,bench -j $(THREADS) -D part_views=$(PART_VIEWS)
+
 # TEST
 # What CI runs on every landing. Each step runs even where an earlier one failed, and the last line counts them.
 # The partition is routed before the top is built, so that the top reads its routed views, and the top's
 # equivalence is proved on the last layout that its flow reaches. The view check's cases need the routed
 # top's Liberty views, which take about a minute to write and check.
-TEST_STEPS := bench-part bench-top place-part early-part check-part route-part flow-check-part \
+TEST_STEPS := bench-part bench-top bench-eco place-part early-part check-part route-part flow-check-part \
     place-top early-top check-top $(TOP_LAST_STEP) flow-check-top check-cases check-own check-cases-own \
     clock-tree-cases flat-timing-cases flow-check-slew-case flow-check-sourced-case \
     $(if $(filter final,$(TOP_LAST)),view-check-cases) check-pin-order pin-order-cases ir-estimate-cases equiv-part equiv-top

@@ -174,8 +174,9 @@ module (`$PYTHON_EXE`), Yosys, GNU make, OpenROAD (for pictures) and the ASAP7 p
 
 Build products go to `build/`, which should be a link to a folder outside the checkout.
 
-    make test       # what CI runs: bench, coverage and mutants of both levels, both levels through
-                    # detailed routing, early sign-off, floorplan, flow and own checks, equivalence
+    make test       # what CI runs: bench, coverage and mutants of both levels, the fenced top's bench,
+                    # both levels through detailed routing, early sign-off, floorplan, flow and own
+                    # checks, equivalence
     make place      # both levels to placement
     make gds-top    # both levels through routing to GDS, the partition's GDS merged into the top's
     make handoff    # GDS, LEF, Liberty, netlists, SPEF, SDC and the west-edge pin order of both levels
