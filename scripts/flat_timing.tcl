@@ -25,12 +25,15 @@ proc fail {message} {
 
 # PENDING
 # A negative slack that signoff/pending lists under the key flat_timing is reported and does not fail.
+# Without the list nothing is open.
 set pending {}
-set file [open signoff/pending]
-while {[gets $file line] >= 0} {
-  if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
+  }
+  close $file
 }
-close $file
 
 # LIBRARIES
 # The cells of one corner a session, and the SRAM macros, whose single view serves every corner.
