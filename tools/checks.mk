@@ -3,8 +3,10 @@ CHECK_BUILD := build/checks
 CHECK_LIMIT := timeout 1800
 CHECK_LEFS = KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)"
 CHECK_LAYOUT = $(CHECK_LEFS) $(CHECK_LIMIT) laypnr -threads 4 -exit
+# The benches of the checks, which the fenced top takes from its patched copy.
+CHECK_TB ?= tb
 SIMULATE = $(CHECK_LIMIT) poppy sim --threads 4 --build-threads 4 -nospecify --seed 1
-MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v tb/models/fakeram7_256x34.v
+MACRO_MODELS := $(CHECK_TB)/models/fakeram_256x64.v $(CHECK_TB)/models/fakeram7_256x32.v $(CHECK_TB)/models/fakeram7_256x34.v
 TOP_RTL_NO_PART = $(filter-out rtl/l1d_part.v,$(TOP_FILES))
 
 # Layouts and netlists under check. The routed ones are given by check-own-routed.
@@ -87,12 +89,12 @@ run_bench = $(SIMULATE) $(4) --top $(2) > $(1)/$(2).log 2>&1 || { grep -v "^fake
 
 scan-shift-part: check-chains-part cell-models
 	@$(call run_bench,$(CHECK_BUILD)/part,scan_shift_tb,scan_shift:,-I $(CHECK_BUILD)/part \
-	    -f $(CHECK_BUILD)/cells/cells.f $(MACRO_MODELS) $(CHECK_BUILD)/part/l1d_part.v tb/scan_shift_tb.sv)
+	    -f $(CHECK_BUILD)/cells/cells.f $(MACRO_MODELS) $(CHECK_BUILD)/part/l1d_part.v $(CHECK_TB)/scan_shift_tb.sv)
 
 scan-shift-top: check-chains-top cell-models
 	@$(call run_bench,$(CHECK_BUILD)/top,scan_shift_tb,scan_shift:,-I $(CHECK_BUILD)/top -DSCAN_TOP \
 	    -f $(CHECK_BUILD)/cells/cells.f $(MACRO_MODELS) $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v \
-	    tb/scan_shift_tb.sv)
+	    $(CHECK_TB)/scan_shift_tb.sv)
 
 # MBIST
 # Each design runs March C- with good macros, then once with a stuck cell in a data macro of
@@ -107,24 +109,25 @@ mbist_runs = mkdir -p $(1) $(1)/data $(1)/tag; \
     $(call run_bench,$(1)/tag,mbist_tap_tb,mbist_tap:,$(2) $(STUCK_TAG))
 
 mbist-rtl: cell-models
-	@$(call mbist_runs,$(CHECK_BUILD)/mbist_rtl,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+	@$(call mbist_runs,$(CHECK_BUILD)/mbist_rtl,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) $(MACRO_MODELS) \
+	    $(CHECK_TB)/mbist_tap_tb.sv)
 
 mbist-part-synth: cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_part_synth,-f $(CHECK_BUILD)/cells/cells.f $(TOP_RTL_NO_PART) $(PART_SYNTH) \
-	    $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+	    $(MACRO_MODELS) $(CHECK_TB)/mbist_tap_tb.sv)
 
 mbist-synth: cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_synth,-f $(CHECK_BUILD)/cells/cells.f $(TOP_SYNTH) $(PART_SYNTH) \
-	    $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+	    $(MACRO_MODELS) $(CHECK_TB)/mbist_tap_tb.sv)
 
 # The top's RTL around the partition's netlist written from its layout.
 mbist-part-layout: check-chains-part cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_part_layout,-f $(CHECK_BUILD)/cells/cells.f $(TOP_RTL_NO_PART) \
-	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) $(CHECK_TB)/mbist_tap_tb.sv)
 
 mbist-layout: check-chains-top cell-models
 	@$(call mbist_runs,$(CHECK_BUILD)/mbist_layout,-f $(CHECK_BUILD)/cells/cells.f $(CHECK_BUILD)/top/l1d_top.v \
-	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv)
+	    $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) $(CHECK_TB)/mbist_tap_tb.sv)
 
 # MBIST RUN TIME
 # A monitor beside the bench counts the clk cycles in which every ready output is low, from the start to
@@ -132,8 +135,8 @@ mbist-layout: check-chains-top cell-models
 mbist-cycles-layout: check-chains-top cell-models
 	mkdir -p $(CHECK_BUILD)/mbist_cycles
 	@$(call run_bench,$(CHECK_BUILD)/mbist_cycles,mbist_tap_tb,mbist_cycles:,-f $(CHECK_BUILD)/cells/cells.f \
-	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/mbist_tap_tb.sv tb/mbist_cycles.sv \
-	    --top mbist_cycles)
+	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) $(CHECK_TB)/mbist_tap_tb.sv \
+	    $(CHECK_TB)/mbist_cycles.sv --top mbist_cycles)
 
 # A bound of 2560 cycles leaves none for the start and done registers, so the RTL must fail it.
 mbist-cycles-case: cell-models
@@ -145,28 +148,28 @@ mbist-cycles-case: cell-models
 xcheck-rtl: cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_rtl
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_rtl,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) \
-	    $(MACRO_MODELS) tb/xcheck_tb.sv)
+	    $(MACRO_MODELS) $(CHECK_TB)/xcheck_tb.sv)
 
 # Unknown payloads while valid is low; not required by the specification, kept to show the pessimism.
 xcheck-rtl-idle-x: cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_idle_x
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_idle_x,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_FILES) \
-	    $(MACRO_MODELS) tb/xcheck_tb.sv +idle_x)
+	    $(MACRO_MODELS) $(CHECK_TB)/xcheck_tb.sv +idle_x)
 
 xcheck-synth: cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_synth
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_synth,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f $(TOP_SYNTH) \
-	    $(PART_SYNTH) $(MACRO_MODELS) tb/xcheck_tb.sv)
+	    $(PART_SYNTH) $(MACRO_MODELS) $(CHECK_TB)/xcheck_tb.sv)
 
 xcheck-part-layout: check-chains-part cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_part_layout
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_part_layout,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f \
-	    $(TOP_RTL_NO_PART) $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/xcheck_tb.sv)
+	    $(TOP_RTL_NO_PART) $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) $(CHECK_TB)/xcheck_tb.sv)
 
 xcheck-layout: check-chains-top cell-models
 	mkdir -p $(CHECK_BUILD)/xcheck_layout
 	@$(call run_bench,$(CHECK_BUILD)/xcheck_layout,xcheck_tb,xcheck:,-f $(CHECK_BUILD)/cells/cells.f \
-	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) tb/xcheck_tb.sv)
+	    $(CHECK_BUILD)/top/l1d_top.v $(CHECK_BUILD)/part/l1d_part.v $(MACRO_MODELS) $(CHECK_TB)/xcheck_tb.sv)
 
 # CLOCK TREES
 # The routed databases at SS and at FF, one corner a session, against the specification's skew bounds.

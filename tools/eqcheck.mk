@@ -13,13 +13,14 @@ EQCHECK_PART_LIBS := $(EQCHECK_CELL_LIBS) $(EQCHECK_KIT)/fakeram_256x64.lib $(EQ
 EQCHECK_TOP_LIBS := $(EQCHECK_PART_LIBS) $(EQCHECK_KIT)/fakeram7_256x34.lib
 EQCHECK_PHYSICAL := 'TAPCELL*' 'FILLER*' 'DECAP*'
 
-.PHONY: eqcheck eqcheck-part eqcheck-top equiv-part equiv-top
+.PHONY: eqcheck eqcheck-part eqcheck-top eqcheck-top-eco equiv-part equiv-top equiv-eco
 
 eqcheck: eqcheck-part eqcheck-top
 
 # The tool-neutral names that the Makefile's test uses
 equiv-part: eqcheck-part
 equiv-top: eqcheck-top
+equiv-eco: eqcheck-top-eco
 
 # Only exit 0 passes, so no answer (2) fails as a difference does. The checker refuses a path
 # through a symbolic link, and build/ is one, so it runs in the resolved folder.
@@ -58,15 +59,29 @@ EQUIV_TOP_LAYOUT ?= $(TOP_BUILD)/placed
 EQCHECK_TOP_LAYOUT := $(EQUIV_TOP_LAYOUT)
 EQCHECK_TOP := $(EQCHECK_BUILD)/top
 
+# eqcheck_top: the layout without its suffix, the run's folder, the RTL files and the synthesis stages.
+define eqcheck_top
+mkdir -p $(2)
+$(call eqcheck_netlist,$(1),$(2)/l1d_top.v)
+timeout 600 gatesyn ref --top l1d_top $(addprefix --lib ,$(EQCHECK_TOP_LIBS) $(PART_LIB)) --remove-port scan_out \
+    --threads 4 --findings $(2)/l1d_top.ref.found -o $(2)/l1d_top.ref.v \
+    $(3) > $(2)/ref.log 2>&1
+tclsh tools/eqcheck_job.tcl -run $(2)/run -top l1d_top -reference $(2)/l1d_top.ref.v \
+    -netlist $(2)/l1d_top.v -hints $(4) -budget $(EQCHECK_BUDGET) \
+    $(addprefix -lib ,$(EQCHECK_TOP_LIBS)) -view $(PART_LIB) -clock clk -clock hclk -clock tck \
+    -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out -tie-pin l1d_part:scan_in \
+    $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
+$(call eqcheck_run,$(2)/run)
+endef
+
 eqcheck-top: $(EQCHECK_TOP_LAYOUT).def $(PART_LIB)
-	mkdir -p $(EQCHECK_TOP)
-	$(call eqcheck_netlist,$(EQCHECK_TOP_LAYOUT),$(EQCHECK_TOP)/l1d_top.v)
-	timeout 600 gatesyn ref --top l1d_top $(addprefix --lib ,$(EQCHECK_TOP_LIBS) $(PART_LIB)) --remove-port scan_out \
-	    --threads 4 --findings $(EQCHECK_TOP)/l1d_top.ref.found -o $(EQCHECK_TOP)/l1d_top.ref.v \
-	    $(TOP_FILES) > $(EQCHECK_TOP)/ref.log 2>&1
-	tclsh tools/eqcheck_job.tcl -run $(EQCHECK_TOP)/run -top l1d_top -reference $(EQCHECK_TOP)/l1d_top.ref.v \
-	    -netlist $(EQCHECK_TOP)/l1d_top.v -hints $(TOP_BUILD)/synth/stages -budget $(EQCHECK_BUDGET) \
-	    $(addprefix -lib ,$(EQCHECK_TOP_LIBS)) -view $(PART_LIB) -clock clk -clock hclk -clock tck \
-	    -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out -tie-pin l1d_part:scan_in \
-	    $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
-	$(call eqcheck_run,$(EQCHECK_TOP)/run)
+	$(call eqcheck_top,$(EQCHECK_TOP_LAYOUT),$(EQCHECK_TOP),$(TOP_FILES),$(TOP_BUILD)/synth/stages)
+
+# FENCED TOP
+# The ECO's routed netlist against the patched RTL, with the top's settings. The ECO's synthesis of the
+# patched RTL gives the stages.
+EQCHECK_ECO_LAYOUT := $(ECO_TOP_BUILD)/final
+EQCHECK_ECO := $(EQCHECK_BUILD)/top_eco
+
+eqcheck-top-eco: $(EQCHECK_ECO_LAYOUT).def $(PART_LIB) eco-sources
+	$(call eqcheck_top,$(EQCHECK_ECO_LAYOUT),$(EQCHECK_ECO),$(ECO_TOP_FILES),$(ECO_TOP_BUILD)/synth/stages)
