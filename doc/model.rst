@@ -18,14 +18,16 @@ Results
 ============================  ==========  ===========  ========  ===========
 model                         states      rules fired  run time  result
 ============================  ==========  ===========  ========  ===========
-``l1d_messages``              14,854,551  75,090,522   216 s     no error
-``l1d_subbank``               1,676,316   2,615,270    56 s      no error
+``l1d_messages``              15,807,149  77,754,802   210 s     no error
+``l1d_subbank``               1,676,316   2,615,270    51 s      no error
 ============================  ==========  ===========  ========  ===========
 
 The run times were measured by ``make model`` on the project machine with
-four verifier threads, 4 minutes 39 seconds for both. About two thirds of
-each model's time goes to the liveness pass (74 s and 12 s of exploration).
-An earlier run of the same message model took 200 s.
+four verifier threads, 4 minutes 28 seconds for both. About two thirds of
+each model's time goes to the liveness pass. The message model takes any
+way of the set as a fill's victim since release 1.3 (see Message model).
+Its earlier version, which chose the victim by the rule of revision 0, had
+14,854,551 states and took 216 s.
 
 Message model
 -------------
@@ -49,9 +51,9 @@ It holds:
   in flight at its kill has answered. A store to a queued (set, way) is
   accepted and dropped. A notice withdraws a presented store to its
   (set, way), which the LSU then looks up again.
-- Fills with the three steps: victim choice (first invalid way, else PLRU),
-  clear and kill; the row write; and the tag write once the victim's notices
-  are out. ``fill_done_valid`` ends every fill, cancelled ones too.
+- Fills with the three steps: victim choice, clear and kill; the row write;
+  and the tag write once the victim's notices are out. ``fill_done_valid``
+  ends every fill, cancelled ones too.
 - Cross-invalidates that clear and kill every matching way and cancel a
   matching fill from its beat-0 acceptance until its step 3.
 - L2 sends the invalidate of a line only after a fill of that line that it
@@ -80,6 +82,13 @@ It leaves out tag parity errors and multi-way hits, the second beat (both
 beats are one message), more than one lookup per port, more than one store,
 and all cycle timing, which the sub-bank model covers. Lines in set 1 never
 collide.
+
+The victim of a fill is any way of its set, chosen freely, and the model
+keeps no PLRU state. None of the checks depends on which way is taken, so
+the model covers the victim rules of both revisions of the top, with every
+value of ``WAY_FENCE`` (see the specification's Way fence section). It
+covers more than the rules do, for example a fill that evicts a valid way
+while another way of the set is invalid.
 
 Sub-bank model
 --------------

@@ -54,7 +54,6 @@ var
   valid: array[set_t] of array[way_t] of boolean;
   tag: array[set_t] of array[way_t] of line_t;
   row: array[set_t] of array[way_t] of row_t;
-  used: array[set_t] of array[way_t] of boolean;
   fill: record
     state: fill_state_t;
     set: set_t;
@@ -107,40 +106,6 @@ begin
   return invalidate_channel.full & invalidate_channel.line = l;
 end;
 
--- PLRU UPDATE
-procedure touch(s: set_t; w: way_t);
-var all_used: boolean;
-begin
-  used[s][w] := true;
-  all_used := true;
-  for x: way_t do
-    if !used[s][x] then
-      all_used := false;
-    endif;
-  endfor;
-  if all_used then
-    for x: way_t do
-      used[s][x] := (x = w);
-    endfor;
-  endif;
-end;
-
-function victim(s: set_t): way_t;
-begin
-  for w: way_t do
-    if !valid[s][w] then
-      return w;
-    endif;
-  endfor;
-  for w: way_t do
-    if !used[s][w] then
-      return w;
-    endif;
-  endfor;
-  error "no PLRU way";
-  return 0;
-end;
-
 -- KILL
 -- The notice waits for every lookup that was in flight at the kill, because
 -- such a lookup may still answer with a hit on the killed way.
@@ -183,7 +148,6 @@ begin
   endfor;
   assert hits <= 1 "line valid in two ways";
   if lookups[p].hit then
-    touch(s, lookups[p].way);
     assert row[s][lookups[p].way].line = l "hit returns another line's data";
     assert row[s][lookups[p].way].fresh | invalidate_pending(l) "hit returns stale data";
   endif;
@@ -240,7 +204,6 @@ begin
       valid[s][w] := false;
       undefine tag[s][w];
       undefine row[s][w];
-      used[s][w] := false;
     endfor;
   endfor;
   fill.state := FILL_IDLE;
@@ -392,31 +355,33 @@ ruleset l: line_t do
 endruleset;
 
 -- FILL
-rule "fill step 1"
-  fill_channel.full & fill.state = FILL_IDLE & notice_count < NOTICES
-==>
-var s: set_t; v: way_t;
-begin
-  s := set_of(fill_channel.line);
-  for w: way_t do
-    if valid[s][w] & tag[s][w] = fill_channel.line then
-      error "fill of a line that is valid";
-    endif;
-  endfor;
-  v := victim(s);
-  clear_way(s, v);
-  touch(s, v);
-  kill(s, v);
-  fill.state := FILL_KILLED;
-  fill.set := s;
-  fill.way := v;
-  fill.line := fill_channel.line;
-  fill.fresh := fill_channel.fresh;
-  fill.cancelled := false;
-  fill_channel.full := false;
-  undefine fill_channel.line;
-  undefine fill_channel.fresh;
-end;
+-- The victim is any way of the set, so the model holds for every victim rule, with or without
+-- fenced ways. Fills come one at a time, so the victim is never a way being filled.
+ruleset v: way_t do
+  rule "fill step 1"
+    fill_channel.full & fill.state = FILL_IDLE & notice_count < NOTICES
+  ==>
+  var s: set_t;
+  begin
+    s := set_of(fill_channel.line);
+    for w: way_t do
+      if valid[s][w] & tag[s][w] = fill_channel.line then
+        error "fill of a line that is valid";
+      endif;
+    endfor;
+    clear_way(s, v);
+    kill(s, v);
+    fill.state := FILL_KILLED;
+    fill.set := s;
+    fill.way := v;
+    fill.line := fill_channel.line;
+    fill.fresh := fill_channel.fresh;
+    fill.cancelled := false;
+    fill_channel.full := false;
+    undefine fill_channel.line;
+    undefine fill_channel.fresh;
+  end;
+endruleset;
 
 rule "fill step 2"
   fill.state = FILL_KILLED
