@@ -1159,14 +1159,39 @@ touches only these modules of the top:
 * ``l1d_regs`` passes ``F`` out of the register block.
 * ``l1d_fill`` masks the valid and PLRU rows with ``F`` and adds case 3 to the victim choice.
 * ``l1d_plru`` captures the victim for its update together with ``F``. The update logic itself does not
-  change, because it lies on the top's worst path (the PLRU rows of the hit registers).
+  change, because it lies on one of the top's worst paths (into the PLRU rows of the hit registers).
 * ``l1d_top`` wires ``F`` from the register block to the fill and PLRU units.
 
-The port list is unchanged, and ``l1d_part`` and every module that it instantiates are untouched. The
-registers that are new or whose fan-in changes are the eight ``WAY_FENCE`` flops, the low bits of the
-register block's response register (``u_regs.u_core.response_data``), the victim registers fed by the
-victim choice (``u_fill.victim_way``, ``u_plru.victim_way``, ``u_valid_bits.held2_ways`` and the fill's
-entry of ``u_kill.staged_ways``).
+The port list is unchanged, and ``l1d_part`` and every module that it instantiates are untouched. Of
+the synthesized top's registers, 8 are new and 36 have a new fan-in. The synthesized netlists agree with
+this list, because the new flops feed exactly these registers and the revision reaches only bit 8 of
+the response register.
+
+.. list-table:: Registers of revision 1 that are new or have a new fan-in
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Register
+     - Bits
+     - Cause
+   * - ``u_regs.u_core.way_fence`` [7:0]
+     - 8
+     - new
+   * - ``u_regs.u_core.response_data`` [8:0]
+     - 9
+     - read-back of ``WAY_FENCE`` in [7:0], revision in [8]
+   * - ``u_fill.victim_way`` [2:0]
+     - 3
+     - victim choice
+   * - ``u_plru.victim_way`` [7:0]
+     - 8
+     - victim choice and ``F``
+   * - ``u_valid_bits.held2_ways`` [7:0]
+     - 8
+     - victim choice
+   * - ``u_kill.staged_ways`` [23:16]
+     - 8
+     - victim choice (the fill's entry)
 
 ECO layout plan
 ---------------
@@ -1200,13 +1225,23 @@ clock tree that drives ungated flops, and the tree is otherwise kept as built.
 Cost
 ----
 
-The change adds 8 flops and, net of what is swept, about 80 gates before buffering: about 25 for the
-register's write enable, reset and read-back, about 45 for the masked victim choice with its third case
-and the all-fenced rule, and 8 OR gates for the PLRU capture. The ECO adds more cells than that, because
-each changed register's cone comes in whole from the patched synthesis down to the cut nets, and the old
-cone is swept. That is about 10 gates for each of the nine changed response bits and about 90 for the
-victim choice, so we expect about 200 cells added and 120 swept. The goals allow a factor of two for
-buffering and repair:
+Synthesized alone, the register block grows by 60 cells (8 flops and 52 gates) and the fill unit by 89
+gates, and the PLRU unit adds 8 OR gates in front of its victim register. The change therefore costs 8
+flops and about 150 gates before buffering.
+
+Synthesis of the whole patched top gives 44,324 cells against the base's 44,396, with 7,978 registers
+against 7,970 and 86,896 um2 of cells against 86,891. The cell count falls because the synthesizer
+builds the rest of the top differently. Compared gate by gate, the cones of 6,683 registers differ
+between the two netlists, although only the 44 registers above differ in function. The ECO therefore takes the
+cones of those 44 registers alone. The patched synthesis also builds the multiplexer that reads the
+chosen set's valid bits privately for the victim choice (1,458 cells serve only the 44 registers,
+against 85 in the base netlist), so the cones must be cut at the nets that keep their function, which
+are the valid and PLRU rows of the chosen set, the write data and address of the register block's
+command registers, and the other registers that the response register reads. In the routed top the
+cells that serve only the 36 changed registers number 189, buffers included, and they are swept.
+
+We expect about 250 cells added (8 flops, 150 gates and their buffers) and about 190 swept. The goals
+allow for buffering and repair:
 
 .. list-table:: ECO goals
    :header-rows: 1
@@ -1217,7 +1252,7 @@ buffering and repair:
      - Basis
    * - cells added
      - at most 400
-     - 8 flops, about 190 gates in the replaced cones, twice over
+     - 8 flops and about 150 gates, with their buffers, and a margin of half again for repair
    * - cells moved
      - 0
      - every start cell is locked
