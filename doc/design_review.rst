@@ -3,13 +3,21 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases
-through it. Every finding below is fixed in the specification. Rows R1 to R15 come from that review,
-rows S1 to S6 from a second review of the plan's port rules, rows M1 to M5 from the counterexamples
-and decisions of the protocol models, rows C1 to C5 from the closure of the layouts, where a finding
-changed the design, and rows B1 to B5 from the mutants that survived the sign-off's bench. The last columns name the testbench run (``+test=NAME``) or the
-script that covers the case. In the ``review`` run each row has its own case, selected with
-``+case=`` and the row's ID, or for rows M1 to M5 the case name given in the row. The status is that
-of the bench at commit f899f8a, where every run passes, and of the layouts recorded in the runs table.
+through it. Rows R1 to R15 come from that review, rows S1 to S6 from a second review of the plan's port
+rules, rows M1 to M5 from the counterexamples and decisions of the protocol models, rows C1 to C10 from
+the closure of the layouts, where a finding changed the design, rows B1 to B5 from the mutants that
+survived the sign-off's bench, and rows F1 to F14 from the review of the way fence plan of release 1.3
+(specification at commit a2fd849). The last columns name the testbench run (``+test=NAME``) or the
+script that covers the case. In the ``review`` run each row has its own case, selected with ``+case=``
+and the row's ID, or for rows M1 to M5 the case name given in the row. Every finding of the first five
+groups is fixed in the specification, and their status is that of the bench at commit f899f8a, where
+every run passes, and of the layouts recorded in the runs table.
+
+Rows F1 to F14 stay open until the specification is fixed. The fence's bench cases have no names yet, so
+these rows call them ``fence_reset`` (reset value and read-back), ``fence_one_way`` (one way fenced over
+the sustained workload), ``fence_seven_ways``, ``fence_all`` (the all-fenced write) and
+``fence_mid_traffic`` (a write against a fill's victim choice). Their layout checks run on the ECO's
+routed top.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +398,200 @@ of the bench at commit f899f8a, where every run passes, and of the layouts recor
      - closed here: ``make signoff`` in 124 minutes, the top's sign-off in 51 with 13.6 jobs busy
        (release-1.1 at fc02a36); about five hours expected on a machine 2.5 times slower, which was not
        measured
+   * - F1
+     - Way 3 is fenced and set S is full. A fill into way 0 leaves the row at 0x89 (ways 0, 3 and 7).
+       Hits on ways 1, 2, 4, 5 and 6 set every bit, so the hit on way 6 resets the row to way 6 alone
+       and way 3's bit is clear again. Hits on ways 7, 5, 4, 2, 1 and 0 follow in that order and leave
+       0xF7. The next fill finds every open bit set and takes way 0 by case 3, the line used last,
+       while way 6 has gone longest without a use. The Way fence section says that every set that has
+       had a fill since the fence keeps the fenced bits set, and that the open ways age among themselves
+       as all ways did before. Neither holds once a hit has reset the row.
+     - medium
+     - Choose one rule and state it. Either hits also count every way in ``F`` as used, so that a row
+       that a hit resets keeps the bits of ``F`` (the plan must then show the timing of the hit update,
+       which is the top's worst path), or hits stay as they are, the two claims go, and the section
+       states that a hit that resets a row clears the fenced bits until the next fill, and that a fill
+       which finds every open bit set takes the lowest-numbered open way, even the most recently used.
+     - ``fence_one_way`` with every victim predicted by the bench's PLRU reference, and the sequence
+       above as a directed case
+     - open
+   * - F2
+     - Ways 0 to 6 are fenced. Every fill of a full set takes way 7, and its update counts the victim and
+       all of ``F`` as used, so the row reads 0xFF. ``WAY_FENCE`` is then written to 0. The Way fence
+       section says that revision 1 with ``WAY_FENCE`` at 0 chooses exactly the victims of revision 0
+       and keeps the same PLRU state, and the Fills section repeats it, but the revision 0 rule has no
+       PLRU way in a row of 0xFF. Only case 3 gives a victim (way 0), so case 3 is reachable with ``F``
+       empty, although the section says it cannot arise in revision 0. A victim choice that used the
+       revision 0 rule whenever ``F`` is empty would choose no way, queue no kill and fill the way of
+       the previous fill.
+     - medium
+     - Restrict the claim to a history in which no bit of ``WAY_FENCE`` was set since reset. State that
+       once ``F`` has shrunk a row can have every bit set, and that cases 1 to 3 apply with ``F`` empty
+       as well, so case 3 then takes way 0 and the update resets the row to the victim.
+     - ``fence_seven_ways``, then ``WAY_FENCE`` = 0 and a fill into a full set whose row reads 0xFF,
+       which must take way 0 with its kill and notice
+     - open
+   * - F3
+     - The Fills section makes the victim a use of cycle ``D``, applied after the hits of the hit
+       register in ``D`` (order ``ld0``, ``ld1``, victim). The Way fence section says that the victim's
+       update is "applied in ``D`` + 1 as before", which no earlier text said, and read with the order
+       rule this puts the victim after the hits of ``D`` + 1. With the row at 0x7F the victim of ``D``
+       is way 7, and ``ld0`` hits way 0 from the hit register in ``D`` + 1. Victim first gives 0x81 and
+       the set's next fill takes way 1, hit first gives 0x80 and way 0. The RTL gives 0x81.
+     - medium
+     - State the update once, in the Fills section. The victim's update is a use of cycle ``D``, applied
+       after that cycle's ``ld0`` and ``ld1`` hits and before those of ``D`` + 1, and in revision 1 it
+       counts the victim and the ways in ``F`` in ``D``. The Way fence section refers to it.
+     - ``review``, a new case: row 0x7F, victim way 7 in ``D`` and a hit on way 0 in ``D`` + 1, after
+       which the next fill of the set takes way 1
+     - open
+   * - F4
+     - Every timing rule of the write counts from "the end of its ``clk``-side access cycle", like the
+       injection registers, but neither document defines that cycle or bounds it against the AHB
+       transfer. The bench cannot put a write into the victim's cycle ``D``, ``D`` - 1 or ``D`` + 1, as
+       the mid-traffic case needs. At the ports the interface covers only fills whose beat 0 comes after
+       the write's data phase. It does not say that a fill whose beat 0 was accepted before the write's
+       address phase follows the old value, that one victim choice and its PLRU update use the same
+       value, or that a read after the write returns the new value.
+     - medium
+     - Define the access cycle where the crossing is described (the ``clk`` cycle after the command is
+       captured from the synchronized request), with its earliest and latest ``clk`` cycle against the
+       AHB address phase and the end of the data phase. In the interface, a fill whose beat 0 is
+       accepted before the write's address phase follows the old value, one accepted after the data
+       phase follows the new value, and one in between follows either, with its victim and PLRU update
+       from the same value. A read whose address phase comes after the write's data phase returns the
+       new value.
+     - ``fence_mid_traffic`` with the access cycle at ``D`` - 1, ``D`` and ``D`` + 1 of one fill, and
+       ``fence_reset`` for the read-back
+     - open
+   * - F5
+     - The list of registers whose fan-in changes leaves out the fill's bit of ``u_kill.staged_valid``,
+       which takes the victim valid ANDed with the OR of the victim's ways. In revision 0 that OR is 0
+       when the set's valid and PLRU rows are all set, and with case 3 it is always 1. An ECO that brings
+       in only the listed cones keeps the old cone there, and the equivalence check against the patched
+       RTL fails on it. Were it kept, a fill into a row of 0xFF after a fence is cleared (row F2) would
+       evict a line with no kill and no notice.
+     - medium
+     - Add ``u_kill.staged_valid`` to the changed registers, and let the ECO take its list of changed
+       registers from a comparison of the register cones of the base and the patched synthesis.
+     - equivalence of the ECO's netlist with the patched RTL, and ``fence_seven_ways`` as in row F2 on
+       the ECO's routed netlist
+     - open
+   * - F6
+     - The replaced cones are cut "at the nets that keep their function", the valid and PLRU rows of the
+       chosen set. The top is synthesized flat and only its registers keep their names, so these rows
+       exist in the routed netlist as unnamed nets, if at all, because synthesis may have merged the
+       inversions and the priority logic into the 256-to-1 multiplexers and the PLRU bypass. Without a
+       cut there, the victim cone reaches back to the 4,096 valid and PLRU flops, thousands of cells
+       against the goal of 400 added cells, whose derivation rests on the cut.
+     - medium
+     - Say how the cut nets are found (for example nets of the routed netlist that the equivalence
+       checker proves equal to the patched synthesis's rows of the chosen set), what the ECO does where
+       none is found, and the cells that this costs, and derive the goal for that case too.
+     - the ECO's run record, cells added against the goal
+     - open
+   * - F7
+     - The start is "release 1.2's routed top". The top's stage that writes the signed-off layout
+       (``final.def``) runs the last repair and then fills every free site with decap and filler cells
+       (0.5 million cells in release 1.1), and the routed database before it has neither. From the
+       signed-off layout no free site is left beside the victim registers, and taking fill cells out
+       there breaks "the placement of every cell of the start database" and "cells moved 0". The swept
+       cells break it as well, and the power grid and the wires of the nets that the change does not
+       touch are not frozen at all.
+     - medium
+     - Name release 1.2's ``final.def`` as the start. Freeze the ports, pins, pin order and outline, the
+       partition's views and the four instances, the power grid, the wires of every untouched net, and
+       the placement of every start cell except fill and decap cells and the swept cells. Fill and decap
+       cells are removed where new cells go and filled again after routing, and count neither as moved
+       nor as added. Each exception stands in the frozen table with its reason.
+     - the ECO's sign-off configuration (frozen table), placement check after the new fill
+     - open
+   * - F8
+     - The plan gives no timing budget for the cones that it changes. The victim choice gains the masks,
+       the third case and its select, two or three levels, on a path that already runs from the fill's
+       port register through the 256-to-1 multiplexers of the valid and PLRU rows. The read multiplexer
+       of ``response_data`` [8:0] gains a case, and ``command_address[5]`` to ``response_data[0]`` was
+       the top's worst placed path (-12.4 ps) in the build of f569666 (run record top-setup). With the
+       response registers in the strip south of ``u_part1``, where the plan puts them, the fence bits
+       from the victim registers (y about 225 to 251 um) cross ``u_part1`` itself, about 120 um where
+       no buffer can go, and not only the spine. Release 1.1's top met setup at SS with +7.5 ps and
+       flat timing with +3.4 ps, and with every start cell locked the repair can only add cells.
+     - medium
+     - Give the slack of the changed ends in release 1.2's routed top at SS, the delay that the change
+       adds to each, and, where it does not fit, how the function is kept off the critical path, decided
+       before the ECO is run.
+     - the ECO's sign-off timing in every mode at SS and FF, and flat timing
+     - open
+   * - F9
+     - The top's ungated ``clk`` registers spread over 34.3 ps at SS against the 35 ps bound in release
+       1.1, 0.7 ps to spare, with the error log's short leaves the earliest. Each new flop joins the
+       nearest leaf that drives ungated flops, with no check of its arrival. A flop further from the leaf
+       than the leaf's own cluster, or the extra load on the leaf, can take the spread past the bound,
+       and the rest of the tree is frozen.
+     - medium
+     - Choose each leaf so that the new flop's arrival, and that of every other register on the leaf,
+       stays between the start layout's earliest and latest ungated arrivals at SS and FF, and say what
+       the ECO does if no nearby leaf qualifies.
+     - ``clock-tree-top`` on the ECO's layout
+     - open
+   * - F10
+     - The goal for nets rerouted is 400, from one net for each added cell and about 60 start nets,
+       while the goal for cells added is also 400. An ECO that adds 350 cells meets its cells goal and
+       has about 410 nets. The basis counts new nets as rerouted, and the goals do not say whether a new
+       net, a net removed with a swept cell, or a start net whose wires change counts.
+     - low
+     - Define nets rerouted (start nets whose wires change, with new nets counted apart or together with
+       them), and derive both goals on one basis, for example about 200 cells and 260 nets expected and
+       twice that as the goals.
+     - the ECO's sign-off, goals
+     - open
+   * - F11
+     - The plan says that a lockup latch would be needed where a new flop ends a run that an ``hclk`` or
+       ``tck`` run follows. In chain 0 such a ``clk`` run already ends in a latch clocked by ``clk``, so
+       a new flop put behind the run's last ``clk`` flop still has that latch behind it and needs none. A
+       latch is needed for a new flop put after that latch, at the head of an ``hclk`` or ``tck`` run,
+       which the rule does not exclude. The integration notes' chain table (783 to 785 flops, 785 shift
+       clocks, which chains invert) also changes in revision 1, and the plan does not say so.
+     - low
+     - Each new flop goes between a ``clk`` scan flop and its successor, ahead of any lockup latch that
+       follows that flop, and never inside an ``hclk`` or ``tck`` run. The integration notes give
+       revision 1's chain table and shift length (up to 793) from the ECO's layout.
+     - ``check-chains-top`` and ``scan-shift-top`` on the ECO's layout
+     - open
+   * - F12
+     - Software that fences each way whose corrected errors keep coming in ``LOG_WHERE`` fences ways 0
+       to 6 and later way 7. The register then acts as no fence, the seven weak ways take fills again,
+       and every full set whose row reads 0xFF (row F2) sends its next fill into way 0, one of them.
+       The outcome is defined, as it must be, but it undoes the fence where it matters most, and
+       software is not told.
+     - low
+     - A write that would set every way's bit leaves ``WAY_FENCE`` unchanged, so a read-back shows that
+       the write was refused, and fills keep to the open way. Software that must stop all allocation
+       stops the fills at L2.
+     - ``fence_all`` after ``fence_seven_ways``
+     - open
+   * - F13
+     - The Resets section's table lists what ``rst_n`` clears, and Post-reset initialization lists the
+       state that is clear after it, and neither names ``WAY_FENCE``. Every ``rst_n``, including the one
+       that must follow MBIST, clears the fence, so a way that MBIST found marginal can only be fenced
+       after that reset. Neither document says when the write must come to keep every fill out of it.
+     - low
+     - Name ``WAY_FENCE`` (revision 1) in the ``rst_n`` row and in Post-reset initialization, and state
+       that a write issued while ``rst_n`` is low or during initialization is applied before the first
+       fill can be accepted (edge 262), so such a fence keeps every fill out.
+     - ``fence_reset``, and ``resets`` with a fence set before ``rst_n`` and a fence written during it
+     - open
+   * - F14
+     - Several fence rules stand in two or three places, and the copies differ. The write's timing is in
+       the Register and Victim choice sections and in the interface's table, and the all-fenced outcome
+       in the specification and twice in the interface. The table row says that the register "reads
+       back the value written", which a write of 0xFFFF_FFFF does not (it reads 0xFF), and promises a
+       way "that the new value leaves open", which an all-fenced value does not. That loads, stores and
+       invalidates are unchanged is said three times.
+     - low
+     - Give the register's fields, access and reset once in the register map, the outcomes seen at the
+       ports once in the interface's table, and the internal rules (``F``, the three cases, the PLRU
+       update, the access cycle) once in the Way fence section, with the other places referring to
+       them.
+     - ``fence_all``, writing 0xFFFF_FFFF and reading back 0xFF
+     - open
