@@ -21,8 +21,8 @@ except = [
 reason = "clock_tree: the eight WAY_FENCE flops are new sinks, whose clock pins join the nearest leaf buffers of the core clock tree"
 
 # ECO GOALS
-# The specification's ECO goals: 8 flops and about 190 gates of replaced cones, twice over; every start
-# cell locked; one net for each added cell and about 60 start nets that gain or lose pins.
+# The specification's ECO goals: 8 flops and about 150 gates with their buffers, and half again for repair;
+# every start cell locked; one net for each added cell and about 60 start nets that gain or lose pins.
 [[goal]]
 figure = "cells_added"
 max = 400
