@@ -534,9 +534,8 @@ of ``B``.
 
 The way that a fill takes is seen in later hit responses (``ldN_rsp_way``). In revision 0 it is the
 lowest-numbered way of the set whose valid flop is clear, else the PLRU way. In revision 1 no fill takes a
-way fenced in ``WAY_FENCE``, and the choice among the open ways, with the PLRU rule for fenced ways, is
-given in the specification's Way fence section. A fenced way's lines still hit, take stores and are
-invalidated as before.
+way fenced in ``WAY_FENCE``, and the choice among the open ways is given in the specification's Way fence
+section.
 
 
 Invalidates
@@ -628,13 +627,15 @@ was carried.
    * - AHB write of ``INJ_CTRL`` against an injection
      - The write wins. An injection in the same cycle still used the old settings.
    * - AHB write of ``WAY_FENCE`` against a fill (revision 1)
-     - A fill whose victim was chosen in the write's ``clk``-side access cycle or earlier keeps its way,
-       even one that the write fences. Every fill whose beat 0 is accepted after the write's data phase
-       has ended takes a way that the new value leaves open, so at most the one fill in progress can
-       still land in a newly fenced way.
-   * - ``WAY_FENCE`` write that fences every way (revision 1)
-     - The register reads back the value written, and fills choose their victims as with no way fenced.
-       A fill always finds a way.
+     - A fill whose beat 0 is accepted before the write's address phase follows the old value, and one
+       whose beat 0 is accepted after the write's data phase has ended follows the new value. A fill in
+       between follows either, and its victim and PLRU update use the same value. At most the one fill
+       in progress can therefore land in a way that the write fences.
+   * - ``WAY_FENCE`` write that sets every way's bit (revision 1)
+     - The register holds and reads back the bits written, and fills choose their victims as with no way
+       fenced. The ways fenced before take fills again, and a full set whose PLRU row the fence had left
+       at all ones sends its next fill into way 0. Software must therefore never fence every way. Where
+       all allocation must stop, it stops the fills at L2.
    * - Loads, stores and invalidates against a fenced way (revision 1)
      - No change. The way's lines hit until they are invalidated or removed for a tag error.
    * - ``MBIST_START`` against a running MBIST
@@ -690,8 +691,9 @@ AHB-Lite registers
 
 Registers are 32 bits at word addresses. Only 32-bit transfers are defined. Every access inserts wait
 states while it crosses to ``clk`` and back, through two synchronizers each way, and ``ahb_hresp`` is
-always OKAY. Unmapped addresses read 0 and ignore writes. Every register resets with ``rst_n`` to the
-value shown, and ``hresetn`` changes none of them.
+always OKAY. Accesses are carried out in order, so a read whose address phase comes after a write's
+data phase sees that write. Unmapped addresses read 0 and ignore writes. Every register resets with
+``rst_n`` to the value shown, and ``hresetn`` changes none of them.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -753,7 +755,7 @@ value shown, and ``hresetn`` changes none of them.
      - read, write (revision 1 only)
      - 0
      - [``WAYS`` - 1:0] one bit per way, set to keep fills out of the way. Bits above ``WAYS`` - 1 read
-       0 and ignore writes. All ways set acts as no fence and reads back as written.
+       0 and ignore writes, so a write of 0xFFFF_FFFF reads back 0xFF.
 
 .. list-table:: LOG_WHERE
    :header-rows: 1

@@ -331,14 +331,15 @@ at least three cycles after the notice, so ``X`` >= ``B`` + 14. ``fill_ready`` i
 The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. Only one fill is in
 progress at a time and the next one chooses its victim after it, so a victim is never a way being filled.
 The victim becomes most recently used when it is chosen. This is the rule of revision 0, the top of
-release 1.2. Revision 1 applies it to the ways that ``WAY_FENCE`` leaves open, as the section Way fence
-gives, and with no way fenced it chooses the same victims.
+release 1.2. Revision 1 chooses among the ways that ``WAY_FENCE`` leaves open (see Way fence).
 
 PLRU keeps one bit per way per set in flops, which works for every ``WAYS`` from 4 to 8. A use (a load
 hit, or a victim choice) sets the way's bit, and if every bit of the set is then set, all others are
-cleared. The PLRU way is the lowest-numbered way whose bit is clear. Load hits update PLRU from the hit
-register in c+3. When several uses meet in one cycle they apply in the order ``ld0`` hit, ``ld1`` hit,
-victim, and the victim is chosen from the state before them. Initialization clears every set's bits.
+cleared. The PLRU way is the lowest-numbered way whose bit is clear. A load hit is a use of the cycle in
+which it is in the hit register (c+3), and a victim is a use of its cycle ``D``. The uses of one cycle
+apply in the order ``ld0`` hit, ``ld1`` hit, victim, and all of them before any use of the next cycle.
+The victim is chosen from the state before the uses of ``D``. The RTL computes the victim's update in
+``D`` + 1, ahead of that cycle's hits, which gives this order. Initialization clears every set's bits.
 
 A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two
 ways, and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
@@ -512,14 +513,23 @@ in the cycle of an update keeps the events of that update. These registers are h
 domain and reached from ``hclk`` through a four-phase request and acknowledge crossing. The register map
 is in the interface document.
 
+Every access is carried out in one ``clk`` cycle, its access cycle. A read takes its value in that cycle,
+and a write takes effect at its end. The AHB side raises the request at the first ``hclk`` edge after the
+address phase, or later while the previous access's acknowledge is still seen high, and holds the
+address and write data with it. The access cycle is the cycle after the one in which the synchronized
+request is first seen high, so it starts at the third ``clk`` edge after the request rises, or at the
+fourth if the first synchronizer flop misses it. The acknowledge is raised at the end of the access cycle
+and needs three more ``hclk`` edges (two in its synchronizer and one to raise ``ahb_hreadyout``), so the
+data phase ends at least three ``hclk`` periods after the access cycle.
+
 
 Post-reset initialization
 =========================
 
-After ``rst_n`` the valid flops, PLRU, fill buffer, PSQ, queues, counters, log and injection state are
-clear. The top then writes every set of every sub-bank with zeros and zero check bits (a valid codeword),
-all eight sub-banks in parallel, 256 cycles, so that later RMW reads find no false errors. The tag macros
-are not written, because clear valid flops hide them.
+After ``rst_n`` the valid flops, PLRU, fill buffer, PSQ, queues, counters, log, injection state and, in
+revision 1, ``WAY_FENCE`` are clear. The top then writes every set of every sub-bank with zeros and zero
+check bits (a valid codeword), all eight sub-banks in parallel, 256 cycles, so that later RMW reads find
+no false errors. The tag macros are not written, because clear valid flops hide them.
 
 Counting the first ``clk`` edge at which the synchronizer samples ``rst_n`` high as edge 1, the domain
 runs from edge 3, and the partitions from edge 4. Initialization waits one more cycle for them and takes
@@ -765,12 +775,12 @@ No port accepts a transfer while the logic behind it is in reset:
      - Effect
    * - ``rst_n``
      - Clears the ``clk`` domain: valid flops, PLRU, fill (a fill in progress is lost), PSQ, kill and
-       notice queues, counters, log, injection state, MBIST engines and results, and the MBIST start
-       synchronizer, which resets to 1. Then runs initialization. It does not clear an acknowledge
-       already raised to the AHB side, so an access answered before the reset keeps its answer. An
-       access not yet answered waits through the reset and is then served from the contents after it,
-       a read with the value after the reset and a write applied after the reset. The TAP and the AHB
-       side are not reset, and MBIST does not start.
+       notice queues, counters, log, injection state, ``WAY_FENCE`` (revision 1), MBIST engines and
+       results, and the MBIST start synchronizer, which resets to 1. Then runs initialization. It does
+       not clear an acknowledge already raised to the AHB side, so an access answered before the reset
+       keeps its answer. An access not yet answered waits through the reset and is then served from the
+       contents after it, a read with the value after the reset and a write applied after the reset.
+       The TAP and the AHB side are not reset, and MBIST does not start.
    * - ``hresetn``
      - Clears the AHB-Lite slave and its half of the crossing, and the slave drops its request. An
        access in progress is abandoned and its read data is lost. An aborted write may land or not, and
@@ -1092,27 +1102,24 @@ is not touched.
 The top of release 1.2 is revision 0 and the fenced top is revision 1. ``ID`` [15:8] reads the revision,
 so software can tell the two apart. Every rule of this document holds for both revisions, except the
 victim choice and the victim's PLRU update of the Fills section, which belong to revision 0 and which
-this section extends for revision 1. Revision 0 has no ``WAY_FENCE``, and its offset reads 0 there like
-every unmapped address. With ``WAY_FENCE`` at 0, revision 1 chooses exactly the victims of revision 0 and
-keeps exactly the same PLRU state.
+this section extends for revision 1.
 
 Register
 --------
 
-``WAY_FENCE`` holds one bit per way in [``WAYS`` - 1:0], and a set bit fences its way. Its offset,
-access and reset value are in the interface document's register map. It is written at the end of the
-``clk`` side's access cycle, like the injection registers, and ``rst_n`` clears it.
-
-A fenced way is never chosen as the victim of a fill. Nothing else reads the register. Loads, stores,
-invalidates, kills, error counting, initialization and MBIST work in a fenced way as before, so the lines
-already in it keep hitting until L2 invalidates them or a tag error removes them, and the way then stays
-empty.
+``WAY_FENCE`` holds one bit per way, and a set bit fences its way. Its offset, fields, access and reset
+value are in the interface document's register map. A fenced way is never chosen as the victim of a fill,
+and nothing else reads the register.
 
 Let ``F`` be the set of fenced ways, taken from ``WAY_FENCE`` [``WAYS`` - 1:0], except that ``F`` is
 empty while every one of these bits is set. A fill must always find a way, because the LSU waits for the
-line that it asked L2 for, and L2 cannot take a fill back. A register that fences every way therefore
-acts as no fence, and it still reads back the value written. Software that must stop all allocation has
-to stop the fills at L2.
+line that it asked L2 for, and L2 cannot take a fill back. The interface document gives what software
+sees of this case.
+
+``rst_n`` clears the register, so the fence is lost at every ``rst_n``, including the one that must
+follow MBIST, and software writes it again afterwards. A write that waits through ``rst_n`` is carried
+out as the domain leaves reset, long before the first fill can be accepted at edge 262 (Post-reset
+initialization), so it keeps every fill out of the fenced ways.
 
 Victim choice
 -------------
@@ -1123,25 +1130,32 @@ In cycle ``D`` the victim is chosen among the open ways, those not in ``F`` in t
 2. the lowest-numbered open way whose PLRU bit is clear, else
 3. the lowest-numbered open way.
 
-A fenced way whose valid flop is clear is passed over like a valid one. Case 3 cannot arise in
-revision 0, because a row whose bits are all set is reset at once. In revision 1 a fenced way's bit can
-be clear while every open way's bit is set, for example in the first fill of a set after the fence was
-written, or after a hit has reset the row.
+A fenced way whose valid flop is clear is passed over like a valid one. Cases 1 to 3 apply for every
+``F``, the empty set included, so every state of the valid and PLRU rows gives a victim, and with it a
+kill. Case 3 needs every open way's PLRU bit set. In revision 0 that cannot happen, because a row whose
+bits are all set is reset at once. In revision 1 it happens while a fenced way's bit is clear, and in a
+row of all ones after a fence has been cleared, where case 3 takes way 0 and its update resets the row
+to way 0 alone.
 
-Load hits update PLRU exactly as before. The victim's update, applied in ``D`` + 1 as before, counts the
-victim and every way in ``F`` in cycle ``D`` as used. Their bits are set, and if every bit of the row is
-then set, the row keeps only the bits of these ways. In every set that has had a fill since the fence
-was written the fenced ways' bits are therefore set, and the open ways age among themselves as all ways
-did before. Without this, a fenced way that has emptied would keep its bit clear for good, the row would
-never reset, and every later fill of the set would take the same way by case 3. With ``F`` empty the
-update is that of revision 0.
+The victim's update (Fills) counts the victim and every way in ``F`` in cycle ``D`` as used. Their bits
+are set, and if every bit of the row is then set, the row keeps only the bits of these ways. Without this,
+a fenced way that has emptied would keep its bit clear for good, the row would never reset, and every
+later fill of the set would take the same way by case 3. With ``F`` empty the update is that of
+revision 0, but revision 1 chooses exactly the victims of revision 0, and keeps the same PLRU state, only
+while ``WAY_FENCE`` has stayed 0 since ``rst_n``.
 
-A write takes effect at the end of its ``clk``-side access cycle. A victim chosen in that cycle or
-earlier is kept, with its PLRU update, and its fill lands in that way even if the write fences it. Every
-victim chosen from the next cycle on follows the new value. The AHB transfer ends only after the
-acknowledge has crossed back, so every fill whose beat 0 is accepted after the write's data phase has
-ended follows the new value. At most one fill, the one in progress, can still land in a way that the
-write fenced, and its line is then like any other line already in a fenced way.
+Load hits update PLRU as in revision 0 and do not read ``F``, because their update lies on one of the
+top's worst paths. A hit that sets the last clear bit of a row resets it to the hit way alone, which
+clears the bits of the fenced ways. Once later hits have set every open way's bit again, the row is not
+reset while a fenced way's bit is clear, and the set's next fill takes the lowest-numbered open way by
+case 3, even if that way was used last. That victim's update sets the fenced ways' bits again.
+
+A write of ``WAY_FENCE`` takes effect at the end of its access cycle (ECC counters and error log). A
+victim chosen in that cycle or earlier uses the old ``F`` for its choice and its PLRU update, and its fill
+lands in that way even if the write fences it. Every victim chosen from the next cycle on uses the new
+value. At most one fill, the one in progress, can therefore still land in a way that the write fenced,
+and its line is then like any other line already in a fenced way. The interface document gives these
+outcomes against the AHB transfer.
 
 The sub-bank model kills a freely chosen way and needs no change for the fence. The message model chose
 its victims by the rule of revision 0. It now takes any way of the set and keeps no PLRU state, which
