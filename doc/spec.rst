@@ -1172,16 +1172,17 @@ touches only these modules of the top:
 * ``l1d_regs_core`` holds ``WAY_FENCE``, reads it back, reads the revision in ``ID``, and gives ``F``.
 * ``l1d_regs`` passes ``F`` out of the register block.
 * ``l1d_fill`` masks the valid and PLRU rows with ``F`` and adds case 3 to the victim choice.
-* ``l1d_plru`` captures the victim for its update together with ``F``. The update logic itself does not
-  change, because it lies on one of the top's worst paths (into the PLRU rows of the hit registers).
+* ``l1d_plru`` captures ``F`` with the victim for its update, and its update logic is unchanged.
 * ``l1d_top`` wires ``F`` from the register block to the fill and PLRU units.
 
 The port list is unchanged, and ``l1d_part`` and every module that it instantiates are untouched. Of
-the synthesized top's registers, 8 are new and 36 have a new fan-in. The synthesized netlists agree with
-this list, because the new flops feed exactly these registers and the revision reaches only bit 8 of
-the response register.
+the top's registers, 8 are new and 37 have a new next-state function. These 37 are exactly the registers
+that an equivalence check of the patched RTL against the frozen RTL, register by register, flags. One of
+them is the fill's bit of ``u_kill.staged_valid``, which takes the fill's valid ANDed with the OR of its
+victim ways. That OR is 0 in revision 0 when the set's valid and PLRU rows are all set, and always 1 with
+case 3. No new flop feeds this bit, and the patched synthesis reduces it to the fill's valid.
 
-.. list-table:: Registers of revision 1 that are new or have a new fan-in
+.. list-table:: Registers of revision 1 that are new or have a new next-state function
    :header-rows: 1
    :widths: 40 10 50
 
@@ -1206,56 +1207,76 @@ the response register.
    * - ``u_kill.staged_ways`` [23:16]
      - 8
      - victim choice (the fill's entry)
+   * - ``u_kill.staged_valid`` [2]
+     - 1
+     - case 3 (the fill's entry always has a way)
 
 ECO layout plan
 ---------------
 
-The ECO starts from release 1.2's routed top. These stay frozen, and every exception is listed with its
+The ECO starts from release 1.2's routed top, the database that its last stage writes after the final
+repair and fill (``build/l1d_top/final.def``). These stay frozen, and every exception is listed with its
 reason in the ECO's own sign-off configuration:
 
 * the ports, their pins and the pin order, and the outline
 * the partition's views and the placement of the four instances
-* the placement of every cell of the start database
+* the placement of every start cell, except the swept cells of the old cones and the decap and filler
+  cells where new cells go, which are the only start cells removed (none is moved)
+* the power grid, and the wires of every net that the change does not touch
 * the clock tree, except the new flops' clock pins
 
-The cones of the changed registers are synthesized from the patched RTL and replace the old ones, cut at
-the nets that keep their function (the valid and PLRU rows of the chosen set, the register block's
-command registers). What becomes dead is swept. The new cells are placed on free sites beside the logic
-that they talk to. The victim choice, its masks and the ``WAY_FENCE`` flops lie among the victim
+The cones of the changed registers come from the synthesis of the patched RTL and replace the old ones,
+and the list of changed registers is the table above. Each new cone is cut at nets of the routed
+database that compute the same function as one of its nets. These are found by simulating both netlists
+from the same random values on the boundary points (register outputs, ports, and the pins of the macros
+and partitions) and matching the nets' signatures, a complementary one through an inverter. What becomes
+dead is swept. A match rests on random values alone, and the final proof that the ECO's netlist equals
+the patched RTL guards it. Note that random values would not show the change of ``u_kill.staged_valid``
+[2], which needs rows of all ones, so the list of changed registers must not come from signatures.
+
+The new cells are placed on free sites beside the logic that they talk to, and the free sites are filled
+again after routing. The victim choice, its masks and the ``WAY_FENCE`` flops lie among the victim
 registers, which the routed top has at about x = 160 to 178 um and y = 225 to 251 um, with the fill unit's
 victim register at x = 140 um, y = 233 um. The write decode and the read-back gates lie beside the
 register block's response registers, which sit in the strip south of ``u_part1`` at about
-x = 90 to 160 um. Each ``WAY_FENCE`` bit therefore crosses the spine once, from the write data and once
-back to the response register. Both are paths of one register stage on the core clock, and no
-multiplexer of the arrays lies on them.
+x = 90 to 160 um. The changed cones get no timing budget of their own. What must hold is the top's
+sign-off slack, not negative in any mode at SS or FF, and flat timing across the hierarchy, as in
+release 1.2. The ECO's run record gives the slack of the changed ends before and after.
 
-The new flops are scan flops. Each joins the top's chains behind its nearest core-clock scan flop in
-placement, inside a run of core-clock flops, so no lockup latch is needed. A latch would be needed only
-where a new flop ended a run that an ``hclk`` or ``tck`` run follows, and the ECO does not place one there.
-The routed top's chains hold 783 to 785 flops. Even with all eight new flops on one chain they hold 783 to
-793, 1.3% apart, inside the 2% target. Each new flop's clock pin joins the nearest leaf buffer of the core
-clock tree that drives ungated flops, and the tree is otherwise kept as built.
+The new flops are scan flops. Each is stitched between a core-clock scan flop near it in placement and
+that flop's successor, ahead of any lockup latch that follows the flop, so it stays inside a run of
+core-clock flops and needs no latch of its own. The routed top's chains hold 783 to 785 flops. Even with
+all eight new flops on one chain they hold 783 to 793, 1.3% apart, inside the 2% target. The chain table
+of the integration notes (lengths, shift clocks, and which chains invert) changes in revision 1, and the
+ECO's run record gives the new one.
+
+Each new flop's clock pin joins the nearest leaf buffer of the ungated core-clock tree at which the
+arrival at every sink, the new flop's included, stays inside the present ungated spread, so the 35 ps
+bound on the ungated registers still holds. The top's own clock tree check judges it on the ECO's layout.
+The tree is otherwise kept as built.
 
 Cost
 ----
 
 Synthesized alone, the register block grows by 60 cells (8 flops and 52 gates) and the fill unit by 89
-gates, and the PLRU unit adds 8 OR gates in front of its victim register. The change therefore costs 8
-flops and about 150 gates before buffering.
+gates, and the PLRU unit adds 8 OR gates in front of its victim register, so the function needs about 150
+gates.
 
 Synthesis of the whole patched top gives 44,324 cells against the base's 44,396, with 7,978 registers
 against 7,970 and 86,896 um2 of cells against 86,891. The cell count falls because the synthesizer
-builds the rest of the top differently. Compared gate by gate, the cones of 6,683 registers differ
-between the two netlists, although only the 44 registers above differ in function. The ECO therefore takes the
-cones of those 44 registers alone. The patched synthesis also builds the multiplexer that reads the
-chosen set's valid bits privately for the victim choice (1,458 cells serve only the 44 registers,
-against 85 in the base netlist), so the cones must be cut at the nets that keep their function, which
-are the valid and PLRU rows of the chosen set, the write data and address of the register block's
-command registers, and the other registers that the response register reads. In the routed top the
-cells that serve only the 36 changed registers number 189, buffers included, and they are swept.
+builds the rest of the top differently, and compared gate by gate the cones of 6,683 registers differ
+between the two netlists. The ECO therefore takes the cones of the 45 registers above alone. In the base
+netlist the fill's bit of ``u_kill.staged_valid`` reads the chosen set's rows as well, so 1,444 cells,
+the row multiplexers among them, serve only the 37 changed registers, and the cut keeps most of them.
+Cut by signatures against the base netlist, the 45 cones need 253 new gates and 7 inverters besides the 8
+flops, and 83 base cells become dead. That is more than the modules alone need, because the whole top's
+synthesis merges the masks into the row logic in a different way. In the routed top the cells that serve
+only the other 36 changed registers number 189 with their buffers, against 85 in the base netlist.
 
-We expect about 250 cells added (8 flops, 150 gates and their buffers) and about 190 swept. The goals
-allow for buffering and repair:
+We expect about 300 cells added (8 flops, about 260 gates and inverters, and their buffers) and, at
+the same ratio, about 180 swept. Nets rerouted is the sign-off's figure of nets whose wires differ
+between the start and the final layout on any layer, new and removed nets included. The goals allow half
+again for buffering and repair:
 
 .. list-table:: ECO goals
    :header-rows: 1
@@ -1265,12 +1286,13 @@ allow for buffering and repair:
      - Goal
      - Basis
    * - cells added
-     - at most 400
-     - 8 flops and about 150 gates, with their buffers, and a margin of half again for repair
+     - at most 450
+     - about 300: 8 flops and about 260 gates and inverters, with their buffers
    * - cells moved
      - 0
      - every start cell is locked
    * - nets rerouted
-     - at most 400
-     - one net for each added cell, and about 60 start nets that gain or lose pins (write data, valid
-       and PLRU rows, response register inputs, clock leaves, scan links), with margin
+     - at most 1,200
+     - about 800: about 300 new nets (one for each added cell), about 185 start nets that gain a load at
+       a cut, about 115 that lose one to a swept cell or a changed register, about 180 removed with the
+       swept cells, and about 20 clock leaves and scan links
