@@ -13,11 +13,11 @@ and the row's ID, or for rows M1 to M5 the case name given in the row. Every fin
 groups is fixed in the specification, and their status is that of the bench at commit f899f8a, where
 every run passes, and of the layouts recorded in the runs table.
 
-Rows F1 to F14 stay open until the specification is fixed. The fence's bench cases have no names yet, so
-these rows call them ``fence_reset`` (reset value and read-back), ``fence_one_way`` (one way fenced over
-the sustained workload), ``fence_seven_ways``, ``fence_all`` (the all-fenced write) and
-``fence_mid_traffic`` (a write against a fill's victim choice). Their layout checks run on the ECO's
-routed top.
+Rows F1 to F14 are fixed in the specification, except F12, which is accepted, and no run has confirmed
+them yet. The fence's bench cases have no names yet, so these rows call them ``fence_reset`` (reset value
+and read-back), ``fence_one_way`` (one way fenced over the sustained workload), ``fence_seven_ways``,
+``fence_all`` (the all-fenced write) and ``fence_mid_traffic`` (a write against a fill's victim choice).
+Their layout checks run on the ECO's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -407,14 +407,13 @@ routed top.
        had a fill since the fence keeps the fenced bits set, and that the open ways age among themselves
        as all ways did before. Neither holds once a hit has reset the row.
      - medium
-     - Choose one rule and state it. Either hits also count every way in ``F`` as used, so that a row
-       that a hit resets keeps the bits of ``F`` (the plan must then show the timing of the hit update,
-       which is the top's worst path), or hits stay as they are, the two claims go, and the section
-       states that a hit that resets a row clears the fenced bits until the next fill, and that a fill
-       which finds every open bit set takes the lowest-numbered open way, even the most recently used.
+     - Load hits keep their update, which lies on the top's worst path. The Way fence section now says
+       that a hit which sets a row's last clear bit resets the row to that way and clears the fenced ways'
+       bits, that once every open way's bit is set again the next fill takes the lowest-numbered open
+       way by case 3, and that this victim's update sets the fenced bits again. Both claims are gone.
      - ``fence_one_way`` with every victim predicted by the bench's PLRU reference, and the sequence
-       above as a directed case
-     - open
+       above as a directed case (the fill takes way 0, and the row then reads 0x09)
+     - fixed in the specification
    * - F2
      - Ways 0 to 6 are fenced. Every fill of a full set takes way 7, and its update counts the victim and
        all of ``F`` as used, so the row reads 0xFF. ``WAY_FENCE`` is then written to 0. The Way fence
@@ -425,12 +424,14 @@ routed top.
        revision 0 rule whenever ``F`` is empty would choose no way, queue no kill and fill the way of
        the previous fill.
      - medium
-     - Restrict the claim to a history in which no bit of ``WAY_FENCE`` was set since reset. State that
-       once ``F`` has shrunk a row can have every bit set, and that cases 1 to 3 apply with ``F`` empty
-       as well, so case 3 then takes way 0 and the update resets the row to the victim.
+     - The equivalence with revision 0 is claimed only while ``WAY_FENCE`` has stayed 0 since
+       ``rst_n``, and the Fills section no longer repeats it. Cases 1 to 3 apply for every ``F``, the
+       empty set included, so a row of all ones after a fence is cleared gives way 0 with its kill, and
+       the update resets the row to way 0. The patched RTL already does this: with no open way's valid
+       or PLRU bit clear it takes the lowest open way, and every way is open when ``F`` is empty.
      - ``fence_seven_ways``, then ``WAY_FENCE`` = 0 and a fill into a full set whose row reads 0xFF,
        which must take way 0 with its kill and notice
-     - open
+     - fixed in the specification
    * - F3
      - The Fills section makes the victim a use of cycle ``D``, applied after the hits of the hit
        register in ``D`` (order ``ld0``, ``ld1``, victim). The Way fence section says that the victim's
@@ -439,12 +440,13 @@ routed top.
        is way 7, and ``ld0`` hits way 0 from the hit register in ``D`` + 1. Victim first gives 0x81 and
        the set's next fill takes way 1, hit first gives 0x80 and way 0. The RTL gives 0x81.
      - medium
-     - State the update once, in the Fills section. The victim's update is a use of cycle ``D``, applied
-       after that cycle's ``ld0`` and ``ld1`` hits and before those of ``D`` + 1, and in revision 1 it
-       counts the victim and the ways in ``F`` in ``D``. The Way fence section refers to it.
+     - The Fills section states the update once. A victim is a use of its cycle ``D``, and the uses of
+       one cycle apply in the order ``ld0``, ``ld1``, victim, before any use of the next cycle, which the
+       RTL gives by computing the victim's update in ``D`` + 1 ahead of that cycle's hits. The Way fence
+       section adds only that the update counts ``F`` in ``D``.
      - ``review``, a new case: row 0x7F, victim way 7 in ``D`` and a hit on way 0 in ``D`` + 1, after
        which the next fill of the set takes way 1
-     - open
+     - fixed in the specification
    * - F4
      - Every timing rule of the write counts from "the end of its ``clk``-side access cycle", like the
        injection registers, but neither document defines that cycle or bounds it against the AHB
@@ -454,16 +456,16 @@ routed top.
        address phase follows the old value, that one victim choice and its PLRU update use the same
        value, or that a read after the write returns the new value.
      - medium
-     - Define the access cycle where the crossing is described (the ``clk`` cycle after the command is
-       captured from the synchronized request), with its earliest and latest ``clk`` cycle against the
-       AHB address phase and the end of the data phase. In the interface, a fill whose beat 0 is
-       accepted before the write's address phase follows the old value, one accepted after the data
-       phase follows the new value, and one in between follows either, with its victim and PLRU update
-       from the same value. A read whose address phase comes after the write's data phase returns the
-       new value.
+     - The specification's ECC counters and error log section defines the access cycle as the cycle
+       after the one in which the synchronized request is first seen high. It starts at the third or
+       fourth ``clk`` edge after the request rises, which is at the first ``hclk`` edge after the
+       address phase or later, and the data phase ends at least three ``hclk`` periods after it. The
+       interface's row gives the outcome by beat 0 against the write's address and data phases, with
+       one value for a victim and its PLRU update, and the AHB-Lite registers section says that a read
+       after a write's data phase sees the write.
      - ``fence_mid_traffic`` with the access cycle at ``D`` - 1, ``D`` and ``D`` + 1 of one fill, and
        ``fence_reset`` for the read-back
-     - open
+     - fixed in the specification
    * - F5
      - The list of registers whose fan-in changes leaves out the fill's bit of ``u_kill.staged_valid``,
        which takes the victim valid ANDed with the OR of the victim's ways. In revision 0 that OR is 0
@@ -472,11 +474,14 @@ routed top.
        RTL fails on it. Were it kept, a fill into a row of 0xFF after a fence is cleared (row F2) would
        evict a line with no kill and no notice.
      - medium
-     - Add ``u_kill.staged_valid`` to the changed registers, and let the ECO take its list of changed
-       registers from a comparison of the register cones of the base and the patched synthesis.
+     - ``u_kill.staged_valid`` [2] joins the changed registers, now 37 besides the 8 new ones, exactly
+       those that an equivalence check of the patched RTL against the frozen RTL flags register by
+       register. The patched synthesis reduces this bit to the fill's valid, so no new flop feeds it and
+       random signatures do not show the change. The ECO therefore takes its list from the
+       specification's table.
      - equivalence of the ECO's netlist with the patched RTL, and ``fence_seven_ways`` as in row F2 on
        the ECO's routed netlist
-     - open
+     - fixed in the specification
    * - F6
      - The replaced cones are cut "at the nets that keep their function", the valid and PLRU rows of the
        chosen set. The top is synthesized flat and only its registers keep their names, so these rows
@@ -485,11 +490,14 @@ routed top.
        cut there, the victim cone reaches back to the 4,096 valid and PLRU flops, thousands of cells
        against the goal of 400 added cells, whose derivation rests on the cut.
      - medium
-     - Say how the cut nets are found (for example nets of the routed netlist that the equivalence
-       checker proves equal to the patched synthesis's rows of the chosen set), what the ECO does where
-       none is found, and the cells that this costs, and derive the goal for that case too.
+     - The ECO layout plan gives the method. Each new cone is cut at nets of the routed database that
+       compute the same function as one of its nets, found by simulating both netlists from the same
+       random values on the boundary points (register outputs, ports, macro and partition pins) and
+       matching signatures, and the final equivalence proof guards every match. On the synthesized
+       netlists this cut leaves 253 gates and 7 inverters besides the 8 flops, and the goals rest on
+       it (row F10).
      - the ECO's run record, cells added against the goal
-     - open
+     - fixed in the specification
    * - F7
      - The start is "release 1.2's routed top". The top's stage that writes the signed-off layout
        (``final.def``) runs the last repair and then fills every free site with decap and filler cells
@@ -499,13 +507,12 @@ routed top.
        cells break it as well, and the power grid and the wires of the nets that the change does not
        touch are not frozen at all.
      - medium
-     - Name release 1.2's ``final.def`` as the start. Freeze the ports, pins, pin order and outline, the
-       partition's views and the four instances, the power grid, the wires of every untouched net, and
-       the placement of every start cell except fill and decap cells and the swept cells. Fill and decap
-       cells are removed where new cells go and filled again after routing, and count neither as moved
-       nor as added. Each exception stands in the frozen table with its reason.
+     - The start is release 1.2's final database after fill. The frozen list adds the power grid and the
+       wires of every net that the change does not touch. The swept cells and the decap and filler cells
+       where new cells go are the only start cells removed, none is moved, and the ECO's sign-off
+       configuration lists each exception with its reason. Free sites are filled again after routing.
      - the ECO's sign-off configuration (frozen table), placement check after the new fill
-     - open
+     - fixed in the specification
    * - F8
      - The plan gives no timing budget for the cones that it changes. The victim choice gains the masks,
        the third case and its select, two or three levels, on a path that already runs from the fill's
@@ -517,11 +524,11 @@ routed top.
        no buffer can go, and not only the spine. Release 1.1's top met setup at SS with +7.5 ps and
        flat timing with +3.4 ps, and with every start cell locked the repair can only add cells.
      - medium
-     - Give the slack of the changed ends in release 1.2's routed top at SS, the delay that the change
-       adds to each, and, where it does not fit, how the function is kept off the critical path, decided
-       before the ECO is run.
+     - The plan gives the budget as what must hold: the top's sign-off slack is not negative in any
+       mode at SS or FF, and neither is flat timing across the hierarchy. The ECO's run record gives the
+       slack of the changed ends before and after.
      - the ECO's sign-off timing in every mode at SS and FF, and flat timing
-     - open
+     - fixed in the specification
    * - F9
      - The top's ungated ``clk`` registers spread over 34.3 ps at SS against the 35 ps bound in release
        1.1, 0.7 ps to spare, with the error log's short leaves the earliest. Each new flop joins the
@@ -529,22 +536,22 @@ routed top.
        than the leaf's own cluster, or the extra load on the leaf, can take the spread past the bound,
        and the rest of the tree is frozen.
      - medium
-     - Choose each leaf so that the new flop's arrival, and that of every other register on the leaf,
-       stays between the start layout's earliest and latest ungated arrivals at SS and FF, and say what
-       the ECO does if no nearby leaf qualifies.
+     - Each new flop joins the nearest leaf buffer of the ungated core-clock tree at which the arrival
+       at every sink, the new flop's included, stays inside the present ungated spread, so the 35 ps
+       bound still holds.
      - ``clock-tree-top`` on the ECO's layout
-     - open
+     - fixed in the specification
    * - F10
      - The goal for nets rerouted is 400, from one net for each added cell and about 60 start nets,
        while the goal for cells added is also 400. An ECO that adds 350 cells meets its cells goal and
        has about 410 nets. The basis counts new nets as rerouted, and the goals do not say whether a new
        net, a net removed with a swept cell, or a start net whose wires change counts.
      - low
-     - Define nets rerouted (start nets whose wires change, with new nets counted apart or together with
-       them), and derive both goals on one basis, for example about 200 cells and 260 nets expected and
-       twice that as the goals.
+     - Nets rerouted is the sign-off's frozen figure: nets whose wires differ between the start and
+       the final layout on any layer, new and removed nets included. Both goals allow half again over
+       the expected count, about 300 cells added (goal 450) and about 800 nets rerouted (goal 1,200).
      - the ECO's sign-off, goals
-     - open
+     - fixed in the specification
    * - F11
      - The plan says that a lockup latch would be needed where a new flop ends a run that an ``hclk`` or
        ``tck`` run follows. In chain 0 such a ``clk`` run already ends in a latch clocked by ``clk``, so
@@ -553,11 +560,11 @@ routed top.
        which the rule does not exclude. The integration notes' chain table (783 to 785 flops, 785 shift
        clocks, which chains invert) also changes in revision 1, and the plan does not say so.
      - low
-     - Each new flop goes between a ``clk`` scan flop and its successor, ahead of any lockup latch that
-       follows that flop, and never inside an ``hclk`` or ``tck`` run. The integration notes give
-       revision 1's chain table and shift length (up to 793) from the ECO's layout.
+     - Each new flop is stitched between a ``clk`` scan flop and its successor, ahead of any lockup
+       latch that follows that flop, so it needs no latch. The plan says that the integration notes'
+       chain table changes in revision 1 and that the ECO's run record gives the new lengths.
      - ``check-chains-top`` and ``scan-shift-top`` on the ECO's layout
-     - open
+     - fixed in the specification
    * - F12
      - Software that fences each way whose corrected errors keep coming in ``LOG_WHERE`` fences ways 0
        to 6 and later way 7. The register then acts as no fence, the seven weak ways take fills again,
@@ -565,22 +572,23 @@ routed top.
        The outcome is defined, as it must be, but it undoes the fence where it matters most, and
        software is not told.
      - low
-     - A write that would set every way's bit leaves ``WAY_FENCE`` unchanged, so a read-back shows that
-       the write was refused, and fills keep to the open way. Software that must stop all allocation
-       stops the fills at L2.
+     - None. A fill must always find a way, and the register holds and reads back what is written.
+       The interface's row now states the consequence (the fenced ways take fills again, and a full set
+       whose row the fence left at all ones fills way 0) and that software must never fence every way.
      - ``fence_all`` after ``fence_seven_ways``
-     - open
+     - accepted
    * - F13
      - The Resets section's table lists what ``rst_n`` clears, and Post-reset initialization lists the
        state that is clear after it, and neither names ``WAY_FENCE``. Every ``rst_n``, including the one
        that must follow MBIST, clears the fence, so a way that MBIST found marginal can only be fenced
        after that reset. Neither document says when the write must come to keep every fill out of it.
      - low
-     - Name ``WAY_FENCE`` (revision 1) in the ``rst_n`` row and in Post-reset initialization, and state
-       that a write issued while ``rst_n`` is low or during initialization is applied before the first
-       fill can be accepted (edge 262), so such a fence keeps every fill out.
+     - ``WAY_FENCE`` is named in the ``rst_n`` row of the Resets section and in Post-reset
+       initialization. The Way fence section says that the fence is lost at every ``rst_n``, the one
+       after MBIST included, that software writes it again, and that a write waiting through ``rst_n``
+       is carried out before the first fill can be accepted.
      - ``fence_reset``, and ``resets`` with a fence set before ``rst_n`` and a fence written during it
-     - open
+     - fixed in the specification
    * - F14
      - Several fence rules stand in two or three places, and the copies differ. The write's timing is in
        the Register and Victim choice sections and in the interface's table, and the all-fenced outcome
@@ -589,9 +597,9 @@ routed top.
        way "that the new value leaves open", which an all-fenced value does not. That loads, stores and
        invalidates are unchanged is said three times.
      - low
-     - Give the register's fields, access and reset once in the register map, the outcomes seen at the
-       ports once in the interface's table, and the internal rules (``F``, the three cases, the PLRU
-       update, the access cycle) once in the Way fence section, with the other places referring to
-       them.
+     - Fields, access and reset stand once in the register map, the outcomes at the ports once in the
+       interface's table, and ``F``, the three cases, the PLRU update and the write's effect once in the
+       Way fence section, with the access cycle in ECC counters and error log. The register map says
+       that bits above ``WAYS`` - 1 read 0, so 0xFFFF_FFFF reads back 0xFF.
      - ``fence_all``, writing 0xFFFF_FFFF and reading back 0xFF
-     - open
+     - fixed in the specification
