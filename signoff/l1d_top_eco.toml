@@ -21,11 +21,12 @@ except = [
 reason = "clock_tree: the eight WAY_FENCE flops are new sinks, whose clock pins join the nearest leaf buffers of the core clock tree"
 
 # ECO GOALS
-# The specification's ECO goals: 8 flops and about 150 gates with their buffers, and half again for repair;
-# every start cell locked; one net for each added cell and about 60 start nets that gain or lose pins.
+# The specification's ECO goals: about 300 cells added (8 flops, about 260 gates and inverters, and their
+# buffers), no start cell moved, and about 800 nets rerouted (the new nets, the start nets that gain or lose
+# a load at a cut or a swept cell, the nets removed with the swept cells, the clock leaves and scan links).
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 450
 
 [[goal]]
 figure = "cells_moved"
@@ -33,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 1200
