@@ -1,0 +1,196 @@
+# WAY FENCE ECO
+# Release 1.3's top is the routed top of the frozen design with the way fence brought in by scripted
+# edits. Each stage writes a database of its own under a content stamp, so that a change restarts the
+# ECO from the stage that it touches. The base top's steps are not redone unless their own inputs
+# change.
+ECO_TOP := build/l1d_top_eco
+ECO_PATCHED := build/eco/src/patches.txt
+ECO_FILES := $(patsubst rtl/%,build/eco/src/rtl/%,$(TOP_FILES))
+ECO_HANDOFF := $(ECO_TOP)/handoff
+# The ECO's steps run on four threads, beside the sign-off runs that share the machine.
+ECO_THREADS := 4
+
+.PHONY: eco synth-eco eco-layout eco-patch eco-place eco-route eco-repair gds-eco handoff-eco eco-timing picture-eco
+
+eco: eco-layout gds-eco handoff-eco
+
+# CONTENT STAMPS
+$(ECO_TOP)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(eco_$*_INPUTS) && echo '$(eco_$*_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $* inputs changed"; fi
+
+# SYNTHESIS
+# The base's script and settings. The modules that the patch changes stay whole, so that their ports
+# remain nets, as tools/synth_eco.tcl says; they are the patched files that differ from rtl/, the top
+# itself aside.
+eco_synth_INPUTS = tools/synth.tcl tools/synth_eco.tcl $(TOP_SDC) designs/l1d_top.json $(ECO_PATCHED) $(ECO_FILES) $(PART_LIB)
+eco_synth_SETTINGS = $(ECO_FILES) $(ECO_THREADS)
+synth-eco: $(ECO_TOP)/synth/l1d_top.v
+
+$(ECO_TOP)/stamps/synth.sha: $(ECO_PATCHED) $(PART_LIB)
+
+$(ECO_TOP)/synth/l1d_top.v: $(ECO_TOP)/stamps/synth.sha
+	keep=$$(for file in $(ECO_FILES); do cmp -s $$file rtl/$$(basename $$file) || basename $$file .v; done | grep -vx l1d_top); \
+	echo "kept whole: $$keep" > $(ECO_TOP)/synth.log; \
+	SYNTH_THREADS=$(ECO_THREADS) $(LIMIT) gatesyn tools/synth_eco.tcl -top l1d_top -out $(ECO_TOP)/synth -sdc $(TOP_SDC) \
+	    -files "$(ECO_FILES)" -box "l1d_part $(PART_LIB)" -keep "$$keep" >> $(ECO_TOP)/synth.log 2>&1
+
+# LAYOUT
+eco_settings = THREADS=$(ECO_THREADS) KIT_DIR=$(KIT_DIR) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+    PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_SDC=$(TOP_FLOW_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_DIR=flow/eco \
+    RESULTS=$(ECO_TOP) BASE_DB=$(TOP_BUILD)/final.odb BASE_NETLIST=$(TOP_BUILD)/synth/l1d_top.v \
+    ECO_NETLIST=$(ECO_TOP)/synth/l1d_top.v
+ECO_LAYOUT = $(LIMIT) laypnr -threads $(ECO_THREADS) -exit
+eco_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(ECO_TOP)/write_netlist.tcl && \
+    KIT_DIR=$(KIT_DIR) $(ECO_LAYOUT) $(ECO_TOP)/write_netlist.tcl > $(ECO_TOP)/write_netlist.log 2>&1
+
+# Register by register against the new netlist, in functional operation: exit 0 equal, 1 different.
+ECO_PROVE = tclsh tools/eco_diff.tcl -golden $(ECO_TOP)/synth/l1d_top.v $(addprefix -lib ,$(EQCHECK_TOP_LIBS) $(PART_LIB)) \
+    -clock clk -clock hclk -clock tck -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out \
+    -tie-pin l1d_part:scan_in $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL))
+
+# Patch: the changed cones on the base's routed database. Each round is proved against the new
+# netlist, and the points that differ, with the values that show it, go into the next round, until
+# the proof passes.
+eco_patch_INPUTS = $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth/l1d_top.v $(ECO_TOP)/synth/l1d_top.v flow/top/read_design.tcl \
+    flow/top/read_constraints.tcl $(TOP_FLOW_SDC) \
+    flow/eco/patch.tcl flow/eco/netlist.tcl flow/eco/simulate.tcl flow/eco/layout_edits.tcl tools/eco_diff.tcl
+eco_patch_SETTINGS = $(eco_settings) $(ECO_PROVE)
+eco-patch: $(ECO_TOP)/patched.odb
+
+$(ECO_TOP)/stamps/patch.sha: $(TOP_BUILD)/final.def $(ECO_TOP)/synth/l1d_top.v
+
+$(ECO_TOP)/patched.odb: $(ECO_TOP)/stamps/patch.sha
+	rm -f $(ECO_TOP)/proof_*.txt
+	for round in 1 2 3 4; do \
+	    $(eco_settings) $(ECO_LAYOUT) flow/eco/patch.tcl > $(ECO_TOP)/patch.log 2>&1 || { tail -n 20 $(ECO_TOP)/patch.log; exit 1; }; \
+	    grep "^ECO \(endpoints\|cells\)" $(ECO_TOP)/patch.log; \
+	    $(call eco_netlist,$(ECO_TOP)/patched.odb,$(ECO_TOP)/patched.v) || exit 1; \
+	    $(ECO_PROVE) -run $(ECO_TOP)/proof -candidate $(ECO_TOP)/patched.v -out $(ECO_TOP)/proof_$$round.txt; \
+	    case $$? in \
+	        0) rm $(ECO_TOP)/proof_$$round.txt; exit 0;; \
+	        1) echo "round $$round: the proof found points that differ, which the next round takes up";; \
+	        *) echo "FAIL eco: the proof of round $$round gave no answer"; exit 1;; \
+	    esac; \
+	done; \
+	echo "FAIL eco: the patch still differs from the new netlist after four rounds"; rm -f $@; exit 1
+
+# Placement of the new cells, with every start cell locked.
+eco_place_INPUTS = $(ECO_TOP)/patched.odb $(ECO_TOP)/patch_cells.rpt flow/top/read_design.tcl flow/eco/place.tcl
+eco_place_SETTINGS = $(eco_settings)
+eco-place: $(ECO_TOP)/placed.odb
+
+$(ECO_TOP)/stamps/place.sha: $(ECO_TOP)/patched.odb
+
+$(ECO_TOP)/placed.odb: $(ECO_TOP)/stamps/place.sha
+	$(eco_settings) $(ECO_LAYOUT) flow/eco/place.tcl > $(ECO_TOP)/place.log 2>&1
+
+# Incremental global route and detailed route of the changed nets.
+eco_route_INPUTS = $(ECO_TOP)/placed.odb $(ECO_TOP)/patch_cells.rpt $(ECO_TOP)/patch_nets.txt $(TOP_FLOW_SDC) \
+    flow/top/read_corners.tcl flow/top/read_constraints.tcl flow/eco/route.tcl
+eco_route_SETTINGS = $(eco_settings)
+eco-route: $(ECO_TOP)/routed.odb
+
+$(ECO_TOP)/stamps/route.sha: $(ECO_TOP)/placed.odb
+
+$(ECO_TOP)/routed.odb: $(ECO_TOP)/stamps/route.sha
+	$(eco_settings) $(ECO_LAYOUT) flow/eco/route.tcl > $(ECO_TOP)/route.log 2>&1
+
+# Repair of the new cells on extracted routes, with every start cell and untouched net held.
+eco_repair_INPUTS = $(ECO_TOP)/routed.odb $(ECO_TOP)/patch_cells.rpt $(ECO_TOP)/patch_nets.txt $(ECO_TOP)/patch_ends.txt \
+    $(TOP_FLOW_SDC) flow/top/read_corners.tcl flow/top/read_constraints.tcl flow/eco/repair.tcl tools/routed_repair.tcl
+eco_repair_SETTINGS = $(eco_settings)
+eco-repair: $(ECO_TOP)/repaired.odb
+
+$(ECO_TOP)/stamps/repair.sha: $(ECO_TOP)/routed.odb
+
+$(ECO_TOP)/repaired.odb: $(ECO_TOP)/stamps/repair.sha
+	$(eco_settings) ROUTED_REPAIR=tools/routed_repair.tcl $(ECO_LAYOUT) flow/eco/repair.tcl > $(ECO_TOP)/repair.log 2>&1
+	head -n 2 $(ECO_TOP)/repair_before.rpt $(ECO_TOP)/repair_after.rpt
+
+# Fill, the databases and netlist of the finished layout, the count against the start, the router's
+# check and the reports, and the proof of the finished netlist against the new one.
+eco_final_INPUTS = $(ECO_TOP)/repaired.odb $(ECO_TOP)/start_cells.txt $(TOP_FLOW_SDC) flow/top/read_corners.tcl \
+    flow/top/read_constraints.tcl flow/top/report.tcl flow/eco/final.tcl tools/eco_diff.tcl
+eco_final_SETTINGS = $(eco_settings) $(ECO_PROVE)
+eco-layout: $(ECO_TOP)/final.def
+
+$(ECO_TOP)/stamps/final.sha: $(ECO_TOP)/repaired.odb
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final.sha
+	$(eco_settings) $(ECO_LAYOUT) flow/eco/final.tcl > $(ECO_TOP)/final.log 2>&1
+	grep "^ECO against" $(ECO_TOP)/final.log
+	$(ECO_PROVE) -run $(ECO_TOP)/proof -candidate $(ECO_TOP)/final.v -out $(ECO_TOP)/proof_final.txt
+
+# TIMING
+# The base's and the ECO's routed tops in one session each, with parasitics extracted from their wires,
+# at SS and FF: the whole design and the changed ends.
+eco_timing = TIMING_DB=$(1) TIMING_SPEF=$(ECO_TOP)/$(2).spef TIMING_ENDS=$(ECO_TOP)/patch_ends.txt $(eco_settings) \
+    $(ECO_LAYOUT) flow/eco/timing.tcl > $(ECO_TOP)/timing_$(2).log 2>&1
+eco-timing: $(ECO_TOP)/final.def
+	$(call eco_timing,$(TOP_BUILD)/final.odb,base)
+	$(call eco_timing,$(ECO_TOP)/final.odb,eco)
+	grep -h "^TIMING" $(ECO_TOP)/timing_base.log $(ECO_TOP)/timing_eco.log
+
+# GDS
+# As the base top's, with the partition's GDS taken in; the partition is routed in a make of its own first.
+eco_gds_INPUTS = $(ECO_TOP)/final.odb $(PART_BUILD)/6_final.gds flow/top/gds.tcl flow/top/gds_merge.py
+eco_gds_SETTINGS = $(eco_settings)
+gds-eco:
+	$(MAKE) --no-print-directory gds-part views-part
+	$(MAKE) --no-print-directory $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/stamps/gds.sha: $(ECO_TOP)/final.def $(PART_BUILD)/6_final.gds
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/stamps/gds.sha
+	$(eco_settings) FLOW_DIR=flow/top PART_GDS=$(PART_BUILD)/6_final.gds $(ECO_LAYOUT) flow/top/gds.tcl > $(ECO_TOP)/gds.log 2>&1
+	$(LIMIT) $(PYTHON_EXE) flow/top/gds_merge.py $@ $(PART_BUILD)/6_final.gds >> $(ECO_TOP)/gds.log 2>&1
+
+# HAND-OFF VIEWS
+# As the base top's, from the ECO's routed database, in the base top's modes.
+ECO_HANDOFF_VIEWS = $(ECO_HANDOFF)/l1d_top.v $(ECO_HANDOFF)/west_pins.txt $(ECO_HANDOFF)/l1d_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/l1d_top_$(corner).spef $(ECO_HANDOFF)/l1d_top_$(corner).lib) \
+    $(foreach mode,$(call mode_names,$(TOP_MODES)),$(ECO_HANDOFF)/l1d_top_$(mode).sdc)
+eco_handoff_INPUTS = $(ECO_TOP)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(TOP_PART_LIBS) signoff/l1d_top.toml flow/handoff.tcl
+eco_handoff_SETTINGS = $(HANDOFF_LAYOUT) $(FLOW_HOME)
+handoff-eco:
+	$(MAKE) --no-print-directory gds-part views-part gds-eco
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_VIEWS)
+
+$(ECO_TOP)/stamps/handoff.sha: $(ECO_TOP)/final.def $(TOP_PART_LIBS)
+
+$(ECO_HANDOFF)/l1d_top.v: $(ECO_TOP)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS="netlist pins" HANDOFF_DB=$(ECO_TOP)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/netlist.log 2>&1
+
+$(ECO_HANDOFF)/west_pins.txt: $(ECO_HANDOFF)/l1d_top.v
+
+$(ECO_HANDOFF)/l1d_top_%.spef: $(ECO_TOP)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=spef HANDOFF_CORNER=$* HANDOFF_DB=$(ECO_TOP)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/spef_$*.log 2>&1
+
+$(ECO_HANDOFF)/l1d_top_%.sdc: $(ECO_TOP)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),$*)" \
+	    HANDOFF_LIBS="$(call corner_libs,SS) $(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB)" \
+	    HANDOFF_DB=$(ECO_TOP)/final.odb HANDOFF_DIR=$(@D) $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/sdc_$*.log 2>&1
+
+$(ECO_HANDOFF)/l1d_top_%.lib: $(ECO_TOP)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=model HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC="$(call mode_sdcs,$(TOP_MODES),func)" \
+	    HANDOFF_LIBS="$(call top_view_libs,$*)" HANDOFF_DB=$(ECO_TOP)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/model_$*.log 2>&1
+
+$(ECO_HANDOFF)/l1d_top.lef: $(ECO_TOP)/stamps/handoff.sha
+	mkdir -p $(@D)
+	HANDOFF_VIEWS=lef HANDOFF_DB=$(ECO_TOP)/final.odb HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/lef.log 2>&1
+
+# PICTURE
+# The routed top around the change, the new cells picked out, drawn from the ECO's DEF.
+picture-eco: $(ECO_TOP)/final.def
+	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) ECO_DEF=$(ECO_TOP)/final.def ECO_CELLS=$(ECO_TOP)/patch_cells.rpt \
+	    PICTURE=$(ECO_TOP)/eco_change.png $(LIMIT) openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_TOP)/picture.log 2>&1
