@@ -454,7 +454,7 @@ $(ECO_SOURCES): $(ECO_BUILD)/stamps/sources.sha
 # are given the ECO's layout and netlist in their variables, so the top's own targets are untouched and
 # nothing of the top is rebuilt for them. Macro power and the IR share read the ECO's sign-off run.
 ECO_CHECK_BUILD := build/checks/eco
-ECO_LAYOUT := $(ECO_TOP_BUILD)/final
+ECO_FINAL := $(ECO_TOP_BUILD)/final
 ECO_ROUTED_CHECKS := check-shares-top check-chains-top scan-shift-top mbist-layout mbist-cycles-layout xcheck-layout \
     clock-tree-top prove-reset-bypass prove-scan-select
 ECO_LAYOUT_CHECKS := check-routed-eco flow-check-eco check-pin-order-eco equiv-eco flat-timing-eco \
@@ -470,25 +470,25 @@ check-eco:
 check-eco-layout:
 	$(MAKE) --no-print-directory -k $(ECO_LAYOUT_CHECKS)
 
-check-routed-eco: eco-sources $(ECO_LAYOUT).def
+check-routed-eco: eco-sources $(ECO_FINAL).def
 	$(MAKE) --no-print-directory -k CHECK_BUILD=$(ECO_CHECK_BUILD) PROOF_BUILD=$(ECO_CHECK_BUILD)/proofs \
-	    CHECK_TB=$(ECO_BUILD)/src/tb PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(ECO_LAYOUT).def \
-	    TOP_ROUTED_DB=$(ECO_LAYOUT).odb $(ECO_ROUTED_CHECKS)
+	    CHECK_TB=$(ECO_BUILD)/src/tb PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(ECO_FINAL).def \
+	    TOP_ROUTED_DB=$(ECO_FINAL).odb $(ECO_ROUTED_CHECKS)
 
-flow-check-eco: $(ECO_LAYOUT).def
-	$(call flow_check,l1d_top,$(ECO_LAYOUT).odb,$(TOP_FLOW_SDC),$(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB),1,\
+flow-check-eco: $(ECO_FINAL).def
+	$(call flow_check,l1d_top,$(ECO_FINAL).odb,$(TOP_FLOW_SDC),$(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB),1,\
 	    $(ECO_TOP_BUILD)/final_drc.rpt)
 
 # The ECO leaves the pins as they were, so the committed table of the top must also be the ECO's.
-check-pin-order-eco: $(ECO_LAYOUT).def
+check-pin-order-eco: $(ECO_FINAL).def
 	mkdir -p $(ECO_CHECK_BUILD)
-	tclsh scripts/pin_order.tcl $(ECO_LAYOUT).def > $(ECO_CHECK_BUILD)/pin_order.rst
+	tclsh scripts/pin_order.tcl $(ECO_FINAL).def > $(ECO_CHECK_BUILD)/pin_order.rst
 	tclsh scripts/check_pin_order.tcl doc/interface.rst $(ECO_CHECK_BUILD)/pin_order.rst
 	$(call same_pin_order,$(ECO_CHECK_BUILD)/pin_order.rst)
 
 macro-power-eco:
 	$(PYTHON) scripts/check_macro_power.py signoff/l1d_top.limits.toml build/signoff/l1d_top-eco/power/instances.tsv \
-	    $(ECO_LAYOUT).def
+	    $(ECO_FINAL).def
 
 check-ir-share-eco:
 	tclsh scripts/check_ir_share.tcl build/signoff/l1d_part/report.json build/signoff/l1d_top-eco/report.json

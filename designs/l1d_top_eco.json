@@ -101,7 +101,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "tools/top.mk",
+    "config": "tools/eco.mk",
     "sdc": [
       "constraints/l1d_top_func.sdc"
     ]
