@@ -479,12 +479,16 @@ flow-check-eco: $(ECO_FINAL).def
 	$(call flow_check,l1d_top,$(ECO_FINAL).odb,$(TOP_FLOW_SDC),$(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB),1,\
 	    $(ECO_TOP_BUILD)/final_drc.rpt)
 
-# The ECO leaves the pins as they were, so the committed table of the top must also be the ECO's.
+# The ECO leaves every pin as it was, so its table must be the committed one but for the hash of the
+# DEF that the table names.
+unhashed = sed 's/DEF with sha256 [0-9a-f]*/DEF/' $(1)
+
 check-pin-order-eco: $(ECO_FINAL).def
 	mkdir -p $(ECO_CHECK_BUILD)
 	tclsh scripts/pin_order.tcl $(ECO_FINAL).def > $(ECO_CHECK_BUILD)/pin_order.rst
 	tclsh scripts/check_pin_order.tcl doc/interface.rst $(ECO_CHECK_BUILD)/pin_order.rst
-	$(call same_pin_order,$(ECO_CHECK_BUILD)/pin_order.rst)
+	cmp -s <($(call unhashed,doc/pin_order.rst)) <($(call unhashed,$(ECO_CHECK_BUILD)/pin_order.rst)) || \
+	    { echo "FAIL the ECO's pins differ from those of doc/pin_order.rst"; exit 1; }
 
 macro-power-eco:
 	$(PYTHON) scripts/check_macro_power.py signoff/l1d_top.limits.toml build/signoff/l1d_top-eco/power/instances.tsv \
