@@ -25,7 +25,7 @@ proc fail {message} {
 
 # PENDING
 # A negative slack that signoff/pending lists under the key flat_timing is reported and does not fail.
-# Without the list nothing is open.
+# With nothing open the project keeps no such file.
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
