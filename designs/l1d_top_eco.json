@@ -87,7 +87,8 @@
       "+test=tagerr",
       "+test=resets",
       "+test=mbist",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=kill_queue"
     ],
     "seconds": 12
   },
