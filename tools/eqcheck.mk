@@ -59,15 +59,14 @@ EQUIV_TOP_LAYOUT ?= $(TOP_BUILD)/placed
 EQCHECK_TOP_LAYOUT := $(EQUIV_TOP_LAYOUT)
 EQCHECK_TOP := $(EQCHECK_BUILD)/top
 
-# eqcheck_top: the layout without its suffix, the run's folder, the RTL files and the synthesis stages.
+# eqcheck_top: the netlist, the run's folder, the RTL files and the synthesis stages.
 define eqcheck_top
 mkdir -p $(2)
-$(call eqcheck_netlist,$(1),$(2)/l1d_top.v)
 timeout 600 gatesyn ref --top l1d_top $(addprefix --lib ,$(EQCHECK_TOP_LIBS) $(PART_LIB)) --remove-port scan_out \
     --threads 4 --findings $(2)/l1d_top.ref.found -o $(2)/l1d_top.ref.v \
     $(3) > $(2)/ref.log 2>&1
 tclsh tools/eqcheck_job.tcl -run $(2)/run -top l1d_top -reference $(2)/l1d_top.ref.v \
-    -netlist $(2)/l1d_top.v -hints $(4) -budget $(EQCHECK_BUDGET) \
+    -netlist $(1) -hints $(4) -budget $(EQCHECK_BUDGET) \
     $(addprefix -lib ,$(EQCHECK_TOP_LIBS)) -view $(PART_LIB) -clock clk -clock hclk -clock tck \
     -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out -tie-pin l1d_part:scan_in \
     $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
@@ -75,13 +74,22 @@ $(call eqcheck_run,$(2)/run)
 endef
 
 eqcheck-top: $(EQCHECK_TOP_LAYOUT).def $(PART_LIB)
-	$(call eqcheck_top,$(EQCHECK_TOP_LAYOUT),$(EQCHECK_TOP),$(TOP_FILES),$(TOP_BUILD)/synth/stages)
+	mkdir -p $(EQCHECK_TOP)
+	$(call eqcheck_netlist,$(EQCHECK_TOP_LAYOUT),$(EQCHECK_TOP)/l1d_top.v)
+	$(call eqcheck_top,$(EQCHECK_TOP)/l1d_top.v,$(EQCHECK_TOP),$(TOP_FILES),$(TOP_BUILD)/synth/stages)
 
 # FENCED TOP
-# The ECO's routed netlist against the patched RTL, with the top's settings. The ECO's synthesis of the
-# patched RTL gives the stages.
+# The ECO's routed netlist against the patched RTL, with the top's settings, in two steps. In one step
+# eqcheck finds no relation between the routed registers and the RTL's (exit 2 after 5 to 8 minutes, with
+# the stages of either synthesis as hints or with none), since the netlist is the base top's apart
+# from the cones that the ECO took from the synthesis of the patched RTL. So the ECO's synthesis is
+# proved equal to the patched RTL, and the routed netlist equal to that synthesis register by
+# register with the ECO's own comparison, in which only exit 0 passes too.
 EQCHECK_ECO_LAYOUT := $(ECO_TOP_BUILD)/final
 EQCHECK_ECO := $(EQCHECK_BUILD)/top_eco
 
-eqcheck-top-eco: $(EQCHECK_ECO_LAYOUT).def $(PART_LIB) eco-sources
-	$(call eqcheck_top,$(EQCHECK_ECO_LAYOUT),$(EQCHECK_ECO),$(ECO_TOP_FILES),$(ECO_TOP_BUILD)/synth/stages)
+eqcheck-top-eco: $(EQCHECK_ECO_LAYOUT).def $(ECO_TOP_BUILD)/synth/l1d_top.v $(PART_LIB) eco-sources
+	$(call eqcheck_top,$(ECO_TOP_BUILD)/synth/l1d_top.v,$(EQCHECK_ECO)/synth,$(ECO_TOP_FILES),$(ECO_TOP_BUILD)/synth/stages)
+	$(call eqcheck_netlist,$(EQCHECK_ECO_LAYOUT),$(EQCHECK_ECO)/l1d_top.v)
+	$(ECO_PROVE) -run $(EQCHECK_ECO)/routed -candidate $(EQCHECK_ECO)/l1d_top.v -out $(EQCHECK_ECO)/routed.txt; \
+	    status=$$?; grep -h 'Verdict' $(EQCHECK_ECO)/routed/eqcheck.out; exit $$status
