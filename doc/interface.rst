@@ -592,6 +592,11 @@ load of the line accepted before the pulse misses, although its response can com
 after the pulse. The pulse carries no line address, so the LSU pairs the pulses with the fills in order
 of ``B``.
 
+The way that a fill takes is seen in later hit responses (``ldN_rsp_way``). In revision 0 it is the
+lowest-numbered way of the set whose valid flop is clear, else the PLRU way. In revision 1 no fill takes a
+way fenced in ``WAY_FENCE``, and the choice among the open ways is given in the specification's Way fence
+section.
+
 
 Invalidates
 ===========
@@ -691,6 +696,18 @@ was carried, and an invalidate's is its slot + 2.
      - An event in the clear's own cycle is logged afresh, and an earlier one is cleared with the log.
    * - AHB write of ``INJ_CTRL`` against an injection
      - The write wins. An injection in the same cycle still used the old settings.
+   * - AHB write of ``WAY_FENCE`` against a fill (revision 1)
+     - A fill whose beat 0 is accepted before the write's address phase follows the old value, and one
+       whose beat 0 is accepted after the write's data phase has ended follows the new value. A fill in
+       between follows either, and its victim and PLRU update use the same value. At most the one fill
+       in progress can therefore land in a way that the write fences.
+   * - ``WAY_FENCE`` write that sets every way's bit (revision 1)
+     - The register holds and reads back the bits written, and fills choose their victims as with no way
+       fenced. The ways fenced before take fills again, and a full set whose PLRU row the fence had left
+       at all ones sends its next fill into way 0. Software must therefore never fence every way. Where
+       all allocation must stop, it stops the fills at L2.
+   * - Loads, stores and invalidates against a fenced way (revision 1)
+     - No change. The way's lines hit until they are invalidated or removed for a tag error.
    * - ``MBIST_START`` against a running MBIST
      - Every engine restarts from the first element, and the fail bits are cleared.
    * - ``MBIST_STATUS`` capture against a running MBIST
@@ -744,8 +761,9 @@ AHB-Lite registers
 
 Registers are 32 bits at word addresses. Only 32-bit transfers are defined. Every access inserts wait
 states while it crosses to ``clk`` and back, through two synchronizers each way, and ``ahb_hresp`` is
-always OKAY. Unmapped addresses read 0 and ignore writes. Every register resets with ``rst_n`` to the
-value shown, and ``hresetn`` changes none of them.
+always OKAY. Accesses are carried out in order, so a read whose address phase comes after a write's
+data phase sees that write. Unmapped addresses read 0 and ignore writes. Every register resets with
+``rst_n`` to the value shown, and ``hresetn`` changes none of them.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -759,8 +777,8 @@ value shown, and ``hresetn`` changes none of them.
    * - 0x00
      - ``ID``
      - read only
-     - 0x11D0_0008
-     - [31:16] 0x11D0, [7:0] ``WAYS``
+     - 0x11D0_0008 (revision 0), 0x11D0_0108 (revision 1)
+     - [31:16] 0x11D0, [15:8] revision, [7:0] ``WAYS``
    * - 0x04
      - ``CE_COUNT``
      - read, any write clears
@@ -802,6 +820,12 @@ value shown, and ``hresetn`` changes none of them.
      - read, write
      - 0
      - data bits 63:32 to flip (tag injection: [0] valid, [1] parity)
+   * - 0x24
+     - ``WAY_FENCE``
+     - read, write (revision 1 only)
+     - 0
+     - [``WAYS`` - 1:0] one bit per way, set to keep fills out of the way. Bits above ``WAYS`` - 1 read
+       0 and ignore writes, so a write of 0xFFFF_FFFF reads back 0xFF.
 
 .. list-table:: LOG_WHERE
    :header-rows: 1
@@ -827,6 +851,9 @@ value shown, and ``hresetn`` changes none of them.
      - mask of the ways in error
 
 Writing 1 to ``LOG_STATUS`` [0] clears all four status bits and ``LOG_WHERE``.
+
+Revision 0 is the top of release 1.2, and revision 1 is the top of release 1.3 with the way fence. In
+revision 0 offset 0x24 is unmapped.
 
 What counts as an event, when it is counted, which event the log keeps and how injection is applied are
 given in the specification's sections Tag and data errors and ECC counters and error log.

@@ -330,13 +330,16 @@ at least three cycles after the notice, so ``X`` >= ``B`` + 14. ``fill_ready`` i
 
 The victim is the lowest-numbered way whose valid flop is clear, else the PLRU way. Only one fill is in
 progress at a time and the next one chooses its victim after it, so a victim is never a way being filled.
-The victim becomes most recently used when it is chosen.
+The victim becomes most recently used when it is chosen. This is the rule of revision 0, the top of
+release 1.2. Revision 1 chooses among the ways that ``WAY_FENCE`` leaves open (see Way fence).
 
 PLRU keeps one bit per way per set in flops, which works for every ``WAYS`` from 4 to 8. A use (a load
 hit, or a victim choice) sets the way's bit, and if every bit of the set is then set, all others are
-cleared. The PLRU way is the lowest-numbered way whose bit is clear. Load hits update PLRU from the hit
-register in c+3. When several uses meet in one cycle they apply in the order ``ld0`` hit, ``ld1`` hit,
-victim, and the victim is chosen from the state before them. Initialization clears every set's bits.
+cleared. The PLRU way is the lowest-numbered way whose bit is clear. A load hit is a use of the cycle in
+which it is in the hit register (c+3), and a victim is a use of its cycle ``D``. The uses of one cycle
+apply in the order ``ld0`` hit, ``ld1`` hit, victim, and all of them before any use of the next cycle.
+The victim is chosen from the state before the uses of ``D``. The RTL computes the victim's update in
+``D`` + 1, ahead of that cycle's hits, which gives this order. Initialization clears every set's bits.
 
 A duplicate fill (a line that is already valid) is a protocol error of L2. The line then sits in two
 ways, and the next lookup of it finds a multi-way hit, counts a tag error and clears both.
@@ -514,14 +517,23 @@ in the cycle of an update keeps the events of that update. These registers are h
 domain and reached from ``hclk`` through a four-phase request and acknowledge crossing. The register map
 is in the interface document.
 
+Every access is carried out in one ``clk`` cycle, its access cycle. A read takes its value in that cycle,
+and a write takes effect at its end. The AHB side raises the request at the first ``hclk`` edge after the
+address phase, or later while the previous access's acknowledge is still seen high, and holds the
+address and write data with it. The access cycle is the cycle after the one in which the synchronized
+request is first seen high, so it starts at the third ``clk`` edge after the request rises, or at the
+fourth if the first synchronizer flop misses it. The acknowledge is raised at the end of the access cycle
+and needs three more ``hclk`` edges (two in its synchronizer and one to raise ``ahb_hreadyout``), so the
+data phase ends at least three ``hclk`` periods after the access cycle.
+
 
 Post-reset initialization
 =========================
 
-After ``rst_n`` the valid flops, PLRU, fill buffer, PSQ, queues, counters, log and injection state are
-clear. The top then writes every set of every sub-bank with zeros and zero check bits (a valid codeword),
-all eight sub-banks in parallel, 256 cycles, so that later RMW reads find no false errors. The tag macros
-are not written, because clear valid flops hide them.
+After ``rst_n`` the valid flops, PLRU, fill buffer, PSQ, queues, counters, log, injection state and, in
+revision 1, ``WAY_FENCE`` are clear. The top then writes every set of every sub-bank with zeros and zero
+check bits (a valid codeword), all eight sub-banks in parallel, 256 cycles, so that later RMW reads find
+no false errors. The tag macros are not written, because clear valid flops hide them.
 
 Counting the first ``clk`` edge at which the synchronizer samples ``rst_n`` high as edge 1, the domain
 runs from edge 3, and the partitions from edge 4. Initialization waits one more cycle for them and takes
@@ -767,12 +779,12 @@ No port accepts a transfer while the logic behind it is in reset:
      - Effect
    * - ``rst_n``
      - Clears the ``clk`` domain: valid flops, PLRU, fill (a fill in progress is lost), PSQ, kill and
-       notice queues, counters, log, injection state, MBIST engines and results, and the MBIST start
-       synchronizer, which resets to 1. Then runs initialization. It does not clear an acknowledge
-       already raised to the AHB side, so an access answered before the reset keeps its answer. An
-       access not yet answered waits through the reset and is then served from the contents after it,
-       a read with the value after the reset and a write applied after the reset. The TAP and the AHB
-       side are not reset, and MBIST does not start.
+       notice queues, counters, log, injection state, ``WAY_FENCE`` (revision 1), MBIST engines and
+       results, and the MBIST start synchronizer, which resets to 1. Then runs initialization. It does
+       not clear an acknowledge already raised to the AHB side, so an access answered before the reset
+       keeps its answer. An access not yet answered waits through the reset and is then served from the
+       contents after it, a read with the value after the reset and a write applied after the reset.
+       The TAP and the AHB side are not reset, and MBIST does not start.
    * - ``hresetn``
      - Clears the AHB-Lite slave and its half of the crossing, and the slave drops its request. An
        access in progress is abandoned and its read data is lost. An aborted write may land or not, and
@@ -1081,3 +1093,211 @@ partition, registered copies of the BIST pins) brought it to 45,037 cells with 7
 planned sizes are corrected to these figures: 32,290 for each partition, about 45,000 for the top and about
 174,000 for the whole cache, against the first estimate of 283,000. Both stay inside the cell counts of
 their sign-off limits (124,000 and 70,000).
+
+
+Way fence
+=========
+
+Release 1.3 adds a way fence to the top. Error logging can show that one way's macros are weak, for
+example corrected errors that keep coming from one way in ``LOG_WHERE``, or a way that MBIST found
+marginal. Software then fences that way, and the cache stops allocating lines into it, with the same
+masks and floorplan. The change is a functional ECO on the routed top of release 1.2, and the partition
+is not touched.
+
+The top of release 1.2 is revision 0 and the fenced top is revision 1. ``ID`` [15:8] reads the revision,
+so software can tell the two apart. Every rule of this document holds for both revisions, except the
+victim choice and the victim's PLRU update of the Fills section, which belong to revision 0 and which
+this section extends for revision 1.
+
+Register
+--------
+
+``WAY_FENCE`` holds one bit per way, and a set bit fences its way. Its offset, fields, access and reset
+value are in the interface document's register map. A fenced way is never chosen as the victim of a fill,
+and nothing else reads the register.
+
+Let ``F`` be the set of fenced ways, taken from ``WAY_FENCE`` [``WAYS`` - 1:0], except that ``F`` is
+empty while every one of these bits is set. A fill must always find a way, because the LSU waits for the
+line that it asked L2 for, and L2 cannot take a fill back. The interface document gives what software
+sees of this case.
+
+``rst_n`` clears the register, so the fence is lost at every ``rst_n``, including the one that must
+follow MBIST, and software writes it again afterwards. A write that waits through ``rst_n`` is carried
+out as the domain leaves reset, long before the first fill can be accepted at edge 262 (Post-reset
+initialization), so it keeps every fill out of the fenced ways.
+
+Victim choice
+-------------
+
+In cycle ``D`` the victim is chosen among the open ways, those not in ``F`` in that cycle:
+
+1. the lowest-numbered open way whose valid flop is clear, else
+2. the lowest-numbered open way whose PLRU bit is clear, else
+3. the lowest-numbered open way.
+
+A fenced way whose valid flop is clear is passed over like a valid one. Cases 1 to 3 apply for every
+``F``, the empty set included, so every state of the valid and PLRU rows gives a victim, and with it a
+kill. Case 3 needs every open way's PLRU bit set. In revision 0 that cannot happen, because a row whose
+bits are all set is reset at once. In revision 1 it happens while a fenced way's bit is clear, and in a
+row of all ones after a fence has been cleared, where case 3 takes way 0 and its update resets the row
+to way 0 alone.
+
+The victim's update (Fills) counts the victim and every way in ``F`` in cycle ``D`` as used. Their bits
+are set, and if every bit of the row is then set, the row keeps only the bits of these ways. Without this,
+a fenced way that has emptied would keep its bit clear for good, the row would never reset, and every
+later fill of the set would take the same way by case 3. With ``F`` empty the update is that of
+revision 0, but revision 1 chooses exactly the victims of revision 0, and keeps the same PLRU state, only
+while ``WAY_FENCE`` has stayed 0 since ``rst_n``.
+
+Load hits update PLRU as in revision 0 and do not read ``F``, because their update lies on one of the
+top's worst paths. A hit that sets the last clear bit of a row resets it to the hit way alone, which
+clears the bits of the fenced ways. Once later hits have set every open way's bit again, the row is not
+reset while a fenced way's bit is clear, and the set's next fill takes the lowest-numbered open way by
+case 3, even if that way was used last. That victim's update sets the fenced ways' bits again.
+
+A write of ``WAY_FENCE`` takes effect at the end of its access cycle (ECC counters and error log). A
+victim chosen in that cycle or earlier uses the old ``F`` for its choice and its PLRU update, and its fill
+lands in that way even if the write fences it. Every victim chosen from the next cycle on uses the new
+value. At most one fill, the one in progress, can therefore still land in a way that the write fenced,
+and its line is then like any other line already in a fenced way. The interface document gives these
+outcomes against the AHB transfer.
+
+The sub-bank model kills a freely chosen way and needs no change for the fence. The message model chose
+its victims by the rule of revision 0. It now takes any way of the set and keeps no PLRU state, which
+covers both revisions and every value of ``WAY_FENCE``, because none of its checks depend on which way is
+taken. The Protocol models document gives its run.
+
+Change to the RTL
+-----------------
+
+The frozen RTL, scripts and ``make`` targets of release 1.2 stay as they are, and the base top still builds
+to the same routed database. The change is a patch that ``make`` applies to a copy of the RTL, and it
+touches only these modules of the top:
+
+* ``l1d_regs_core`` holds ``WAY_FENCE``, reads it back, reads the revision in ``ID``, and gives ``F``.
+* ``l1d_regs`` passes ``F`` out of the register block.
+* ``l1d_fill`` masks the valid and PLRU rows with ``F`` and adds case 3 to the victim choice.
+* ``l1d_plru`` captures ``F`` with the victim for its update, and its update logic is unchanged.
+* ``l1d_top`` wires ``F`` from the register block to the fill and PLRU units.
+
+The port list is unchanged, and ``l1d_part`` and every module that it instantiates are untouched. Of
+the top's registers, 8 are new and 37 have a new next-state function. These 37 are exactly the registers
+that an equivalence check of the patched RTL against the frozen RTL, register by register, flags. One of
+them is the fill's bit of ``u_kill.staged_valid``, which takes the fill's valid ANDed with the OR of its
+victim ways. That OR is 0 in revision 0 when the set's valid and PLRU rows are all set, and always 1 with
+case 3. No new flop feeds this bit, and the patched synthesis reduces it to the fill's valid.
+
+.. list-table:: Registers of revision 1 that are new or have a new next-state function
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Register
+     - Bits
+     - Cause
+   * - ``u_regs.u_core.way_fence`` [7:0]
+     - 8
+     - new
+   * - ``u_regs.u_core.response_data`` [8:0]
+     - 9
+     - read-back of ``WAY_FENCE`` in [7:0], revision in [8]
+   * - ``u_fill.victim_way`` [2:0]
+     - 3
+     - victim choice
+   * - ``u_plru.victim_way`` [7:0]
+     - 8
+     - victim choice and ``F``
+   * - ``u_valid_bits.held2_ways`` [7:0]
+     - 8
+     - victim choice
+   * - ``u_kill.staged_ways`` [23:16]
+     - 8
+     - victim choice (the fill's entry)
+   * - ``u_kill.staged_valid`` [2]
+     - 1
+     - case 3 (the fill's entry always has a way)
+
+ECO layout plan
+---------------
+
+The ECO starts from release 1.2's routed top, the database that its last stage writes after the final
+repair and fill (``build/l1d_top/final.def``). These stay frozen, and every exception is listed with its
+reason in the ECO's own sign-off configuration:
+
+* the ports, their pins and the pin order, and the outline
+* the partition's views and the placement of the four instances
+* the placement of every start cell, except the swept cells of the old cones and the decap and filler
+  cells where new cells go, which are the only start cells removed (none is moved)
+* the power grid, and the wires of every net that the change does not touch
+* the clock tree, except the new flops' clock pins
+
+The cones of the changed registers come from the synthesis of the patched RTL and replace the old ones,
+and the list of changed registers is the table above. Each new cone is cut at nets of the routed
+database that compute the same function as one of its nets. These are found by simulating both netlists
+from the same random values on the boundary points (register outputs, ports, and the pins of the macros
+and partitions) and matching the nets' signatures, a complementary one through an inverter. What becomes
+dead is swept. A match rests on random values alone, and the final proof that the ECO's netlist equals
+the patched RTL guards it. Note that random values would not show the change of ``u_kill.staged_valid``
+[2], which needs rows of all ones, so the list of changed registers must not come from signatures.
+
+The new cells are placed on free sites beside the logic that they talk to, and the free sites are filled
+again after routing. The victim choice, its masks and the ``WAY_FENCE`` flops lie among the victim
+registers, which the routed top has at about x = 160 to 178 um and y = 225 to 251 um, with the fill unit's
+victim register at x = 140 um, y = 233 um. The write decode and the read-back gates lie beside the
+register block's response registers, which sit in the strip south of ``u_part1`` at about
+x = 90 to 160 um. The changed cones get no timing budget of their own. What must hold is the top's
+sign-off slack, not negative in any mode at SS or FF, and flat timing across the hierarchy, as in
+release 1.2. The ECO's run record gives the slack of the changed ends before and after.
+
+The new flops are scan flops. Each is stitched between a core-clock scan flop near it in placement and
+that flop's successor, ahead of any lockup latch that follows the flop, so it stays inside a run of
+core-clock flops and needs no latch of its own. The routed top's chains hold 783 to 785 flops. Even with
+all eight new flops on one chain they hold 783 to 793, 1.3% apart, inside the 2% target. The chain table
+of the integration notes (lengths, shift clocks, and which chains invert) changes in revision 1, and the
+ECO's run record gives the new one.
+
+Each new flop's clock pin joins the nearest leaf buffer of the ungated core-clock tree at which the
+arrival at every sink, the new flop's included, stays inside the present ungated spread, so the 35 ps
+bound on the ungated registers still holds. The top's own clock tree check judges it on the ECO's layout.
+The tree is otherwise kept as built.
+
+Cost
+----
+
+Synthesized alone, the register block grows by 60 cells (8 flops and 52 gates) and the fill unit by 89
+gates, and the PLRU unit adds 8 OR gates in front of its victim register, so the function needs about 150
+gates.
+
+Synthesis of the whole patched top gives 44,324 cells against the base's 44,396, with 7,978 registers
+against 7,970 and 86,896 um2 of cells against 86,891. The cell count falls because the synthesizer
+builds the rest of the top differently, and compared gate by gate the cones of 6,683 registers differ
+between the two netlists. The ECO therefore takes the cones of the 45 registers above alone. In the base
+netlist the fill's bit of ``u_kill.staged_valid`` reads the chosen set's rows as well, so 1,444 cells,
+the row multiplexers among them, serve only the 37 changed registers, and the cut keeps most of them.
+Cut by signatures against the base netlist, the 45 cones need 253 new gates and 7 inverters besides the 8
+flops, and 83 base cells become dead. That is more than the modules alone need, because the whole top's
+synthesis merges the masks into the row logic in a different way. In the routed top the cells that serve
+only the other 36 changed registers number 189 with their buffers, against 85 in the base netlist.
+
+We expect about 300 cells added (8 flops, about 260 gates and inverters, and their buffers) and, at
+the same ratio, about 180 swept. Nets rerouted is the sign-off's figure of nets whose wires differ
+between the start and the final layout on any layer, new and removed nets included. The goals allow half
+again for buffering and repair:
+
+.. list-table:: ECO goals
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Figure
+     - Goal
+     - Basis
+   * - cells added
+     - at most 450
+     - about 300: 8 flops and about 260 gates and inverters, with their buffers
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - at most 1,200
+     - about 800: about 300 new nets (one for each added cell), about 185 start nets that gain a load at
+       a cut, about 115 that lose one to a swept cell or a changed register, about 180 removed with the
+       swept cells, and about 20 clock leaves and scan links

@@ -8,16 +8,21 @@ HANDOFF_THREADS := 4
 HANDOFF_LAYOUT = THREADS=$(HANDOFF_THREADS) KIT_DIR=$(KIT_DIR) $(LIMIT) laypnr -exit
 SRAM_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram7_256x34.lib
 
-# Each level's modes and their SDC files, as its sign-off configuration lists them: NAME=FILE,FILE.
-toml_modes = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) \
-    for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+# Each level's modes and their SDC files, as its sign-off configuration and the files that it includes
+# list them: NAME=FILE,FILE.
+toml_modes = $(shell $(PYTHON) -c 'import sys, tomllib; read = lambda path: tomllib.load(open(path, "rb")); \
+    top = read(sys.argv[1]); included = top.get("include", []); \
+    parts = [top] + [read(path) for path in ([included] if isinstance(included, str) else included)]; \
+    print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for part in parts for mode in part.get("mode", [])))' $(1))
 mode_names = $(foreach entry,$(1),$(firstword $(subst =, ,$(entry))))
 mode_sdcs = $(subst $(handoff_comma), ,$(patsubst $(2)=%,%,$(filter $(2)=%,$(1))))
 handoff_comma := ,
 PART_MODES := $(call toml_modes,signoff/l1d_part.toml)
 TOP_MODES := $(call toml_modes,signoff/l1d_top.toml)
+ECO_MODES := $(call toml_modes,signoff/l1d_top_eco.toml)
 
 .PHONY: handoff handoff-part handoff-top view-check-part view-check-top view-check-cases flat-timing flat-timing-part flat-timing-cases
+.PHONY: view-check-eco flat-timing-eco
 
 # The partition is routed in a make of its own first, so that a clean checkout builds the top against
 # the routed partition's views and not the placed abstract.
@@ -60,7 +65,8 @@ $(PART_HANDOFF)/l1d_part_%.sdc: $(PART_BUILD)/stamps/handoff.sha
 # One content stamp serves every view of the top. The timing models read the partition's view of
 # their own corner.
 TOP_PART_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/l1d_part_$(corner).lib)
-handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(TOP_PART_LIBS) signoff/l1d_top.toml flow/handoff.tcl
+handoff_INPUTS = $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_MODE_SDCS) $(TOP_PART_LIBS) signoff/l1d_top.toml \
+    signoff/l1d_top.common.toml flow/handoff.tcl
 handoff_SETTINGS = $(HANDOFF_LAYOUT) $(FLOW_HOME)
 
 $(TOP_BUILD)/stamps/handoff.sha: $(TOP_BUILD)/final.def $(TOP_PART_LIBS)
@@ -120,6 +126,15 @@ view-check-part: views-part
 	@mkdir -p $(PART_HANDOFF); status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
 	    $(call view_check_step,part_view_check,$(PART_BUILD)/views/l1d_part_$(corner).lib,$(PART_HANDOFF),$(corner))) exit $$status
 
+# The fenced top's views, which the ECO stage writes, against its routed layout.
+ECO_TOP_HANDOFF := $(ECO_TOP_BUILD)/handoff
+eco_view_check = $(call view_check,$(1),$(2),$(3),$(ECO_TOP_BUILD)/final.odb,$(call top_view_libs,$(strip $(2))),\
+    $(call mode_sdcs,$(ECO_MODES),func))
+
+view-check-eco: $(foreach corner,$(VIEW_CHECK_CORNERS),$(ECO_TOP_HANDOFF)/l1d_top_$(corner).lib)
+	@status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
+	    $(call view_check_step,eco_view_check,$(ECO_TOP_HANDOFF)/l1d_top_$(corner).lib,$(ECO_TOP_HANDOFF),$(corner))) exit $$status
+
 # The view check must fail on a view whose setup at one input is 5 ps short, and on the typical view
 # taken for the slow one.
 view-check-cases: $(TOP_HANDOFF)/l1d_top_SS.lib $(TOP_HANDOFF)/l1d_top_TT.lib
@@ -163,6 +178,18 @@ flat-timing: $(TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(TOP_MODES)),\
 	    $(call flat_step,$(call flat_top,$(corner),$(mode)),$(TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
 	$(call flat_table,$(TOP_BUILD)/flat_timing,$(TOP_MODES)); exit $$status
+
+# The fenced top with release 1.2's partition.
+flat_eco = $(call flat_top,$(1),$(2),FLAT_NETLISTS="$(ECO_TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v" \
+    FLAT_SPEF=$(ECO_TOP_HANDOFF)/l1d_top_$(1).spef FLAT_SDC="$(call mode_sdcs,$(ECO_MODES),$(2))" \
+    FLAT_REPORTS=$(ECO_TOP_BUILD)/flat_timing)
+
+flat-timing-eco: $(ECO_TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
+    $(foreach corner,$(FLAT_CORNERS),$(ECO_TOP_HANDOFF)/l1d_top_$(corner).spef $(PART_HANDOFF)/l1d_part_$(corner).spef)
+	@rm -rf $(ECO_TOP_BUILD)/flat_timing; mkdir -p $(ECO_TOP_BUILD)/flat_timing; status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(ECO_MODES)),\
+	    $(call flat_step,$(call flat_eco,$(corner),$(mode)),$(ECO_TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
+	$(call flat_table,$(ECO_TOP_BUILD)/flat_timing,$(ECO_MODES)); exit $$status
 
 # The flat timing must fail on a top whose netlist leaves out a partition, on a missing SPEF and on
 # a SPEF that holds only the clock net.
