@@ -38,11 +38,11 @@ foreach inst [$block getInsts] {
   set fill [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
   if {![dict exists $start $name]} {
     dict incr counts [expr {$fill ? "fill_added" : "added"}]
-    if {!$fill} { puts $report "added $name $master" }
+    if {!$fill} { puts $report [list added $name $master] }
   } else {
     if {[dict get $start $name] ne [list $master {*}[$inst getLocation] [$inst getOrient]]} {
       dict incr counts [expr {$fill ? "fill_added" : "moved"}]
-      if {!$fill} { puts $report "changed $name [dict get $start $name] -> $master [$inst getLocation] [$inst getOrient]" }
+      if {!$fill} { puts $report [list changed $name {*}[dict get $start $name] $master {*}[$inst getLocation] [$inst getOrient]] }
       if {$fill} { dict incr counts fill_removed }
     }
     dict unset start $name
@@ -53,7 +53,7 @@ dict for {name entry} $start {
     dict incr counts fill_removed
   } else {
     dict incr counts removed
-    puts $report "removed $name [lindex $entry 0]"
+    puts $report [list removed $name [lindex $entry 0]]
   }
 }
 close $report

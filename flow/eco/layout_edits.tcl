@@ -645,10 +645,10 @@ proc report_edits {cells_file nets_file} {
   set block [ord::get_db_block]
   set file [open $cells_file w]
   foreach name [lsort -dictionary [dict keys $::eco::added]] {
-    puts $file "added $name [dict get $::eco::added $name]"
+    puts $file [list added $name [dict get $::eco::added $name]]
   }
   foreach name [lsort -dictionary [dict keys $::eco::removed]] {
-    puts $file "removed $name [dict get $::eco::removed $name]"
+    puts $file [list removed $name [dict get $::eco::removed $name]]
   }
   close $file
   set nets {}

@@ -14,10 +14,10 @@ set file [open $::env(ECO_CELLS)]
 set boxes {}
 while {[gets $file line] >= 0} {
   if {[lindex $line 0] ne "added"} continue
-  set name [lindex $line 1]
-  set box [[$block findInst $name] getBBox]
+  set inst [$block findInst [lindex $line 1]]
+  set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  select -type Inst -name "^[string map {\\ \\\\ [ \\[ ] \\] . \\. $ \\$} $name]\$" -highlight 0
+  gui::highlight_inst [$inst getName] 0
 }
 close $file
 set margin [ord::microns_to_dbu 10]
@@ -28,6 +28,10 @@ set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] + $mar
 set area [lmap value [list $x0 $y0 $x1 $y1] { ord::dbu_to_microns $value }]
 puts "picture of $area um"
 
-# The supply mesh on M8 and M9 is hidden, as in the picture of the whole top.
-save_image -area $area -resolution 0.1 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-  -display_option {Layers/V8 false} $::env(PICTURE)
+# Wires are hidden, so that the cells and the picked ones show.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -area $area -resolution 0.1 {*}$hidden $::env(PICTURE)
+exit
