@@ -190,7 +190,29 @@ $(ECO_HANDOFF)/l1d_top.lef: $(ECO_TOP)/stamps/handoff.sha
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/lef.log 2>&1
 
 # PICTURE
-# The routed top around the change, the new cells picked out, drawn from the ECO's DEF.
+# The routed top around the change, the new cells picked out, drawn from the ECO's DEF. The picking needs
+# the viewer, which draws offscreen here.
 picture-eco: $(ECO_TOP)/final.def
-	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) ECO_DEF=$(ECO_TOP)/final.def ECO_CELLS=$(ECO_TOP)/patch_cells.rpt \
-	    PICTURE=$(ECO_TOP)/eco_change.png $(LIMIT) openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) ECO_DEF=$(ECO_TOP)/final.def ECO_CELLS=$(ECO_TOP)/eco_cells.rpt \
+	    PICTURE=$(ECO_TOP)/eco_change.png $(LIMIT) openroad -no_splash -gui flow/eco/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+
+# EQUIVALENCE
+# The finished netlist against the patched RTL in two steps: the ECO's synthesized netlist against the
+# RTL, as eqcheck-top proves the base top, and the finished netlist against that netlist register by
+# register, the last proof of eco-layout. Proved in one step, the finished netlist gave no answer in
+# 20 minutes, eqcheck finding no relation between its registers and the RTL's.
+ECO_EQCHECK = $(EQCHECK_BUILD)/eco
+.PHONY: eqcheck-eco
+
+eqcheck-eco: $(ECO_TOP)/final.def
+	mkdir -p $(ECO_EQCHECK)
+	timeout 600 gatesyn ref --top l1d_top $(addprefix --lib ,$(EQCHECK_TOP_LIBS) $(PART_LIB)) --remove-port scan_out \
+	    --threads 4 --findings $(ECO_EQCHECK)/l1d_top.ref.found -o $(ECO_EQCHECK)/l1d_top.ref.v $(ECO_FILES) \
+	    > $(ECO_EQCHECK)/ref.log 2>&1
+	tclsh tools/eqcheck_job.tcl -run $(ECO_EQCHECK)/run -top l1d_top -reference $(ECO_EQCHECK)/l1d_top.ref.v \
+	    -netlist $(ECO_TOP)/synth/l1d_top.v -hints $(ECO_TOP)/synth/stages -budget $(EQCHECK_BUDGET) \
+	    $(addprefix -lib ,$(EQCHECK_TOP_LIBS)) -view $(PART_LIB) -clock clk -clock hclk -clock tck \
+	    -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out \
+	    $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
+	$(call eqcheck_run,$(ECO_EQCHECK)/run)
+	$(ECO_PROVE) -run $(ECO_EQCHECK)/layout -candidate $(ECO_TOP)/final.v -out $(ECO_EQCHECK)/layout_differences.txt
