@@ -31,7 +31,7 @@ synth-eco: $(ECO_TOP)/synth/l1d_top.v
 $(ECO_TOP)/stamps/synth.sha: $(ECO_PATCHED) $(PART_LIB)
 
 $(ECO_TOP)/synth/l1d_top.v: $(ECO_TOP)/stamps/synth.sha
-	keep=$$(for file in $(ECO_FILES); do cmp -s $$file rtl/$$(basename $$file) || basename $$file .v; done | grep -vx l1d_top); \
+	keep=$$(for file in $(ECO_FILES); do cmp -s $$file rtl/$$(basename $$file) || basename $$file .v; done | grep -vx l1d_top | tr "\n" " "); \
 	echo "kept whole: $$keep" > $(ECO_TOP)/synth.log; \
 	SYNTH_THREADS=$(ECO_THREADS) $(LIMIT) gatesyn tools/synth_eco.tcl -top l1d_top -out $(ECO_TOP)/synth -sdc $(TOP_SDC) \
 	    -files "$(ECO_FILES)" -box "l1d_part $(PART_LIB)" -keep "$$keep" >> $(ECO_TOP)/synth.log 2>&1
