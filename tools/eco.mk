@@ -128,7 +128,10 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final.sha
 # at SS and FF: the whole design and the changed ends.
 eco_timing = TIMING_DB=$(1) TIMING_SPEF=$(ECO_TOP)/$(2).spef TIMING_ENDS=$(ECO_TOP)/patch_ends.txt $(eco_settings) \
     $(ECO_LAYOUT) flow/eco/timing.tcl > $(ECO_TOP)/timing_$(2).log 2>&1
+# The timing script extracts only where no SPEF lies, so both are extracted again each time: a SPEF
+# left from an earlier layout misses the new nets.
 eco-timing: $(ECO_TOP)/final.def
+	rm -f $(ECO_TOP)/base.spef $(ECO_TOP)/eco.spef
 	$(call eco_timing,$(TOP_BUILD)/final.odb,base)
 	$(call eco_timing,$(ECO_TOP)/final.odb,eco)
 	grep -h "^TIMING" $(ECO_TOP)/timing_base.log $(ECO_TOP)/timing_eco.log
