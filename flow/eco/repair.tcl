@@ -80,6 +80,55 @@ source $::env(ROUTED_REPAIR)
 routed_repair 0 5 $::env(KIT_DIR)/rcx_patterns.rules [list -output_drc $results/repair_drc.rpt \
   -droute_time_limit 1500 -bottom_routing_layer M2 -top_routing_layer M7] 1
 extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+
+# VT SWAPS
+# Where sizing the new cells leaves a changed end short at SS, the cells on its worst paths, start cells
+# among them, go to the SLVT cell of the same function and size. The footprint and pins stay, so no
+# wire changes. The swaps go on to a margin of 10 ps, since this estimate and the final extraction
+# can part by a few picoseconds.
+set swap_margin 10
+set swapped {}
+for {set round 0} {$round < 8} {incr round} {
+  if {[sta::worst_slack -max -corner slow] >= $swap_margin} break
+  set found 0
+  foreach path_end [find_timing_paths -to $ends -path_delay max -corner slow -group_path_count 400 \
+      -endpoint_path_count 40 -unique_paths_to_endpoint -slack_max $swap_margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [string match "clk*" [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]} continue
+      if {[string match "SDF*" $master] || [string match "DFF*" $master] || [string match "ICG*" $master]} continue
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      $inst setDoNotTouch 0
+      $inst swapMaster $faster
+      $inst setDoNotTouch 1
+      set kind [expr {[dict exists $new_cells [$inst getName]] ? "new" : "start"}]
+      lappend swapped "$kind [$inst getName] $master [$faster getName]"
+      incr found
+    }
+  }
+  if {!$found} break
+}
+set file [open $results/vt_swaps.rpt w]
+puts $file [join $swapped "\n"]
+close $file
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match "*_ASAP7_75t_*" $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr cells
+  if {[string match "*_ASAP7_75t_SL" $master]} { incr slvt }
+}
+set start_swaps [llength [lsearch -all $swapped "start *"]]
+puts [format "ECO vt swaps %d (%d start cells), SLVT %d of %d cells (%.1f%%)" [llength $swapped] \
+  $start_swaps $slvt $cells [expr {100.0 * $slvt / $cells}]]
+if {$slvt > 0.25 * $cells} {
+  puts "FAIL eco: SLVT share above 25%"
+  exit 1
+}
 report_ends $results/repair_after.rpt
 
 # The holds served this repair alone, so none goes into the database.
