@@ -1241,7 +1241,9 @@ victim register at x = 140 um, y = 233 um. The write decode and the read-back ga
 register block's response registers, which sit in the strip south of ``u_part1`` at about
 x = 90 to 160 um. The changed cones get no timing budget of their own. What must hold is the top's
 sign-off slack, not negative in any mode at SS or FF, and flat timing across the hierarchy, as in
-release 1.2. The ECO's run record gives the slack of the changed ends before and after.
+release 1.2. Existing cells on the paths into the changed registers may be swapped in place to the SLVT
+cell of the same function and size, which keeps their footprint, pins and wires. The ECO's run record
+gives the slack of the changed ends before and after.
 
 The new flops are scan flops. Each is stitched between a core-clock scan flop near it in placement and
 that flop's successor, ahead of any lockup latch that follows the flop, so it stays inside a run of
