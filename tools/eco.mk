@@ -31,7 +31,7 @@ synth-eco: $(ECO_TOP)/synth/l1d_top.v
 $(ECO_TOP)/stamps/synth.sha: $(ECO_PATCHED) $(PART_LIB)
 
 $(ECO_TOP)/synth/l1d_top.v: $(ECO_TOP)/stamps/synth.sha
-	keep=$$(for file in $(ECO_FILES); do cmp -s $$file rtl/$$(basename $$file) || basename $$file .v; done | grep -vx l1d_top); \
+	keep=$$(for file in $(ECO_FILES); do cmp -s $$file rtl/$$(basename $$file) || basename $$file .v; done | grep -vx l1d_top | tr "\n" " "); \
 	echo "kept whole: $$keep" > $(ECO_TOP)/synth.log; \
 	SYNTH_THREADS=$(ECO_THREADS) $(LIMIT) gatesyn tools/synth_eco.tcl -top l1d_top -out $(ECO_TOP)/synth -sdc $(TOP_SDC) \
 	    -files "$(ECO_FILES)" -box "l1d_part $(PART_LIB)" -keep "$$keep" >> $(ECO_TOP)/synth.log 2>&1
@@ -128,7 +128,10 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final.sha
 # at SS and FF: the whole design and the changed ends.
 eco_timing = TIMING_DB=$(1) TIMING_SPEF=$(ECO_TOP)/$(2).spef TIMING_ENDS=$(ECO_TOP)/patch_ends.txt $(eco_settings) \
     $(ECO_LAYOUT) flow/eco/timing.tcl > $(ECO_TOP)/timing_$(2).log 2>&1
+# The timing script extracts only where no SPEF lies, so both are extracted again each time: a SPEF
+# left from an earlier layout misses the new nets.
 eco-timing: $(ECO_TOP)/final.def
+	rm -f $(ECO_TOP)/base.spef $(ECO_TOP)/eco.spef
 	$(call eco_timing,$(TOP_BUILD)/final.odb,base)
 	$(call eco_timing,$(ECO_TOP)/final.odb,eco)
 	grep -h "^TIMING" $(ECO_TOP)/timing_base.log $(ECO_TOP)/timing_eco.log
@@ -190,7 +193,29 @@ $(ECO_HANDOFF)/l1d_top.lef: $(ECO_TOP)/stamps/handoff.sha
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/lef.log 2>&1
 
 # PICTURE
-# The routed top around the change, the new cells picked out, drawn from the ECO's DEF.
+# The routed top around the change, the new cells picked out, drawn from the ECO's DEF. The picking needs
+# the viewer, which draws offscreen here.
 picture-eco: $(ECO_TOP)/final.def
-	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) ECO_DEF=$(ECO_TOP)/final.def ECO_CELLS=$(ECO_TOP)/patch_cells.rpt \
-	    PICTURE=$(ECO_TOP)/eco_change.png $(LIMIT) openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) ECO_DEF=$(ECO_TOP)/final.def ECO_CELLS=$(ECO_TOP)/eco_cells.rpt \
+	    PICTURE=$(ECO_TOP)/eco_change.png $(LIMIT) openroad -no_splash -gui flow/eco/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+
+# EQUIVALENCE
+# The finished netlist against the patched RTL in two steps: the ECO's synthesized netlist against the
+# RTL, as eqcheck-top proves the base top, and the finished netlist against that netlist register by
+# register, the last proof of eco-layout. Proved in one step, the finished netlist gave no answer in
+# 20 minutes, eqcheck finding no relation between its registers and the RTL's.
+ECO_EQCHECK = $(EQCHECK_BUILD)/eco
+.PHONY: eqcheck-eco
+
+eqcheck-eco: $(ECO_TOP)/final.def
+	mkdir -p $(ECO_EQCHECK)
+	timeout 600 gatesyn ref --top l1d_top $(addprefix --lib ,$(EQCHECK_TOP_LIBS) $(PART_LIB)) --remove-port scan_out \
+	    --threads 4 --findings $(ECO_EQCHECK)/l1d_top.ref.found -o $(ECO_EQCHECK)/l1d_top.ref.v $(ECO_FILES) \
+	    > $(ECO_EQCHECK)/ref.log 2>&1
+	tclsh tools/eqcheck_job.tcl -run $(ECO_EQCHECK)/run -top l1d_top -reference $(ECO_EQCHECK)/l1d_top.ref.v \
+	    -netlist $(ECO_TOP)/synth/l1d_top.v -hints $(ECO_TOP)/synth/stages -budget $(EQCHECK_BUDGET) \
+	    $(addprefix -lib ,$(EQCHECK_TOP_LIBS)) -view $(PART_LIB) -clock clk -clock hclk -clock tck \
+	    -constant scan_en=0 -constant scan_mode=0 -remove-port scan_out \
+	    $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
+	$(call eqcheck_run,$(ECO_EQCHECK)/run)
+	$(ECO_PROVE) -run $(ECO_EQCHECK)/layout -candidate $(ECO_TOP)/final.v -out $(ECO_EQCHECK)/layout_differences.txt
