@@ -41,7 +41,7 @@ PART_VIEWS := $(if $(wildcard $(PART_BUILD)/6_final.def),$(PART_BUILD)/views,$(T
 PART_LEF := $(PART_VIEWS)/l1d_part.lef
 PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
-.PHONY: all test signoff signoff-levels signoff-part-level signoff-top-level signoff-top-layout model clean-top FORCE
+.PHONY: all test signoff signoff-levels signoff-part-level signoff-top-level signoff-eco-level signoff-top-layout model clean-top FORCE
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: flow-check-top flow-check-part flow-check-slew-case flow-check-sourced-case
@@ -266,12 +266,14 @@ flow-check-sourced-case: $(TOP_BUILD)/$(TOP_LAST).def
 	grep -q "FAIL 1 pins over their slew limit at the slow corner" $(TOP_BUILD)/flow_check_sourced_case.log
 
 # SIGN-OFF
-# Both levels to GDS and hand-off views, each level's sign-off, and the own checks of the routed levels.
-# The partition's sign-off starts once the partition is routed and runs beside the top's layout, its
-# hand-off views and the own checks. The top's starts when the partition's has ended, because the top
-# counts each partition with the power of the partition's own run. The IR share and the macro power
-# checks, which read the runs of both levels, come last. A failing step stops none of the later ones,
-# and make signoff fails if any step failed.
+# What ships is the partition and the fenced top. Both levels go to GDS and hand-off views, the fenced
+# top is made from the top's routed database by the ECO stage, and the partition's sign-off runs beside
+# the top's layout, the ECO and the own checks of the partition, the top and the fenced top. The fenced
+# top's sign-off starts when the partition's has ended, because it counts each partition with the power
+# of the partition's own run. The IR share and the macro power checks, which read the runs of both
+# levels, come last. A failing step stops none of the later ones, and make signoff fails if any step
+# failed. The top of release 1.2 is built as the ECO's start, and its own sign-off is make
+# signoff-top-level.
 # Release 1.2's run on 15 cores and 48 GB (tools/README.rst, Sign-off time): builds 2 minutes; the
 # partition's sign-off 30, beside the top's layout and own checks (12); the top's sign-off 43; 75
 # minutes in all. Each time-out allows a machine 2.5 times slower with a third to spare.
@@ -288,13 +290,14 @@ signoff:
 	$(MAKE) --no-print-directory gds-part views-part
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-part-level signoff-top-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-top-level || status=1; \
-	$(MAKE) --no-print-directory -k check-ir-share macro-power-part macro-power-top macro-power-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-level || status=1; \
+	$(MAKE) --no-print-directory -k check-ir-share-eco macro-power-part macro-power-eco macro-power-cases || status=1; \
 	exit $$status
 
 signoff-top-layout:
 	$(MAKE) --no-print-directory gds-top handoff
-	$(MAKE) --no-print-directory -k check-part check-top check-own-routed flat-timing
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -k check-part check-top check-own-routed flat-timing check-eco-layout
 
 signoff-part-level:
 	test -f $(PART_BUILD)/6_final.def
@@ -302,6 +305,9 @@ signoff-part-level:
 
 signoff-top-level:
 	$(SIGNOFF_TOP_LIMIT) signoff run signoff/l1d_top.toml -j $(SIGNOFF_TOP_JOBS) -D part_views=$(PART_VIEWS) $(SIGNOFF_RECORD)
+
+signoff-eco-level:
+	$(SIGNOFF_TOP_LIMIT) signoff run signoff/l1d_top_eco.toml -j $(SIGNOFF_TOP_JOBS) -D part_views=$(PART_VIEWS) $(SIGNOFF_RECORD)
 
 signoff-levels: signoff-part-level
 	$(MAKE) --no-print-directory signoff-top-level

@@ -13,11 +13,10 @@ and the row's ID, or for rows M1 to M5 the case name given in the row. Every fin
 groups is fixed in the specification, and their status is that of the bench at commit f899f8a, where
 every run passes, and of the layouts recorded in the runs table.
 
-Rows F1 to F14 are fixed in the specification, except F12, which is accepted, and no run has confirmed
-them yet. The fence's bench cases have no names yet, so these rows call them ``fence_reset`` (reset value
-and read-back), ``fence_one_way`` (one way fenced over the sustained workload), ``fence_seven_ways``,
-``fence_all`` (the all-fenced write) and ``fence_mid_traffic`` (a write against a fill's victim choice).
-Their layout checks run on the ECO's routed top.
+Rows F1 to F14 are fixed in the specification, except F12, which is accepted. Their cases run in the
+patched bench's ``fence`` run, one case at a time with ``+case=NAME`` (``reset``, ``one_way``,
+``seven_ways``, ``all``, ``mid_traffic`` and ``hits``), and at the end of the ``review`` run, which is how
+the fenced top's sign-off runs them. Their layout checks run on the ECO's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +428,7 @@ Their layout checks run on the ECO's routed top.
        that a hit which sets a row's last clear bit resets the row to that way and clears the fenced ways'
        bits, that once every open way's bit is set again the next fill takes the lowest-numbered open
        way by case 3, and that this victim's update sets the fenced bits again. Both claims are gone.
-     - ``fence_one_way`` with every victim predicted by the bench's PLRU reference, and the sequence
+     - ``fence`` ``one_way`` with every victim predicted by the bench's PLRU reference, and the sequence
        above as a directed case (the fill takes way 0, and the row then reads 0x09)
      - fixed in the specification
    * - F2
@@ -447,7 +446,7 @@ Their layout checks run on the ECO's routed top.
        empty set included, so a row of all ones after a fence is cleared gives way 0 with its kill, and
        the update resets the row to way 0. The patched RTL already does this: with no open way's valid
        or PLRU bit clear it takes the lowest open way, and every way is open when ``F`` is empty.
-     - ``fence_seven_ways``, then ``WAY_FENCE`` = 0 and a fill into a full set whose row reads 0xFF,
+     - ``fence`` ``seven_ways``, then ``WAY_FENCE`` = 0 and a fill into a full set whose row reads 0xFF,
        which must take way 0 with its kill and notice
      - fixed in the specification
    * - F3
@@ -481,8 +480,8 @@ Their layout checks run on the ECO's routed top.
        interface's row gives the outcome by beat 0 against the write's address and data phases, with
        one value for a victim and its PLRU update, and the AHB-Lite registers section says that a read
        after a write's data phase sees the write.
-     - ``fence_mid_traffic`` with the access cycle at ``D`` - 1, ``D`` and ``D`` + 1 of one fill, and
-       ``fence_reset`` for the read-back
+     - ``fence`` ``mid_traffic`` with the access cycle at ``D`` - 1, ``D`` and ``D`` + 1 of one fill, and
+       ``fence`` ``reset`` for the read-back
      - fixed in the specification
    * - F5
      - The list of registers whose fan-in changes leaves out the fill's bit of ``u_kill.staged_valid``,
@@ -497,7 +496,7 @@ Their layout checks run on the ECO's routed top.
        register. The patched synthesis reduces this bit to the fill's valid, so no new flop feeds it and
        random signatures do not show the change. The ECO therefore takes its list from the
        specification's table.
-     - equivalence of the ECO's netlist with the patched RTL, and ``fence_seven_ways`` as in row F2 on
+     - equivalence of the ECO's netlist with the patched RTL, and ``fence`` ``seven_ways`` as in row F2 on
        the ECO's routed netlist
      - fixed in the specification
    * - F6
@@ -593,7 +592,7 @@ Their layout checks run on the ECO's routed top.
      - None. A fill must always find a way, and the register holds and reads back what is written.
        The interface's row now states the consequence (the fenced ways take fills again, and a full set
        whose row the fence left at all ones fills way 0) and that software must never fence every way.
-     - ``fence_all`` after ``fence_seven_ways``
+     - ``fence`` ``all`` after ``fence`` ``seven_ways``
      - accepted
    * - F13
      - The Resets section's table lists what ``rst_n`` clears, and Post-reset initialization lists the
@@ -605,7 +604,7 @@ Their layout checks run on the ECO's routed top.
        initialization. The Way fence section says that the fence is lost at every ``rst_n``, the one
        after MBIST included, that software writes it again, and that a write waiting through ``rst_n``
        is carried out before the first fill can be accepted.
-     - ``fence_reset``, and ``resets`` with a fence set before ``rst_n`` and a fence written during it
+     - ``fence`` ``reset``, and ``resets`` with a fence set before ``rst_n`` and a fence written during it
      - fixed in the specification
    * - F14
      - Several fence rules stand in two or three places, and the copies differ. The write's timing is in
@@ -619,5 +618,5 @@ Their layout checks run on the ECO's routed top.
        interface's table, and ``F``, the three cases, the PLRU update and the write's effect once in the
        Way fence section, with the access cycle in ECC counters and error log. The register map says
        that bits above ``WAYS`` - 1 read 0, so 0xFFFF_FFFF reads back 0xFF.
-     - ``fence_all``, writing 0xFFFF_FFFF and reading back 0xFF
+     - ``fence`` ``all``, writing 0xFFFF_FFFF and reading back 0xFF
      - fixed in the specification
