@@ -193,11 +193,12 @@ $(ECO_HANDOFF)/l1d_top.lef: $(ECO_TOP)/stamps/handoff.sha
 	    $(HANDOFF_LAYOUT) flow/handoff.tcl > $(@D)/lef.log 2>&1
 
 # PICTURE
-# The routed top around the change, the new cells picked out, drawn from the ECO's DEF. The picking needs
-# the viewer, which draws offscreen here.
+# The routed top around the change, the new cells picked out, drawn from the ECO's DEF and scaled for
+# the run record. The picking needs the viewer, which draws offscreen here.
 picture-eco: $(ECO_TOP)/final.def
 	QT_QPA_PLATFORM=offscreen PART_LEF=$(PART_LEF) ECO_DEF=$(ECO_TOP)/final.def ECO_CELLS=$(ECO_TOP)/eco_cells.rpt \
 	    PICTURE=$(ECO_TOP)/eco_change.png $(LIMIT) openroad -no_splash -gui flow/eco/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+	convert $(ECO_TOP)/eco_change.png -resize 25% -colors 64 -strip doc/images/l1d_top_eco.png
 
 # EQUIVALENCE
 # The finished netlist against the patched RTL in two steps: the ECO's synthesized netlist against the
