@@ -430,7 +430,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        way by case 3, and that this victim's update sets the fenced bits again. Both claims are gone.
      - ``fence`` ``one_way`` with every victim predicted by the bench's PLRU reference, and the sequence
        above as a directed case (the fill takes way 0, and the row then reads 0x09)
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F2
      - Ways 0 to 6 are fenced. Every fill of a full set takes way 7, and its update counts the victim and
        all of ``F`` as used, so the row reads 0xFF. ``WAY_FENCE`` is then written to 0. The Way fence
@@ -448,7 +448,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        or PLRU bit clear it takes the lowest open way, and every way is open when ``F`` is empty.
      - ``fence`` ``seven_ways``, then ``WAY_FENCE`` = 0 and a fill into a full set whose row reads 0xFF,
        which must take way 0 with its kill and notice
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F3
      - The Fills section makes the victim a use of cycle ``D``, applied after the hits of the hit
        register in ``D`` (order ``ld0``, ``ld1``, victim). The Way fence section says that the victim's
@@ -463,7 +463,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        section adds only that the update counts ``F`` in ``D``.
      - ``review``, a new case: row 0x7F, victim way 7 in ``D`` and a hit on way 0 in ``D`` + 1, after
        which the next fill of the set takes way 1
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F4
      - Every timing rule of the write counts from "the end of its ``clk``-side access cycle", like the
        injection registers, but neither document defines that cycle or bounds it against the AHB
@@ -482,7 +482,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        after a write's data phase sees the write.
      - ``fence`` ``mid_traffic`` with the access cycle at ``D`` - 1, ``D`` and ``D`` + 1 of one fill, and
        ``fence`` ``reset`` for the read-back
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F5
      - The list of registers whose fan-in changes leaves out the fill's bit of ``u_kill.staged_valid``,
        which takes the victim valid ANDed with the OR of the victim's ways. In revision 0 that OR is 0
@@ -498,7 +498,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        specification's table.
      - equivalence of the ECO's netlist with the patched RTL, and ``fence`` ``seven_ways`` as in row F2 on
        the ECO's routed netlist
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F6
      - The replaced cones are cut "at the nets that keep their function", the valid and PLRU rows of the
        chosen set. The top is synthesized flat and only its registers keep their names, so these rows
@@ -514,7 +514,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        netlists this cut leaves 253 gates and 7 inverters besides the 8 flops, and the goals rest on
        it (row F10).
      - the ECO's run record, cells added against the goal
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F7
      - The start is "release 1.2's routed top". The top's stage that writes the signed-off layout
        (``final.def``) runs the last repair and then fills every free site with decap and filler cells
@@ -529,7 +529,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        where new cells go are the only start cells removed, none is moved, and the ECO's sign-off
        configuration lists each exception with its reason. Free sites are filled again after routing.
      - the ECO's sign-off configuration (frozen table), placement check after the new fill
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F8
      - The plan gives no timing budget for the cones that it changes. The victim choice gains the masks,
        the third case and its select, two or three levels, on a path that already runs from the fill's
@@ -545,7 +545,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        mode at SS or FF, and neither is flat timing across the hierarchy. The ECO's run record gives the
        slack of the changed ends before and after.
      - the ECO's sign-off timing in every mode at SS and FF, and flat timing
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F9
      - The top's ungated ``clk`` registers spread over 34.3 ps at SS against the 35 ps bound in release
        1.1, 0.7 ps to spare, with the error log's short leaves the earliest. Each new flop joins the
@@ -557,7 +557,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        at every sink, the new flop's included, stays inside the present ungated spread, so the 35 ps
        bound still holds.
      - ``clock-tree-top`` on the ECO's layout
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F10
      - The goal for nets rerouted is 400, from one net for each added cell and about 60 start nets,
        while the goal for cells added is also 400. An ECO that adds 350 cells meets its cells goal and
@@ -568,7 +568,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        the final layout on any layer, new and removed nets included. Both goals allow half again over
        the expected count, about 300 cells added (goal 450) and about 800 nets rerouted (goal 1,200).
      - the ECO's sign-off, goals
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F11
      - The plan says that a lockup latch would be needed where a new flop ends a run that an ``hclk`` or
        ``tck`` run follows. In chain 0 such a ``clk`` run already ends in a latch clocked by ``clk``, so
@@ -581,7 +581,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        latch that follows that flop, so it needs no latch. The plan says that the integration notes'
        chain table changes in revision 1 and that the ECO's run record gives the new lengths.
      - ``check-chains-top`` and ``scan-shift-top`` on the ECO's layout
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F12
      - Software that fences each way whose corrected errors keep coming in ``LOG_WHERE`` fences ways 0
        to 6 and later way 7. The register then acts as no fence, the seven weak ways take fills again,
@@ -605,7 +605,7 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        after MBIST included, that software writes it again, and that a write waiting through ``rst_n``
        is carried out before the first fill can be accepted.
      - ``fence`` ``reset``, and ``resets`` with a fence set before ``rst_n`` and a fence written during it
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)
    * - F14
      - Several fence rules stand in two or three places, and the copies differ. The write's timing is in
        the Register and Victim choice sections and in the interface's table, and the all-fenced outcome
@@ -619,4 +619,4 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        Way fence section, with the access cycle in ECC counters and error log. The register map says
        that bits above ``WAYS`` - 1 read 0, so 0xFFFF_FFFF reads back 0xFF.
      - ``fence`` ``all``, writing 0xFFFF_FFFF and reading back 0xFF
-     - fixed in the specification
+     - fixed in the specification; passes in eco-fence (commit 04b4c4d)

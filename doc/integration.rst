@@ -472,6 +472,24 @@ wires. Each SDC is the mode as the sign-off reads it on the routed layout, with 
 west edge pin list is a plain text form of the west edge order, written with the netlist.
 
 
+Fenced top
+==========
+
+Release 1.3 ships the fenced top, revision 1 of ``l1d_top``, made from the routed top above by a
+functional ECO (run record eco-fence). Its outline, every pin and the west edge order, the power grid on
+M8 and M9, the four partitions and every start cell's place are unchanged, so this document's outline,
+pin, clock, reset, port budget and power figures hold for it too. What the chip sees differently:
+
+* The register map has ``WAY_FENCE`` at offset 0x24, which keeps fills out of the fenced ways, and
+  ``ID`` [15:8] reads the revision, 1 for the fenced top (0x11D0_0108). ``rst_n`` clears the fence,
+  the reset after MBIST included, so software writes it again after every reset. Software must never
+  fence every way, which acts as no fence (interface document, register map).
+* The eight ``WAY_FENCE`` flops are scan flops, one each on chains 3, 4, 12, 13, 22, 23, 32 and 33,
+  which go from 785 to 786 flops and so no longer invert. The chains hold 783 to 786 flops, and loading or
+  unloading them takes 786 shift edges (``make check-chains-top TOP_LAYOUT=build/l1d_top_eco/final.def``).
+* ``make handoff-eco`` writes the fenced top's views into ``build/l1d_top_eco/handoff`` with the names
+  of the table above. Its Liberty views differ from the base's only on paths through the changed logic.
+
 Open items and estimates
 ========================
 

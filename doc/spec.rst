@@ -518,8 +518,8 @@ domain and reached from ``hclk`` through a four-phase request and acknowledge cr
 is in the interface document.
 
 Every access is carried out in one ``clk`` cycle, its access cycle. A read takes its value in that cycle,
-and a write takes effect at its end. The AHB side raises the request at the first ``hclk`` edge after the
-address phase, or later while the previous access's acknowledge is still seen high, and holds the
+and a write takes effect at its end. The AHB side raises the request at the ``hclk`` edge after the one that
+takes the address phase, or later while the previous access's acknowledge is still seen high, and holds the
 address and write data with it. The access cycle is the cycle after the one in which the synchronized
 request is first seen high, so it starts at the third ``clk`` edge after the request rises, or at the
 fourth if the first synchronizer flop misses it. The acknowledge is raised at the end of the access cycle
@@ -1185,7 +1185,8 @@ the top's registers, 8 are new and 37 have a new next-state function. These 37 a
 that an equivalence check of the patched RTL against the frozen RTL, register by register, flags. One of
 them is the fill's bit of ``u_kill.staged_valid``, which takes the fill's valid ANDed with the OR of its
 victim ways. That OR is 0 in revision 0 when the set's valid and PLRU rows are all set, and always 1 with
-case 3. No new flop feeds this bit, and the patched synthesis reduces it to the fill's valid.
+case 3. No new flop feeds this bit. The patched synthesis keeps the OR of the victim ways, so the bit
+still reads the chosen set's rows.
 
 .. list-table:: Registers of revision 1 that are new or have a new next-state function
    :header-rows: 1

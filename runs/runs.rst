@@ -341,3 +341,13 @@ stands beside this table.
      - 0
      - 6,284 and 10,336
      - cb11312
+   * - ``eco-fence``
+     - l1d_top (fenced)
+     - functional ECO, routed, sign-off
+     - +8.6
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 10,356
+     - 04b4c4d

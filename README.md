@@ -58,6 +58,25 @@ are estimates.
 | Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | release-1.2 | cb11312 |
 | Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | release-1.2 | cb11312 |
 
+## Release 1.3 (way fence, in progress)
+
+Release 1.3 adds a way fence to the top as a functional ECO on release 1.2's routed top: `WAY_FENCE` at
+AHB offset 0x24 keeps fills out of the ways that it fences, and `ID` [15:8] reads revision 1
+(specification, Way fence; interface document, register map). The frozen RTL, scripts and targets are
+unchanged; the change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco` applies to a copy and takes
+through synthesis and a scripted ECO on the routed database (runs/eco-fence.rst). The partition, the
+outline, the pins and their order, and every start cell's place are unchanged.
+
+The ECO adds 389 cells, removes 179, swaps 35 start cells to SLVT in place and moves none, and
+reroutes 914 nets, within the specification's goals (450, 0 and 1,200). On a development build of commit
+04b4c4d the fenced top's sign-off (`signoff/l1d_top_eco.toml`, a variant of the top that takes its
+locked limits, with a `[frozen]` table whose start is release 1.2's routed top) passed every check but
+`record`, which had no rows for it yet: setup +8.6 ps at SS, hold +9.2 ps at FF, power 384.8 mW, IR
+drop 1.01% and 1.25%, mutants 100% and 100%. The top's own checks pass on it (`make check-eco`), flat
+timing reads +4.3 ps of setup at SS, and the equivalence with the patched RTL is proved in two steps.
+**Release 1.3 is not signed off yet:** its clean-checkout `make signoff`, which now signs off the
+partition and the fenced top, has not been run.
+
 ## Release 1.2
 
 Release 1.2 is commit cb11312, on which `make signoff` ran from a clean checkout with an empty HOME (run
@@ -94,6 +113,12 @@ MBIST, four-state reset, exception proofs, views, pin order, IR share and macro 
 clean clone with an empty HOME at commit cb11312 (25 steps, 23 minutes).
 
 Open, and known weaknesses:
+
+- Release 1.3: its clean-checkout `make signoff` and release bars have not been run; the fenced top's
+  figures come from a development build (runs/eco-fence.rst). The fenced top's routed netlist is proved
+  equal to the patched RTL only in two steps, through the ECO's synthesis, since the one-step proof gave
+  no answer. The sign-off's frozen check does not compare decap and filler cells, so only the goal on
+  nets rerouted bounds the wiring change below M8.
 
 - Row B4 of the design review: where a fill's tag write takes the slot after a run of kill queue
   backpressure, a load accepted on `ld0` in the invalidate's own slot still hits the invalidated line,
@@ -132,8 +157,13 @@ Build products go to `build/`, which should be a link to a folder outside the ch
     make place      # both levels to placement
     make gds-top    # both levels through routing to GDS, the partition's GDS merged into the top's
     make handoff    # GDS, LEF, Liberty, netlists, SPEF, SDC and the west-edge pin order of both levels
-    make signoff    # both levels to GDS and hand-off views, each level's sign-off, the floorplan
-                    # checks, the own checks and flat timing (SIGNOFF_RECORD=--record)
+    make eco        # the fenced top (release 1.3) from the routed top and eco/*.patch, with its
+                    # GDS and hand-off views in build/l1d_top_eco
+    make check-eco  # the top's own checks on the fenced top
+    make signoff    # what ships: the partition and the fenced top to GDS and hand-off views, the
+                    # partition's and the fenced top's sign-off, the floorplan checks, the own checks
+                    # of every level and flat timing (SIGNOFF_RECORD=--record)
+    make signoff-top-level   # the sign-off of release 1.2's top
     make ir-estimate   # the top's static IR drop in OpenROAD, on a named sign-off run's power
     make model      # the protocol models, outside CI
 
@@ -144,8 +174,8 @@ that `signoff/pending` does not list, or a pin over its slew or capacitance limi
 targets, and on a pin order table that differs from the routed top's, or whose pins or west edge order
 differ from those that the interface document specifies.
 
-`make signoff` took 75 minutes on this machine's 15 cores and 48 GB (run release-1.2): two minutes of
-builds, the partition's sign-off (30 minutes) beside the top's layout, hand-off views and own checks
+Release 1.2's `make signoff` took 75 minutes on this machine's 15 cores and 48 GB (run release-1.2),
+when it signed off the partition and the top of release 1.2: two minutes of builds, the partition's sign-off (30 minutes) beside the top's layout, hand-off views and own checks
 (12 minutes), then the top's sign-off (43 minutes). The partition's sign-off runs on four jobs and the
 top's on 12; the top's sign-off process itself held about 18 GB. On a machine 2.5 times slower expect
 a little over three hours; each level's time-out allows that with room to spare (tools/README.rst,
