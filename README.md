@@ -109,8 +109,7 @@ grid), so the top's release run was not made.
 Closed: every check of the sign-off command at both levels, on the specification's limits (SIGNOFF PASS,
 runs/excerpts/l1d_part-signoff-release-1.2.txt, runs/excerpts/l1d_top-signoff-release-1.2.txt), with
 power and IR drop from the sign-off itself, and every own check: flat timing, clock trees, scan shift,
-MBIST, four-state reset, exception proofs, views, pin order, IR share and macro power. CI passes from a
-clean clone with an empty HOME at commit cb11312 (25 steps, 23 minutes).
+MBIST, four-state reset, exception proofs, views, pin order, IR share and macro power. CI passes from a clean clone with an empty HOME at commit b79c5ff (26 steps, 24 minutes).
 
 Open, and known weaknesses:
 
