@@ -133,3 +133,23 @@ and 1.0 ps), both exception proofs, the flow check, the pin order (the committed
 hash), the two-step equivalence with the patched RTL, flat timing and the views against the layout.
 Proved in one step, the routed netlist gave no answer from the equivalence tool (exit 2), which found no
 relation between its registers and the RTL's, so the proof runs in two steps (tools/README.rst).
+
+Release 1.3's clean-checkout run
+================================
+
+``make -k signoff SIGNOFF_RECORD=--record`` ran on a clean clone of commit b79c5ff with an empty HOME
+(run release-1.3) and exited 0 after 76 minutes. It built the partition (``6_final.def`` 62a8d943fd54),
+release 1.2's top (b466af65f345) and the fenced top (``final.def`` sha256 34fb6b943025, byte for byte the
+development build's), ran the partition's sign-off beside the layouts and the own checks of every level,
+then the fenced top's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1d_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal the development run's: 389 cells added, 179 removed, 35 resized, 0 moved, 914 nets
+rerouted, setup +8.6 ps at SS, hold +9.2 ps at FF, 384.8 mW, IR drop 1.01% and 1.25%, flat timing +4.3 ps
+of setup at SS, IR share 1.868% (2.334% at 1.25 times), mutants 100% and 100%. ``--record`` wrote the
+fenced top's rows of runs/signoff.csv. The release bars (``signoff run --release``) were not run for
+release 1.3. Excerpt: runs/excerpts/l1d_top_eco-signoff-release-1.3.txt.

@@ -351,3 +351,13 @@ stands beside this table.
      - 0
      - 10,356
      - 04b4c4d
+   * - ``release-1.3``
+     - l1d_part, l1d_top (fenced)
+     - routed, sign-off
+     - +47.2, +8.6
+     - 0
+     - +6.3, +9.2
+     - n/a
+     - 0
+     - 6,284 and 10,356
+     - b79c5ff

@@ -43,3 +43,29 @@ l1d_top,setup_slack_ns,0.007534
 l1d_top,synth_cells,44376
 l1d_top,timed_endpoints,56304
 l1d_top,wire_length_um,1.13196e+06
+l1d_top-eco,bench_cycles,3000
+l1d_top-eco,bench_fence_loads_per_kcycle,2000
+l1d_top-eco,bench_fence_stores_per_kcycle,1000
+l1d_top-eco,bench_fence_workload_loads_per_kcycle,1842
+l1d_top-eco,bench_fence_workload_stores_per_kcycle,947
+l1d_top-eco,bench_full_load_end_ns,3998.93
+l1d_top-eco,bench_full_load_start_ns,1298.92
+l1d_top-eco,bench_loads_per_kcycle,2000
+l1d_top-eco,bench_stores_per_kcycle,1000
+l1d_top-eco,bench_workload_fills_per_kcycle,62
+l1d_top-eco,bench_workload_hit_percent,93
+l1d_top-eco,bench_workload_loads_per_kcycle,1840
+l1d_top-eco,bench_workload_stores_per_kcycle,940
+l1d_top-eco,cell_area_um2,10355.7
+l1d_top-eco,core_area_um2,192357
+l1d_top-eco,die_area_um2,260823
+l1d_top-eco,excepted_endpoints,18625
+l1d_top-eco,exceptions,24
+l1d_top-eco,hold_slack_ns,0.009204
+l1d_top-eco,max_delays_ns,13.4
+l1d_top-eco,period_ns,0.9
+l1d_top-eco,power_mw,384.81
+l1d_top-eco,setup_slack_ns,0.008584
+l1d_top-eco,synth_cells,43722
+l1d_top-eco,timed_endpoints,56352
+l1d_top-eco,wire_length_um,1.13964e+06

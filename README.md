@@ -58,7 +58,7 @@ are estimates.
 | Slew, capacitance | 0.32 ns | no pin over at SS, TT or FF at either level | release-1.2 | cb11312 |
 | Cells | 62,000 per partition, 35,000 top (planned) | 32,232 and 44,376 synthesized; the plan is corrected in the specification | release-1.2 | cb11312 |
 
-## Release 1.3 (way fence, in progress)
+## Release 1.3 (way fence)
 
 Release 1.3 adds a way fence to the top as a functional ECO on release 1.2's routed top: `WAY_FENCE` at
 AHB offset 0x24 keeps fills out of the ways that it fences, and `ID` [15:8] reads revision 1
@@ -74,8 +74,10 @@ locked limits, with a `[frozen]` table whose start is release 1.2's routed top) 
 `record`, which had no rows for it yet: setup +8.6 ps at SS, hold +9.2 ps at FF, power 384.8 mW, IR
 drop 1.01% and 1.25%, mutants 100% and 100%. The top's own checks pass on it (`make check-eco`), flat
 timing reads +4.3 ps of setup at SS, and the equivalence with the patched RTL is proved in two steps.
-**Release 1.3 is not signed off yet:** its clean-checkout `make signoff`, which now signs off the
-partition and the fenced top, has not been run.
+**Release 1.3's `make signoff` passed**: on a clean checkout of commit b79c5ff with an empty HOME (run
+release-1.3, 76 minutes) it gave SIGNOFF PASS for the partition and for the fenced top (`l1d_top-eco`,
+30 checks) with the same figures, and every own check passed. Its release bars (`signoff run
+--release`) have not been run, so the table above stays release 1.2's.
 
 ## Release 1.2
 
@@ -113,8 +115,9 @@ MBIST, four-state reset, exception proofs, views, pin order, IR share and macro 
 
 Open, and known weaknesses:
 
-- Release 1.3: its clean-checkout `make signoff` and release bars have not been run; the fenced top's
-  figures come from a development build (runs/eco-fence.rst). The fenced top's routed netlist is proved
+- Release 1.3: the release bars have not been run on the fenced top (its clean-checkout `make signoff`
+  passed, runs/eco-fence.rst). `make handoff` still writes release 1.2's top; the fenced top's views
+  come from `make handoff-eco`. The fenced top's routed netlist is proved
   equal to the patched RTL only in two steps, through the ECO's synthesis, since the one-step proof gave
   no answer. The sign-off's frozen check does not compare decap and filler cells, so only the goal on
   nets rerouted bounds the wiring change below M8.
