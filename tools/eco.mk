@@ -3,7 +3,7 @@
 # edits. Each stage writes a database of its own under a content stamp, so that a change restarts the
 # ECO from the stage that it touches. The base top's steps are not redone unless their own inputs
 # change.
-ECO_TOP := build/l1d_top_eco
+ECO_TOP := $(ECO_TOP_BUILD)
 ECO_PATCHED := build/eco/src/patches.txt
 ECO_FILES := $(patsubst rtl/%,build/eco/src/rtl/%,$(TOP_FILES))
 ECO_HANDOFF := $(ECO_TOP)/handoff
