@@ -29,6 +29,7 @@ module l1d_fill #(
   // VICTIM CHOICE
   input  wire [WAYS-1:0] valid_row,
   input  wire [WAYS-1:0] plru_row,
+  input  wire [WAYS-1:0] fenced_ways,
   output wire            victim_valid,
   output wire [WAYS-1:0] victim_onehot,
 
@@ -79,6 +80,9 @@ module l1d_fill #(
   wire [WAYS-1:0] first_invalid;
   wire [WAYS-1:0] plru_free;
   wire [WAYS-1:0] first_plru;
+  wire [WAYS-1:0] first_open;
+  wire            any_invalid;
+  wire            any_plru;
   wire       tag_start;
   wire       tag_fire;
   wire       cancel_final;
@@ -168,13 +172,35 @@ module l1d_fill #(
   endgenerate
 
   // VICTIM CHOICE
-  // The victim is chosen in the cycle after the first beat: the first invalid way, else the PLRU way.
-  assign invalid = ~valid_row;
-  assign first_invalid = invalid & ~(invalid - 1'b1);
-  assign plru_free = ~plru_row;
-  assign first_plru = plru_free & ~(plru_free - 1'b1);
+  // The victim is chosen in the cycle after the first beat from the open ways: the first invalid way,
+  // else the first way whose PLRU bit is clear, else the first open way. The last case needs every open
+  // way's PLRU bit set, which only a fenced way's clear bit allows.
+  // The rows come late from their multiplexers and the fence is early, so the three choices are formed
+  // side by side and one level selects among them.
+  function [WAYS-1:0] lowest;
+    input [WAYS-1:0] ways;
+    integer j;
+    reg below;
+    begin
+      below = 1'b0;
+      for (j = 0; j < WAYS; j = j + 1) begin
+        lowest[j] = ways[j] & ~below;
+        below = below | ways[j];
+      end
+    end
+  endfunction
+
+  assign invalid = ~(valid_row | fenced_ways);
+  assign plru_free = ~(plru_row | fenced_ways);
+  assign first_invalid = lowest(invalid);
+  assign first_plru = lowest(plru_free);
+  assign first_open = lowest(~fenced_ways);
+  assign any_invalid = |invalid;
+  assign any_plru = |plru_free;
   assign victim_valid = choose;
-  assign victim_onehot = (|invalid) ? first_invalid : first_plru;
+  assign victim_onehot = first_invalid
+                       | (first_plru & {WAYS{~any_invalid}})
+                       | (first_open & {WAYS{~any_invalid & ~any_plru}});
 
   integer i;
   always @(posedge clk) begin

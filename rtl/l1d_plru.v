@@ -21,6 +21,7 @@ module l1d_plru #(
   input  wire            use_valid,
   input  wire [7:0]      use_set,
   input  wire [WAYS-1:0] use_way,
+  input  wire [WAYS-1:0] use_fenced,
   output wire [WAYS-1:0] use_row,
   input  wire            init_active,
   input  wire [7:0]      init_set
@@ -98,6 +99,8 @@ module l1d_plru #(
   // cycle after, so neither the 256 to 1 multiplexer nor the fan-out to 256 rows is on the update path.
   // A victim is chosen from the state before the hits of its cycle and applied in the next cycle ahead of
   // that cycle's hits, which gives the same state as the order port 0, port 1, victim.
+  // The fenced ways are taken into the victim's register as used, so that a fenced way's clear bit
+  // cannot keep a row from resetting. The update logic, which is on the worst path, stays as it was.
   assign writing = {last_use_valid, last_use_set, last_use_row,
                     last0_valid, last0_set, last0_row,
                     last1_valid, last1_set, last1_row};
@@ -111,7 +114,7 @@ module l1d_plru #(
     read1_row <= rows[WAYS*read1_set +: WAYS];
     victim_valid <= use_valid;
     victim_set <= use_set;
-    victim_way <= use_way;
+    victim_way <= use_way | use_fenced;
     victim_row <= use_row;
   end
 

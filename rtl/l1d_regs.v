@@ -20,6 +20,7 @@ module l1d_regs #(
   output wire              inj_tag_copy,
   output wire [33:0]       inj_tag_mask,
   input  wire              inj_tag_used,
+  output wire [WAYS-1:0]   fenced_ways,
   input  wire              hclk,
   input  wire              hresetn,
   input  wire              ahb_hsel,
@@ -124,7 +125,8 @@ module l1d_regs #(
     .inj_tag_armed       (inj_tag_armed),
     .inj_tag_copy        (inj_tag_copy),
     .inj_tag_mask        (inj_tag_mask),
-    .inj_tag_used        (inj_tag_used)
+    .inj_tag_used        (inj_tag_used),
+    .fenced_ways         (fenced_ways)
   );
 
   l1d_regs_log #(

@@ -26,7 +26,8 @@ module l1d_regs_core #(
   output wire        inj_tag_armed,
   output wire        inj_tag_copy,
   output wire [33:0] inj_tag_mask,
-  input  wire        inj_tag_used
+  input  wire        inj_tag_used,
+  output wire [WAYS-1:0] fenced_ways
 );
 
   // Register offsets (word addresses)
@@ -39,6 +40,8 @@ module l1d_regs_core #(
   localparam [5:0] ADDRESS_INJ_CTRL = 6'h06;
   localparam [5:0] ADDRESS_INJ_MASK_LO = 6'h07;
   localparam [5:0] ADDRESS_INJ_MASK_HI = 6'h08;
+  localparam [5:0] ADDRESS_WAY_FENCE = 6'h09;
+  localparam [7:0] REVISION = 8'd1;
 
   reg         access;               // captured request is carried out in this cycle
   reg  [5:0]  command_address;
@@ -51,6 +54,7 @@ module l1d_regs_core #(
   reg  [7:0]  check_mask;
   reg  [31:0] mask_low;
   reg  [31:0] mask_high;
+  reg  [WAYS-1:0] way_fence;
   reg  [31:0] read_value;
   wire        capture;
   wire        write_access;
@@ -94,7 +98,7 @@ module l1d_regs_core #(
   // READ
   always @(*) begin
     case (command_address)
-      ADDRESS_ID: read_value = {16'h11D0, 8'd0, WAYS[7:0]};
+      ADDRESS_ID: read_value = {16'h11D0, REVISION, WAYS[7:0]};
       ADDRESS_CE_COUNT: read_value = corrected_count;
       ADDRESS_UE_COUNT: read_value = uncorrectable_count;
       ADDRESS_TAG_COUNT: read_value = tag_count;
@@ -103,6 +107,7 @@ module l1d_regs_core #(
       ADDRESS_INJ_CTRL: read_value = {8'd0, check_mask, 9'd0, way, 1'b0, tag_copy, arm_tag, arm_data};
       ADDRESS_INJ_MASK_LO: read_value = mask_low;
       ADDRESS_INJ_MASK_HI: read_value = mask_high;
+      ADDRESS_WAY_FENCE: read_value = {{32-WAYS{1'b0}}, way_fence};
       default: read_value = 32'd0;
     endcase
   end
@@ -166,6 +171,18 @@ module l1d_regs_core #(
       end
     end
   end
+
+  // WAY FENCE
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      way_fence <= {WAYS{1'b0}};
+    end else if (write_access & (command_address == ADDRESS_WAY_FENCE)) begin
+      way_fence <= command_wdata[WAYS-1:0];
+    end
+  end
+
+  // A fill must always find a way, so a fence on every way counts as none.
+  assign fenced_ways = (&way_fence) ? {WAYS{1'b0}} : way_fence;
 
   assign inj_data_armed = arm_data;
   assign inj_way = way;

@@ -175,6 +175,7 @@ module l1d_top #(
   wire                   victim_valid;
   wire [WAYS-1:0]        victim_onehot;
   wire [WAYS-1:0]        victim_way_onehot;
+  wire [WAYS-1:0]        fenced_ways;
   wire                   victim_kill_queued;
   wire                   victim_kill_pending;
   wire [7:0]             row_pending;
@@ -443,6 +444,7 @@ module l1d_top #(
     .init_active (init_active),
     .init_set    (init_set),
     .use_way     (victim_onehot),
+    .use_fenced  (fenced_ways),
     .use_row     (victim_row_plru)
   );
 
@@ -471,6 +473,7 @@ module l1d_top #(
     .victim_way          (victim_way),
     .valid_row           (victim_row_valid),
     .plru_row            (victim_row_plru),
+    .fenced_ways         (fenced_ways),
     .victim_valid        (victim_valid),
     .victim_onehot       (victim_onehot),
     .kill_queued         (victim_kill_queued),
@@ -825,6 +828,7 @@ module l1d_top #(
     .inj_tag_copy      (inj_tag_copy),
     .inj_tag_mask      (inj_tag_mask),
     .inj_tag_used      (inj_tag_used),
+    .fenced_ways       (fenced_ways),
     .hclk              (hclk),
     .hresetn           (ahb_rst_n),
     .ahb_hsel          (ahb_hsel),

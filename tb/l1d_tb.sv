@@ -190,6 +190,7 @@ module l1d_tb;
 
     power_on_reset();
     case (test_name)
+      "fence":      run_fence();
       "throughput": run_throughput();
       "workload":   run_workload();
       "random":     run_random();

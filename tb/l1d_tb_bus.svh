@@ -8,7 +8,8 @@
   localparam bit [7:0] REG_INJ_CTRL = 8'h18;
   localparam bit [7:0] REG_INJ_MASK_LO = 8'h1C;
   localparam bit [7:0] REG_INJ_MASK_HI = 8'h20;
-  localparam bit [31:0] ID_VALUE = {16'h11D0, 8'h00, 8'(WAYS)};
+  localparam bit [7:0] REG_WAY_FENCE = 8'h24;
+  localparam bit [31:0] ID_VALUE = {16'h11D0, 8'h01, 8'(WAYS)};
 
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_MBIST_START = 4'b1000;
@@ -105,6 +106,48 @@
     if (data !== expected)
       fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
   endtask
+
+  // WAY_FENCE WRITES
+  // The write data is on the bus only in the data phase, so the bus monitor takes the value from here.
+  task automatic fence_write(input bit [31:0] value);
+    fence_next = value[7:0];
+    ahb_write(REG_WAY_FENCE, value);
+  endtask
+
+  // From the address phase until the data phase ends a victim may follow either value. A fill accepted in
+  // the last two cycles can still choose its victim after the address phase.
+  function automatic void fence_write_started();
+    fence_before = fence_written;
+    fence_written = fence_next;
+    fence_in_flight = 1'b1;
+    fence_address_at = $realtime;
+    fence_old_until = 0;
+    fence_new_from = 32'hFFFF_FFFF;
+    foreach (fills[i])
+      if (!fills[i].learned && fills[i].beat0 + 2 >= cyc) begin
+        int set;
+        set = line_set(fills[i].line);
+        fills[i].fence_new = fence_mask(fence_written);
+        if (fills[i].fence_new != fills[i].fence_old) begin
+          fills[i].known = 1'b0;
+          doom_maybe_all(set);
+          if (race_on[set] && race_from[set] == fills[i].beat0) begin
+            race_fence[set][1] = fills[i].fence_new;
+            race_first[set][1] = -2;
+          end
+        end
+      end
+  endfunction
+
+  always @(posedge hclk)
+    if (hresetn === 1'b1 && ahb_hready === 1'b1) begin
+      if (fence_in_flight && !fence_unsure) begin
+        fence_in_flight = 1'b0;
+        fence_done_cycle = cyc;
+      end
+      if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1 && ahb_haddr === REG_WAY_FENCE)
+        fence_write_started();
+    end
 
   // TAP MASTER
   // TMS and TDI change on the falling edge of tck and TDO is taken on the rising edge.
