@@ -23,6 +23,8 @@ module l1d_inval (
   reg  ready;
   wire accept;
   wire pending_next;
+  reg  [2:0] waited;
+  wire       late;
   reg        taken;
   reg [39:0] taken_line;
   reg [39:0] held_line;
@@ -35,7 +37,10 @@ module l1d_inval (
   assign hold_ld1 = pending & ~grant;
 
   // Once the kill queue lets lookups go again, a waiting invalidate takes the first slot ahead of new loads.
-  assign hold_loads = pending & kill_blocked;
+  // From A + 5 on, an invalidate that finds no slot holds both ports, so that no load is accepted in its
+  // slot from A + 6 on: such a load would compare in the invalidate's compare cycle and see the line.
+  assign late = waited[2];
+  assign hold_loads = pending & (kill_blocked | (late & ~grant));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -44,6 +49,16 @@ module l1d_inval (
     end else begin
       ready <= run & ~hold_ports & ~pending_next;
       pending <= pending_next;
+    end
+  end
+
+  // WAIT COUNT
+  // Cycles spent pending without a slot, from A + 1 on, up to four.
+  always @(posedge clk) begin
+    if (!rst_n || !pending) begin
+      waited <= 3'd0;
+    end else if (!grant && !late) begin
+      waited <= waited + 3'd1;
     end
   end
 

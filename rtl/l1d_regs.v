@@ -23,6 +23,7 @@ module l1d_regs #(
   output wire [WAYS-1:0]   fenced_ways,
   input  wire              hclk,
   input  wire              hresetn,
+  input  wire              hresetn_core,
   input  wire              ahb_hsel,
   input  wire [7:0]        ahb_haddr,
   input  wire [1:0]        ahb_htrans,
@@ -42,6 +43,11 @@ module l1d_regs #(
   wire [31:0] request_wdata;
   wire        acknowledge;
   wire        acknowledge_ahb;
+  wire        live;
+  wire        live_core;
+  reg         closed;
+  reg         reset_seen;
+  wire        request_open;
   wire [31:0] response_data;
   wire [31:0] corrected_count;
   wire [31:0] uncorrectable_count;
@@ -72,7 +78,8 @@ module l1d_regs #(
     .request_write   (request_write),
     .request_wdata   (request_wdata),
     .acknowledge     (acknowledge_ahb),
-    .response_data   (response_data)
+    .response_data   (response_data),
+    .live            (live)
   );
 
   // CROSSING
@@ -97,6 +104,38 @@ module l1d_regs #(
     .q     (acknowledge_ahb)
   );
 
+  // AHB RESET SEEN FROM THE CORE SIDE
+  // Until the AHB side's own reset has cleared its request, the request and
+  // its fields hold power-up values, and the clk side can leave rst_n before
+  // that. So from the time hresetn_core (hresetn through a clk synchronizer)
+  // is seen low, the core takes no request until the AHB side's reset, seen
+  // through live, has begun and ended. The release of live comes at least
+  // two hclk edges after the port rises, so it is seen after hresetn_core.
+  // rst_n leaves this state alone, so an access that waits through rst_n
+  // alone is served after it.
+  l1d_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_live_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (live),
+    .q     (live_core)
+  );
+
+  always @(posedge clk) begin
+    if (!hresetn_core) begin
+      closed <= 1'b1;
+      reset_seen <= 1'b0;
+    end else if (!live_core) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      closed <= 1'b0;
+      reset_seen <= 1'b0;
+    end
+  end
+
+  assign request_open = hresetn_core & ~closed;
+
   // CORE SIDE
   l1d_regs_core #(
     .WAYS (WAYS)
@@ -104,6 +143,7 @@ module l1d_regs #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .request             (request_core),
+    .request_open        (request_open),
     .request_address     (request_address),
     .request_write       (request_write),
     .request_wdata       (request_wdata),

@@ -17,7 +17,8 @@ module l1d_regs_ahb (
   output reg         request_write,
   output reg  [31:0] request_wdata,
   input  wire        acknowledge,
-  input  wire [31:0] response_data
+  input  wire [31:0] response_data,
+  output reg         live
 );
 
   reg       pending;                // data phase open
@@ -70,6 +71,13 @@ module l1d_regs_ahb (
       pending <= 1'b0;
       ahb_hreadyout <= 1'b1;
     end
+  end
+
+  // RESET STATE
+  // Low from the first edge that clears the request to the first edge after
+  // the reset, so the clk side can tell when the request is the slave's own.
+  always @(posedge hclk) begin
+    live <= hresetn;
   end
 
   // TRANSFER DATA

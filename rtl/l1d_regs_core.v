@@ -5,6 +5,7 @@ module l1d_regs_core #(
   input  wire        clk,
   input  wire        rst_n,
   input  wire        request,
+  input  wire        request_open,
   input  wire [5:0]  request_address,
   input  wire        request_write,
   input  wire [31:0] request_wdata,
@@ -64,7 +65,8 @@ module l1d_regs_core #(
   // acknowledged, and the acknowledge falls after the request has fallen.
   // rst_n stops new accesses but leaves a raised acknowledge to the normal
   // return to idle, so the AHB side always gets the answer it was given.
-  assign capture = rst_n & request & ~acknowledge & ~access;
+  // request_open is low while the AHB side's request can't be trusted.
+  assign capture = rst_n & request & request_open & ~acknowledge & ~access;
 
   always @(posedge clk) begin
     if (!rst_n) begin

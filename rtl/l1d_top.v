@@ -87,6 +87,7 @@ module l1d_top #(
   // RESETS
   wire core_rst_n;
   wire ahb_rst_n;
+  wire ahb_rst_core_n;
 
   l1d_reset_sync u_core_reset (
     .clk         (clk),
@@ -100,6 +101,15 @@ module l1d_top #(
     .async_rst_n (hresetn),
     .scan_mode   (scan_mode),
     .rst_n_out   (ahb_rst_n)
+  );
+
+  // hresetn as the clk side sees it, which keeps the register crossing shut
+  // until the AHB side's reset has cleared its request.
+  l1d_reset_sync u_ahb_reset_core (
+    .clk         (clk),
+    .async_rst_n (hresetn),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (ahb_rst_core_n)
   );
 
   // CONTROL NETS
@@ -159,6 +169,7 @@ module l1d_top #(
   wire [15:0]            result_set;
   wire [1:0]             tag_error_valid;
   wire [1:0]             tag_error_inval;
+  wire                   inval_error0;
   wire [15:0]            tag_error_set;
   wire [2*WAYS-1:0]      tag_error_ways;
 
@@ -241,6 +252,9 @@ module l1d_top #(
   assign st_kill_valid = st_kill_registered & core_rst_n;
   assign fill_done_valid = fill_done_registered & core_rst_n;
   assign hold_loads = force_slot | tag_hold | kill_backpressure | inval_hold;
+  // An invalidate's tag error goes to the log with pipe 0's set and ways only where pipe 0 found it; the
+  // invalidate flag alone is set in every cycle that pipe 0 holds no load, idle ones too.
+  assign inval_error0 = tag_error_valid[0] & tag_error_inval[0];
   assign victim_way_onehot = {{WAYS-1{1'b0}}, 1'b1} << victim_way;
   assign scan_out = 40'd0;
 
@@ -814,10 +828,10 @@ module l1d_top #(
     .tag_err_valid     ({(tag_error_valid[0] & tag_error_inval[0]) | (tag_error_valid[1] & tag_error_inval[1]),
                          tag_error_valid[1] & ~tag_error_inval[1],
                          tag_error_valid[0] & ~tag_error_inval[0]}),
-    .tag_err_set       ({tag_error_inval[0] ? tag_error_set[7:0] : tag_error_set[15:8],
+    .tag_err_set       ({inval_error0 ? tag_error_set[7:0] : tag_error_set[15:8],
                          tag_error_set[15:8],
                          tag_error_set[7:0]}),
-    .tag_err_ways      ({tag_error_inval[0] ? tag_error_ways[WAYS-1:0] : tag_error_ways[2*WAYS-1:WAYS],
+    .tag_err_ways      ({inval_error0 ? tag_error_ways[WAYS-1:0] : tag_error_ways[2*WAYS-1:WAYS],
                          tag_error_ways[2*WAYS-1:WAYS],
                          tag_error_ways[WAYS-1:0]}),
     .inj_data_armed    (inj_data_armed),
@@ -831,6 +845,7 @@ module l1d_top #(
     .fenced_ways       (fenced_ways),
     .hclk              (hclk),
     .hresetn           (ahb_rst_n),
+    .hresetn_core      (ahb_rst_core_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
