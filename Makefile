@@ -26,11 +26,6 @@ TOP_SDC := constraints/l1d_top.sdc
 TOP_MODE_SDCS := $(wildcard constraints/l1d_top_*.sdc)
 TOP_FLOW_SDC := constraints/l1d_top_func.sdc
 
-# FENCED TOP
-# Release 1.3's functional ECO on the routed top, built from the patched copies that eco-sources writes.
-ECO_TOP_BUILD := build/l1d_top_eco
-ECO_TOP_FILES = $(call design_files,designs/l1d_top_eco.json)
-
 # PARTITION VIEWS
 # The top is built against the views of the routed partition once its routing exists, and against
 # an abstract of the placed partition before that. The choice is made when make reads this file, so
@@ -41,11 +36,11 @@ PART_VIEWS := $(if $(wildcard $(PART_BUILD)/6_final.def),$(PART_BUILD)/views,$(T
 PART_LEF := $(PART_VIEWS)/l1d_part.lef
 PART_LIB := $(PART_VIEWS)/l1d_part_SS.lib
 
-.PHONY: all test signoff signoff-levels signoff-part-level signoff-top-level signoff-eco-level signoff-top-layout model clean-top FORCE
+.PHONY: all test signoff signoff-levels signoff-part-level signoff-top-level signoff-top-layout model clean-top FORCE
 .PHONY: synth floorplan place early
 .PHONY: synth-top abstract-part floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top check-top check-part check-cases
 .PHONY: flow-check-top flow-check-part flow-check-slew-case flow-check-sourced-case
-.PHONY: bench-top bench-part bench-eco
+.PHONY: bench-top bench-part
 .PHONY: pin-order check-pin-order pin-order-cases
 .PHONY: macro-power-part macro-power-top macro-power-cases
 .PHONY: ir-estimate ir-estimate-cases
@@ -55,7 +50,8 @@ all: place
 # A step that fails leaves no output behind, so that its stamp cannot pass it off as done.
 .DELETE_ON_ERROR:
 
-include $(wildcard tools/*.mk)
+# Release 1.3's ECO rules (eco/eco.mk, tools/eco.mk) are kept out of the build.
+include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 
 synth: synth-part synth-top
 floorplan: floorplan-part floorplan-top
@@ -213,16 +209,12 @@ bench-top:
 bench-part:
 	$(LIMIT) signoff run signoff/l1d_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# The fenced top's RTL and bench are the patched copies, so its bench needs no layout.
-bench-eco: eco-sources
-	$(LIMIT) signoff run signoff/l1d_top_eco.toml --only lock,design,bench -j $(THREADS) -D part_views=$(PART_VIEWS)
-
 # TEST
 # What CI runs on every landing. Each step runs even where an earlier one failed, and the last line counts them.
 # The partition is routed before the top is built, so that the top reads its routed views, and the top's
 # equivalence is proved on the last layout that its flow reaches. The view check's cases need the routed
 # top's Liberty views, which take about a minute to write and check.
-TEST_STEPS := bench-part bench-top bench-eco place-part early-part check-part route-part flow-check-part \
+TEST_STEPS := bench-part bench-top place-part early-part check-part route-part flow-check-part \
     place-top early-top check-top $(TOP_LAST_STEP) flow-check-top check-cases check-own check-cases-own \
     clock-tree-cases flat-timing-cases flow-check-slew-case flow-check-sourced-case \
     $(if $(filter final,$(TOP_LAST)),view-check-cases) check-pin-order pin-order-cases ir-estimate-cases equiv-part equiv-top
@@ -266,14 +258,11 @@ flow-check-sourced-case: $(TOP_BUILD)/$(TOP_LAST).def
 	grep -q "FAIL 1 pins over their slew limit at the slow corner" $(TOP_BUILD)/flow_check_sourced_case.log
 
 # SIGN-OFF
-# What ships is the partition and the fenced top. Both levels go to GDS and hand-off views, the fenced
-# top is made from the top's routed database by the ECO stage, and the partition's sign-off runs beside
-# the top's layout, the ECO and the own checks of the partition, the top and the fenced top. The fenced
-# top's sign-off starts when the partition's has ended, because it counts each partition with the power
-# of the partition's own run. The IR share and the macro power checks, which read the runs of both
-# levels, come last. A failing step stops none of the later ones, and make signoff fails if any step
-# failed. The top of release 1.2 is built as the ECO's start, and its own sign-off is make
-# signoff-top-level.
+# What ships is the partition and the top. Both levels go to GDS and hand-off views, and the partition's
+# sign-off runs beside the top's layout and the own checks of both levels. The top's sign-off starts
+# when the partition's has ended, because it counts each partition with the power of the partition's
+# own run. The IR share and the macro power checks, which read the runs of both levels, come last. A
+# failing step stops none of the later ones, and make signoff fails if any step failed.
 # Release 1.2's run on 15 cores and 48 GB (tools/README.rst, Sign-off time): builds 2 minutes; the
 # partition's sign-off 30, beside the top's layout and own checks (12); the top's sign-off 43; 75
 # minutes in all. Each time-out allows a machine 2.5 times slower with a third to spare.
@@ -290,14 +279,13 @@ signoff:
 	$(MAKE) --no-print-directory gds-part views-part
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-part-level signoff-top-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-level || status=1; \
-	$(MAKE) --no-print-directory -k check-ir-share-eco macro-power-part macro-power-eco macro-power-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-top-level || status=1; \
+	$(MAKE) --no-print-directory -k check-ir-share macro-power-part macro-power-top macro-power-cases || status=1; \
 	exit $$status
 
 signoff-top-layout:
 	$(MAKE) --no-print-directory gds-top handoff
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -k check-part check-top check-own-routed flat-timing check-eco-layout
+	$(MAKE) --no-print-directory -k check-part check-top check-own-routed flat-timing
 
 signoff-part-level:
 	test -f $(PART_BUILD)/6_final.def
@@ -305,9 +293,6 @@ signoff-part-level:
 
 signoff-top-level:
 	$(SIGNOFF_TOP_LIMIT) signoff run signoff/l1d_top.toml -j $(SIGNOFF_TOP_JOBS) -D part_views=$(PART_VIEWS) $(SIGNOFF_RECORD)
-
-signoff-eco-level:
-	$(SIGNOFF_TOP_LIMIT) signoff run signoff/l1d_top_eco.toml -j $(SIGNOFF_TOP_JOBS) -D part_views=$(PART_VIEWS) $(SIGNOFF_RECORD)
 
 signoff-levels: signoff-part-level
 	$(MAKE) --no-print-directory signoff-top-level
@@ -419,85 +404,3 @@ pin-order-cases:
 	@$(call expect_failure,tclsh scripts/check_pin_order.tcl $(PIN_ORDER_UNSPECIFIED) doc/pin_order.rst,pin_order_unspecified,\
 	    has no west edge order)
 	@$(call expect_failure,$(call same_pin_order,$(PIN_ORDER_CASE)),pin_order_stale,FAIL doc/pin_order.rst is not the table)
-
-# ECO SOURCES
-# Release 1.3's RTL and bench are copies of rtl/ and tb/ with the patches of eco/ applied in a fixed order,
-# the RTL's first. A patch must apply exactly: any hunk that needs fuzz is rejected, and a reject fails
-# the step. The frozen rtl/ and tb/ are never patched in place.
-ECO_BUILD := build/eco
-ECO_ORDER := eco/rtl.patch eco/tb.patch
-ECO_PATCHES := $(wildcard $(ECO_ORDER))
-ECO_UNORDERED := $(filter-out $(ECO_ORDER),$(wildcard eco/*.patch))
-ECO_SOURCES := $(ECO_BUILD)/src/patches.txt
-sources_INPUTS = $(ECO_PATCHES) $(shell find rtl tb -type f | LC_ALL=C sort)
-sources_SETTINGS = $(ECO_PATCHES) $(ECO_UNORDERED)
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)
-
-$(ECO_BUILD)/stamps/%.sha: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $($*_INPUTS) && echo '$($*_SETTINGS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
-
-$(ECO_SOURCES): $(ECO_BUILD)/stamps/sources.sha
-	test -f eco/rtl.patch
-	test -z "$(ECO_UNORDERED)" || { echo "FAIL eco: $(ECO_UNORDERED) has no place in the order $(ECO_ORDER)"; exit 1; }
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl tb $(@D)
-	for file in $(ECO_PATCHES); do \
-	    echo "$$file" >> $@.log; \
-	    patch -d $(@D) -p1 --fuzz=0 --batch --forward --reject-file=- --no-backup-if-mismatch < $$file >> $@.log 2>&1 || \
-	        { cat $@.log; echo "FAIL eco: $$file does not apply exactly"; exit 1; }; \
-	done
-	mv $@.log $@
-
-# FENCED TOP CHECKS
-# The top's own checks run again on the ECO's routed layout, with the patched bench and release 1.2's
-# routed partition, and keep their results apart from the top's. The checks that read the routed top
-# are given the ECO's layout and netlist in their variables, so the top's own targets are untouched and
-# nothing of the top is rebuilt for them. Macro power and the IR share read the ECO's sign-off run.
-ECO_CHECK_BUILD := build/checks/eco
-ECO_FINAL := $(ECO_TOP_BUILD)/final
-ECO_ROUTED_CHECKS := check-shares-top check-chains-top scan-shift-top mbist-layout mbist-cycles-layout xcheck-layout \
-    clock-tree-top prove-reset-bypass prove-scan-select
-ECO_LAYOUT_CHECKS := check-routed-eco flow-check-eco check-pin-order-eco equiv-eco flat-timing-eco \
-    view-check-eco
-ECO_SIGNOFF_CHECKS := macro-power-eco check-ir-share-eco
-
-.PHONY: check-eco check-eco-layout check-routed-eco flow-check-eco check-pin-order-eco
-.PHONY: macro-power-eco check-ir-share-eco
-
-check-eco:
-	$(MAKE) --no-print-directory -k $(ECO_LAYOUT_CHECKS) $(ECO_SIGNOFF_CHECKS)
-
-check-eco-layout:
-	$(MAKE) --no-print-directory -k $(ECO_LAYOUT_CHECKS)
-
-check-routed-eco: eco-sources $(ECO_FINAL).def
-	$(MAKE) --no-print-directory -k CHECK_BUILD=$(ECO_CHECK_BUILD) PROOF_BUILD=$(ECO_CHECK_BUILD)/proofs \
-	    CHECK_TB=$(ECO_BUILD)/src/tb PART_LAYOUT=$(PART_ROUTED) TOP_LAYOUT=$(ECO_FINAL).def \
-	    TOP_ROUTED_DB=$(ECO_FINAL).odb $(ECO_ROUTED_CHECKS)
-
-flow-check-eco: $(ECO_FINAL).def
-	$(call flow_check,l1d_top,$(ECO_FINAL).odb,$(TOP_FLOW_SDC),$(KIT_LIBS)/fakeram7_256x34.lib $(PART_LIB),1,\
-	    $(ECO_TOP_BUILD)/final_drc.rpt)
-
-# The ECO leaves every pin as it was, so its table must be the committed one but for the hash of the
-# DEF that the table names.
-unhashed = sed 's/DEF with sha256 [0-9a-f]*/DEF/' $(1)
-
-check-pin-order-eco: $(ECO_FINAL).def
-	mkdir -p $(ECO_CHECK_BUILD)
-	tclsh scripts/pin_order.tcl $(ECO_FINAL).def > $(ECO_CHECK_BUILD)/pin_order.rst
-	tclsh scripts/check_pin_order.tcl doc/interface.rst $(ECO_CHECK_BUILD)/pin_order.rst
-	cmp -s <($(call unhashed,doc/pin_order.rst)) <($(call unhashed,$(ECO_CHECK_BUILD)/pin_order.rst)) || \
-	    { echo "FAIL the ECO's pins differ from those of doc/pin_order.rst"; exit 1; }
-
-macro-power-eco:
-	$(PYTHON) scripts/check_macro_power.py signoff/l1d_top.limits.toml build/signoff/l1d_top-eco/power/instances.tsv \
-	    $(ECO_FINAL).def
-
-check-ir-share-eco:
-	tclsh scripts/check_ir_share.tcl build/signoff/l1d_part/report.json build/signoff/l1d_top-eco/report.json
