@@ -1,3 +1,4 @@
+# Out of the build: the Makefile leaves this file out, and eco/eco.mk says at which commit it runs.
 # WAY FENCE ECO
 # Release 1.3's top is the routed top of the frozen design with the way fence brought in by scripted
 # edits. Each stage writes a database of its own under a content stamp, so that a change restarts the
@@ -220,3 +221,45 @@ eqcheck-eco: $(ECO_TOP)/final.def
 	    $(addprefix -ignore-cell ,$(EQCHECK_PHYSICAL)) -control-rule off
 	$(call eqcheck_run,$(ECO_EQCHECK)/run)
 	$(ECO_PROVE) -run $(ECO_EQCHECK)/layout -candidate $(ECO_TOP)/final.v -out $(ECO_EQCHECK)/layout_differences.txt
+
+# FENCED TOP CHECKS
+ECO_MODES := $(call toml_modes,signoff/l1d_top_eco.toml)
+equiv-eco: eqcheck-top-eco
+.PHONY: view-check-eco flat-timing-eco eqcheck-top-eco equiv-eco
+
+# The fenced top's views, which the ECO stage writes, against its routed layout.
+ECO_TOP_HANDOFF := $(ECO_TOP_BUILD)/handoff
+eco_view_check = $(call view_check,$(1),$(2),$(3),$(ECO_TOP_BUILD)/final.odb,$(call top_view_libs,$(strip $(2))),\
+    $(call mode_sdcs,$(ECO_MODES),func))
+
+view-check-eco: $(foreach corner,$(VIEW_CHECK_CORNERS),$(ECO_TOP_HANDOFF)/l1d_top_$(corner).lib)
+	@status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
+	    $(call view_check_step,eco_view_check,$(ECO_TOP_HANDOFF)/l1d_top_$(corner).lib,$(ECO_TOP_HANDOFF),$(corner))) exit $$status
+
+# The fenced top with release 1.2's partition.
+flat_eco = $(call flat_top,$(1),$(2),FLAT_NETLISTS="$(ECO_TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v" \
+    FLAT_SPEF=$(ECO_TOP_HANDOFF)/l1d_top_$(1).spef FLAT_SDC="$(call mode_sdcs,$(ECO_MODES),$(2))" \
+    FLAT_REPORTS=$(ECO_TOP_BUILD)/flat_timing)
+
+flat-timing-eco: $(ECO_TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
+    $(foreach corner,$(FLAT_CORNERS),$(ECO_TOP_HANDOFF)/l1d_top_$(corner).spef $(PART_HANDOFF)/l1d_part_$(corner).spef)
+	@rm -rf $(ECO_TOP_BUILD)/flat_timing; mkdir -p $(ECO_TOP_BUILD)/flat_timing; status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(ECO_MODES)),\
+	    $(call flat_step,$(call flat_eco,$(corner),$(mode)),$(ECO_TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
+	$(call flat_table,$(ECO_TOP_BUILD)/flat_timing,$(ECO_MODES)); exit $$status
+
+# FENCED TOP
+# The ECO's routed netlist against the patched RTL, with the top's settings, in two steps. In one step
+# eqcheck finds no relation between the routed registers and the RTL's (exit 2 after 5 to 8 minutes, with
+# the stages of either synthesis as hints or with none), since the netlist is the base top's apart
+# from the cones that the ECO took from the synthesis of the patched RTL. So the ECO's synthesis is
+# proved equal to the patched RTL, and the routed netlist equal to that synthesis register by
+# register with the ECO's own comparison, in which only exit 0 passes too.
+EQCHECK_ECO_LAYOUT := $(ECO_TOP_BUILD)/final
+EQCHECK_ECO := $(EQCHECK_BUILD)/top_eco
+
+eqcheck-top-eco: $(EQCHECK_ECO_LAYOUT).def $(ECO_TOP_BUILD)/synth/l1d_top.v $(PART_LIB) eco-sources
+	$(call eqcheck_top,$(ECO_TOP_BUILD)/synth/l1d_top.v,$(EQCHECK_ECO)/synth,$(ECO_TOP_FILES),$(ECO_TOP_BUILD)/synth/stages)
+	$(call eqcheck_netlist,$(EQCHECK_ECO_LAYOUT),$(EQCHECK_ECO)/l1d_top.v)
+	$(ECO_PROVE) -run $(EQCHECK_ECO)/routed -candidate $(EQCHECK_ECO)/l1d_top.v -out $(EQCHECK_ECO)/routed.txt; \
+	    status=$$?; grep -h 'Verdict' $(EQCHECK_ECO)/routed/eqcheck.out; exit $$status

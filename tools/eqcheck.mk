@@ -13,14 +13,13 @@ EQCHECK_PART_LIBS := $(EQCHECK_CELL_LIBS) $(EQCHECK_KIT)/fakeram_256x64.lib $(EQ
 EQCHECK_TOP_LIBS := $(EQCHECK_PART_LIBS) $(EQCHECK_KIT)/fakeram7_256x34.lib
 EQCHECK_PHYSICAL := 'TAPCELL*' 'FILLER*' 'DECAP*'
 
-.PHONY: eqcheck eqcheck-part eqcheck-top eqcheck-top-eco equiv-part equiv-top equiv-eco
+.PHONY: eqcheck eqcheck-part eqcheck-top equiv-part equiv-top
 
 eqcheck: eqcheck-part eqcheck-top
 
 # The tool-neutral names that the Makefile's test uses
 equiv-part: eqcheck-part
 equiv-top: eqcheck-top
-equiv-eco: eqcheck-top-eco
 
 # Only exit 0 passes, so no answer (2) fails as a difference does. The checker refuses a path
 # through a symbolic link, and build/ is one, so it runs in the resolved folder.
@@ -78,18 +77,3 @@ eqcheck-top: $(EQCHECK_TOP_LAYOUT).def $(PART_LIB)
 	$(call eqcheck_netlist,$(EQCHECK_TOP_LAYOUT),$(EQCHECK_TOP)/l1d_top.v)
 	$(call eqcheck_top,$(EQCHECK_TOP)/l1d_top.v,$(EQCHECK_TOP),$(TOP_FILES),$(TOP_BUILD)/synth/stages)
 
-# FENCED TOP
-# The ECO's routed netlist against the patched RTL, with the top's settings, in two steps. In one step
-# eqcheck finds no relation between the routed registers and the RTL's (exit 2 after 5 to 8 minutes, with
-# the stages of either synthesis as hints or with none), since the netlist is the base top's apart
-# from the cones that the ECO took from the synthesis of the patched RTL. So the ECO's synthesis is
-# proved equal to the patched RTL, and the routed netlist equal to that synthesis register by
-# register with the ECO's own comparison, in which only exit 0 passes too.
-EQCHECK_ECO_LAYOUT := $(ECO_TOP_BUILD)/final
-EQCHECK_ECO := $(EQCHECK_BUILD)/top_eco
-
-eqcheck-top-eco: $(EQCHECK_ECO_LAYOUT).def $(ECO_TOP_BUILD)/synth/l1d_top.v $(PART_LIB) eco-sources
-	$(call eqcheck_top,$(ECO_TOP_BUILD)/synth/l1d_top.v,$(EQCHECK_ECO)/synth,$(ECO_TOP_FILES),$(ECO_TOP_BUILD)/synth/stages)
-	$(call eqcheck_netlist,$(EQCHECK_ECO_LAYOUT),$(EQCHECK_ECO)/l1d_top.v)
-	$(ECO_PROVE) -run $(EQCHECK_ECO)/routed -candidate $(EQCHECK_ECO)/l1d_top.v -out $(EQCHECK_ECO)/routed.txt; \
-	    status=$$?; grep -h 'Verdict' $(EQCHECK_ECO)/routed/eqcheck.out; exit $$status

@@ -19,10 +19,8 @@ mode_sdcs = $(subst $(handoff_comma), ,$(patsubst $(2)=%,%,$(filter $(2)=%,$(1))
 handoff_comma := ,
 PART_MODES := $(call toml_modes,signoff/l1d_part.toml)
 TOP_MODES := $(call toml_modes,signoff/l1d_top.toml)
-ECO_MODES := $(call toml_modes,signoff/l1d_top_eco.toml)
 
 .PHONY: handoff handoff-part handoff-top view-check-part view-check-top view-check-cases flat-timing flat-timing-part flat-timing-cases
-.PHONY: view-check-eco flat-timing-eco
 
 # The partition is routed in a make of its own first, so that a clean checkout builds the top against
 # the routed partition's views and not the placed abstract.
@@ -126,15 +124,6 @@ view-check-part: views-part
 	@mkdir -p $(PART_HANDOFF); status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
 	    $(call view_check_step,part_view_check,$(PART_BUILD)/views/l1d_part_$(corner).lib,$(PART_HANDOFF),$(corner))) exit $$status
 
-# The fenced top's views, which the ECO stage writes, against its routed layout.
-ECO_TOP_HANDOFF := $(ECO_TOP_BUILD)/handoff
-eco_view_check = $(call view_check,$(1),$(2),$(3),$(ECO_TOP_BUILD)/final.odb,$(call top_view_libs,$(strip $(2))),\
-    $(call mode_sdcs,$(ECO_MODES),func))
-
-view-check-eco: $(foreach corner,$(VIEW_CHECK_CORNERS),$(ECO_TOP_HANDOFF)/l1d_top_$(corner).lib)
-	@status=0; $(foreach corner,$(VIEW_CHECK_CORNERS),\
-	    $(call view_check_step,eco_view_check,$(ECO_TOP_HANDOFF)/l1d_top_$(corner).lib,$(ECO_TOP_HANDOFF),$(corner))) exit $$status
-
 # The view check must fail on a view whose setup at one input is 5 ps short, and on the typical view
 # taken for the slow one.
 view-check-cases: $(TOP_HANDOFF)/l1d_top_SS.lib $(TOP_HANDOFF)/l1d_top_TT.lib
@@ -178,18 +167,6 @@ flat-timing: $(TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(TOP_MODES)),\
 	    $(call flat_step,$(call flat_top,$(corner),$(mode)),$(TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
 	$(call flat_table,$(TOP_BUILD)/flat_timing,$(TOP_MODES)); exit $$status
-
-# The fenced top with release 1.2's partition.
-flat_eco = $(call flat_top,$(1),$(2),FLAT_NETLISTS="$(ECO_TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v" \
-    FLAT_SPEF=$(ECO_TOP_HANDOFF)/l1d_top_$(1).spef FLAT_SDC="$(call mode_sdcs,$(ECO_MODES),$(2))" \
-    FLAT_REPORTS=$(ECO_TOP_BUILD)/flat_timing)
-
-flat-timing-eco: $(ECO_TOP_HANDOFF)/l1d_top.v $(PART_HANDOFF)/l1d_part.v \
-    $(foreach corner,$(FLAT_CORNERS),$(ECO_TOP_HANDOFF)/l1d_top_$(corner).spef $(PART_HANDOFF)/l1d_part_$(corner).spef)
-	@rm -rf $(ECO_TOP_BUILD)/flat_timing; mkdir -p $(ECO_TOP_BUILD)/flat_timing; status=0; \
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(call mode_names,$(ECO_MODES)),\
-	    $(call flat_step,$(call flat_eco,$(corner),$(mode)),$(ECO_TOP_BUILD)/flat_timing/$(corner)_$(mode)))) \
-	$(call flat_table,$(ECO_TOP_BUILD)/flat_timing,$(ECO_MODES)); exit $$status
 
 # The flat timing must fail on a top whose netlist leaves out a partition, on a missing SPEF and on
 # a SPEF that holds only the clock net.
