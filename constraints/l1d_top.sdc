@@ -88,6 +88,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
+# hresetn also enters the core clock's domain, where it shuts the register crossing within two core cycles.
+set_max_delay 900 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_ahb_reset_core.stage1*/D]
+
 # The TAP is reset asynchronously by trst_n, so its recovery is bounded by one tck period instead.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]

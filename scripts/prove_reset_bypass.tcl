@@ -2,7 +2,7 @@ set proof_name prove_reset_bypass
 source [file join [file dirname [info script]] proof_netlist.tcl]
 set run $::env(PROOF_RUN)
 
-# The reset port and the first register it may reach: rst_n and rst_q in the partition.
+# The reset port and the first registers it may reach: rst_n and rst_q in the partition.
 set reset_port rst_n
 set first rst_q
 if {[info exists ::env(PROOF_RESET_PORT)]} { set reset_port $::env(PROOF_RESET_PORT) }
@@ -17,7 +17,9 @@ yosys select -set cone_nets @cone w:* %i
 yosys select -set ends @cone_nets %co1 @cone %d
 yosys select -set end_nets @ends %ci1 @cone_nets %i
 yosys select -set end_ports @cone_nets o:* %i
-yosys select -set kept_net @ends c:$first* %i %ci1:+\[D\] @end_nets %i
+set first_cells {}
+foreach name $first { lappend first_cells c:$name* }
+yosys select -set kept_net @ends {*}$first_cells {*}[lrepeat [expr {[llength $first] - 1}] %u] %i %ci1:+\[D\] @end_nets %i
 yosys select -set check_nets @end_nets @kept_net %d
 yosys tee -q -o $run/cone_nets.txt select -list @cone_nets
 yosys tee -q -o $run/ends.il dump @ends
@@ -66,7 +68,9 @@ foreach line [split [read $channel] "\n"] {
             error "$proof_name: cannot read the net '$bit' on $cell/$bit_pin"
         }
         if {![dict exists $cone_nets $net]} continue
-        if {[string match $first* $cell] && $bit_pin eq "D"} {
+        set first_register 0
+        foreach name $first { if {[string match $name* $cell]} { set first_register 1 } }
+        if {$first_register && $bit_pin eq "D"} {
             lappend kept $cell/$bit_pin
         } elseif {$net eq $reset_port || $net in $kept_net} {
             lappend direct "$cell/$bit_pin ($type)"
@@ -77,7 +81,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 foreach port $end_ports { dict lappend reached $port "port $port" }
-puts "$proof_name: $reset_port reaches [dict size $cone_nets] nets through gates, [llength $kept] D pin of $first and\
+puts "$proof_name: $reset_port reaches [dict size $cone_nets] nets through gates, [llength $kept] D pins of [join $first {, }] and\
     [llength [concat {*}[dict values $reached]]] other pins on [dict size $reached] nets"
 
 # FUNCTION
@@ -119,7 +123,7 @@ if {[dict size $reached] && ![string match "*Equivalence successfully proven!*" 
 
 # VERDICT
 foreach end $direct {
-    puts "FAIL $end takes $reset_port as $first does"
+    puts "FAIL $end takes $reset_port directly, which only [join $first {, }] may"
 }
 foreach end $dependent {
     puts "FAIL $end depends on $reset_port"

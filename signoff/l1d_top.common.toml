@@ -79,12 +79,12 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize*", "ahb_htrans[0]", "ld0_req
 reason = "registers are words of 32-bit transfers, sequential and first transfers are alike, loads return whole doublewords, and a store's way comes with it, so its tag bits above the set are not needed"
 
 # CROSSINGS
-# The register crossing is a four-phase handshake, and MBIST start and done are levels; each of these
-# enters a two-flop synchronizer.
+# The register crossing is a four-phase handshake, and the AHB side's reset state, MBIST start and done
+# are levels; each of these enters a two-flop synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb.request", "u_regs.u_core.acknowledge", "u_test_ctrl.done_all", "u_test_ctrl.u_tap.start_pulse"]
-reason = "request and acknowledge of the register crossing's handshake, and the MBIST done and start levels"
+from = ["u_regs.u_ahb.request", "u_regs.u_core.acknowledge", "u_regs.u_ahb.live", "u_test_ctrl.done_all", "u_test_ctrl.u_tap.start_pulse"]
+reason = "request and acknowledge of the register crossing's handshake, the AHB side's reset state that keeps the crossing shut until its request is the slave's own, and the MBIST done and start levels"
 
 [[crossing]]
 scheme = "other"
@@ -108,7 +108,7 @@ reason = "the fail bits hold still from done until the next start, and the TAP c
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["func", "mbist"]
-reason = "scan_mode is held low in these modes, so each reset port reaches the registers only through its two-flop reset synchronizer (u_core_reset, u_ahb_reset); the scan bypass that synthesis folded into the registers' reset logic is off"
+reason = "scan_mode is held low in these modes, so each reset port reaches the registers only through a two-flop reset synchronizer (u_core_reset for rst_n, u_ahb_reset in hclk and u_ahb_reset_core in clk for hresetn); the scan bypass that synthesis folded into the registers' reset logic is off"
 
 [[crossing]]
 scheme = "other"

@@ -1,5 +1,6 @@
 # The bump feed points are written by scripts/bump_sources.py (make bump-sources). The macros, modes,
-# scan, structure and crossings hold for the fenced top too, so both configurations include them.
+# scan, structure and crossings stand in a file of their own, which release 1.3's ECO configuration
+# includes too.
 include = ["signoff/l1d_top.limits.toml", "signoff/l1d_top.bumps.toml", "signoff/l1d_top.common.toml"]
 design = "designs/l1d_top.json"
 
