@@ -245,7 +245,7 @@ prove-reset-bypass: proof-netlists
 	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/top_rst_n,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=0 scan_en=0,\
 	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=rst_n PROOF_RESET_FIRST=u_core_reset.stage1)
 	@$(call run_proof,prove_reset_bypass,$(PROOF_BUILD)/top_hresetn,$(PROOF_TOP_NETLIST),l1d_top,scan_mode=0 scan_en=0,\
-	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=hresetn PROOF_RESET_FIRST=u_ahb_reset.stage1)
+	    $(PROOF_TOP_BOXES),PROOF_RESET_PORT=hresetn PROOF_RESET_FIRST="u_ahb_reset.stage1 u_ahb_reset_core.stage1")
 
 prove-scan-select: proof-netlists
 	@$(call run_proof,prove_scan_select,$(PROOF_BUILD)/part,$(PROOF_PART_NETLIST),l1d_part,scan_mode=1 scan_en=1,\
