@@ -492,7 +492,8 @@ withheld response.
 * in the cycle after the port's load was carried
 * in a forced slot, which an RMW operation takes after 16 cycles of waiting
 * while a fill waits for its tag write slot
-* ``ld1`` only, in the cycle after each cycle an invalidate has waited for a slot
+* ``ld1`` only, in the cycle after each cycle an invalidate has waited for a slot, and ``ld0`` as well
+  where that waiting cycle is ``A`` + 5 or later
 * from ``P`` + 1 to ``Q`` + 1 of every run ``P`` to ``Q`` of kill queue backpressure (see Kill queue)
 * in ``Q`` + 2 of such a run as well, if an invalidate waits in ``Q`` + 1
 
@@ -563,6 +564,11 @@ Let ``P`` be the first and ``Q`` the last cycle of a run of such cycles. The rea
      - low if an invalidate waits in ``Q`` + 1, else as the other rules give
      - as the other rules give
      - as the other rules give
+   * - ``Q`` + 3
+     - if an invalidate still waits in ``Q`` + 2, ``ld1_req_ready`` low, and ``ld0_req_ready`` low too
+       where ``Q`` + 2 is ``A`` + 5 or later; else as the other rules give
+     - as the other rules give
+     - as the other rules give
 
 ``st_req_ready`` does not depend on the queue.
 
@@ -570,9 +576,9 @@ No invalidate takes a tag slot from ``P`` + 1 to ``Q`` + 1, and the only lookup 
 load accepted in ``P`` and carried into ``P`` + 1. An invalidate that waits in ``Q`` + 1 takes port 1's
 slot in ``Q`` + 2, ahead of new loads, so its request comes after the carried load's. A fill whose
 ``fill_done_valid`` comes in ``Q`` + 3 has had its tag write in the slot of ``Q`` + 2. The invalidate
-then takes port 1's slot in ``Q`` + 3, where ``ld1_req_ready`` is low and ``ld0_req_ready`` can be high,
-and a load of the invalidated line accepted on ``ld0`` in ``Q`` + 3 compares in the same cycle as the
-invalidate and sees the line.
+then takes port 1's slot in ``Q`` + 3, where ``ld1_req_ready`` is low. ``ld0_req_ready`` is low there too
+where ``Q`` + 3 is ``A`` + 6 or later, since a load accepted in the invalidate's slot compares in the
+same cycle and sees the line.
 
 
 Fills
@@ -659,9 +665,7 @@ was carried, and an invalidate's is its slot + 2.
    * - Invalidate against a load of the line
      - A load that compares in the invalidate's compare cycle or earlier sees the line as before the
        invalidate, and a load that compares later misses. A load accepted in ``A`` or earlier therefore
-       sees the line, and a load accepted from ``A`` + 6 on misses, except a load accepted on ``ld0`` in
-       ``Q`` + 3 of kill queue backpressure that held the invalidate, where a fill's tag write took
-       ``Q`` + 2 (see Kill queue).
+       sees the line, and a load accepted from ``A`` + 6 on misses.
    * - Invalidate waiting through kill queue backpressure
      - It takes its slot in ``Q`` + 2, or in ``Q`` + 3 after a fill's tag write in ``Q`` + 2. A load
        carried into ``P`` + 1 compares first, so its kill notices come before the invalidate's.

@@ -372,9 +372,12 @@ Invalidates
 L2's cross-invalidate needs a tag read. It is buffered one deep and takes the tag slot of an idle load
 pipe, pipe 1 preferred. For every cycle it waits, ``ld1_req_ready`` is held low in the next cycle to make
 the slot, and it also waits while a fill waits for its tag write slot. An invalidate accepted in cycle
-``A`` therefore takes a slot no later than ``A`` + 5, except while the kill queue holds lookups back. It
-compares in its slot + 2 (cycle ``D`` for its kill), clears the valid flop of every way that matches or
-shows a parity error, and queues a kill of those ways.
+``A`` therefore takes a slot no later than ``A`` + 5, except while the kill queue holds lookups back. A
+load accepted in the invalidate's slot on the other port compares in the same cycle and sees the line.
+So from ``A`` + 5 on, a cycle in which the invalidate finds no slot holds both ports' ready low in the
+next, and no load is accepted in its slot from ``A`` + 6 on, whatever delayed it. It compares in its
+slot + 2 (cycle ``D`` for its kill), clears the valid flop of every way that matches or shows a parity
+error, and queues a kill of those ways.
 
 In the cycle after its slot, an invalidate also compares its line with the fill in progress. A fill is
 in progress for this from beat-0 acceptance, so invalidates with a slot from then up to ``X`` - 2 match
@@ -638,8 +641,9 @@ Clocks
      - Signals
      - Method
    * - ``hclk`` to ``clk``
-     - register request, address, write data
-     - request level through a two-flop synchronizer, with the fields held steady while it is high
+     - register request, address, write data, the slave's reset state
+     - request level through a two-flop synchronizer, with the fields held steady while it is high, and
+       the reset state as a level through another
    * - ``clk`` to ``hclk``
      - acknowledge, read data
      - acknowledge through a two-flop synchronizer that resets to 1, with the data held steady
@@ -748,7 +752,8 @@ Resets
 
 All three resets are active-low asynchronous inputs. ``rst_n`` and ``hresetn`` pass through a two-flop
 reset synchronizer in their domain and then reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizer samples the port on its first flop only, so its output follows the
+asynchronous reset. ``hresetn`` also passes a second synchronizer in the ``clk`` domain, which shuts the
+register crossing (see the ``hresetn`` row below). The synchronizer samples the port on its first flop only, so its output follows the
 port two rising edges later in both directions. The flops behind it are therefore cleared from the third
 rising edge after the port falls, and they run again from the third rising edge after it rises. The
 partitions register the synchronized ``rst_n`` once more, one edge later still. ``trst_n`` resets the TAP
@@ -787,11 +792,13 @@ No port accepts a transfer while the logic behind it is in reset:
        The TAP and the AHB side are not reset, and MBIST does not start.
    * - ``hresetn``
      - Clears the AHB-Lite slave and its half of the crossing, and the slave drops its request. An
-       access in progress is abandoned and its read data is lost. An aborted write may land or not, and
-       an access that the ``clk`` side takes up after the reset has cut it becomes a read. The
-       acknowledge synchronizer resets to 1, so no new request goes out until the ``clk`` side has been
-       seen idle, and an acknowledge left from before the reset cannot end the next access. Counters,
-       log and injection state are kept.
+       access in progress is abandoned and its read data is lost. An aborted write may land or not. The
+       ``clk`` side takes no request from the second ``clk`` edge after ``hresetn`` falls until it has
+       seen the slave's own reset begin and end, so a request that the slave holds from power-up, or one
+       cut by the reset, is never carried out, with the ``clk`` side in reset or not. The acknowledge
+       synchronizer resets to 1, so no new request goes out until the ``clk`` side has been seen idle,
+       and an acknowledge left from before the reset cannot end the next access. Counters, log and
+       injection state are kept.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset and clears the start flop. A running MBIST finishes and its
        results stay readable. No start is sent.

@@ -82,9 +82,8 @@ module l1d_regs_ahb (
 
   // TRANSFER DATA
   // The address and data are left out of hresetn because the core side may
-  // still be sampling them when the reset arrives. The write flag is cleared,
-  // which turns an access that the core side takes up from power-up values, or
-  // one cut by the reset, into a read.
+  // still be sampling them when the reset arrives. The core side takes no
+  // request from before the reset (see live).
   always @(posedge hclk) begin
     if (address_phase) begin
       pending_address <= ahb_haddr[7:2];
