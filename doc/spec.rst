@@ -252,7 +252,9 @@ holds no row, that is, from slot ``w`` + 1 of the previous write on.
   without a read of its own. This includes a store accepted in the cycle of the read itself. Its PSQ
   entry is written at the end of ``s`` + 2, which is why a write slot must satisfy ``w`` >= ``s`` + 1 for
   every store it merges.
-* A store is never read in its own acceptance cycle. A store accepted in ``w`` or later, or one to
+* A store is never read in its own acceptance cycle. A store accepted in ``s`` can be read from slot
+  ``s`` + 2 on, and its wait count starts in that slot, so a store whose sub-bank is taken by loads in
+  every slot gets its forced read slot in ``s`` + 18. A store accepted in ``w`` or later, or one to
   another set of the sub-bank, needs its own RMW, which can read no earlier than slot ``w`` + 1.
 
 A second read while a row is held would lose a store. If a fill read set ``S`` after a store's read of
