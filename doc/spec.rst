@@ -396,12 +396,13 @@ from the port register to the write-hold. It comes from three places, each found
 * a lookup's tag error, for the ways in error
 * an invalidate, for the ways that match or show a parity error
 
-The valid flops are written at the end of ``D`` + 1, and every lookup that compares from ``D`` + 1 on
-already sees the ways cleared. Kill requests are queued as a set and a way mask and issued to the
-partitions one per cycle, in cycle ``K`` >= ``D`` + 2. The partition receives the kill in ``K`` + 1 and
-marks, at the end of ``K`` + 2, every PSQ entry of that set and way and a store arriving in that cycle
-(one accepted in ``K``). Stores accepted from ``K`` + 1 on are dropped at the top. Killed entries keep
-forwarding to loads accepted before ``K``, because those loads may have hit the old line.
+The valid flops are written at the end of ``D`` + 1, and every lookup that compares from ``D`` + 1 on and
+every victim chosen from ``D`` + 1 on already sees the ways cleared. Kill requests are queued as a set
+and a way mask and issued to the partitions one per cycle, in cycle ``K`` >= ``D`` + 2. The partition
+receives the kill in ``K`` + 1 and marks, at the end of ``K`` + 2, every PSQ entry of that set and way
+and a store arriving in that cycle (one accepted in ``K``). Stores accepted from ``K`` + 1 on are dropped
+at the top. Killed entries keep forwarding to loads accepted before ``K``, because those loads may have
+hit the old line.
 
 A kill issued in ``K`` keeps every store to its (set, way) out of every write whose macro cycle is
 ``K`` + 2 or later. A write whose macro cycle is ``K`` + 1 or earlier can still carry such a store into
