@@ -230,9 +230,10 @@ section gives their effects and derives their minimum lengths.
    * - ``rst_n``
      - ``clk``
      - 1.8 ns (2 ``clk`` periods)
-     - The top then initializes all data rows. Counting the first ``clk`` edge that samples ``rst_n``
-       high as edge 1, the ready outputs are high from edge 261, and the first transfer can be taken at
-       edge 262.
+     - The top then initializes all data rows. The ready outputs are low as sampled at the third
+       ``clk`` edge after ``rst_n`` falls and at every later edge until initialization has finished.
+       Counting the first ``clk`` edge that samples ``rst_n`` high as edge 1, they are high as sampled
+       from edge 262, the first edge that can take a transfer.
    * - ``hresetn``
      - ``hclk``
      - 5.0 ns (2 ``hclk`` periods)

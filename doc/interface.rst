@@ -482,8 +482,8 @@ data, way 0 and no error flags.
 
 In every cycle in which ``ldN_rsp_valid`` is low, ``ldN_rsp_data``, ``ldN_rsp_hit``, ``ldN_rsp_way``,
 ``ldN_rsp_corrected`` and ``ldN_rsp_uncorrectable`` are 0, and so is ``fill_done_cancelled`` while
-``fill_done_valid`` is low. The one exception is the ``clk`` cycle that ends at the third edge after
-``rst_n`` falls, in which the reset already withholds the valids and these outputs can still carry the
+``fill_done_valid`` is low. The one exception is the third ``clk`` edge after ``rst_n`` falls. As
+sampled at that edge the reset already withholds the valids, and these outputs can still carry the
 withheld response.
 
 ``ldN_req_ready`` is low in these cycles, and high otherwise:

@@ -540,8 +540,8 @@ no false errors. The tag macros are not written, because clear valid flops hide 
 
 Counting the first ``clk`` edge at which the synchronizer samples ``rst_n`` high as edge 1, the domain
 runs from edge 3, and the partitions from edge 4. Initialization waits one more cycle for them and takes
-the slots of the 256 cycles after edges 4 to 259. Every ready output is high from edge 261 on, so the
-first transfer of any ``clk`` port can be taken at edge 262.
+the slots of the 256 cycles after edges 4 to 259. Every ready output is high as sampled from edge 262
+on, so the first transfer of any ``clk`` port can be taken at edge 262.
 
 
 Test
@@ -760,9 +760,10 @@ running while their resets are low.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* Every ready output of the ``clk`` ports is low from the third ``clk`` edge after ``rst_n`` falls until
-  initialization has finished, and no response, notice or ``fill_done_valid`` is sent from that edge
-  on. Loads, stores, fills and invalidates accepted before it are lost.
+* Every ready output of the ``clk`` ports is low as sampled at the third ``clk`` edge after ``rst_n``
+  falls and at every later edge until initialization has finished, and no response, notice or
+  ``fill_done_valid`` is sent at those edges. Loads, stores, fills and invalidates accepted before the
+  third edge are lost.
 * The ``hclk`` side is in reset from the third ``hclk`` edge after ``hresetn`` falls to the second edge
   after it rises. The third edge sets ``ahb_hreadyout`` high (as AHB-Lite requires of a slave in reset),
   so it can still be low in the cycle before that edge, and the slave drops its request to the ``clk``
