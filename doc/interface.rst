@@ -809,7 +809,7 @@ data phase sees that write. Unmapped addresses read 0 and ignore writes. Every r
      - read, write
      - 0
      - [0] arm data injection, [1] arm tag injection, [2] tag copy, [6:4] way, [23:16] check-bit flip
-       mask. Bits [0] and [1] clear when used.
+       mask. Bits [0] and [1] clear when used. Other bits read 0 and ignore writes.
    * - 0x1C
      - ``INJ_MASK_LO``
      - read, write
