@@ -881,7 +881,7 @@ edge of ``tck`` in every state other than Shift-IR and Shift-DR.
      - 32 bits, 0x111D_0001, selected after reset
    * - 1000
      - ``MBIST_START``
-     - 1 bit. Update-DR with a 1 shifted in sends one start pulse, and a 0 sends none.
+     - 1 bit, captures 0. Update-DR with a 1 shifted in sends one start pulse, and a 0 sends none.
    * - 1001
      - ``MBIST_STATUS``
      - {fail[N-1:0], pass, done} captured in Capture-DR and shifted out from bit 0 (done first)
