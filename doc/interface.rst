@@ -579,11 +579,15 @@ Fills
 =====
 
 L2 sends a line as beat 0 then beat 1 of the same line, with no other line's beat between them. Let ``B``
-be the cycle beat 0 is accepted. ``fill_ready`` for the next line's beat 0 stays low until the current
-fill has ended, and beat 1 may come in any cycle after ``B``. ``fill_ready`` is also low from reset until
-initialization has finished, while MBIST runs, and from ``P`` + 1 to ``Q`` + 1 of every run of kill queue
-backpressure. The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` +
-14.
+be the cycle beat 0 is accepted. Beat 1 may come in any cycle after ``B``. ``fill_ready`` is low in these
+cycles, and high otherwise:
+
+* from reset until initialization has finished, and while MBIST runs
+* from the cycle after beat 1 is accepted to the cycle of the fill's ``fill_done_valid``, so the next
+  line's beat 0 waits until the current fill has ended
+* from ``P`` + 1 to ``Q`` + 1 of every run of kill queue backpressure
+
+The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` + 14.
 
 ``fill_done_valid`` pulses exactly once for every fill that ends, in the order of the fills, including a
 fill that an invalidate cancelled. A load accepted in the cycle of the pulse or later hits the line,
