@@ -852,7 +852,7 @@ data phase sees that write. Unmapped addresses read 0 and ignore writes. Every r
      - 0
    * - [31:24]
      - 0
-     - mask of the ways in error
+     - mask of the ways with a parity error and every matching way of a multi-way hit
 
 Writing 1 to ``LOG_STATUS`` [0] clears all four status bits and ``LOG_WHERE``.
 
