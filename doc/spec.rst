@@ -73,7 +73,22 @@ A sub-bank row holds one set, which is one doubleword of every way with its 8 ch
 bits). It is held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4
 ``fakeram7_256x32`` macros. Check macro ``k`` holds ways 4k to 4k + 3, way ``w`` at bits
 [8(w mod 4) + 7 : 8(w mod 4)]. The code is a (72,64) Hsiao code per way, in which an all-zero doubleword
-has all-zero check bits.
+has all-zero check bits. Check bit ``i`` is the XOR of the data bits whose column below has bit ``i`` set.
+The syndrome is the stored check bits XOR those computed from the stored data, so syndrome bit ``i``
+(``LOG_WHERE`` [16 + ``i``]) belongs to check bit ``i``. A single error in data bit ``d`` gives the
+column of ``d`` as the syndrome, and one in check bit ``i`` gives 2^i.
+
+.. csv-table:: Check matrix columns of the data bits (hexadecimal, bit ``i`` is check bit ``i``)
+   :header: Data bits, +0, +1, +2, +3, +4, +5, +6, +7
+
+   0 to 7, 07, 0B, 0D, 0E, 13, 15, 16, 19
+   8 to 15, 1A, 1C, 23, 25, 26, 29, 2A, 2C
+   16 to 23, 31, 32, 34, 38, 43, 45, 46, 49
+   24 to 31, 4A, 4C, 51, 52, 54, 58, 61, 62
+   32 to 39, 64, 68, 70, 83, 85, 86, 89, 8A
+   40 to 47, 8C, 91, 92, 94, 98, A1, A2, A4
+   48 to 55, A8, B0, C1, C2, C4, C8, D0, E0
+   56 to 63, 1F, 3E, 7C, F8, F1, E3, C7, 8F
 
 Each load pipe has its own tag copy of one ``fakeram7_256x34`` per way. A tag word is tag[31:0], valid in
 bit 32 and parity in bit 33, set so that the XOR of all 34 bits is 0. The master valid bits are 256 x
