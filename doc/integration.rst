@@ -355,6 +355,18 @@ of this layout passed all 40 chains with no wrong bit (``make scan-shift-top``).
 writes the chain table (length, inversions, latches, first and last flop of each chain) from the routed
 layout, and the figures above are those of this layout.
 
+A capture must pulse ``clk`` apart from ``hclk`` and ``tck``. With the three clocks in phase at their
+pins, the ``hclk`` and ``tck`` registers are clocked about 440 ps and 330 ps before the ``clk`` registers
+at SS (insertion delays above), so a ``clk`` flop behind a crossing from those domains can take the
+value launched at the same edge. The shift mode leaves the hold to a scan flop's D pin unchecked, which
+is right only while ``scan_en`` is 1. Patterns that pulse the three clocks together must instead mask
+the ``clk`` flops that sample a signal of the ``hclk`` or ``tck`` domain:
+
+* ``u_regs.u_request_sync.stage1`` and ``u_regs.u_core.command_*`` (the register request and its fields)
+* ``u_regs.u_live_sync.stage1`` (the AHB side's ``live`` flop)
+* ``u_ahb_reset_core.stage1`` (``hresetn``)
+* ``u_test_ctrl.u_start_sync.stage1`` (the TAP's start flop)
+
 TAP
 ---
 
