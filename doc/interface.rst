@@ -482,8 +482,8 @@ data, way 0 and no error flags.
 
 In every cycle in which ``ldN_rsp_valid`` is low, ``ldN_rsp_data``, ``ldN_rsp_hit``, ``ldN_rsp_way``,
 ``ldN_rsp_corrected`` and ``ldN_rsp_uncorrectable`` are 0, and so is ``fill_done_cancelled`` while
-``fill_done_valid`` is low. The one exception is the ``clk`` cycle that ends at the third edge after
-``rst_n`` falls, in which the reset already withholds the valids and these outputs can still carry the
+``fill_done_valid`` is low. The one exception is the third ``clk`` edge after ``rst_n`` falls. As
+sampled at that edge the reset already withholds the valids, and these outputs can still carry the
 withheld response.
 
 ``ldN_req_ready`` is low in these cycles, and high otherwise:
@@ -585,11 +585,15 @@ Fills
 =====
 
 L2 sends a line as beat 0 then beat 1 of the same line, with no other line's beat between them. Let ``B``
-be the cycle beat 0 is accepted. ``fill_ready`` for the next line's beat 0 stays low until the current
-fill has ended, and beat 1 may come in any cycle after ``B``. ``fill_ready`` is also low from reset until
-initialization has finished, while MBIST runs, and from ``P`` + 1 to ``Q`` + 1 of every run of kill queue
-backpressure. The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` +
-14.
+be the cycle beat 0 is accepted. Beat 1 may come in any cycle after ``B``. ``fill_ready`` is low in these
+cycles, and high otherwise:
+
+* from reset until initialization has finished, and while MBIST runs
+* from the cycle after beat 1 is accepted to the cycle of the fill's ``fill_done_valid``, so the next
+  line's beat 0 waits until the current fill has ended
+* from ``P`` + 1 to ``Q`` + 1 of every run of kill queue backpressure
+
+The victim is chosen in ``B`` + 1, and ``fill_done_valid`` comes no earlier than ``B`` + 14.
 
 ``fill_done_valid`` pulses exactly once for every fill that ends, in the order of the fills, including a
 fill that an invalidate cancelled. A load accepted in the cycle of the pulse or later hits the line,
@@ -813,7 +817,7 @@ data phase sees that write. Unmapped addresses read 0 and ignore writes. Every r
      - read, write
      - 0
      - [0] arm data injection, [1] arm tag injection, [2] tag copy, [6:4] way, [23:16] check-bit flip
-       mask. Bits [0] and [1] clear when used.
+       mask. Bits [0] and [1] clear when used. Other bits read 0 and ignore writes.
    * - 0x1C
      - ``INJ_MASK_LO``
      - read, write
@@ -852,7 +856,7 @@ data phase sees that write. Unmapped addresses read 0 and ignore writes. Every r
      - 0
    * - [31:24]
      - 0
-     - mask of the ways in error
+     - mask of the ways with a parity error and every matching way of a multi-way hit
 
 Writing 1 to ``LOG_STATUS`` [0] clears all four status bits and ``LOG_WHERE``.
 
@@ -885,7 +889,7 @@ edge of ``tck`` in every state other than Shift-IR and Shift-DR.
      - 32 bits, 0x111D_0001, selected after reset
    * - 1000
      - ``MBIST_START``
-     - 1 bit. Update-DR with a 1 shifted in sends one start pulse, and a 0 sends none.
+     - 1 bit, captures 0. Update-DR with a 1 shifted in sends one start pulse, and a 0 sends none.
    * - 1001
      - ``MBIST_STATUS``
      - {fail[N-1:0], pass, done} captured in Capture-DR and shifted out from bit 0 (done first)

@@ -73,7 +73,22 @@ A sub-bank row holds one set, which is one doubleword of every way with its 8 ch
 bits). It is held in one ``fakeram_256x64`` per way and ``CHECKS`` = (``WAYS`` + 3) / 4
 ``fakeram7_256x32`` macros. Check macro ``k`` holds ways 4k to 4k + 3, way ``w`` at bits
 [8(w mod 4) + 7 : 8(w mod 4)]. The code is a (72,64) Hsiao code per way, in which an all-zero doubleword
-has all-zero check bits.
+has all-zero check bits. Check bit ``i`` is the XOR of the data bits whose column below has bit ``i`` set.
+The syndrome is the stored check bits XOR those computed from the stored data, so syndrome bit ``i``
+(``LOG_WHERE`` [16 + ``i``]) belongs to check bit ``i``. A single error in data bit ``d`` gives the
+column of ``d`` as the syndrome, and one in check bit ``i`` gives 2^i.
+
+.. csv-table:: Check matrix columns of the data bits (hexadecimal, bit ``i`` is check bit ``i``)
+   :header: Data bits, +0, +1, +2, +3, +4, +5, +6, +7
+
+   0 to 7, 07, 0B, 0D, 0E, 13, 15, 16, 19
+   8 to 15, 1A, 1C, 23, 25, 26, 29, 2A, 2C
+   16 to 23, 31, 32, 34, 38, 43, 45, 46, 49
+   24 to 31, 4A, 4C, 51, 52, 54, 58, 61, 62
+   32 to 39, 64, 68, 70, 83, 85, 86, 89, 8A
+   40 to 47, 8C, 91, 92, 94, 98, A1, A2, A4
+   48 to 55, A8, B0, C1, C2, C4, C8, D0, E0
+   56 to 63, 1F, 3E, 7C, F8, F1, E3, C7, 8F
 
 Each load pipe has its own tag copy of one ``fakeram7_256x34`` per way. A tag word is tag[31:0], valid in
 bit 32 and parity in bit 33, set so that the XOR of all 34 bits is 0. The master valid bits are 256 x
@@ -252,7 +267,9 @@ holds no row, that is, from slot ``w`` + 1 of the previous write on.
   without a read of its own. This includes a store accepted in the cycle of the read itself. Its PSQ
   entry is written at the end of ``s`` + 2, which is why a write slot must satisfy ``w`` >= ``s`` + 1 for
   every store it merges.
-* A store is never read in its own acceptance cycle. A store accepted in ``w`` or later, or one to
+* A store is never read in its own acceptance cycle. A store accepted in ``s`` can be read from slot
+  ``s`` + 2 on, and its wait count starts in that slot, so a store whose sub-bank is taken by loads in
+  every slot gets its forced read slot in ``s`` + 18. A store accepted in ``w`` or later, or one to
   another set of the sub-bank, needs its own RMW, which can read no earlier than slot ``w`` + 1.
 
 A second read while a row is held would lose a store. If a fill read set ``S`` after a store's read of
@@ -397,12 +414,13 @@ from the port register to the write-hold. It comes from three places, each found
 * a lookup's tag error, for the ways in error
 * an invalidate, for the ways that match or show a parity error
 
-The valid flops are written at the end of ``D`` + 1, and every lookup that compares from ``D`` + 1 on
-already sees the ways cleared. Kill requests are queued as a set and a way mask and issued to the
-partitions one per cycle, in cycle ``K`` >= ``D`` + 2. The partition receives the kill in ``K`` + 1 and
-marks, at the end of ``K`` + 2, every PSQ entry of that set and way and a store arriving in that cycle
-(one accepted in ``K``). Stores accepted from ``K`` + 1 on are dropped at the top. Killed entries keep
-forwarding to loads accepted before ``K``, because those loads may have hit the old line.
+The valid flops are written at the end of ``D`` + 1, and every lookup that compares from ``D`` + 1 on and
+every victim chosen from ``D`` + 1 on already sees the ways cleared. Kill requests are queued as a set
+and a way mask and issued to the partitions one per cycle, in cycle ``K`` >= ``D`` + 2. The partition
+receives the kill in ``K`` + 1 and marks, at the end of ``K`` + 2, every PSQ entry of that set and way
+and a store arriving in that cycle (one accepted in ``K``). Stores accepted from ``K`` + 1 on are dropped
+at the top. Killed entries keep forwarding to loads accepted before ``K``, because those loads may have
+hit the old line.
 
 A kill issued in ``K`` keeps every store to its (set, way) out of every write whose macro cycle is
 ``K`` + 2 or later. A write whose macro cycle is ``K`` + 1 or earlier can still carry such a store into
@@ -540,8 +558,8 @@ no false errors. The tag macros are not written, because clear valid flops hide 
 
 Counting the first ``clk`` edge at which the synchronizer samples ``rst_n`` high as edge 1, the domain
 runs from edge 3, and the partitions from edge 4. Initialization waits one more cycle for them and takes
-the slots of the 256 cycles after edges 4 to 259. Every ready output is high from edge 261 on, so the
-first transfer of any ``clk`` port can be taken at edge 262.
+the slots of the 256 cycles after edges 4 to 259. Every ready output is high as sampled from edge 262
+on, so the first transfer of any ``clk`` port can be taken at edge 262.
 
 
 Test
@@ -762,9 +780,10 @@ running while their resets are low.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* Every ready output of the ``clk`` ports is low from the third ``clk`` edge after ``rst_n`` falls until
-  initialization has finished, and no response, notice or ``fill_done_valid`` is sent from that edge
-  on. Loads, stores, fills and invalidates accepted before it are lost.
+* Every ready output of the ``clk`` ports is low as sampled at the third ``clk`` edge after ``rst_n``
+  falls and at every later edge until initialization has finished, and no response, notice or
+  ``fill_done_valid`` is sent at those edges. Loads, stores, fills and invalidates accepted before the
+  third edge are lost.
 * The ``hclk`` side is in reset from the third ``hclk`` edge after ``hresetn`` falls to the second edge
   after it rises. The third edge sets ``ahb_hreadyout`` high (as AHB-Lite requires of a slave in reset),
   so it can still be low in the cycle before that edge, and the slave drops its request to the ``clk``
