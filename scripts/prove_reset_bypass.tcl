@@ -128,11 +128,12 @@ foreach end $direct {
 foreach end $dependent {
     puts "FAIL $end depends on $reset_port"
 }
-if {[llength $kept] != 1} {
-    puts "FAIL $reset_port reaches [llength $kept] D pins of $first, not one"
+if {[llength $kept] != [llength $first]} {
+    puts "FAIL $reset_port reaches [llength $kept] D pins of [join $first {, }], not [llength $first]"
 }
-if {[llength $direct] || [llength $dependent] || [llength $kept] != 1} {
-    puts "FAIL $reset_port reaches [expr {[llength $direct] + [llength $dependent]}] register, macro or port pins besides $first/D"
+if {[llength $direct] || [llength $dependent] || [llength $kept] != [llength $first]} {
+    puts "FAIL $reset_port reaches [expr {[llength $direct] + [llength $dependent]}] register, macro or port pins besides\
+        the D pins of [join $first {, }]"
     exit 1
 }
 puts "ok $reset_port reaches only [join $kept]; the other [llength [concat {*}[dict values $reached]]] pins in its cone do not\
