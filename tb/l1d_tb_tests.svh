@@ -918,18 +918,19 @@
   // requests back from cycle 9 of the burst. The pair of that cycle meets on one sub-bank, so ld1's load
   // is carried into the next, and an invalidate accepted in cycle 8 waits through the backpressure.
   // With tag_write, a fill accepted in cycle 0 puts its tag write into the slot after the backpressure
-  // and the invalidate takes the one after that.
+  // and the invalidate takes the one after that. ld0 then loads the invalidated line again, and no load is
+  // taken in the invalidate's slot from A + 6 on, since it would compare with the invalidate.
   task automatic kill_queue_case(input bit tag_write);
     string name;
     bit [39:0] doubled [10];
     bit [39:0] target;
     bit [39:0] incoming;
-    bit [39:0] later;
     bit [7:0] target_ways;
     int unsigned start;
     int unsigned first_held;
     int unsigned last_held;
     int unsigned slot;
+    bit late;
     int mismatches;
     response_t r;
     name = tag_write ? "kill queue with a tag write" : "kill queue";
@@ -952,7 +953,6 @@
         fail($sformatf("%s: line %h is in ways %b, expected two", name, doubled[i], ways_of(doubled[i])));
     target_ways = ways_of(target);
     incoming = fresh_line(fresh_set());
-    later = tag_write ? fresh_line(fresh_set()) : target;
 
     // Burst
     notice_log.delete();
@@ -981,7 +981,7 @@
     load(1, line_addr(doubled[9], 2));
     queue_event(start + 11, 8'h00, 8'h00);
     queue_event(start + 12, line_set(doubled[9]), ways_of(doubled[9]));
-    load(0, line_addr(later, 3));
+    load(0, line_addr(target, 3));
 
     // Backpressure before the invalidate's slot
     queue_model(start, start + QUEUE_WINDOW);
@@ -1013,15 +1013,16 @@
                        last_held + 3, last_held + 2));
       slot = last_held + 3;
     end
+    late = slot >= start + 8 + 6;
     queue_event(slot + 2, line_set(target), target_ways);
-    r = last_response(line_addr(later, 3));
+    r = last_response(line_addr(target, 3));
     queue_event(r.accepted + 2, 8'h00, 8'h00);
     queue_model(start, start + 4 * QUEUE_WINDOW);
     note($sformatf("%s: burst from %0d, requests held back %0d to %0d, invalidate slot %0d", name, start, first_held,
                    last_held, slot));
 
     // Ready levels. The invalidate waits in Q + 1 in both cases, and in the tag write case also in Q + 2,
-    // which holds ld1's ready low in Q + 3.
+    // which holds ld1's ready low in Q + 3, and ld0's too where Q + 3 is A + 6 or later.
     mismatches = 0;
     for (int i = 1; i < QUEUE_WINDOW; i++) begin
       int unsigned c;
@@ -1029,7 +1030,7 @@
       bit [4:0] expected;
       c = start + i;
       held = queue_held[c - 1];
-      expected[0] = !(held || c == last_held + 2);
+      expected[0] = !(held || c == last_held + 2 || (c == slot && late));
       expected[1] = !(held || c == last_held + 2 || c == slot);
       expected[2] = !(held || (tag_write && c >= start + 2 && c <= last_fill_done));
       expected[3] = !(held || (c > start + 8 && c <= slot));
@@ -1056,10 +1057,10 @@
     r = last_response(line_addr(target, 2));
     if (r.accepted != start + 9 || !r.hit)
       fail($sformatf("%s: load that compares before the invalidate accepted %0d hit %0d", name, r.accepted, r.hit));
-    r = last_response(line_addr(later, 3));
-    if (r.accepted != last_held + 3 || r.hit)
+    r = last_response(line_addr(target, 3));
+    if (r.accepted != (late ? slot + 1 : slot) || r.hit)
       fail($sformatf("%s: first ld0 load after the backpressure accepted %0d hit %0d, expected %0d and a miss", name,
-                     r.accepted, r.hit, last_held + 3));
+                     r.accepted, r.hit, late ? slot + 1 : slot));
 
     // Notices
     if (notice_log.size() != queue_notices.size())
