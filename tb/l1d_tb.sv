@@ -16,18 +16,38 @@ module l1d_tb;
   logic tck = 1'b0;
   bit tck_run = 1'b1;
 
+  // A power-up case stops clk and hclk low and starts them again with chosen first rising edges.
+  bit clk_hold;
+  bit hclk_hold;
+  realtime clk_first_rise;
+  realtime hclk_first_rise;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.9;
-    forever
-      #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+      if (!clk && clk_hold) begin
+        wait (!clk_hold);
+        #(clk_first_rise - $realtime);
+        clk = 1'b1;
+      end
+    end
   end
 
   // The fabric and TAP clocks start at odd offsets so that no edge lines up with clk.
   initial begin
     #0.37;
-    forever
-      #(hclk_period / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+      if (!hclk && hclk_hold) begin
+        wait (!hclk_hold);
+        #(hclk_first_rise - $realtime);
+        hclk = 1'b1;
+      end
+    end
   end
 
   initial begin
@@ -198,6 +218,7 @@ module l1d_tb;
       "ecc":        run_ecc();
       "tagerr":     run_tagerr();
       "resets":     run_resets();
+      "power_up":   run_power_up();
       "mbist":      run_mbist();
       "ahb":        run_ahb();
       "kill_queue": run_kill_queue();

@@ -1609,6 +1609,157 @@
                    hresets_checked, hresets_low_before_third));
     if (hresets_low_before_third == 0)
       fail("no hresetn caught an AHB access in its wait states");
+    run_power_up();
+  endtask
+
+  // POWER-UP
+  // The register crossing is brought into the state that a power-up can leave: the AHB side's request
+  // raised for an access that the clk side has not taken. clk is stopped first, an address phase is
+  // taken and its request launched, and hclk is stopped after the launch. At t0, with both clocks low,
+  // all three resets fall, and the clocks start again with their first rising edges at the given offsets.
+  // clk_edges lets clk sample the request once or twice before t0, as power-up values of its synchronizer.
+  task automatic power_up(input real clk_rise, input real hclk_rise, input real rst_length, input real hreset_length,
+                          input bit write, input bit [5:0] address, input bit [31:0] wdata, input int clk_edges,
+                          input string what);
+    bit [31:0] unused;
+    realtime t0;
+    if (trace)
+      note($sformatf("%s: clk rises at +%0.3f, hclk at +%0.3f, rst_n %0.3f ns, hresetn %0.3f ns, request %s %h data %h",
+                     what, clk_rise, hclk_rise, rst_length, hreset_length, write ? "write" : "read", address, wdata));
+    clk_hold = 1'b1;
+    @(negedge clk);
+    fork
+      ahb_transfer(write, {address, 2'b00}, wdata, unused);
+      begin
+        wait (ahb_htrans[1] === 1'b1);
+        @(posedge hclk);
+        @(posedge hclk);
+        hclk_hold = 1'b1;
+        if (clk_edges > 0) begin
+          clk_first_rise = $realtime + 0.1;
+          clk_hold = 1'b0;
+          repeat (clk_edges)
+            @(posedge clk);
+          clk_hold = 1'b1;
+          @(negedge clk);
+        end
+        if (hclk === 1'b1)
+          @(negedge hclk);
+        #0.5;
+        t0 = $realtime;
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        trst_n = 1'b0;
+        clk_first_rise = t0 + clk_rise;
+        hclk_first_rise = t0 + hclk_rise;
+        clk_hold = 1'b0;
+        hclk_hold = 1'b0;
+        fork
+          begin
+            #(rst_length);
+            rst_n = 1'b1;
+          end
+          begin
+            #(hreset_length);
+            hresetn = 1'b1;
+          end
+          begin
+            #(trst_min_ns);
+            trst_n = 1'b1;
+          end
+        join
+      end
+    join
+    if (!ahb_aborted)
+      fail($sformatf("%s: the AHB access cut by hresetn was answered", what));
+    wait_ready();
+  endtask
+
+  // Every register at its reset value, then a clean line fills and loads with no data error.
+  task automatic check_after_power_up(input string what);
+    bit [39:0] line;
+    ahb_expect(REG_ID, ID_VALUE, {what, ": ID"});
+    expect_counts(0, 0, 0, what);
+    ahb_expect(REG_LOG_STATUS, 32'h0, {what, ": LOG_STATUS"});
+    ahb_expect(REG_LOG_WHERE, 32'h0, {what, ": LOG_WHERE"});
+    ahb_expect(REG_INJ_CTRL, 32'h0, {what, ": INJ_CTRL"});
+    ahb_expect(REG_INJ_MASK_LO, 32'h0, {what, ": INJ_MASK_LO"});
+    ahb_expect(REG_INJ_MASK_HI, 32'h0, {what, ": INJ_MASK_HI"});
+    ahb_expect(REG_WAY_FENCE, 32'h0, {what, ": WAY_FENCE"});
+    line = fresh_line(fresh_set());
+    fill_wait(line);
+    expect_load(line_addr(line, 0), 0, 1'b1, 1'b0, 1'b0, mem_read({line, 3'd0}), 1'b1, {what, ": clean line"});
+    expect_counts(0, 0, 0, {what, " after the clean line"});
+  endtask
+
+  // The registers hold other values before each power-up, so that a reset that misses one shows too.
+  task automatic dirty_registers();
+    ahb_write(REG_INJ_MASK_LO, rnd() | 32'h1);
+    ahb_write(REG_INJ_MASK_HI, rnd() | 32'h1);
+    ahb_write(REG_INJ_CTRL, 32'h00A5_0070);
+    fence_write(32'h0000_0081);
+  endtask
+
+  // A release within 10 ps of a rising edge is moved 20 ps later, so that no reset meets an edge in one
+  // time step, where the simulator would choose the order.
+  function automatic real off_edge(input real moment, input real first_rise, input real period);
+    real phase;
+    phase = moment - first_rise - period * $floor((moment - first_rise) / period);
+    if (phase < 0.01 || phase > period - 0.01)
+      return moment + 0.02;
+    return moment;
+  endfunction
+
+  task automatic run_power_up();
+    int rounds;
+    real clk_rise;
+    real hclk_rise;
+    real rst_length;
+    real hreset_length;
+    bit write;
+    bit [5:0] address;
+    string what;
+    int hreset_first;
+
+    // The AHB side's request holds a write of 0x0003_0001 to INJ_CTRL, clk rises first at 0.45 ns and hclk
+    // at 1.25 ns. rst_n is released before hresetn, then after it. The last case takes hclk's edge late in
+    // its period, so that the AHB reset clears the request late, and an early clk edge after rst_n.
+    dirty_registers();
+    power_up(0.45, 1.25, rst_min_ns, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0, "power-up, rst_n first");
+    check_after_power_up("power-up, rst_n first");
+    dirty_registers();
+    power_up(0.45, 1.25, hreset_min_ns + 0.2, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0, "power-up, hresetn first");
+    check_after_power_up("power-up, hresetn first");
+    dirty_registers();
+    power_up(0.15, 2.4, hreset_min_ns + 0.2, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0,
+             "power-up, hresetn first, late hclk edge");
+    check_after_power_up("power-up, hresetn first, late hclk edge");
+
+    // Random phases, lengths and requests, with either reset released first. Half of the resets that are
+    // released first are at their minimum length.
+    if (!$value$plusargs("power_ups=%d", rounds))
+      rounds = 8;
+    for (int round = 0; round < rounds; round++) begin
+      clk_rise = 0.01 + rnd_below(int'(clk_period * 1000.0) - 20) / 1000.0;
+      hclk_rise = 0.01 + rnd_below(int'(hclk_period * 1000.0) - 20) / 1000.0;
+      hreset_length = chance(50) ? hreset_min_ns : hreset_min_ns + rnd_below(2000) / 1000.0;
+      if (chance(50))
+        rst_length = chance(50) ? rst_min_ns : rst_min_ns + rnd_below(int'((hreset_length - rst_min_ns) * 1000.0)) / 1000.0;
+      else
+        rst_length = hreset_length + 0.01 + rnd_below(2500) / 1000.0;
+      rst_length = off_edge(rst_length, clk_rise, clk_period);
+      hreset_length = off_edge(off_edge(hreset_length, hclk_rise, hclk_period), clk_rise, clk_period);
+      write = chance(75);
+      address = chance(80) ? 6'(rnd_below(10)) : 6'(rnd());
+      what = $sformatf("power-up %0d", round);
+      dirty_registers();
+      power_up(clk_rise, hclk_rise, rst_length, hreset_length, write, address, rnd(), rnd_below(3), what);
+      check_after_power_up(what);
+      if (rst_length > hreset_length)
+        hreset_first++;
+    end
+    note($sformatf("power-up: %0d power-ups with random phases, %0d of them with hresetn released first", rounds,
+                   hreset_first));
   endtask
 
   // REVIEW CASES
