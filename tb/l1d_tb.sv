@@ -217,6 +217,7 @@ module l1d_tb;
       "review":     run_review();
       "ecc":        run_ecc();
       "tagerr":     run_tagerr();
+      "inval_log":  run_inval_log();
       "resets":     run_resets();
       "power_up":   run_power_up();
       "mbist":      run_mbist();

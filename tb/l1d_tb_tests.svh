@@ -818,12 +818,103 @@
     clear_errors();
   endtask
 
+  // An invalidate's tag error found in pipe 1 while pipe 0 is idle. ld0_req_addr is left on a line of
+  // another set, so that a log entry taken from pipe 0 shows.
+  task automatic park_ld0(input bit [7:0] away);
+    load(0, line_addr(fresh_line(away), 5));
+    drain();
+  endtask
+
+  // Copy 1 is given A's tag, with good parity, in the way that B fills, so the invalidate of A finds A in
+  // two ways of pipe 1.
+  task automatic tag_log_inval_duplicate();
+    bit [7:0] set;
+    bit [39:0] line_a;
+    bit [39:0] line_b;
+    bit [31:0] mask;
+    bit [31:0] where;
+    int unsigned since;
+    set = 8'h6B;
+    for (int w = 0; w < WAYS; w++)
+      if (slot_state[set][w] != SLOT_EMPTY)
+        fail($sformatf("bench: set %h is not empty for the invalidate's tag log case", set));
+    line_a = fresh_line(set);
+    line_b = fresh_line(set);
+    fill_wait(line_a);
+    if (model_way(line_a) != 0)
+      fail($sformatf("invalidate tag log: line A took way %0d, expected way 0", model_way(line_a)));
+    mask = line_a[39:8] ^ line_b[39:8];
+    ahb_write(REG_INJ_MASK_LO, mask);
+    ahb_write(REG_INJ_MASK_HI, {30'h0, ^mask, 1'b0});
+    ahb_write(REG_INJ_CTRL, 32'h0000_0006);
+    fill_wait(line_b);
+    if (model_way(line_b) != 1)
+      fail($sformatf("invalidate tag log: line B took way %0d, expected way 1", model_way(line_b)));
+    clear_errors();
+    park_ld0(8'hD9);
+
+    // Both ways go. The bench's model knows way 1 as B, so its kill is marked as expected here.
+    since = cyc;
+    slot_doomed[set][1] = 1'b1;
+    slot_doom_inv[set][1] = 1'b0;
+    slot_doom_from[set][1] = cyc;
+    invalidate(line_a);
+    drain();
+    expect_notice(set, 0, since, "invalidate of a line that copy 1 holds in two ways, way 0");
+    expect_notice(set, 1, since, "invalidate of a line that copy 1 holds in two ways, way 1");
+    expect_counts(0, 0, 1, "invalidate tag error in pipe 1");
+    ahb_expect(REG_LOG_STATUS, 32'h5, "log after an invalidate's tag error in pipe 1");
+    ahb_read(REG_LOG_WHERE, where);
+    if (where !== {8'h03, 16'h0, set})
+      fail($sformatf("LOG_WHERE %h after an invalidate found set %h in ways 0 and 1 of pipe 1, expected %h", where, set,
+                     {8'h03, 16'h0, set}));
+    expect_load(line_addr(line_a, 1), 1, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "line A after its invalidate");
+    expect_load(line_addr(line_b, 2), 0, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "line B after the invalidate of A");
+    clear_errors();
+  endtask
+
+  // Bad parity in copy 1 alone, found by an invalidate in pipe 1.
+  task automatic tag_log_inval_parity();
+    bit [7:0] set;
+    bit [39:0] line;
+    bit [31:0] where;
+    int way;
+    int unsigned since;
+    set = fresh_set();
+    line = fresh_line(set);
+    ahb_write(REG_INJ_MASK_LO, 32'h0);
+    ahb_write(REG_INJ_MASK_HI, 32'h2);
+    ahb_write(REG_INJ_CTRL, 32'h0000_0006);
+    tag_inject_next = 2'b10;
+    fill_wait(line);
+    way = model_way(line);
+    clear_errors();
+    park_ld0(set ^ 8'h5A);
+    since = cyc;
+    invalidate(line);
+    drain();
+    expect_notice(set, way, since, "invalidate with bad parity in copy 1");
+    expect_counts(0, 0, 1, "invalidate parity error in pipe 1");
+    ahb_expect(REG_LOG_STATUS, 32'h5, "log after an invalidate's parity error in pipe 1");
+    ahb_read(REG_LOG_WHERE, where);
+    if (where !== {8'(1 << way), 16'h0, set})
+      fail($sformatf("LOG_WHERE %h after an invalidate found bad parity in set %h way %0d of pipe 1, expected %h", where,
+                     set, way, {8'(1 << way), 16'h0, set}));
+    clear_errors();
+  endtask
+
+  task automatic run_inval_log();
+    tag_log_inval_duplicate();
+    tag_log_inval_parity();
+  endtask
+
   task automatic run_tagerr();
     tag_parity_load();
     tag_parity_other_ways();
     tag_duplicate(1'b0);
     tag_duplicate(1'b1);
     tag_parity_invalidate();
+    run_inval_log();
   endtask
 
   // KILL QUEUE
