@@ -223,6 +223,7 @@ module l1d_tb;
       "mbist":      run_mbist();
       "ahb":        run_ahb();
       "kill_queue": run_kill_queue();
+      "inval_bound": run_inval_bound();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

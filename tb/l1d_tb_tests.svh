@@ -1170,6 +1170,324 @@
   task automatic run_kill_queue();
     kill_queue_case(1'b0);
     kill_queue_case(1'b1);
+    run_inval_bound();
+  endtask
+
+  // INVALIDATE AGAINST LOADS OF ITS LINE
+  // Loads of lines held in several ways drive the kill queue to backpressure, with an invalidate of line T
+  // accepted in P - 1 or in P, and T is loaded on ld0, ld1 or both from A on. With tag_write, a fill's
+  // beat 0 is placed so that its tag write falls due in Q + 2. Every load of T accepted from A + 6 on must
+  // miss and every one accepted in A or earlier must hit. Where the invalidate's slot S is A + 6 or later,
+  // neither load port may be ready in S, because a load accepted there compares with the invalidate.
+  typedef struct packed {
+    int unsigned found;
+    int unsigned pipe;
+    bit [7:0]    set;
+    bit [7:0]    ways;
+  } lookup_t;
+
+  lookup_t bound_lookups [$];
+  int unsigned bound_cases;
+  int unsigned bound_tag_writes;
+  int unsigned bound_late_slots;
+  int unsigned bound_loads [2][9];
+  bit bound_lengths [int];
+
+  // Requests made in one cycle enter the queue in the order pipe 0, pipe 1, victim.
+  function automatic void bound_queue(input int unsigned from, input int unsigned to);
+    queue_requests.delete();
+    queue_lookups.delete();
+    for (int unsigned c = from; c <= to; c++)
+      for (int pipe = 0; pipe < 3; pipe++)
+        foreach (bound_lookups[i])
+          if (bound_lookups[i].found == c && bound_lookups[i].pipe == pipe)
+            queue_event(c, bound_lookups[i].set, bound_lookups[i].ways);
+    queue_model(from, to);
+  endfunction
+
+  function automatic void held_run(input int unsigned from, output int unsigned first_held, output int unsigned last_held);
+    first_held = 0;
+    last_held = 0;
+    for (int unsigned c = from; c < from + QUEUE_WINDOW && last_held == 0; c++)
+      if (queue_held[c] && first_held == 0)
+        first_held = c;
+      else if (!queue_held[c] && first_held != 0)
+        last_held = c - 1;
+  endfunction
+
+  // The burst as planned, every load accepted in its cycle up to last. Cycle k of the burst loads kill
+  // line k on both ports, on sub-banks 2k and 2k + 1, with T in its place on a port that loads T from
+  // stream on. In cycle kills ld0 loads T and ld1 the last kill line on the same sub-bank, which is carried,
+  // or T too.
+  function automatic void bound_plan(input int unsigned start, input int kills, input int copies, input bit [1:0] ports,
+                                     input int unsigned stream, input int unsigned last, input int unsigned victim);
+    lookup_t entry;
+    bound_lookups.delete();
+    if (victim != 0)
+      bound_lookups.push_back('{victim, 2, 8'hFE, 8'h01});
+    for (int k = 0; k <= kills && start + k <= last; k++)
+      for (int port = 0; port < 2; port++) begin
+        bit line_t;
+        line_t = k == kills ? (port == 0 || ports[1]) : (ports[port] && start + k >= stream);
+        entry.found = start + k + (k == kills && port == 1 && !ports[1] ? 3 : 2);
+        entry.pipe = port;
+        entry.set = line_t ? 8'hFF : 8'(k);
+        entry.ways = line_t ? 8'h00 : 8'((1 << copies) - 1);
+        bound_lookups.push_back(entry);
+      end
+    bound_queue(start - 16, start + QUEUE_WINDOW);
+  endfunction
+
+  task automatic inval_bound_case(input int kills, input int copies, input bit inv_in_p, input bit tag_write,
+                                  input bit [1:0] ports);
+    string name;
+    bit [39:0] killed [$];
+    bit [7:0] killed_ways [$];
+    bit [39:0] target;
+    bit [39:0] incoming;
+    bit [7:0] target_ways;
+    int unsigned start;
+    int unsigned first;
+    int unsigned held_from;
+    int unsigned held_to;
+    int unsigned planned_from;
+    int unsigned planned_to;
+    int unsigned inv_cycle;
+    int unsigned victim;
+    int unsigned fill_cycle;
+    int unsigned slot;
+    int inv_pipe;
+    int mismatches;
+    response_t r;
+    name = $sformatf("invalidate bound, %0d kill cycles of %0d ways, invalidate in %s, %0s tag write, T on %s", kills,
+                     copies, inv_in_p ? "P" : "P - 1", tag_write ? "a" : "no",
+                     ports == 2'b11 ? "both ports" : ports[0] ? "ld0" : "ld1");
+
+    // Lines in empty sets
+    for (int i = 0; i <= kills; i++) begin
+      killed.push_back(fresh_line(fresh_set()));
+      fill(killed[i]);
+    end
+    target = fresh_line(fresh_set());
+    fill(target);
+    drain();
+    duplicate_fill_allowed = 1'b1;
+    for (int copy = 1; copy < copies; copy++) begin
+      foreach (killed[i])
+        fill(killed[i]);
+      drain();
+    end
+    duplicate_fill_allowed = 1'b0;
+    foreach (killed[i]) begin
+      killed_ways.push_back(ways_of(killed[i]));
+      if ($countones(killed_ways[i]) != copies)
+        fail($sformatf("%s: line %h is in ways %b, expected %0d", name, killed[i], killed_ways[i], copies));
+    end
+    target_ways = ways_of(target);
+    incoming = fresh_line(fresh_set());
+
+    // Plan. The invalidate's cycle follows P. The victim choice, in B + 1, is placed for a tag write due in
+    // B + 13 = Q + 2, and as a request it can move P and Q, so every place up to P is tried, and the nearest
+    // taken where none fits. Both beats are accepted by P, since fill_ready is low from P + 1.
+    start = cyc + 24;
+    bound_plan(start, kills, copies, ports, start + kills + 1, start + kills, 0);
+    held_run(start - 16, planned_from, planned_to);
+    if (planned_from != 0) begin
+      inv_cycle = inv_in_p ? planned_from : planned_from - 1;
+      bound_plan(start, kills, copies, ports, inv_cycle, planned_from, 0);
+      held_run(start - 16, planned_from, planned_to);
+    end
+    victim = 0;
+    if (tag_write && planned_from != 0) begin
+      int best;
+      best = 1000;
+      for (int unsigned v = start - 12; v <= planned_from; v++) begin
+        int unsigned from;
+        int unsigned to;
+        bound_plan(start, kills, copies, ports, inv_cycle, planned_from, v);
+        held_run(start - 16, from, to);
+        if (from == planned_from && to != 0 && (to > v + 10 ? to - v - 10 : v + 10 - to) < best) begin
+          best = to > v + 10 ? to - v - 10 : v + 10 - to;
+          victim = v;
+        end
+      end
+    end
+    if (planned_from == 0 || planned_from < start || (tag_write && victim == 0)) begin
+      fail($sformatf("%s: no plan with backpressure in the burst", name));
+      return;
+    end
+    fill_cycle = victim - 1;
+    first = tag_write && fill_cycle < start ? fill_cycle : start;
+
+    // Burst
+    notice_log.delete();
+    rsp_log.delete();
+    queue_record_from = first;
+    queue_recording = 1'b1;
+    cycles(int'(first - cyc));
+    for (int unsigned c = first; c < start + kills + 20; c++) begin
+      int k;
+      k = int'(c - start);
+      if (tag_write && c == fill_cycle)
+        fill(incoming);
+      if (c == inv_cycle)
+        invalidate(target);
+      if (k >= 0 && k < kills) begin
+        load(0, line_addr(ports[0] && c >= inv_cycle ? target : killed[k], (2 * k) % 8));
+        load(1, line_addr(ports[1] && c >= inv_cycle ? target : killed[k], (2 * k + 1) % 8));
+      end else if (k == kills) begin
+        load(0, line_addr(target, (2 * k) % 8));
+        load(1, line_addr(ports[1] ? target : killed[kills], (2 * k) % 8));
+      end else if (k > kills) begin
+        if (ports[0] && ld_queue[0].size() == 0)
+          load(0, line_addr(target, (k + 3) % 8));
+        if (ports[1] && ld_queue[1].size() == 0)
+          load(1, line_addr(target, (k + 4) % 8));
+      end
+      cycles(1);
+    end
+    drain();
+    queue_recording = 1'b0;
+    if (inv_last[line_set(target)] != inv_cycle)
+      fail($sformatf("%s: invalidate accepted in %0d, expected %0d", name, inv_last[line_set(target)], inv_cycle));
+
+    // The invalidate's slot S. Up to P it is the first cycle after A in which a port has no load, accepted
+    // or carried. After P it ends the run of inv_ready low that begins in A + 1, since no slot is taken
+    // from P + 1 to Q + 1. It looks up in pipe 1 unless port 1 has a load in S.
+    slot = 0;
+    for (int unsigned c = inv_cycle + 1; c <= planned_from + 40 && slot == 0; c++) begin
+      bit busy [2];
+      busy = '{1'b0, 1'b0};
+      foreach (rsp_log[i])
+        if (rsp_log[i].accepted == c || (rsp_log[i].answered - rsp_log[i].accepted == 7 && rsp_log[i].accepted + 1 == c))
+          busy[rsp_log[i].port] = 1'b1;
+      if (c > planned_from) begin
+        if (c + 1 < first + QUEUE_WINDOW && !queue_ready[c + 1 - first][3])
+          continue;
+      end else if (busy[0] && busy[1]) begin
+        continue;
+      end
+      slot = c;
+      inv_pipe = busy[1] ? 0 : 1;
+    end
+
+    // The queue as it ran: every lookup in its compare cycle, the kill lines with their ways, the victim
+    // choice and the invalidate.
+    bound_lookups.delete();
+    foreach (rsp_log[i]) begin
+      lookup_t entry;
+      entry.ways = '0;
+      foreach (killed[j])
+        if (rsp_log[i].addr[45:6] == killed[j])
+          entry.ways = killed_ways[j];
+      entry.found = rsp_log[i].accepted + (rsp_log[i].answered - rsp_log[i].accepted == 7 ? 3 : 2);
+      entry.pipe = rsp_log[i].port;
+      entry.set = line_set(rsp_log[i].addr[45:6]);
+      bound_lookups.push_back(entry);
+    end
+    bound_lookups.push_back('{slot + 2, inv_pipe, line_set(target), target_ways});
+    if (tag_write)
+      bound_lookups.push_back('{fill_cycle + 1, 2, line_set(incoming), 8'h01});
+    bound_queue(first, first + 4 * QUEUE_WINDOW);
+    held_run(first, held_from, held_to);
+    note($sformatf("%s: A %0d, held %0d to %0d, slot A + %0d, fill_done Q + %0d", name, inv_cycle, held_from, held_to,
+                   slot - inv_cycle, int'(last_fill_done) - int'(held_to)));
+    if (held_from != planned_from)
+      fail($sformatf("%s: requests held back from %0d, planned from %0d", name, held_from, planned_from));
+    if (tag_write && last_fill_done == held_to + 3) begin
+      bound_tag_writes++;
+      if (slot != held_to + 3)
+        fail($sformatf("%s: invalidate slot %0d, expected Q + 3 = %0d after the tag write in Q + 2", name, slot,
+                       held_to + 3));
+    end
+    bound_cases++;
+    bound_lengths[held_to - held_from] = 1'b1;
+
+    // Ready levels. inv_ready is low from A + 1 to S and from P + 1 to Q + 1, and both load ports from
+    // P + 1 to Q + 1, in Q + 2 if the invalidate waits in Q + 1, and in S if S is A + 6 or later.
+    for (int unsigned c = inv_cycle + 1; c <= slot + 1 && c < first + QUEUE_WINDOW; c++) begin
+      bit held;
+      bit [3:0] expected;
+      bit [3:0] mask;
+      held = queue_held[c - 1];
+      expected = {!(c <= slot || held), 3'b111};
+      mask = 4'b1000;
+      if (held) begin
+        expected = 4'b0000;
+        mask = 4'b1111;
+      end else if (queue_held[c - 2] && slot >= c) begin
+        expected[1:0] = 2'b00;
+        mask[1:0] = 2'b11;
+      end
+      if (c == slot && slot >= inv_cycle + 6) begin
+        expected[1:0] = 2'b00;
+        mask[1:0] = 2'b11;
+      end
+      if ((queue_ready[c - first][3:0] & mask) != (expected & mask))
+        fail($sformatf("%s: cycle A + %0d (held %0d to %0d, slot A + %0d): ready inv,fill,ld1,ld0 %b, expected %b under %b",
+                       name, c - inv_cycle, held_from, held_to, slot - inv_cycle, queue_ready[c - first][3:0], expected,
+                       mask));
+    end
+    if (slot >= inv_cycle + 6)
+      bound_late_slots++;
+
+    // Loads of T
+    foreach (rsp_log[i]) begin
+      r = rsp_log[i];
+      if (r.addr[45:6] != target)
+        continue;
+      if (r.accepted >= inv_cycle && r.accepted <= inv_cycle + 8)
+        bound_loads[r.port][r.accepted - inv_cycle]++;
+      if (r.accepted <= inv_cycle && !r.hit)
+        fail($sformatf("%s: ld%0d load of T accepted in A - %0d missed", name, r.port, inv_cycle - r.accepted));
+      if (r.accepted >= inv_cycle + 6 && r.hit)
+        fail($sformatf("%s: ld%0d load of T accepted in A + %0d hit", name, r.port, r.accepted - inv_cycle));
+    end
+
+    // Notices
+    if (notice_log.size() != queue_notices.size())
+      fail($sformatf("%s: %0d notices, expected %0d", name, notice_log.size(), queue_notices.size()));
+    mismatches = 0;
+    foreach (queue_notices[i])
+      if (i < notice_log.size() && notice_log[i] != queue_notices[i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s: notice %0d is (%0d,%0d) in %0d, expected (%0d,%0d) in %0d", name, i, notice_log[i].set,
+                         notice_log[i].way, notice_log[i].at, queue_notices[i].set, queue_notices[i].way,
+                         queue_notices[i].at));
+      end
+
+    // The filled line goes, so that its set is empty when it comes round again.
+    if (tag_write) begin
+      invalidate(incoming);
+      drain();
+    end
+  endtask
+
+  task automatic run_inval_bound();
+    int kills [3] = '{8, 9, 9};
+    int copies [3] = '{2, 2, 4};
+    string loads;
+    int late_loads [2];
+    foreach (kills[i])
+      for (int ports = 1; ports <= 3; ports++)
+        for (int tag_write = 0; tag_write < 2; tag_write++)
+          for (int in_p = 0; in_p < 2; in_p++)
+            inval_bound_case(kills[i], copies[i], in_p == 1, tag_write == 1, 2'(ports));
+    for (int port = 0; port < 2; port++) begin
+      loads = "";
+      late_loads[port] = 0;
+      for (int d = 0; d < 9; d++) begin
+        loads = {loads, $sformatf(" %0d", bound_loads[port][d])};
+        if (d >= 6)
+          late_loads[port] += bound_loads[port][d];
+      end
+      note($sformatf("invalidate bound: loads of T on ld%0d accepted in A to A + 8:%s", port, loads));
+    end
+    note($sformatf("invalidate bound: %0d cases, %0d backpressure lengths, %0d tag writes in Q + 2, %0d slots from A + 6 on",
+                   bound_cases, bound_lengths.num(), bound_tag_writes, bound_late_slots));
+    if (bound_lengths.num() < 3 || bound_tag_writes == 0 || bound_late_slots == 0 || late_loads[0] == 0 || late_loads[1] == 0)
+      fail("invalidate bound: the cases missed a backpressure length, a tag write in Q + 2, a slot from A + 6 on or a late load");
   endtask
 
   // AHB
