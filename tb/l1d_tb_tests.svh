@@ -818,12 +818,103 @@
     clear_errors();
   endtask
 
+  // An invalidate's tag error found in pipe 1 while pipe 0 is idle. ld0_req_addr is left on a line of
+  // another set, so that a log entry taken from pipe 0 shows.
+  task automatic park_ld0(input bit [7:0] away);
+    load(0, line_addr(fresh_line(away), 5));
+    drain();
+  endtask
+
+  // Copy 1 is given A's tag, with good parity, in the way that B fills, so the invalidate of A finds A in
+  // two ways of pipe 1.
+  task automatic tag_log_inval_duplicate();
+    bit [7:0] set;
+    bit [39:0] line_a;
+    bit [39:0] line_b;
+    bit [31:0] mask;
+    bit [31:0] where;
+    int unsigned since;
+    set = 8'h6B;
+    for (int w = 0; w < WAYS; w++)
+      if (slot_state[set][w] != SLOT_EMPTY)
+        fail($sformatf("bench: set %h is not empty for the invalidate's tag log case", set));
+    line_a = fresh_line(set);
+    line_b = fresh_line(set);
+    fill_wait(line_a);
+    if (model_way(line_a) != 0)
+      fail($sformatf("invalidate tag log: line A took way %0d, expected way 0", model_way(line_a)));
+    mask = line_a[39:8] ^ line_b[39:8];
+    ahb_write(REG_INJ_MASK_LO, mask);
+    ahb_write(REG_INJ_MASK_HI, {30'h0, ^mask, 1'b0});
+    ahb_write(REG_INJ_CTRL, 32'h0000_0006);
+    fill_wait(line_b);
+    if (model_way(line_b) != 1)
+      fail($sformatf("invalidate tag log: line B took way %0d, expected way 1", model_way(line_b)));
+    clear_errors();
+    park_ld0(8'hD9);
+
+    // Both ways go. The bench's model knows way 1 as B, so its kill is marked as expected here.
+    since = cyc;
+    slot_doomed[set][1] = 1'b1;
+    slot_doom_inv[set][1] = 1'b0;
+    slot_doom_from[set][1] = cyc;
+    invalidate(line_a);
+    drain();
+    expect_notice(set, 0, since, "invalidate of a line that copy 1 holds in two ways, way 0");
+    expect_notice(set, 1, since, "invalidate of a line that copy 1 holds in two ways, way 1");
+    expect_counts(0, 0, 1, "invalidate tag error in pipe 1");
+    ahb_expect(REG_LOG_STATUS, 32'h5, "log after an invalidate's tag error in pipe 1");
+    ahb_read(REG_LOG_WHERE, where);
+    if (where !== {8'h03, 16'h0, set})
+      fail($sformatf("LOG_WHERE %h after an invalidate found set %h in ways 0 and 1 of pipe 1, expected %h", where, set,
+                     {8'h03, 16'h0, set}));
+    expect_load(line_addr(line_a, 1), 1, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "line A after its invalidate");
+    expect_load(line_addr(line_b, 2), 0, 1'b0, 1'b0, 1'b0, 64'h0, 1'b1, "line B after the invalidate of A");
+    clear_errors();
+  endtask
+
+  // Bad parity in copy 1 alone, found by an invalidate in pipe 1.
+  task automatic tag_log_inval_parity();
+    bit [7:0] set;
+    bit [39:0] line;
+    bit [31:0] where;
+    int way;
+    int unsigned since;
+    set = fresh_set();
+    line = fresh_line(set);
+    ahb_write(REG_INJ_MASK_LO, 32'h0);
+    ahb_write(REG_INJ_MASK_HI, 32'h2);
+    ahb_write(REG_INJ_CTRL, 32'h0000_0006);
+    tag_inject_next = 2'b10;
+    fill_wait(line);
+    way = model_way(line);
+    clear_errors();
+    park_ld0(set ^ 8'h5A);
+    since = cyc;
+    invalidate(line);
+    drain();
+    expect_notice(set, way, since, "invalidate with bad parity in copy 1");
+    expect_counts(0, 0, 1, "invalidate parity error in pipe 1");
+    ahb_expect(REG_LOG_STATUS, 32'h5, "log after an invalidate's parity error in pipe 1");
+    ahb_read(REG_LOG_WHERE, where);
+    if (where !== {8'(1 << way), 16'h0, set})
+      fail($sformatf("LOG_WHERE %h after an invalidate found bad parity in set %h way %0d of pipe 1, expected %h", where,
+                     set, way, {8'(1 << way), 16'h0, set}));
+    clear_errors();
+  endtask
+
+  task automatic run_inval_log();
+    tag_log_inval_duplicate();
+    tag_log_inval_parity();
+  endtask
+
   task automatic run_tagerr();
     tag_parity_load();
     tag_parity_other_ways();
     tag_duplicate(1'b0);
     tag_duplicate(1'b1);
     tag_parity_invalidate();
+    run_inval_log();
   endtask
 
   // KILL QUEUE
@@ -918,18 +1009,19 @@
   // requests back from cycle 9 of the burst. The pair of that cycle meets on one sub-bank, so ld1's load
   // is carried into the next, and an invalidate accepted in cycle 8 waits through the backpressure.
   // With tag_write, a fill accepted in cycle 0 puts its tag write into the slot after the backpressure
-  // and the invalidate takes the one after that.
+  // and the invalidate takes the one after that. ld0 then loads the invalidated line again, and no load is
+  // taken in the invalidate's slot from A + 6 on, since it would compare with the invalidate.
   task automatic kill_queue_case(input bit tag_write);
     string name;
     bit [39:0] doubled [10];
     bit [39:0] target;
     bit [39:0] incoming;
-    bit [39:0] later;
     bit [7:0] target_ways;
     int unsigned start;
     int unsigned first_held;
     int unsigned last_held;
     int unsigned slot;
+    bit late;
     int mismatches;
     response_t r;
     name = tag_write ? "kill queue with a tag write" : "kill queue";
@@ -952,7 +1044,6 @@
         fail($sformatf("%s: line %h is in ways %b, expected two", name, doubled[i], ways_of(doubled[i])));
     target_ways = ways_of(target);
     incoming = fresh_line(fresh_set());
-    later = tag_write ? fresh_line(fresh_set()) : target;
 
     // Burst
     notice_log.delete();
@@ -981,7 +1072,7 @@
     load(1, line_addr(doubled[9], 2));
     queue_event(start + 11, 8'h00, 8'h00);
     queue_event(start + 12, line_set(doubled[9]), ways_of(doubled[9]));
-    load(0, line_addr(later, 3));
+    load(0, line_addr(target, 3));
 
     // Backpressure before the invalidate's slot
     queue_model(start, start + QUEUE_WINDOW);
@@ -1013,15 +1104,16 @@
                        last_held + 3, last_held + 2));
       slot = last_held + 3;
     end
+    late = slot >= start + 8 + 6;
     queue_event(slot + 2, line_set(target), target_ways);
-    r = last_response(line_addr(later, 3));
+    r = last_response(line_addr(target, 3));
     queue_event(r.accepted + 2, 8'h00, 8'h00);
     queue_model(start, start + 4 * QUEUE_WINDOW);
     note($sformatf("%s: burst from %0d, requests held back %0d to %0d, invalidate slot %0d", name, start, first_held,
                    last_held, slot));
 
     // Ready levels. The invalidate waits in Q + 1 in both cases, and in the tag write case also in Q + 2,
-    // which holds ld1's ready low in Q + 3.
+    // which holds ld1's ready low in Q + 3, and ld0's too where Q + 3 is A + 6 or later.
     mismatches = 0;
     for (int i = 1; i < QUEUE_WINDOW; i++) begin
       int unsigned c;
@@ -1029,7 +1121,7 @@
       bit [4:0] expected;
       c = start + i;
       held = queue_held[c - 1];
-      expected[0] = !(held || c == last_held + 2);
+      expected[0] = !(held || c == last_held + 2 || (c == slot && late));
       expected[1] = !(held || c == last_held + 2 || c == slot);
       expected[2] = !(held || (tag_write && c >= start + 2 && c <= last_fill_done));
       expected[3] = !(held || (c > start + 8 && c <= slot));
@@ -1056,10 +1148,10 @@
     r = last_response(line_addr(target, 2));
     if (r.accepted != start + 9 || !r.hit)
       fail($sformatf("%s: load that compares before the invalidate accepted %0d hit %0d", name, r.accepted, r.hit));
-    r = last_response(line_addr(later, 3));
-    if (r.accepted != last_held + 3 || r.hit)
+    r = last_response(line_addr(target, 3));
+    if (r.accepted != (late ? slot + 1 : slot) || r.hit)
       fail($sformatf("%s: first ld0 load after the backpressure accepted %0d hit %0d, expected %0d and a miss", name,
-                     r.accepted, r.hit, last_held + 3));
+                     r.accepted, r.hit, late ? slot + 1 : slot));
 
     // Notices
     if (notice_log.size() != queue_notices.size())
@@ -1078,6 +1170,324 @@
   task automatic run_kill_queue();
     kill_queue_case(1'b0);
     kill_queue_case(1'b1);
+    run_inval_bound();
+  endtask
+
+  // INVALIDATE AGAINST LOADS OF ITS LINE
+  // Loads of lines held in several ways drive the kill queue to backpressure, with an invalidate of line T
+  // accepted in P - 1 or in P, and T is loaded on ld0, ld1 or both from A on. With tag_write, a fill's
+  // beat 0 is placed so that its tag write falls due in Q + 2. Every load of T accepted from A + 6 on must
+  // miss and every one accepted in A or earlier must hit. Where the invalidate's slot S is A + 6 or later,
+  // neither load port may be ready in S, because a load accepted there compares with the invalidate.
+  typedef struct packed {
+    int unsigned found;
+    int unsigned pipe;
+    bit [7:0]    set;
+    bit [7:0]    ways;
+  } lookup_t;
+
+  lookup_t bound_lookups [$];
+  int unsigned bound_cases;
+  int unsigned bound_tag_writes;
+  int unsigned bound_late_slots;
+  int unsigned bound_loads [2][9];
+  bit bound_lengths [int];
+
+  // Requests made in one cycle enter the queue in the order pipe 0, pipe 1, victim.
+  function automatic void bound_queue(input int unsigned from, input int unsigned to);
+    queue_requests.delete();
+    queue_lookups.delete();
+    for (int unsigned c = from; c <= to; c++)
+      for (int pipe = 0; pipe < 3; pipe++)
+        foreach (bound_lookups[i])
+          if (bound_lookups[i].found == c && bound_lookups[i].pipe == pipe)
+            queue_event(c, bound_lookups[i].set, bound_lookups[i].ways);
+    queue_model(from, to);
+  endfunction
+
+  function automatic void held_run(input int unsigned from, output int unsigned first_held, output int unsigned last_held);
+    first_held = 0;
+    last_held = 0;
+    for (int unsigned c = from; c < from + QUEUE_WINDOW && last_held == 0; c++)
+      if (queue_held[c] && first_held == 0)
+        first_held = c;
+      else if (!queue_held[c] && first_held != 0)
+        last_held = c - 1;
+  endfunction
+
+  // The burst as planned, every load accepted in its cycle up to last. Cycle k of the burst loads kill
+  // line k on both ports, on sub-banks 2k and 2k + 1, with T in its place on a port that loads T from
+  // stream on. In cycle kills ld0 loads T and ld1 the last kill line on the same sub-bank, which is carried,
+  // or T too.
+  function automatic void bound_plan(input int unsigned start, input int kills, input int copies, input bit [1:0] ports,
+                                     input int unsigned stream, input int unsigned last, input int unsigned victim);
+    lookup_t entry;
+    bound_lookups.delete();
+    if (victim != 0)
+      bound_lookups.push_back('{victim, 2, 8'hFE, 8'h01});
+    for (int k = 0; k <= kills && start + k <= last; k++)
+      for (int port = 0; port < 2; port++) begin
+        bit line_t;
+        line_t = k == kills ? (port == 0 || ports[1]) : (ports[port] && start + k >= stream);
+        entry.found = start + k + (k == kills && port == 1 && !ports[1] ? 3 : 2);
+        entry.pipe = port;
+        entry.set = line_t ? 8'hFF : 8'(k);
+        entry.ways = line_t ? 8'h00 : 8'((1 << copies) - 1);
+        bound_lookups.push_back(entry);
+      end
+    bound_queue(start - 16, start + QUEUE_WINDOW);
+  endfunction
+
+  task automatic inval_bound_case(input int kills, input int copies, input bit inv_in_p, input bit tag_write,
+                                  input bit [1:0] ports);
+    string name;
+    bit [39:0] killed [$];
+    bit [7:0] killed_ways [$];
+    bit [39:0] target;
+    bit [39:0] incoming;
+    bit [7:0] target_ways;
+    int unsigned start;
+    int unsigned first;
+    int unsigned held_from;
+    int unsigned held_to;
+    int unsigned planned_from;
+    int unsigned planned_to;
+    int unsigned inv_cycle;
+    int unsigned victim;
+    int unsigned fill_cycle;
+    int unsigned slot;
+    int inv_pipe;
+    int mismatches;
+    response_t r;
+    name = $sformatf("invalidate bound, %0d kill cycles of %0d ways, invalidate in %s, %0s tag write, T on %s", kills,
+                     copies, inv_in_p ? "P" : "P - 1", tag_write ? "a" : "no",
+                     ports == 2'b11 ? "both ports" : ports[0] ? "ld0" : "ld1");
+
+    // Lines in empty sets
+    for (int i = 0; i <= kills; i++) begin
+      killed.push_back(fresh_line(fresh_set()));
+      fill(killed[i]);
+    end
+    target = fresh_line(fresh_set());
+    fill(target);
+    drain();
+    duplicate_fill_allowed = 1'b1;
+    for (int copy = 1; copy < copies; copy++) begin
+      foreach (killed[i])
+        fill(killed[i]);
+      drain();
+    end
+    duplicate_fill_allowed = 1'b0;
+    foreach (killed[i]) begin
+      killed_ways.push_back(ways_of(killed[i]));
+      if ($countones(killed_ways[i]) != copies)
+        fail($sformatf("%s: line %h is in ways %b, expected %0d", name, killed[i], killed_ways[i], copies));
+    end
+    target_ways = ways_of(target);
+    incoming = fresh_line(fresh_set());
+
+    // Plan. The invalidate's cycle follows P. The victim choice, in B + 1, is placed for a tag write due in
+    // B + 13 = Q + 2, and as a request it can move P and Q, so every place up to P is tried, and the nearest
+    // taken where none fits. Both beats are accepted by P, since fill_ready is low from P + 1.
+    start = cyc + 24;
+    bound_plan(start, kills, copies, ports, start + kills + 1, start + kills, 0);
+    held_run(start - 16, planned_from, planned_to);
+    if (planned_from != 0) begin
+      inv_cycle = inv_in_p ? planned_from : planned_from - 1;
+      bound_plan(start, kills, copies, ports, inv_cycle, planned_from, 0);
+      held_run(start - 16, planned_from, planned_to);
+    end
+    victim = 0;
+    if (tag_write && planned_from != 0) begin
+      int best;
+      best = 1000;
+      for (int unsigned v = start - 12; v <= planned_from; v++) begin
+        int unsigned from;
+        int unsigned to;
+        bound_plan(start, kills, copies, ports, inv_cycle, planned_from, v);
+        held_run(start - 16, from, to);
+        if (from == planned_from && to != 0 && (to > v + 10 ? to - v - 10 : v + 10 - to) < best) begin
+          best = to > v + 10 ? to - v - 10 : v + 10 - to;
+          victim = v;
+        end
+      end
+    end
+    if (planned_from == 0 || planned_from < start || (tag_write && victim == 0)) begin
+      fail($sformatf("%s: no plan with backpressure in the burst", name));
+      return;
+    end
+    fill_cycle = victim - 1;
+    first = tag_write && fill_cycle < start ? fill_cycle : start;
+
+    // Burst
+    notice_log.delete();
+    rsp_log.delete();
+    queue_record_from = first;
+    queue_recording = 1'b1;
+    cycles(int'(first - cyc));
+    for (int unsigned c = first; c < start + kills + 20; c++) begin
+      int k;
+      k = int'(c - start);
+      if (tag_write && c == fill_cycle)
+        fill(incoming);
+      if (c == inv_cycle)
+        invalidate(target);
+      if (k >= 0 && k < kills) begin
+        load(0, line_addr(ports[0] && c >= inv_cycle ? target : killed[k], (2 * k) % 8));
+        load(1, line_addr(ports[1] && c >= inv_cycle ? target : killed[k], (2 * k + 1) % 8));
+      end else if (k == kills) begin
+        load(0, line_addr(target, (2 * k) % 8));
+        load(1, line_addr(ports[1] ? target : killed[kills], (2 * k) % 8));
+      end else if (k > kills) begin
+        if (ports[0] && ld_queue[0].size() == 0)
+          load(0, line_addr(target, (k + 3) % 8));
+        if (ports[1] && ld_queue[1].size() == 0)
+          load(1, line_addr(target, (k + 4) % 8));
+      end
+      cycles(1);
+    end
+    drain();
+    queue_recording = 1'b0;
+    if (inv_last[line_set(target)] != inv_cycle)
+      fail($sformatf("%s: invalidate accepted in %0d, expected %0d", name, inv_last[line_set(target)], inv_cycle));
+
+    // The invalidate's slot S. Up to P it is the first cycle after A in which a port has no load, accepted
+    // or carried. After P it ends the run of inv_ready low that begins in A + 1, since no slot is taken
+    // from P + 1 to Q + 1. It looks up in pipe 1 unless port 1 has a load in S.
+    slot = 0;
+    for (int unsigned c = inv_cycle + 1; c <= planned_from + 40 && slot == 0; c++) begin
+      bit busy [2];
+      busy = '{1'b0, 1'b0};
+      foreach (rsp_log[i])
+        if (rsp_log[i].accepted == c || (rsp_log[i].answered - rsp_log[i].accepted == 7 && rsp_log[i].accepted + 1 == c))
+          busy[rsp_log[i].port] = 1'b1;
+      if (c > planned_from) begin
+        if (c + 1 < first + QUEUE_WINDOW && !queue_ready[c + 1 - first][3])
+          continue;
+      end else if (busy[0] && busy[1]) begin
+        continue;
+      end
+      slot = c;
+      inv_pipe = busy[1] ? 0 : 1;
+    end
+
+    // The queue as it ran: every lookup in its compare cycle, the kill lines with their ways, the victim
+    // choice and the invalidate.
+    bound_lookups.delete();
+    foreach (rsp_log[i]) begin
+      lookup_t entry;
+      entry.ways = '0;
+      foreach (killed[j])
+        if (rsp_log[i].addr[45:6] == killed[j])
+          entry.ways = killed_ways[j];
+      entry.found = rsp_log[i].accepted + (rsp_log[i].answered - rsp_log[i].accepted == 7 ? 3 : 2);
+      entry.pipe = rsp_log[i].port;
+      entry.set = line_set(rsp_log[i].addr[45:6]);
+      bound_lookups.push_back(entry);
+    end
+    bound_lookups.push_back('{slot + 2, inv_pipe, line_set(target), target_ways});
+    if (tag_write)
+      bound_lookups.push_back('{fill_cycle + 1, 2, line_set(incoming), 8'h01});
+    bound_queue(first, first + 4 * QUEUE_WINDOW);
+    held_run(first, held_from, held_to);
+    note($sformatf("%s: A %0d, held %0d to %0d, slot A + %0d, fill_done Q + %0d", name, inv_cycle, held_from, held_to,
+                   slot - inv_cycle, int'(last_fill_done) - int'(held_to)));
+    if (held_from != planned_from)
+      fail($sformatf("%s: requests held back from %0d, planned from %0d", name, held_from, planned_from));
+    if (tag_write && last_fill_done == held_to + 3) begin
+      bound_tag_writes++;
+      if (slot != held_to + 3)
+        fail($sformatf("%s: invalidate slot %0d, expected Q + 3 = %0d after the tag write in Q + 2", name, slot,
+                       held_to + 3));
+    end
+    bound_cases++;
+    bound_lengths[held_to - held_from] = 1'b1;
+
+    // Ready levels. inv_ready is low from A + 1 to S and from P + 1 to Q + 1, and both load ports from
+    // P + 1 to Q + 1, in Q + 2 if the invalidate waits in Q + 1, and in S if S is A + 6 or later.
+    for (int unsigned c = inv_cycle + 1; c <= slot + 1 && c < first + QUEUE_WINDOW; c++) begin
+      bit held;
+      bit [3:0] expected;
+      bit [3:0] mask;
+      held = queue_held[c - 1];
+      expected = {!(c <= slot || held), 3'b111};
+      mask = 4'b1000;
+      if (held) begin
+        expected = 4'b0000;
+        mask = 4'b1111;
+      end else if (queue_held[c - 2] && slot >= c) begin
+        expected[1:0] = 2'b00;
+        mask[1:0] = 2'b11;
+      end
+      if (c == slot && slot >= inv_cycle + 6) begin
+        expected[1:0] = 2'b00;
+        mask[1:0] = 2'b11;
+      end
+      if ((queue_ready[c - first][3:0] & mask) != (expected & mask))
+        fail($sformatf("%s: cycle A + %0d (held %0d to %0d, slot A + %0d): ready inv,fill,ld1,ld0 %b, expected %b under %b",
+                       name, c - inv_cycle, held_from, held_to, slot - inv_cycle, queue_ready[c - first][3:0], expected,
+                       mask));
+    end
+    if (slot >= inv_cycle + 6)
+      bound_late_slots++;
+
+    // Loads of T
+    foreach (rsp_log[i]) begin
+      r = rsp_log[i];
+      if (r.addr[45:6] != target)
+        continue;
+      if (r.accepted >= inv_cycle && r.accepted <= inv_cycle + 8)
+        bound_loads[r.port][r.accepted - inv_cycle]++;
+      if (r.accepted <= inv_cycle && !r.hit)
+        fail($sformatf("%s: ld%0d load of T accepted in A - %0d missed", name, r.port, inv_cycle - r.accepted));
+      if (r.accepted >= inv_cycle + 6 && r.hit)
+        fail($sformatf("%s: ld%0d load of T accepted in A + %0d hit", name, r.port, r.accepted - inv_cycle));
+    end
+
+    // Notices
+    if (notice_log.size() != queue_notices.size())
+      fail($sformatf("%s: %0d notices, expected %0d", name, notice_log.size(), queue_notices.size()));
+    mismatches = 0;
+    foreach (queue_notices[i])
+      if (i < notice_log.size() && notice_log[i] != queue_notices[i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s: notice %0d is (%0d,%0d) in %0d, expected (%0d,%0d) in %0d", name, i, notice_log[i].set,
+                         notice_log[i].way, notice_log[i].at, queue_notices[i].set, queue_notices[i].way,
+                         queue_notices[i].at));
+      end
+
+    // The filled line goes, so that its set is empty when it comes round again.
+    if (tag_write) begin
+      invalidate(incoming);
+      drain();
+    end
+  endtask
+
+  task automatic run_inval_bound();
+    int kills [3] = '{8, 9, 9};
+    int copies [3] = '{2, 2, 4};
+    string loads;
+    int late_loads [2];
+    foreach (kills[i])
+      for (int ports = 1; ports <= 3; ports++)
+        for (int tag_write = 0; tag_write < 2; tag_write++)
+          for (int in_p = 0; in_p < 2; in_p++)
+            inval_bound_case(kills[i], copies[i], in_p == 1, tag_write == 1, 2'(ports));
+    for (int port = 0; port < 2; port++) begin
+      loads = "";
+      late_loads[port] = 0;
+      for (int d = 0; d < 9; d++) begin
+        loads = {loads, $sformatf(" %0d", bound_loads[port][d])};
+        if (d >= 6)
+          late_loads[port] += bound_loads[port][d];
+      end
+      note($sformatf("invalidate bound: loads of T on ld%0d accepted in A to A + 8:%s", port, loads));
+    end
+    note($sformatf("invalidate bound: %0d cases, %0d backpressure lengths, %0d tag writes in Q + 2, %0d slots from A + 6 on",
+                   bound_cases, bound_lengths.num(), bound_tag_writes, bound_late_slots));
+    if (bound_lengths.num() < 3 || bound_tag_writes == 0 || bound_late_slots == 0 || late_loads[0] == 0 || late_loads[1] == 0)
+      fail("invalidate bound: the cases missed a backpressure length, a tag write in Q + 2, a slot from A + 6 on or a late load");
   endtask
 
   // AHB
@@ -1608,6 +2018,157 @@
                    hresets_checked, hresets_low_before_third));
     if (hresets_low_before_third == 0)
       fail("no hresetn caught an AHB access in its wait states");
+    run_power_up();
+  endtask
+
+  // POWER-UP
+  // The register crossing is brought into the state that a power-up can leave: the AHB side's request
+  // raised for an access that the clk side has not taken. clk is stopped first, an address phase is
+  // taken and its request launched, and hclk is stopped after the launch. At t0, with both clocks low,
+  // all three resets fall, and the clocks start again with their first rising edges at the given offsets.
+  // clk_edges lets clk sample the request once or twice before t0, as power-up values of its synchronizer.
+  task automatic power_up(input real clk_rise, input real hclk_rise, input real rst_length, input real hreset_length,
+                          input bit write, input bit [5:0] address, input bit [31:0] wdata, input int clk_edges,
+                          input string what);
+    bit [31:0] unused;
+    realtime t0;
+    if (trace)
+      note($sformatf("%s: clk rises at +%0.3f, hclk at +%0.3f, rst_n %0.3f ns, hresetn %0.3f ns, request %s %h data %h",
+                     what, clk_rise, hclk_rise, rst_length, hreset_length, write ? "write" : "read", address, wdata));
+    clk_hold = 1'b1;
+    @(negedge clk);
+    fork
+      ahb_transfer(write, {address, 2'b00}, wdata, unused);
+      begin
+        wait (ahb_htrans[1] === 1'b1);
+        @(posedge hclk);
+        @(posedge hclk);
+        hclk_hold = 1'b1;
+        if (clk_edges > 0) begin
+          clk_first_rise = $realtime + 0.1;
+          clk_hold = 1'b0;
+          repeat (clk_edges)
+            @(posedge clk);
+          clk_hold = 1'b1;
+          @(negedge clk);
+        end
+        if (hclk === 1'b1)
+          @(negedge hclk);
+        #0.5;
+        t0 = $realtime;
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        trst_n = 1'b0;
+        clk_first_rise = t0 + clk_rise;
+        hclk_first_rise = t0 + hclk_rise;
+        clk_hold = 1'b0;
+        hclk_hold = 1'b0;
+        fork
+          begin
+            #(rst_length);
+            rst_n = 1'b1;
+          end
+          begin
+            #(hreset_length);
+            hresetn = 1'b1;
+          end
+          begin
+            #(trst_min_ns);
+            trst_n = 1'b1;
+          end
+        join
+      end
+    join
+    if (!ahb_aborted)
+      fail($sformatf("%s: the AHB access cut by hresetn was answered", what));
+    wait_ready();
+  endtask
+
+  // Every register at its reset value, then a clean line fills and loads with no data error.
+  task automatic check_after_power_up(input string what);
+    bit [39:0] line;
+    ahb_expect(REG_ID, ID_VALUE, {what, ": ID"});
+    expect_counts(0, 0, 0, what);
+    ahb_expect(REG_LOG_STATUS, 32'h0, {what, ": LOG_STATUS"});
+    ahb_expect(REG_LOG_WHERE, 32'h0, {what, ": LOG_WHERE"});
+    ahb_expect(REG_INJ_CTRL, 32'h0, {what, ": INJ_CTRL"});
+    ahb_expect(REG_INJ_MASK_LO, 32'h0, {what, ": INJ_MASK_LO"});
+    ahb_expect(REG_INJ_MASK_HI, 32'h0, {what, ": INJ_MASK_HI"});
+    ahb_expect(REG_WAY_FENCE, 32'h0, {what, ": WAY_FENCE"});
+    line = fresh_line(fresh_set());
+    fill_wait(line);
+    expect_load(line_addr(line, 0), 0, 1'b1, 1'b0, 1'b0, mem_read({line, 3'd0}), 1'b1, {what, ": clean line"});
+    expect_counts(0, 0, 0, {what, " after the clean line"});
+  endtask
+
+  // The registers hold other values before each power-up, so that a reset that misses one shows too.
+  task automatic dirty_registers();
+    ahb_write(REG_INJ_MASK_LO, rnd() | 32'h1);
+    ahb_write(REG_INJ_MASK_HI, rnd() | 32'h1);
+    ahb_write(REG_INJ_CTRL, 32'h00A5_0070);
+    fence_write(32'h0000_0081);
+  endtask
+
+  // A release within 10 ps of a rising edge is moved 20 ps later, so that no reset meets an edge in one
+  // time step, where the simulator would choose the order.
+  function automatic real off_edge(input real moment, input real first_rise, input real period);
+    real phase;
+    phase = moment - first_rise - period * $floor((moment - first_rise) / period);
+    if (phase < 0.01 || phase > period - 0.01)
+      return moment + 0.02;
+    return moment;
+  endfunction
+
+  task automatic run_power_up();
+    int rounds;
+    real clk_rise;
+    real hclk_rise;
+    real rst_length;
+    real hreset_length;
+    bit write;
+    bit [5:0] address;
+    string what;
+    int hreset_first;
+
+    // The AHB side's request holds a write of 0x0003_0001 to INJ_CTRL, clk rises first at 0.45 ns and hclk
+    // at 1.25 ns. rst_n is released before hresetn, then after it. The last case takes hclk's edge late in
+    // its period, so that the AHB reset clears the request late, and an early clk edge after rst_n.
+    dirty_registers();
+    power_up(0.45, 1.25, rst_min_ns, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0, "power-up, rst_n first");
+    check_after_power_up("power-up, rst_n first");
+    dirty_registers();
+    power_up(0.45, 1.25, hreset_min_ns + 0.2, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0, "power-up, hresetn first");
+    check_after_power_up("power-up, hresetn first");
+    dirty_registers();
+    power_up(0.15, 2.4, hreset_min_ns + 0.2, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0,
+             "power-up, hresetn first, late hclk edge");
+    check_after_power_up("power-up, hresetn first, late hclk edge");
+
+    // Random phases, lengths and requests, with either reset released first. Half of the resets that are
+    // released first are at their minimum length.
+    if (!$value$plusargs("power_ups=%d", rounds))
+      rounds = 8;
+    for (int round = 0; round < rounds; round++) begin
+      clk_rise = 0.01 + rnd_below(int'(clk_period * 1000.0) - 20) / 1000.0;
+      hclk_rise = 0.01 + rnd_below(int'(hclk_period * 1000.0) - 20) / 1000.0;
+      hreset_length = chance(50) ? hreset_min_ns : hreset_min_ns + rnd_below(2000) / 1000.0;
+      if (chance(50))
+        rst_length = chance(50) ? rst_min_ns : rst_min_ns + rnd_below(int'((hreset_length - rst_min_ns) * 1000.0)) / 1000.0;
+      else
+        rst_length = hreset_length + 0.01 + rnd_below(2500) / 1000.0;
+      rst_length = off_edge(rst_length, clk_rise, clk_period);
+      hreset_length = off_edge(off_edge(hreset_length, hclk_rise, hclk_period), clk_rise, clk_period);
+      write = chance(75);
+      address = chance(80) ? 6'(rnd_below(10)) : 6'(rnd());
+      what = $sformatf("power-up %0d", round);
+      dirty_registers();
+      power_up(clk_rise, hclk_rise, rst_length, hreset_length, write, address, rnd(), rnd_below(3), what);
+      check_after_power_up(what);
+      if (rst_length > hreset_length)
+        hreset_first++;
+    end
+    note($sformatf("power-up: %0d power-ups with random phases, %0d of them with hresetn released first", rounds,
+                   hreset_first));
   endtask
 
   // REVIEW CASES
