@@ -6,17 +6,21 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
 through it. Rows R1 to R15 come from that review, rows S1 to S6 from a second review of the plan's port
 rules, rows M1 to M5 from the counterexamples and decisions of the protocol models, rows C1 to C11 from
 the closure of the layouts, where a finding changed the design, rows B1 to B5 from the mutants that
-survived the sign-off's bench, and rows F1 to F14 from the review of the way fence plan of release 1.3
-(specification at commit a2fd849). The last columns name the testbench run (``+test=NAME``) or the
+survived the sign-off's bench, rows F1 to F14 from the review of the way fence plan of release 1.3
+(specification at commit a2fd849), and rows D1 to D3 from bugs found in the fenced top of release 1.3. The last columns name the testbench run (``+test=NAME``) or the
 script that covers the case. In the ``review`` run each row has its own case, selected with ``+case=``
 and the row's ID, or for rows M1 to M5 the case name given in the row. Every finding of the first five
 groups is fixed in the specification, and their status is that of the bench at commit f899f8a, where
 every run passes, and of the layouts recorded in the runs table.
 
 Rows F1 to F14 are fixed in the specification, except F12, which is accepted. Their cases run in the
-patched bench's ``fence`` run, one case at a time with ``+case=NAME`` (``reset``, ``one_way``,
-``seven_ways``, ``all``, ``mid_traffic`` and ``hits``), and at the end of the ``review`` run, which is how
-the fenced top's sign-off runs them. Their layout checks run on the ECO's routed top.
+bench's ``fence`` run, one case at a time with ``+case=NAME`` (``reset``, ``one_way``, ``seven_ways``,
+``all``, ``mid_traffic`` and ``hits``), and at the end of the ``review`` run, which is how the top's
+sign-off runs them. The ECO layout plan and Cost sections that some of them name now stand in the run
+record eco-fence, since release 1.4 lays the top out from RTL that holds the fence.
+
+Rows D1 to D3 are fixed in the RTL at commit 012c3d0. Each test fails on the RTL before that commit and
+passes on it, and runs inside a listed run of the sign-off's bench.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +343,11 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        behaves. No kill is lost or sent twice (at most nine requests wait after ``P`` and seven more can
        follow), no invalidate is lost and nothing waits for ever. One promise does not hold: where a
        fill's tag write takes ``Q`` + 2, the invalidate takes ``Q`` + 3 with ``ld0_req_ready`` high, and a
-       load of its line accepted on ``ld0`` there still hits, seven cycles after ``A`` in an exploratory
-       run, where the document had every load from ``A`` + 6 on miss. The RTL is frozen, so the document
-       now states that exception, and it stays open.
+       load of its line accepted on ``ld0`` there still hits, seven cycles after ``A``, where the
+       document had every load from ``A`` + 6 on miss. Row D3 closes that case.
      - kill_queue (kill-queue-rule)
      - caught: 11 errors under mutant 99 and none without it, and the sign-off's mutant check catches
-       it (5dec400); the load after ``A`` + 6 is open
+       it (5dec400); the load after ``A`` + 6 is fixed by row D3
    * - B5
      - Mutant 104 of the top: partition 2's March engine never enters the read step. Each element only
        writes, nothing is compared, and its macros are left all ones (each doubleword then has syndrome
@@ -620,3 +623,40 @@ the fenced top's sign-off runs them. Their layout checks run on the ECO's routed
        that bits above ``WAYS`` - 1 read 0, so 0xFFFF_FFFF reads back 0xFF.
      - ``fence`` ``all``, writing 0xFFFF_FFFF and reading back 0xFF
      - fixed in the specification; passes in eco-fence (commit 04b4c4d)
+   * - D1
+     - Power-up with every reset at its minimum length (``rst_n`` 1.8 ns, ``hresetn`` 5.0 ns) and the
+       AHB side's request flops at power-up values of a write to ``INJ_CTRL``. The ``clk`` side leaves
+       reset about 4 ns after power-up and carries out the write, while the AHB side clears its request
+       only at the third ``hclk`` edge after ``hresetn`` falls. ``INJ_CTRL`` then reads 0x0003_0001, and
+       the first fill takes an uncorrectable error into check bits 0 and 1. Other power-up values
+       fenced ways or wrote the injection masks.
+     - high
+     - ``hresetn`` also passes a ``clk`` synchronizer, and the core takes no request from the time it
+       sees ``hresetn`` low until it has seen the AHB side's own reset begin and end (the ``live`` flop
+       through its synchronizer). ``rst_n`` leaves that state alone, so an access that waits through
+       ``rst_n`` alone is still served after it.
+     - ``resets`` (``power_up``): both orders of release at the minimum lengths, a late ``hclk``
+       phase, and eight random power-ups, each followed by every register read back and a clean fill
+       and load
+     - fixed in the RTL; 8 errors before, none after
+   * - D2
+     - An invalidate's tag error found in pipe 1 while pipe 0 is idle is logged with bits [13:6] of
+       whatever ``ld0_req_addr`` holds as its set and no ways (``LOG_WHERE`` 0x0000_00D9 for set 0x6B),
+       because the log takes pipe 0's set and ways whenever pipe 0 holds no load, idle or not.
+     - medium
+     - The log takes pipe 0's set and ways for an invalidate's error only where pipe 0 found the error.
+     - ``tagerr`` (``inval_log``): a multi-way hit and a parity error, each through pipe 1 with pipe 0
+       idle, read back as 0x0300_006B and 0x0100_001D
+     - fixed in the RTL; 2 errors before, none after
+   * - D3
+     - An invalidate that waits through kill queue backpressure and then behind a fill's tag write in
+       ``Q`` + 2 takes port 1's slot in ``Q`` + 3 with ``ld0_req_ready`` high, so a load of its line
+       accepted on ``ld0`` there, ``A`` + 7 in the worst case, compares with it and hits.
+     - medium
+     - The invalidate counts the cycles that it waits. From ``A`` + 5 on, a cycle in which it finds no
+       slot holds both load ports' ready low in the next, so no load is accepted in its slot from ``A``
+       + 6 on, whatever delayed it. The interface document's exception is gone.
+     - ``kill_queue`` (``inval_bound``): 36 cases with six lengths of backpressure, slots from ``A`` + 1
+       to ``A`` + 15, loads of the line on ``ld0``, ``ld1`` or both in every cycle from ``A`` on, with
+       and without a fill's tag write in ``Q`` + 2
+     - fixed in the RTL; 11 errors before, none after
