@@ -2131,11 +2131,15 @@
     int hreset_first;
 
     // The AHB side's request holds a write of 0x0003_0001 to INJ_CTRL, clk rises first at 0.45 ns and hclk
-    // at 1.25 ns. rst_n is released before hresetn, then after it. The last case takes hclk's edge late in
-    // its period, so that the AHB reset clears the request late, and an early clk edge after rst_n.
+    // at 1.25 ns. rst_n is released before hresetn, then after it. The cases with hclk's edge late in its
+    // period have the AHB reset clear the request after the clk side has seen hresetn rise.
     dirty_registers();
     power_up(0.45, 1.25, rst_min_ns, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0, "power-up, rst_n first");
     check_after_power_up("power-up, rst_n first");
+    dirty_registers();
+    power_up(0.45, 2.4, rst_min_ns, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0,
+             "power-up, rst_n first, late hclk edge");
+    check_after_power_up("power-up, rst_n first, late hclk edge");
     dirty_registers();
     power_up(0.45, 1.25, hreset_min_ns + 0.2, hreset_min_ns, 1'b1, 6'h06, 32'h0003_0001, 0, "power-up, hresetn first");
     check_after_power_up("power-up, hresetn first");
