@@ -5,10 +5,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases
 through it. Rows R1 to R15 come from that review, rows S1 to S6 from a second review of the plan's port
 rules, rows M1 to M5 from the counterexamples and decisions of the protocol models, rows C1 to C11 from
-the closure of the layouts, where a finding changed the design, rows B1 to B5 from the mutants that
+the closure of the layouts, where a finding changed the design, rows B1 to B6 from the mutants that
 survived the sign-off's bench, rows F1 to F14 from the review of the way fence plan of release 1.3
-(specification at commit a2fd849), and rows D1 to D3 from bugs found in the fenced top of release 1.3. The last columns name the testbench run (``+test=NAME``) or the
-script that covers the case. In the ``review`` run each row has its own case, selected with ``+case=``
+(specification at commit a2fd849), and rows D1 to D3 from bugs found in the fenced top of release 1.3.
+The last columns name the testbench run (``+test=NAME``) or the script that covers the case. In the ``review`` run each row has its own case, selected with ``+case=``
 and the row's ID, or for rows M1 to M5 the case name given in the row. Every finding of the first five
 groups is fixed in the specification, and their status is that of the bench at commit f899f8a, where
 every run passes, and of the layouts recorded in the runs table.
@@ -418,6 +418,19 @@ passes on it, and runs inside a listed run of the sign-off's bench.
        section states. The stand-in targets and their pending rows are removed.
      - make signoff; release-1.2
      - closed: SIGNOFF PASS at both levels and their release bars (release-1.2 at cb11312)
+   * - B6
+     - Mutant 28 of the top's draw on the RTL of row D1: the register crossing's ``closed`` flop falls
+       as soon as the ``clk`` side sees ``hresetn`` high, without waiting to see the AHB side's own reset
+       begin and end. A request that the AHB side holds from power-up can then be taken once
+       ``hresetn_core`` is high. With ``hclk`` at 2.5 ns, ``clk`` at 900 ps and ``hresetn`` at least
+       5.0 ns, the AHB side's reset clears ``request_write`` at the latest 7.5 ns after ``hresetn`` falls,
+       and such a take comes at the earliest 7.7 ns after, so it is always a read. A read has no effect
+       on any register, and its acknowledge ends while the AHB side is still in reset, so no port shows
+       it.
+     - none
+     - None. The flop is kept, because it keeps the crossing shut without the 0.2 ns margin above.
+     - argument (mutant-survivors); 900 random power-ups of ``power_up`` pass under the mutant
+     - survives
    * - F1
      - Way 3 is fenced and set S is full. A fill into way 0 leaves the row at 0x89 (ways 0, 3 and 7).
        Hits on ways 1, 2, 4, 5 and 6 set every bit, so the hit on way 6 resets the row to way 6 alone

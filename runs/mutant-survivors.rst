@@ -112,3 +112,26 @@ The simulated length of every run is unchanged to the microsecond (``mbist`` 15 
 
 The ``lock`` check failed at both levels, because the locked limit files have moved on from this
 branch's copies, which this change does not touch. Gate-level runs and the layout checks were not run.
+
+
+Survivor 28 of release 1.4's top
+================================
+
+The mutant check of the top passed on the RTL with the register crossing's power-up mend (row D1 of the
+design review), with one survivor in the draw over all modules:
+
+.. code-block:: text
+
+   survivor 28 (all): rtl/l1d_regs.v:131: u_regs.closed stuck at 0 in 'end else if (reset_seen) begin', in the logic of u_regs.closed
+
+Under it, ``closed`` falls in the first cycle in which the ``clk`` side sees ``hresetn`` high and has not
+yet seen the AHB side's reset, so the crossing opens two ``clk`` edges after ``hresetn`` rises. The AHB
+side's reset takes effect at the third ``hclk`` edge after ``hresetn`` falls, 7.5 ns after it at the
+latest, and clears ``request`` and ``request_write`` there. With ``hresetn`` at its minimum of 5.0 ns,
+the earliest take under the mutant is at the third ``clk`` edge after ``hresetn`` rises, 7.7 ns after
+the fall, by which time ``request_write`` is 0. The take is then a read, which changes no register, and
+its acknowledge falls again before the AHB side leaves reset, so no port shows it. A trace of the new
+case with ``hclk``'s first edge late (``rst_n first, late hclk edge``) shows that read under the mutant,
+and 900 random power-ups (seeds 11 to 13, ``+power_ups=300``) pass. The flop stays in the RTL, since
+without it the crossing's safety would rest on that 0.2 ns.
+
