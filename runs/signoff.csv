@@ -1,5 +1,9 @@
 name,figure,value
 l1d_part,bench_cycles,3000
+l1d_part,bench_fence_loads_per_kcycle,2000
+l1d_part,bench_fence_stores_per_kcycle,1000
+l1d_part,bench_fence_workload_loads_per_kcycle,1842
+l1d_part,bench_fence_workload_stores_per_kcycle,947
 l1d_part,bench_full_load_end_ns,3998.93
 l1d_part,bench_full_load_start_ns,1298.92
 l1d_part,bench_loads_per_kcycle,2000
@@ -22,6 +26,10 @@ l1d_part,synth_cells,32232
 l1d_part,timed_endpoints,40006
 l1d_part,wire_length_um,720579
 l1d_top,bench_cycles,3000
+l1d_top,bench_fence_loads_per_kcycle,2000
+l1d_top,bench_fence_stores_per_kcycle,1000
+l1d_top,bench_fence_workload_loads_per_kcycle,1842
+l1d_top,bench_fence_workload_stores_per_kcycle,947
 l1d_top,bench_full_load_end_ns,3998.93
 l1d_top,bench_full_load_start_ns,1298.92
 l1d_top,bench_loads_per_kcycle,2000
@@ -30,19 +38,19 @@ l1d_top,bench_workload_fills_per_kcycle,62
 l1d_top,bench_workload_hit_percent,93
 l1d_top,bench_workload_loads_per_kcycle,1840
 l1d_top,bench_workload_stores_per_kcycle,940
-l1d_top,cell_area_um2,10336.3
+l1d_top,cell_area_um2,10435.6
 l1d_top,core_area_um2,192357
 l1d_top,die_area_um2,260823
-l1d_top,excepted_endpoints,18569
-l1d_top,exceptions,24
-l1d_top,hold_slack_ns,0.009194
+l1d_top,excepted_endpoints,18678
+l1d_top,exceptions,25
+l1d_top,hold_slack_ns,0.010172
 l1d_top,max_delays_ns,13.4
 l1d_top,period_ns,0.9
-l1d_top,power_mw,384.789
-l1d_top,setup_slack_ns,0.007534
-l1d_top,synth_cells,44376
-l1d_top,timed_endpoints,56304
-l1d_top,wire_length_um,1.13196e+06
+l1d_top,power_mw,385.436
+l1d_top,setup_slack_ns,0.016409
+l1d_top,synth_cells,44450
+l1d_top,timed_endpoints,56414
+l1d_top,wire_length_um,1.19787e+06
 l1d_top-eco,bench_cycles,3000
 l1d_top-eco,bench_fence_loads_per_kcycle,2000
 l1d_top-eco,bench_fence_stores_per_kcycle,1000
