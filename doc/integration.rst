@@ -8,10 +8,11 @@ fill bus reaches those pins through the LSU's channel. The bus, scan and TAP pin
 Power comes from the bumps above the block. The four partitions (``l1d_part``) are inside the top and
 need nothing from the chip.
 
-The figures below come from release 1.2, whose routed top is that of release 1.1 (DEF sha256
-b466af65f345) with the partition of release 1.0 (``6_final.def`` 62a8d943fd54). Each section names the
-report, check or run behind its figures, and a figure that comes from an earlier layout says so. Both
-levels are signed off (run release-1.2), and the last section lists what is open or rests on estimates.
+The figures below come from release 1.4. Its top is revision 1 of ``l1d_top``, laid out anew from its
+RTL (``final.def`` sha256 e1cbaa303203), and its partition is that of release 1.0 (``6_final.def``
+62a8d943fd54). Run release-1.4 built both levels from a clean clone of commit aba01c6 and ran the whole
+sign-off on them. Each section names the report, check or run behind its figures, and a figure that
+comes from an earlier layout says so. The last section lists what is open or rests on estimates.
 
 
 Outline and pins
@@ -19,7 +20,7 @@ Outline and pins
 
 The top is a square of 510.708 by 510.708 um with its origin at the lower left corner. Its signals use
 M1 to M7, and its supply grid covers the whole outline on M8 and M9, so the chip routes nothing across
-it. The pins lie on two edges:
+it. The pins lie on two edges, as placed in the routed top of run release-1.4:
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -69,15 +70,21 @@ From north to south the west edge carries:
 Each bus runs from bit 0 at its north end. The interface document's West edge order section specifies
 this order, port by port and bit by bit, as the order in which the LSU presents its signals, and gives
 the reasons for it. The Pin order document lists all pins with their positions as built. It is generated
-by ``scripts/pin_order.tcl`` from the routed top's DEF (``make pin-order``), was regenerated for this
-layout, and must be rewritten whenever the top is routed again. ``make check-pin-order``, which CI runs,
-reads the routed top's table and compares it with the interface document (each pin on its edge with its
-direction and width, and the west ports and their bits in the specified order) and with the floorplan of
-the specification (718 and 171 pins, horizontal layers on the west edge, the west pins within the spine,
-no two closer than the 0.048 um track pitch). It also fails when the committed table is not the routed
-top's. The table of this layout passes. ``make pin-order-cases`` shows the check failing on a swapped
-store handshake, on two swapped bits of a way bus, on a missing ``rst_n``, on a missing table, on an
-interface document without the west edge order and on a stale table.
+by ``scripts/pin_order.tcl`` from the routed top's DEF (``make pin-order``) and must be rewritten
+whenever the top is routed again.
+
+``make check-pin-order``, which CI runs, reads the routed top's table and compares it with the interface
+document (each pin on its edge with its direction and width, and the west ports and their bits in the
+specified order) and with the floorplan of the specification (718 and 171 pins, horizontal layers on the
+west edge, the west pins within the spine, no two closer than the 0.048 um track pitch). It also fails
+when the committed table is not the routed top's. ``make pin-order-cases`` shows the check failing on a
+swapped store handshake, on two swapped bits of a way bus, on a missing ``rst_n``, on a missing table, on
+an interface document without the west edge order and on a stale table.
+
+Every pin of the committed table has the edge, layer and position that it has in release 1.4's routed
+top. The table's opening line still names release 1.2's DEF (b466af65f345), however, so it is not the
+table that this layout gives, and ``make check-pin-order`` fails on this layout until ``make pin-order``
+has rewritten it.
 
 The LSU's own pin order must still be compared with the specified order before the two blocks abut.
 
@@ -94,16 +101,17 @@ edge. It is fed from a bump array over the whole outline that the chip's bump ma
 
 The sign-off's IR analysis feeds the grid at the points in ``signoff/l1d_top.bumps.toml``, 2 um apart
 along each strap of the bump's rail that lies wholly under its pad, 920 points for VDD and 1,080 for
-VSS. ``scripts/bump_sources.py`` writes them from the routed top's M9 straps (``make bump-sources``), and
-on this layout it writes the committed file unchanged. The grid and its IR figures hold for this bump
-map only.
+VSS. ``scripts/bump_sources.py`` writes them from the routed top's M9 straps (``make bump-sources``),
+and on release 1.4's layout it writes the committed file unchanged. The grid and its IR figures hold for
+this bump map only.
 
 Under the mesh, M7 straps carry the current down to the top's M6 straps and to the partitions' M6 supply
 pins. A VDD and a VSS strap of M7 flank each partition's vertical centre line (x = 130.209 um for
 ``u_part0`` and ``u_part1``, 380.577 um for ``u_part2`` and ``u_part3``), where the sign-off draws the
 partition's current, with further pairs every 1.35 um within 5.4 um of the line and every 2.7 um beyond.
 The specification's Power and IR drop section gives the whole grid and derives it. The top fills its
-empty rows with decap cells before fillers, 358,432 decap and 48,259 filler cells in this layout.
+empty rows with decap cells before fillers, 358,305 decap and 48,132 filler cells in the routed top of
+run release-1.4 (counted in its DEF).
 
 Power is counted over the workload's full-load window (two loads and one store every cycle, a line fill
 every 16), with each macro at its timing view's own power and nothing added, and each partition at the
@@ -160,31 +168,50 @@ registers, and the ``clk`` tree also reaches the tag macros and the four partiti
      - west
      - 900 ps
      - 10 ns
-     - 521.6 (499.6 to 533.9)
-     - 362.5 (348.1 to 375.2)
+     - 539.2 (512.9 to 555.5)
+     - 371.4 (354.1 to 381.9)
    * - ``hclk``
      - south
      - 2.5 ns
      - 10 ns
-     - 83.2 (80.7 to 84.4)
-     - 52.2 (49.7 to 53.4)
+     - 94.5 (93.2 to 95.8)
+     - 60.8 (59.8 to 62.1)
    * - ``tck``
      - south
      - 10 ns
      - 10 ns
-     - 191.8 (190.4 to 193.4)
-     - 129.2 (126.6 to 130.8)
+     - 180.9 (180.0 to 182.2)
+     - 121.9 (120.9 to 123.1)
 
 The insertion delays are read from each clock pin to the top's own edge-triggered registers with
-extracted parasitics and without derates (``make clock-tree-top``, excerpt in
-``runs/excerpts/l1d_top-clock-tree.txt``). The four partitions' clock pins hang on one balanced branch
-that the top's flow builds before the tree, and they arrive at 240.6 to 241.3 ps at SS and 174.8 to
-175.8 ps at FF, within the specification's 5 ps of each other. The partitions' registers, read through
-their timing view, arrive at 498.8 to 612.0 ps at SS and 318.5 to 376.7 ps at FF. The same check holds
-the top's ``clk`` registers to their skew bounds, with 34.3 ps at SS and 27.1 ps at FF over all of them.
-The tree is built of SLVT buffers and clock gates. Each leaf cluster of registers hangs on a BUFx12f,
-except the 512 gated rows of the valid and PLRU bits, whose eight registers hang on the BUFx24 behind
-their row's clock gate (leaf listing of ``make clock-tree-top CLOCK_LEAVES=FOLDER``).
+extracted parasitics and without derates (``make clock-tree-top`` in run release-1.4). The four
+partitions' clock pins hang on one balanced branch that the top's flow builds before the tree, and they
+arrive at 238.9 to 240.9 ps at SS and 173.6 to 175.2 ps at FF, 1.9 ps and 1.5 ps apart, within the
+specification's 5 ps. The partitions' registers, read through their timing view, arrive at 497.1 to
+611.7 ps at SS and 317.3 to 376.2 ps at FF. The same check holds the top's ``clk`` registers to their
+skew bounds:
+
+.. list-table:: Skew of the top's ``clk`` registers (run release-1.4)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Registers
+     - SS
+     - FF
+     - Bound
+   * - All 7,786
+     - 42.6 ps
+     - 27.8 ps
+     - 50 ps
+   * - Ungated 2,922
+     - 34.6 ps
+     - 26.5 ps
+     - 35 ps
+
+The tree is built of SLVT buffers and clock gates. In release 1.2's layout each leaf cluster of
+registers hung on a BUFx12f, except the 512 gated rows of the valid and PLRU bits, whose eight registers
+hung on the BUFx24 behind their row's clock gate, in the leaf listing of
+``make clock-tree-top CLOCK_LEAVES=FOLDER``. That listing was not made for release 1.4's layout.
 
 The sign-off reads its own clock skew figure over every ``clk`` sink, lockup latches included, with its
 derates, and holds it to no bound. It reads 70.8 ps on this layout (release-1.1 and release-1.2), from
@@ -216,8 +243,9 @@ Resets
 ======
 
 All three resets are asynchronous and active low. ``rst_n`` and ``hresetn`` each pass a two-flop
-synchronizer in their clock's domain, and ``trst_n`` resets the TAP directly. The specification's Resets
-section gives their effects and derives their minimum lengths.
+synchronizer in their clock's domain, and ``hresetn`` passes a second one in the ``clk`` domain, which
+shuts the register crossing. ``trst_n`` resets the TAP directly. The specification's Resets section gives
+their effects and derives their minimum lengths.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -238,7 +266,9 @@ section gives their effects and derives their minimum lengths.
      - ``hclk``
      - 5.0 ns (2 ``hclk`` periods)
      - Clears the AHB-Lite slave and its half of the register crossing, and abandons an access in
-       progress. The counters and the error log are kept.
+       progress. The ``clk`` side takes no request from the second ``clk`` edge after ``hresetn`` falls
+       until it has seen the slave's own reset begin and end, so a request that the slave holds from
+       power-up is never carried out. The counters and the error log are kept.
    * - ``trst_n``
      - TAP
      - 0.33 ns
@@ -247,8 +277,35 @@ section gives their effects and derives their minimum lengths.
 No order between the resets is required. The minimum lengths hold for each reset alone and for any
 overlap. An MBIST run leaves the data arrays zero. An ``rst_n`` reset must therefore follow it before
 functional use. The constraints bound ``rst_n`` and ``hresetn`` from their pin by one period of their
-clock (900 ps and 2.5 ns) and ``trst_n`` by one ``tck`` period, with no hold check, and by 10 ns each in
-the shift mode, where each reset reaches its flops straight from its pin.
+clock (900 ps and 2.5 ns), ``hresetn`` to its ``clk`` synchronizer by 900 ps and ``trst_n`` by one
+``tck`` period, with no hold check, and by 10 ns each in the shift mode, where each reset reaches its
+flops straight from its pin.
+
+
+Registers and revision
+======================
+
+Release 1.4's top is revision 1 of ``l1d_top``, laid out from its RTL, which holds the way fence. Its
+``ID`` register reads 0x11D0_0108, with the revision (1) in [15:8] and ``WAYS`` (8) in [7:0]. The
+interface document's AHB-Lite registers section gives every register. For the chip's software these
+points matter:
+
+* ``WAY_FENCE`` at offset 0x24 keeps fills out of every way whose bit is set.
+* ``rst_n`` clears ``WAY_FENCE``, the reset after MBIST included, so software writes it again after
+  every reset.
+* Software must never fence every way, which acts as no fence.
+* In revision 0, the top of release 1.2, offset 0x24 is unmapped.
+
+The RTL of revision 1 in release 1.4 also holds three mends that are seen at the ports (design review,
+rows D1 to D3):
+
+* The register crossing stays shut from ``hresetn`` until the AHB side's own reset has cleared its
+  request (Resets above).
+* An invalidate's tag error found in pipe 1 is logged in ``LOG_WHERE`` with its own set and ways.
+* An invalidate that waits for a tag slot holds both load ports' ready low, so no load accepted from
+  ``A`` + 6 on hits the invalidated line (interface document, Where requests meet).
+
+Release 1.3's top also reads revision 1 but lacks these mends (Open items and estimates below).
 
 
 Port budgets
@@ -321,16 +378,16 @@ takes each synchronized reset straight from its pin and holds the TAP in reset. 
 runs through its share of the top's flops (196 or 197) and then through segment ``j`` of partition
 ``u_partp`` (587 or 588 flops).
 
-.. list-table:: Chains of the routed top (``make check-chains-top``)
+.. list-table:: Chains of the routed top (``make check-chains-top``, run release-1.4)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Figure
    * - Chains
-     - 40, of 783 to 785 flops (0.26% apart): 18 of 785, 6 of 784 and 16 of 783
+     - 40, of 783 to 785 flops (0.26% apart): 24 of 785, 12 of 784 and 4 of 783
    * - Scan flops
-     - 31,362, the top's 7,858 and 5,876 in each partition
+     - 31,380, the top's 7,876 and 5,876 in each partition
    * - Lockup latches
      - two in each chain, at the start of its partition segment and behind the segment's
        ``scan_out``, and two more in chain 0 where it changes between the ``clk``, ``hclk`` and
@@ -350,13 +407,19 @@ The shift runs as follows:
    ``clk`` is low, so ``scan_out`` changes after the falling edge.
 
 A bit that enters before rising edge ``k`` of a chain of ``L`` flops is seen at ``scan_out`` after edge
-``k`` + ``L`` - 1, since a lockup latch adds no shift cycle. The shift simulation on the routed netlists
-of this layout passed all 40 chains with no wrong bit (``make scan-shift-top``). ``make check-chains-top``
-writes the chain table (length, inversions, latches, first and last flop of each chain) from the routed
-layout, and the figures above are those of this layout.
+``k`` + ``L`` - 1, since a lockup latch adds no shift cycle. ``make check-chains-top`` writes the chain
+table (length, inversions, latches, first and last flop of each chain) and a netlist from the routed
+layout, and the figures above are those of release 1.4's layout. The shift simulation on the routed
+netlists of this layout passed all 40 chains with no wrong bit (``make scan-shift-top``, run
+release-1.4).
+
+The eight ``WAY_FENCE`` flops are ``clk`` scan flops on chain 14, in the top's share ahead of segment 4
+of ``u_part1``. Counted from ``scan_in[14]`` they are flops 149 to 152 (ways 7, 0, 1 and 2), 156 and
+157 (ways 5 and 3) and 159 and 160 (ways 4 and 6) of the chain's 785, as traced in the netlist that
+``make check-chains-top`` wrote in run release-1.4.
 
 A capture must pulse ``clk`` apart from ``hclk`` and ``tck``. With the three clocks in phase at their
-pins, the ``hclk`` and ``tck`` registers are clocked about 440 ps and 330 ps before the ``clk`` registers
+pins, the ``hclk`` and ``tck`` registers are clocked about 445 ps and 360 ps before the ``clk`` registers
 at SS (insertion delays above), so a ``clk`` flop behind a crossing from those domains can take the
 value launched at the same edge. The shift mode leaves the hold to a scan flop's D pin unchecked, which
 is right only while ``scan_en`` is 1. Patterns that pulse the three clocks together must instead mask
@@ -412,20 +475,21 @@ macros at the top. The procedure is:
 #. Reset with ``rst_n`` before functional use.
 
 All 96 macros run in parallel in 2,566 ``clk`` cycles, 2.31 us at 900 ps, measured on the routed netlists
-of this layout as the cycles in which all ready outputs are low (``make mbist-cycles-layout``, method in
-run record routed-scan-mbist). 2,560 of them are March C- on 256 words, and six are the engines' start,
-drain and done registers. The start crossing before them and the ``done`` crossing into ``tck`` after
-them come on top, and so does the TAP's polling, about 110 ``tck`` cycles for each status read. In the
-simulation ``done`` was read on the fourth poll. A stuck cell set in one data macro and in one tag macro
-set exactly fail bits 53 and 93 on the routed netlists of this layout (``make mbist-layout``).
+of release 1.4's layout as the cycles in which all ready outputs are low (``make mbist-cycles-layout`` in
+run release-1.4, method in run record routed-scan-mbist). 2,560 of them are March C- on 256 words, and
+six are the engines' start, drain and done registers. The start crossing before them and the ``done``
+crossing into ``tck`` after them come on top, and so does the TAP's polling, about 110 ``tck`` cycles for
+each status read. In the simulation ``done`` was read on the fourth poll. A stuck cell set in one data
+macro and in one tag macro set exactly fail bits 53 and 93 on the routed netlists of this layout
+(``make mbist-layout`` in run release-1.4).
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes all views of both levels and builds the layouts first where they are missing.
-The paths are those of the default build folders, and ``TOP_BUILD`` and ``PART_BUILD`` move them. The
-views are not committed.
+``make handoff`` writes all views of both levels, the top's being those of revision 1, and builds the
+layouts first where they are missing. The paths are those of the default build folders, and
+``TOP_BUILD`` and ``PART_BUILD`` move them. The views are not committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -474,9 +538,25 @@ views are not committed.
 
 The top's LEF holds its pins, its VDD and VSS pins and a blockage of every layer that it uses. Its
 Liberty views hold the ``func`` mode at each corner, and ``make handoff`` checks them against the routed
-top's own timing at its ports (``make view-check-top``, within 2 ps). In release 1.2's whole run
-(release-1.2) the views of both levels at all three corners agreed within 0.1 ps on setup and hold and
-1.5 ps on clock-to-output.
+top's own timing at its ports (``make view-check-top``, within 2 ps). In run release-1.4 the views of
+both levels agreed with their layouts at all three corners as follows.
+
+.. list-table:: Largest difference between view and layout (run release-1.4)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arcs
+     - ``l1d_top``
+     - ``l1d_part``
+   * - Setup and hold
+     - 0.13 ps
+     - 0.01 ps
+   * - Clock-to-output, late and early
+     - 1.50 ps
+     - 0.58 ps
+   * - Combinational (from ``rst_n``)
+     - 0.37 ps
+     -
 
 The netlists leave out the filler cells, and the one without supply pins also leaves out the tap and
 decap cells. The top's netlist instantiates ``l1d_part`` four times and the SRAM macros by their kit
@@ -484,24 +564,6 @@ names. The kit's extraction rules hold one model, so the three SPEF files of a l
 wires. Each SDC is the mode as the sign-off reads it on the routed layout, with propagated clocks. The
 west edge pin list is a plain text form of the west edge order, written with the netlist.
 
-
-Fenced top
-==========
-
-Release 1.3 ships the fenced top, revision 1 of ``l1d_top``, made from the routed top above by a
-functional ECO (run record eco-fence). Its outline, every pin and the west edge order, the power grid on
-M8 and M9, the four partitions and every start cell's place are unchanged, so this document's outline,
-pin, clock, reset, port budget and power figures hold for it too. What the chip sees differently:
-
-* The register map has ``WAY_FENCE`` at offset 0x24, which keeps fills out of the fenced ways, and
-  ``ID`` [15:8] reads the revision, 1 for the fenced top (0x11D0_0108). ``rst_n`` clears the fence,
-  the reset after MBIST included, so software writes it again after every reset. Software must never
-  fence every way, which acts as no fence (interface document, register map).
-* The eight ``WAY_FENCE`` flops are scan flops, one each on chains 3, 4, 12, 13, 22, 23, 32 and 33,
-  which go from 785 to 786 flops and so no longer invert. The chains hold 783 to 786 flops, and loading or
-  unloading them takes 786 shift edges (``make check-chains-top TOP_LAYOUT=build/l1d_top_eco/final.def``).
-* ``make handoff-eco`` writes the fenced top's views into ``build/l1d_top_eco/handoff`` with the names
-  of the table above. Its Liberty views differ from the base's only on paths through the changed logic.
 
 Open items and estimates
 ========================
