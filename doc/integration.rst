@@ -12,7 +12,8 @@ The figures below come from release 1.4. Its top is revision 1 of ``l1d_top``, l
 RTL (``final.def`` sha256 e1cbaa303203), and its partition is that of release 1.0 (``6_final.def``
 62a8d943fd54). Run release-1.4 built both levels from a clean clone of commit aba01c6 and ran the whole
 sign-off on them. Each section names the report, check or run behind its figures, and a figure that
-comes from an earlier layout says so. The last section lists what is open or rests on estimates.
+comes from an earlier layout says so. Both levels are signed off (run release-1.4), and the last section
+lists what is open or rests on estimates.
 
 
 Outline and pins
@@ -115,8 +116,8 @@ run release-1.4 (counted in its DEF).
 
 Power is counted over the workload's full-load window (two loads and one store every cycle, a line fill
 every 16), with each macro at its timing view's own power and nothing added, and each partition at the
-top with the power of its own run. The figures below come from the sign-off itself, in release 1.2's
-whole run (run release-1.2, commit cb11312) on this layout.
+top with the power of its own run. The figures below come from the sign-off itself, in run release-1.4
+(commit aba01c6) on this layout, and the last row from ``make check-ir-share`` in the same run.
 
 .. list-table:: Power and IR drop at the workload
    :header-rows: 1
@@ -127,23 +128,20 @@ whole run (run release-1.2, commit cb11312) on this layout.
      - Run
    * - Power, each partition
      - 78.0 mW
-     - release-1.2
+     - release-1.4
    * - Power, top with its partitions
-     - 384.8 mW, 0.55 A on each rail at 0.7 V
-     - release-1.2
+     - 385.4 mW, 0.55 A on each rail at 0.7 V
+     - release-1.4
    * - Static IR drop, top (share 1.6%)
-     - 1.01% on VDD (7.1 mV), 1.25% on VSS (8.7 mV)
-     - release-1.2
+     - 1.255% on VDD (8.8 mV), 1.246% on VSS (8.7 mV)
+     - release-1.4
    * - Static IR drop, partition (share 0.8%)
-     - 0.62% on VDD, 0.49% on VSS
-     - release-1.2
+     - 0.621% on VDD, 0.495% on VSS
+     - release-1.4
    * - Both levels (2.4%, or 3% at 1.25 times)
-     - 1.87%, or 2.33% at 1.25 times
-     - release-1.2
+     - 1.876%, or 2.345% at 1.25 times
+     - release-1.4
 
-Release 1.1's stand-in runs, on a configuration without the limits' ``macro_mw`` lines, gave the same
-figures to the last digit, and on run4-signoff's layouts the same drops and 386.4 mW (run record
-power-basis).
 All IR drop figures are estimates, because the macro views are typical-only and charge a fixed clock
 energy every cycle.
 
@@ -208,15 +206,14 @@ skew bounds:
      - 26.5 ps
      - 35 ps
 
-The tree is built of SLVT buffers and clock gates. In release 1.2's layout each leaf cluster of
-registers hung on a BUFx12f, except the 512 gated rows of the valid and PLRU bits, whose eight registers
-hung on the BUFx24 behind their row's clock gate, in the leaf listing of
-``make clock-tree-top CLOCK_LEAVES=FOLDER``. That listing was not made for release 1.4's layout.
+The tree is built of SLVT buffers and clock gates. The leaf listing of ``make clock-tree-top
+CLOCK_LEAVES=FOLDER`` on release 1.2's layout showed each leaf cluster of registers on a BUFx12f, except
+the 512 gated rows of the valid and PLRU bits, whose eight registers hung on the BUFx24 behind their
+row's clock gate. The listing was not made for release 1.4's layout.
 
 The sign-off reads its own clock skew figure over every ``clk`` sink, lockup latches included, with its
-derates, and holds it to no bound. It reads 70.8 ps on this layout (release-1.1 and release-1.2), from
-``u_regs.u_log.data_syndrome[22]`` at 0.497 ns to the lockup latch ``scan_lockup_3_0`` at 0.568 ns, and
-read 86.5 ps on the previous one (run4-signoff).
+derates, and holds it to no bound. In run release-1.4 it reads 63.8 ps at SS, from
+``u_plru.g_row[160].row[7]`` at 0.508 ns to the lockup latch ``scan_lockup_19_0`` at 0.571 ns.
 
 The chip's clock tree must meet the following.
 
@@ -568,23 +565,44 @@ west edge pin list is a plain text form of the west edge order, written with the
 Open items and estimates
 ========================
 
-Release 1.2's whole sign-off (run release-1.2, commit cb11312, this layout) gave SIGNOFF PASS at both
-levels on the specification's limits, with setup +47.2 ps at SS and hold +6.3 ps at FF in the partition,
-and setup +7.5 ps at SS and hold +9.2 ps at FF at the top. Flat timing across both levels read +3.4 ps of
-setup at SS and +9.5 ps of hold at FF. The top's setup margin is thinner than in run4-signoff (+18.4 ps),
-on input paths of the store and fill requests. The share-out check of both levels passes on the levels'
-own runs: 1.87% against 2.4%, and 2.33% against 3% at 1.25 times.
+Run release-1.4 (commit aba01c6, this layout) gave SIGNOFF PASS at both levels on the specification's
+limits, and every own check of ``make signoff`` passed. The table gives its worst slacks.
+
+.. list-table:: Worst slack in run release-1.4
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``l1d_part``
+     - ``l1d_top``
+   * - Setup at SS, ``func`` and ``mbist``
+     - +47.2 ps
+     - +16.4 ps
+   * - Hold at FF, every mode
+     - +6.3 ps
+     - +10.2 ps
+   * - Flat timing across both levels, setup at SS and hold at FF
+     -
+     - +14.2 ps, +9.7 ps
+
+The top's worst setup path at SS runs from ``u_part0/scan_out[0]`` into the lockup latch
+``scan_lockup_0_2``, and its worst hold path at FF from ``ahb_hwrite`` to
+``u_regs.u_ahb.pending_write``. The share-out check of both levels passes on the levels' own runs (Power
+and IR drop table above).
 
 These items are open or rest on estimates:
 
-* The mutant check passes at both levels, but survivor 96 of the partition's control draw has no test,
-  because no port of the top shows it (design review row B2). Survivor 99 of the top's changes the ready
-  timing around the kill queue's backpressure, which the interface document's Kill queue section now
-  fixes, and the ``kill_queue`` run catches it (row B4, run record kill-queue-rule).
-* Where a fill's tag write takes the slot after a run of kill queue backpressure, a load accepted on
-  ``ld0`` in the invalidate's own slot still hits the invalidated line, later than the six cycles after
-  the invalidate's acceptance that the interface document used to promise (seven in the bench's case).
-  The document states the exception, and row B4 keeps it open in the frozen RTL.
+* The mutant check passes at both levels, with one survivor in each. Survivor 96 of the partition's
+  control draw has no test, because no port of the top shows it (design review row B2).
+* Survivor 28 of the top's draw over all modules holds the register crossing's ``closed`` flop at 0, so
+  the crossing opens as soon as the ``clk`` side sees ``hresetn`` high. It is argued to have no effect
+  at any port, because the AHB side's reset clears the write flag 0.2 ns before the earliest take and
+  a read changes no register, and 900 random power-ups pass under it (row B6, run record
+  mutant-survivors, section Survivor 28 of release 1.4's top). No test catches it.
+* ``ID`` still reads revision 1 (0x11D0_0108), as on release 1.3's top, which lacks the mends of rows
+  D1 to D3. Software cannot tell the two tops apart by ``ID``.
+* The Pin order document still names release 1.2's DEF, so ``make check-pin-order`` fails on this
+  layout until ``make pin-order`` rewrites it (Outline and pins above).
 * The SRAM macros have typical-only timing views, which all corners read, with their own delays
   derated by 10% either way. All timing figures through a macro, at either level and in the Liberty
   views of both, are therefore estimates, and so are all IR drop figures, since the views also give
