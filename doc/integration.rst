@@ -601,8 +601,6 @@ These items are open or rest on estimates:
   mutant-survivors, section Survivor 28 of release 1.4's top). No test catches it.
 * ``ID`` still reads revision 1 (0x11D0_0108), as on release 1.3's top, which lacks the mends of rows
   D1 to D3. Software cannot tell the two tops apart by ``ID``.
-* The Pin order document still names release 1.2's DEF, so ``make check-pin-order`` fails on this
-  layout until ``make pin-order`` rewrites it (Outline and pins above).
 * The SRAM macros have typical-only timing views, which all corners read, with their own delays
   derated by 10% either way. All timing figures through a macro, at either level and in the Liberty
   views of both, are therefore estimates, and so are all IR drop figures, since the views also give
