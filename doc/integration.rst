@@ -82,10 +82,7 @@ when the committed table is not the routed top's. ``make pin-order-cases`` shows
 swapped store handshake, on two swapped bits of a way bus, on a missing ``rst_n``, on a missing table, on
 an interface document without the west edge order and on a stale table.
 
-Every pin of the committed table has the edge, layer and position that it has in release 1.4's routed
-top. The table's opening line still names release 1.2's DEF (b466af65f345), however, so it is not the
-table that this layout gives, and ``make check-pin-order`` fails on this layout until ``make pin-order``
-has rewritten it.
+The committed table is that of release 1.4's routed top (DEF sha256 e1cbaa303203).
 
 The LSU's own pin order must still be compared with the specified order before the two blocks abut.
 
