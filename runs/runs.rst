@@ -361,3 +361,13 @@ stands beside this table.
      - 0
      - 6,284 and 10,356
      - b79c5ff
+   * - ``release-1.4``
+     - l1d_part, l1d_top
+     - routed, sign-off
+     - +47.2, +16.4
+     - 0
+     - +6.3, +10.2
+     - n/a
+     - 0
+     - 6,284 and 10,436
+     - aba01c6
