@@ -97,7 +97,8 @@ because ``--record`` wrote the figures (runs/signoff.csv). The top's lines that 
    ok   partition and top drop 2.345% at 1.25 times the workload's power (at most 3.0%)
 
 The ``rtl`` check proves the routed top equal to the mended RTL in one step, and ``make equiv-top``
-proved it again on the same layout in a CI run of commit 06c1c94 (EQUIVALENT, exit 0). Excerpts:
+proved it again on the same layout (``final.def`` e1cbaa303203) in the CI run of commit 0db4a50
+(EQUIVALENT, exit 0). Excerpts:
 runs/excerpts/l1d_part-signoff-release-1.4.txt, runs/excerpts/l1d_top-signoff-release-1.4.txt.
 
 Figures
