@@ -419,17 +419,21 @@ passes on it, and runs inside a listed run of the sign-off's bench.
      - make signoff; release-1.2
      - closed: SIGNOFF PASS at both levels and their release bars (release-1.2 at cb11312)
    * - B6
-     - Mutant 28 of the top's draw on the RTL of row D1: the register crossing's ``closed`` flop falls
-       as soon as the ``clk`` side sees ``hresetn`` high, without waiting to see the AHB side's own reset
-       begin and end. A request that the AHB side holds from power-up can then be taken once
-       ``hresetn_core`` is high. With ``hclk`` at 2.5 ns, ``clk`` at 900 ps and ``hresetn`` at least
-       5.0 ns, the AHB side's reset clears ``request_write`` at the latest 7.5 ns after ``hresetn`` falls,
-       and such a take comes at the earliest 7.7 ns after, so it is always a read. A read has no effect
-       on any register, and its acknowledge ends while the AHB side is still in reset, so no port shows
-       it.
+     - Mutant 28 of the top's draw on the RTL of row D1 holds at 0 the ``closed`` value that the register
+       crossing keeps where none of its branches up to ``else if (reset_seen)`` applies. ``closed`` then
+       falls once the ``clk`` side sees ``hresetn`` high (``hresetn_core``) while ``live_core`` is still
+       high, without waiting to see the AHB side's own reset begin and end. A request that the AHB side
+       holds from power-up can be taken from the fourth ``clk`` edge after ``hresetn`` rises, at the
+       earliest 7.7 ns after the fall with ``hresetn`` at its minimum of 5.0 ns. The AHB side's reset
+       clears ``request`` and ``request_write`` at the third ``hclk`` edge after the fall, by 7.5 ns, so
+       the take is a read, which changes no register, and its acknowledge has fallen again before the
+       AHB side's first ``hclk`` edge out of reset. No port shows it at the rated clock periods.
+       Holding ``closed`` at 0 throughout is a different fault, which opens the crossing at the third
+       ``clk`` edge after the rise (from 6.8 ns) and lets a power-up write land.
      - none
-     - None. The flop is kept, because it keeps the crossing shut without the 0.2 ns margin above.
-     - argument (mutant-survivors); 900 random power-ups of ``power_up`` pass under the mutant
+     - None. The flop is kept: it keeps the crossing shut until the AHB side's reset has cleared the
+       request, whatever the clocks' phases and ratio, where the mutant rests on the 0.2 ns margin above.
+     - argument and one-off runs (mutant-survivors); ``power_up`` catches ``closed`` held at 0 throughout
      - survives
    * - F1
      - Way 3 is fenced and set S is full. A fill into way 0 leaves the row at 0x89 (ways 0, 3 and 7).

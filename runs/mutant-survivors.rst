@@ -124,14 +124,51 @@ design review), with one survivor in the draw over all modules:
 
    survivor 28 (all): rtl/l1d_regs.v:131: u_regs.closed stuck at 0 in 'end else if (reset_seen) begin', in the logic of u_regs.closed
 
-Under it, ``closed`` falls in the first cycle in which the ``clk`` side sees ``hresetn`` high and has not
-yet seen the AHB side's reset, so the crossing opens two ``clk`` edges after ``hresetn`` rises. The AHB
-side's reset takes effect at the third ``hclk`` edge after ``hresetn`` falls, 7.5 ns after it at the
-latest, and clears ``request`` and ``request_write`` there. With ``hresetn`` at its minimum of 5.0 ns,
-the earliest take under the mutant is at the third ``clk`` edge after ``hresetn`` rises, 7.7 ns after
-the fall, by which time ``request_write`` is 0. The take is then a read, which changes no register, and
-its acknowledge falls again before the AHB side leaves reset, so no port shows it. A trace of the new
-case with ``hclk``'s first edge late (``rst_n first, late hclk edge``) shows that read under the mutant,
-and 900 random power-ups (seeds 11 to 13, ``+power_ups=300``) pass. The flop stays in the RTL, since
-without it the crossing's safety would rest on that 0.2 ns.
+The mutant holds at 0 the ``closed`` input of the hold multiplexer that the ``else if (reset_seen)``
+branch reads where ``reset_seen`` is low, so in a cycle with ``hresetn_core`` and ``live_core`` high
+and ``reset_seen`` low, ``closed`` is cleared instead of kept. The other branches are as in the RTL:
+``hresetn_core`` low still sets ``closed``, and ``live_core`` low still keeps it and sets
+``reset_seen``. The sign-off's elaborated RTL of run release-1.4 has that multiplexer at line 131, with
+inputs ``u_regs.closed`` and 0 selected by ``u_regs.reset_seen``. The mutant therefore acts only where the ``clk`` side sees ``hresetn`` high before it
+has seen ``live`` fall, that is, before the AHB side's reset has begun.
 
+Counting the ``clk`` edges after ``hresetn`` rises as e1 (within 0.9 ns of the rise) to e4:
+``hresetn_core`` rises at e2, ``closed`` falls at e3 under the mutant, and the first take is sampled at
+e4, from 2.7 ns after the rise. With ``hresetn`` at its minimum of 5.0 ns that is from 7.7 ns after the
+fall. The AHB side's reset passes its own two-stage synchronizer and clears ``request`` and
+``request_write`` at the third ``hclk`` edge after the fall, between 5.0 and 7.5 ns after it, and that
+edge also lowers ``live``. The take is then a read, which has no side effect (the register clears act
+on writes), and its acknowledge rises at e5 and falls at e6, before the AHB side's acknowledge
+synchronizer samples it out of reset at the fifth ``hclk`` edge after the fall. No port shows it at
+the rated periods. Against the mutant the crossing rests on that 0.2 ns; with the flop, ``closed``
+stays high until ``live`` has been seen low and high again, whatever the clocks' phases and ratio.
+
+Holding ``closed`` at 0 throughout (``request_open`` equal to ``hresetn_core``) is a different fault:
+the crossing opens at e2, the first take is sampled at e3, from 6.8 ns after the fall, and a power-up
+write can land before the clear.
+
+One-off runs, with the project's bench on the simulator, rtl/ of commit 2026169 and a copy of the
+bench that was not committed (it adds the case below to ``power_up`` and a monitor of the crossing;
+``+test=power_up +power_ups=0``):
+
+* The case: ``rst_n``, ``hresetn`` and ``trst_n`` low from 0 for their minimum lengths (1.8, 5.0 and
+  0.33 ns), ``clk`` rising at 0.51 + 0.9k ns and ``hclk`` at 2.45 + 2.5k ns, the AHB side's request a
+  write of 0x0003_0001 to ``INJ_CTRL`` (word 6), not sampled by ``clk`` before the reset
+  (``power_up(0.51, 2.45, ...)`` with no ``clk`` edges before the fall).
+* RTL as it is: ``INJ_CTRL`` reads 0 and the run passes.
+* Mutant 28, written into the RTL copy as a final ``else closed <= 1'b0;`` in that ``always`` block
+  (the same multiplexer input at 0): the take is sampled at 7.71 ns, after the clear at 7.45 ns, as a
+  read of word 6, and the run passes.
+* ``closed`` held at 0 throughout: the take is sampled at 6.81 ns as a write of word 6, ``INJ_CTRL``
+  reads 0x0003_0001 after initialization, the first fill takes the armed two-bit error and its load
+  returns uncorrectable, ``UE_COUNT`` reads 1: 4 errors in the case. The bench's own case
+  ``hresetn first, late hclk edge`` (``clk`` at 0.15 ns, ``hclk`` at 2.4 ns) fails in the same way
+  (4 errors) on the committed bench, as does random power-up 1 of the default eight (``INJ_MASK_LO``
+  written), so the bench catches that fault.
+
+An earlier version of this section described the mutant as ``closed`` held at 0 and put its first take
+at the third ``clk`` edge after ``hresetn`` rises, 7.7 ns after the fall. The time is that of the fourth
+edge at its earliest, which is right for the mutant; the edge count and the description were not, and
+for ``closed`` held at 0 throughout the third edge comes from 6.8 ns. Before the one-off runs, a trace
+of the ``power_up`` case ``rst_n first, late hclk edge`` showed a read under the mutant, and 900 random
+power-ups (seeds 11 to 13, ``+power_ups=300``) passed under it.
