@@ -106,7 +106,7 @@ Closed: every check of the sign-off command at both levels, on the specification
 runs/excerpts/l1d_part-signoff-release-1.4.txt, runs/excerpts/l1d_top-signoff-release-1.4.txt), with
 power and IR drop from the sign-off itself, and every own check: flat timing, clock trees, scan shift,
 MBIST, four-state reset, exception proofs, views, pin order, IR share and macro power. CI passes from
-a clean clone with an empty HOME at commit 0db4a50 (25 steps, 40 minutes).
+a clean clone with an empty HOME at commit 7d4a076 (25 steps, 40 minutes).
 
 Open, and known weaknesses:
 
