@@ -591,16 +591,13 @@ These items are open or rest on estimates:
 
 * The mutant check passes at both levels, with one survivor in each. Survivor 96 of the partition's
   control draw has no test, because no port of the top shows it (design review row B2).
-* Survivor 28 of the top's draw over all modules holds at 0 the ``closed`` value that the register
-  crossing keeps where none of the branches up to ``else if (reset_seen)`` applies, so ``closed`` falls
-  once the ``clk`` side sees ``hresetn`` high before it has seen the AHB side's reset begin. Its first
-  take is sampled at the fourth ``clk`` edge after ``hresetn`` rises, from 7.7 ns after the fall with
-  ``hresetn`` at its minimum of 5.0 ns, after the AHB side's reset has cleared the request at the third
-  ``hclk`` edge after the fall (by 7.5 ns). The take is a read, and no port shows it at the rated clock
-  periods. No test catches it; against this mutant the crossing would rest on that 0.2 ns, where the RTL
-  rests on the ``closed`` flop. Holding ``closed`` at 0 throughout opens the crossing one edge earlier
-  (from 6.8 ns) and lets a power-up write land; the ``power_up`` case ``hresetn first, late hclk edge``
-  catches that (row B6, run record mutant-survivors, section Survivor 28 of release 1.4's top).
+* Survivor 28 of the top's draw over all modules lets the register crossing's ``closed`` flop fall
+  before the ``clk`` side has seen the AHB side's reset begin. Its first take comes from 7.7 ns after
+  ``hresetn`` falls, after the AHB side's reset has cleared the request (by 7.5 ns), so it is a read and
+  no port shows it at the rated clock periods. No test catches it; against it the crossing would rest
+  on that 0.2 ns, where the RTL rests on the ``closed`` flop. Holding ``closed`` at 0 throughout is a
+  wider fault, which the ``power_up`` case catches (row B6, run record mutant-survivors, section
+  Survivor 28 of release 1.4's top).
 * ``ID`` still reads revision 1 (0x11D0_0108), as on release 1.3's top, which lacks the mends of rows
   D1 to D3. Software cannot tell the two tops apart by ``ID``.
 * The SRAM macros have typical-only timing views, which all corners read, with their own delays

@@ -129,8 +129,9 @@ branch reads where ``reset_seen`` is low, so in a cycle with ``hresetn_core`` an
 and ``reset_seen`` low, ``closed`` is cleared instead of kept. The other branches are as in the RTL:
 ``hresetn_core`` low still sets ``closed``, and ``live_core`` low still keeps it and sets
 ``reset_seen``. The sign-off's elaborated RTL of run release-1.4 has that multiplexer at line 131, with
-inputs ``u_regs.closed`` and 0 selected by ``u_regs.reset_seen``. The mutant therefore acts only where the ``clk`` side sees ``hresetn`` high before it
-has seen ``live`` fall, that is, before the AHB side's reset has begun.
+inputs ``u_regs.closed`` and 0 selected by ``u_regs.reset_seen``. The mutant therefore acts only where
+the ``clk`` side sees ``hresetn`` high before it has seen ``live`` fall, that is, before the AHB side's
+reset has begun.
 
 Counting the ``clk`` edges after ``hresetn`` rises as e1 (within 0.9 ns of the rise) to e4:
 ``hresetn_core`` rises at e2, ``closed`` falls at e3 under the mutant, and the first take is sampled at

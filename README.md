@@ -110,16 +110,11 @@ a clean clone with an empty HOME at commit 7d4a076 (25 steps, 40 minutes).
 
 Open, and known weaknesses:
 
-- Mutant survivor 28 of the top has no test, and no port shows it at the rated clock periods. It holds
-  at 0 the `closed` value that the register crossing keeps where none of the branches up to
-  `else if (reset_seen)` applies (rtl/l1d_regs.v, line 131), so `closed` falls once the `clk` side sees
-  `hresetn` high before it has seen the AHB side's reset begin. The first take is then sampled at the
-  fourth `clk` edge after `hresetn` rises, from 7.7 ns after the fall with `hresetn` at its minimum of
-  5.0 ns, and the AHB side's reset has cleared the request at the third `hclk` edge after the fall, by
-  7.5 ns, so the take is a read. Against this mutant the crossing would rest on that 0.2 ns; the RTL rests
-  on the `closed` flop. Holding `closed` at 0 throughout is another fault: it opens the crossing one edge
-  earlier, from 6.8 ns, so a power-up write lands, and the bench's `power_up` case
-  `hresetn first, late hclk edge` catches it (design review row B6, run record mutant-survivors).
+- Mutant survivor 28 of the top has no test, and no port shows it at the rated clock periods: its first
+  take comes from 7.7 ns after `hresetn` falls, after the AHB side's reset has cleared the request (by
+  7.5 ns), so it is a read. Against this mutant the crossing would rest on that 0.2 ns; the RTL rests on
+  the `closed` flop. Holding `closed` at 0 throughout is a wider fault, which the bench's `power_up` case
+  catches (design review row B6, run record mutant-survivors).
 - Mutant survivor 96 of the partition's control draw has no test, because no port of the top shows it
   (row B2).
 - `ID` reads revision 1 in release 1.3 and 1.4 alike, so software cannot tell the mended top from the
